@@ -1,0 +1,247 @@
+==========================
+ilmenau-rdm design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets from the kit's
+LEF, Liberty and datasheet files. Only faults that could be shown with a
+failing case were reported. The specification contains every fix below.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ``reset_sync`` on spi_sclk needs two SCLK edges to release, so the
+       first transfer after ``rst_n`` loses its first two command bits, and
+       every transfer would if ``spi_cs_n`` reset went through it.
+     - serious
+     - No synchronizer on spi_sclk. The shift logic clears asynchronously
+       while ``spi_cs_n`` is high, timed as recovery. The host keeps
+       ``spi_cs_n`` high during ``rst_n``.
+     - the reset run (first frame after ``rst_n``) and back-to-back frames,
+       bit-exact
+   * - R2
+     - With a request toggle cleared by ``spi_cs_n``, read X then read Y
+       gives a spurious request at the CS rise, and Y can return X's data.
+       Clear-on-read registers lose entries.
+     - serious
+     - Four-phase level handshake, command and address sampled on the
+       synchronized rise only, ``spi_cs_n`` high at least 50 ns.
+     - back-to-back reads of different addresses at the minimum CS high
+       time, record and IRQ reads with no lost or repeated entry
+   * - R3
+     - The next slot was read at edge 1 before the write-back, so a one-slot
+       frame restored state one slot old and its loops never carried over.
+       The write-back also overwrote host configuration writes.
+     - serious
+     - Write-back at edge 1 with group 3 masked by A_BM, read at edge 2,
+       loops live at edge 6, 7 allowed.
+     - the one-slot frame run, the active-slot configuration write,
+       ``swap_cycles`` at most 7 in every run
+   * - R4
+     - Frame and slot strobes meant to coincide resolve a cycle apart in
+       their synchronizers, so a few percent of frames restore slot 1's
+       state into slot 0 and corrupt it at write-back.
+     - serious
+     - One-cycle coincidence window, next slot chosen at edge 1, strobes
+       bounded in the specification.
+     - the coinciding-strobes run, both orders, 0 and 1 cycle apart
+   * - R5
+     - The SRAM supply pins are upright Metal4 bars. On the rotated
+       ``u_ring2``, ``u_ring3`` and ``u_state1`` they run parallel to
+       horizontal Metal5, so those macros would be unfed.
+     - serious
+     - A macro grid of vertical TopMetal1 straps with via stacks for the
+       rotated macros.
+     - grid and macro checks of the first routed sign-off run, floorplan
+       check naming every SRAM supply pin
+   * - R6
+     - Full integration at 64 offsets needs 575 samples. At D = 14 window
+       plus search took 24,292 cycles, over 24,000, and the lower rate bound
+       was misstated.
+     - serious
+     - Bin-minor hypotheses, 575-sample window, D from 3 to 13 at 16 lanes,
+       both bounds as functions of ``LANES``, ``search_cycles`` from the
+       strobe at the pin.
+     - the slowest-decimation search run, the fastest-decimation run, the
+       beyond-the-bound run that must report the overrun
+   * - R7
+     - An SPI-started BIST during tracking changes A_BIST_EN beside a ring
+       access most of the time, which the datasheet forbids and no model or
+       timing check would catch.
+     - serious
+     - A BIST hold that forces A_MEN low in all wrappers, with an idle cycle
+       on each side of every A_BIST_EN change.
+     - the BIST-during-tracking run with its A_BIST_EN assertion, on RTL and
+       on the final netlist
+   * - R8
+     - Utilization over the core less the reserved square reads 51.6% on
+       the outline it produces, easing the 53% that fixes the outline.
+     - serious
+     - Utilization over the whole core, reserved square included (core near
+       1.8 mm).
+     - floorplan check at RTL freeze, with its die-area figure
+   * - R9
+     - The ring's write margin was quoted as twice 20 MS/s, where it is three
+       times.
+     - minor
+     - Corrected.
+     - the fastest-decimation run
+   * - R10
+     - The ADC pads fill most of two sides, so capture registers cannot sit
+       at every pad.
+     - minor
+     - Capture registers and FIFO write side in the southwest corner,
+       ``adc_clk`` on the west pad nearest it, long pad wires within about
+       5 ns of setup slack.
+     - ADC input setup and hold at slow and fast corners in the first routed
+       sign-off run
+   * - R11
+     - ``scan_in[0]`` left high when test mode is left or reset ends would
+       start a March.
+     - minor
+     - The start detector arms only after the pin has been seen low.
+     - the BIST pin run
+   * - R12
+     - MISO was driven while deselected.
+     - minor
+     - Tri-state pad enabled while ``spi_cs_n`` is low.
+     - a testbench assertion that MISO is high impedance whenever
+       ``spi_cs_n`` is high
+   * - R13
+     - Cell estimates were low for the rotator, and the bin rotators fit
+       only as shift-and-add.
+     - minor
+     - Estimates raised, shift-and-add bin rotators.
+     - the first synthesis's per-module cell counts, which set ``LANES``
+   * - R14
+     - A 6.4 ns clock-to-output leaves about 0.9 ns of the cycle for wire and
+       skew, so the global 0.6 ns skew limit is not enough on SRAM reads.
+     - minor
+     - Local skew between each macro and its output register under 0.5 ns,
+       register at the macro's pins.
+     - SRAM read setup at the slow corner in each routed run, and the skew
+       script's macro-to-register figure
+   * - R15
+     - Field groups far from their users, and a thin insertion budget from
+       the east pad.
+     - minor
+     - Groups assigned to macros by wire length after the first placement,
+       one register stage on long state buses, clock trunk planned from the
+       east pad to the core centre.
+     - the skew and insertion script on each routed run
+
+One point was raised and not taken. The port timing is quoted against the
+clock at the pad, and the limits use pin timing for those ports on purpose,
+because the ADC and the SPI host time against the package pins.
+
+
+Review of the specification
+===========================
+
+We then worked cases through the specification as written, with the
+interface, the swap schedule and the arithmetic fixed. Five faults could be
+shown, and the specification carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A SUMS read at 25 MHz must be acknowledged within 24 core cycles of
+       the synchronized request. At 20 lanes a read that meets the 20
+       result writes at the end of a pass, if it waits for all of them,
+       is acknowledged after about 27 cycles, so the host gets 0xFFFF_FFFF
+       as data. At 16 lanes it takes about 23, one cycle inside.
+     - minor
+     - A host read of the sums waits for at most one result write (the
+       lanes hold their sums until written). Every host access must
+       acknowledge within 24 cycles.
+     - the sums-read run at 25 MHz timed against the end of a pass,
+       bit-exact against the model
+   * - S2
+     - At 8 lanes with the allowed 32-cycle pass overhead, S = 17,440
+       cycles. D = 6 gives 16 + 6,912 + 17,440 = 24,368 cycles, over 24,000,
+       and D = 5 needs 1,745 free ring positions of 1,473. No decimation
+       works.
+     - minor
+     - The bounds table gives D per ``LANES``. At 8 lanes the pass overhead
+       must stay within 20 cycles, and then only D = 6 works. ``LANES``
+       must be chosen with D_min no greater than D_max.
+     - the first synthesis's cell counts, and the slowest- and
+       fastest-decimation runs at the chosen ``LANES``
+   * - S3
+     - Strobes one clk period apart can be seen two edges apart. A slot
+       strobe in a flop's aperture that resolves high is seen at edge 0,
+       and a frame strobe 8.33 ns later that resolves low is seen at edge
+       2, outside the window. Slot n+1 is restored in place of slot 0, and
+       the pending flag makes the next slot 0, so two slots save the wrong
+       state.
+     - minor
+     - A trailing frame (or epoch) strobe counts only within 8 ns of the
+       slot strobe, and between 8 ns and one period either outcome is
+       allowed. A leading one always counts through the pending flag.
+     - the coinciding-strobes run with the frame strobe 8 ns after and 1 us
+       before the slot strobe (metastability itself is not simulated)
+   * - S4
+     - An acknowledge cleared on the request's falling edge sticks high when
+       the request falls first. A STATE write with ``spi_cs_n`` high 40 ns
+       after edge 56 has its request fall seen about 5 cycles after its
+       rise, while a write pushed by a swap completes after about 7. The
+       next read then loads the stale held data.
+     - serious
+     - The acknowledge falls when the access is complete and the
+       synchronized request is low (a level, not an edge).
+     - a STATE write with the shortest ``spi_cs_n`` hold during a swap,
+       followed at the minimum CS high time by a read, bit-exact
+   * - S5
+     - A host reads RECORD0 on an empty queue and gets 0, a valid word for
+       slot 0 in epoch 0. A swap then pushes a record, and RECORD1 to
+       RECORD3 return that record and pop it. The host assembles a torn
+       record and loses the real word 0.
+     - minor
+     - The host reads a record only after STATUS shows a count of at least
+       one, and a push never changes the oldest record.
+     - record reads with a swap between the RECORD0 and RECORD3 reads, with
+       the queue empty and with one record
+
+These cases were worked and hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - SPI state read across the dummy bits with a swap collision
+     - about 12 of the 24 cycles that the 8 dummy bits at 25 MHz allow
+   * - Swap when the same slot follows itself
+     - write-back at edge 1, read of the same address at edge 2 (3 and 4
+       with a push), so the restore returns the state just saved and the
+       host's group 3
+   * - ``search_cycles`` at D = 13
+     - 23,744 cycles at 16 lanes and 22,115 at 20, with the largest pass
+       overhead
+   * - Ring margin at D = 3, 16 lanes
+     - 1,460 of 1,473 free positions used during the search, and the write
+       bandwidth is three times the sample rate
+   * - Pad counts
+     - 17 pads on every side, 1,360 um of the 1,880 um between the corners
+       of a 2.52 mm die
+   * - SRAM read path, 512x64 at the slow corner
+     - 1.14 ns left for wire and local skew at light load, about 0.9 ns at
+       the macro's largest output load

@@ -1,0 +1,975 @@
+=========================
+ilmenau-rdm specification
+=========================
+
+ilmenau-rdm measures round-trip range and Doppler for up to 512 spacecraft
+that share a coherent two-way link in TDMA slots. A ground-station modem feeds
+it complex baseband from an external ADC at up to 60 MS/s and tells it, with
+a slot strobe, when each slot begins. At every slot strobe we save the loop
+state of the slot that ended and restore the state of the next one. We then
+capture the slot's 256-chip pseudonoise preamble, search it over 64 half-chip
+code offsets and four Doppler bins around the restored frequency estimate,
+track the rest of the slot with early, prompt and late correlators, and queue
+one 128-bit measurement record that the host reads over SPI.
+
+The chip is built flat in IHP SG13G2 with its own pad ring, about 33,000
+standard cells and nine SRAMs, and its core runs at 120 MHz. The sizing
+parameter is ``LANES``, the number of correlator lanes. We plan 16, and
+anything from 8 to 20 is accepted. ``LANES`` is set once the first synthesis
+has counted cells, to the value that comes nearest 33,000 cells, and every
+bound below is given as a function of it.
+
+What the host sees at the pins and registers (ports, SPI frame, register map,
+state layout, records and the outcome of colliding requests) is specified in
+the interface specification of ilmenau-rdm. This document covers what happens
+inside.
+
+
+Units and data flow
+===================
+
+Samples flow from the ADC pads through the front end into the capture ring.
+The search replays the preamble out of the ring through the lanes and writes
+one non-coherent sum per hypothesis into the sums SRAM. Tracking reads the
+same ring at its own pointer through the carrier NCO and rotator. The
+sequencer owns the state SRAMs and the record queue, and the SPI target
+reaches everything else through the sequencer's host port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 50 12
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells at 16 lanes (estimate)
+   * - ``rdm_frontend``
+     - adc_clk, clk
+     - capture registers, 8-deep asynchronous FIFO with Gray pointers,
+       integrate-and-dump decimation by D to two samples per chip
+     - 1,800
+   * - ``rdm_nco``
+     - clk
+     - 32-bit carrier phase accumulator with restore mux, quarter-wave sine
+       table, complex rotator on the tracking samples
+     - 2,800
+   * - ``rdm_ring``
+     - clk
+     - write buffer, 4-phase bank schedule, read ports for search and
+       tracking, overrun protection
+     - 1,200
+   * - ``rdm_search``
+     - clk
+     - pass control, PN generator, half-chip delay line, four shift-and-add
+       bin rotators, broadcast pipeline, result writes and peak finder
+     - 5,000
+   * - ``rdm_lane`` (x ``LANES``)
+     - clk (gated)
+     - chip multiply, coherent accumulation over 64 chips, magnitude,
+       non-coherent sum over four blocks
+     - 700 each
+   * - ``rdm_track``
+     - clk (gated)
+     - code NCO and code register, E/P/L correlators, Costas and delay-lock
+       discriminators, loop filters, lock detector, checkpoint
+     - 4,500
+   * - ``rdm_sequencer``
+     - clk
+     - strobes, slot and epoch counters, state swap, record builder,
+       4-entry record queue, host port
+     - 3,500
+   * - ``rdm_spi``
+     - spi_sclk, clk
+     - mode-0 shift logic, four-phase handshake, register file, interrupt
+     - 2,500
+   * - ``rdm_mbist``
+     - clk
+     - BIST hold sequence and March C- on all nine SRAMs
+     - 1,200
+   * - ``rdm_clkrst``
+     - all
+     - clock muxes, reset synchronizers, test-mode bypasses
+     - 200
+
+``rdm_chip`` holds the pad ring and ``rdm_core``. Kit cells and macros sit
+only inside wrappers: ``sram_512x64``, ``sram_512x32``, ``sram_256x32``,
+``clock_gate`` (sg13g2_slgcp_1), ``clock_mux`` (sg13g2_mux2_1), ``sync_2ff``
+and ``reset_sync``. We expect about 6,500 flip-flops.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 18 30
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_state0`` .. ``u_state3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 256 bits of loop state and configuration per slot, one 64-bit field
+       group per macro
+   * - ``u_ring0`` .. ``u_ring3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 2,048 decimated samples, 16-bit I and Q
+   * - ``u_sums``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - one non-coherent sum per hypothesis
+
+The sizes are the macros' LEF outlines, 0.969 mm² for all nine. Field group g
+lives in ``u_state<g>`` by default. The mapping is a package parameter, so the
+groups can be moved after the first placement to the macro nearest the unit
+that uses them, and the 256-bit state bus runs as four separate 64-bit buses
+rather than one bundle.
+
+Every wrapper drives A_CLK and A_BIST_CLK from clk, ties A_DLY to 1 as the
+datasheet recommends, and forces A_MEN low while the BIST hold is up. A read
+presented before clock edge k is taken by the macro at edge k, and the
+wrapper's output register captures A_DOUT at edge k+1, so the data is valid
+after edge k+1 and holds until the next read. No logic sits between A_DOUT
+and that register, and the register is placed at the macro's pins (see the
+SRAM read path below).
+
+SRAM contents are never cleared by a reset. A BIST run overwrites them.
+
+
+Sample path and arithmetic
+==========================
+
+Everything here is bit-exact, and the reference model follows it. ``>>>`` is
+an arithmetic right shift (rounding toward minus infinity), all values are
+two's complement, and sat16(x) clamps x to [-32768, 32767].
+mag(a, b) = max(\|a\|, \|b\|) + (min(\|a\|, \|b\|) >> 1) is the magnitude
+estimate used everywhere.
+
+Front end
+---------
+
+The adc_clk side registers ``adc_valid`` and ``adc_data`` at every adc_clk
+rising edge. When the registered valid is 1, the word {Q[11:0], I[11:0]}
+(I is ``adc_data[11:0]``, Q is ``adc_data[23:12]``, both two's complement) is
+written into an 8-deep asynchronous FIFO. A full FIFO drops the sample and
+raises ``fe_overflow`` in the clk domain.
+
+The clk side pops one entry per cycle when the FIFO is not empty, sign-extends
+I and Q to 16 bits and adds them to two accumulators. After D popped entries
+it outputs one decimated sample (``samp_i``, ``samp_q`` = the accumulators)
+for one cycle and clears the accumulators. D is the DECIM register, and D = 0
+acts as 1. No saturation is needed, because 15 x 2,048 < 32,768. A new D takes
+effect at the next dump boundary. ``samp_count`` counts the decimated samples
+since the front end's reset ended and wraps at 2^16.
+
+With a 60 MS/s ADC (``adc_valid`` always high) the decimated rate is 60/D MS/s,
+and it is two samples per chip, so one decimated sample arrives every 2D core
+cycles.
+
+Capture ring
+------------
+
+The ring holds the raw decimated samples {Q[15:0], I[15:0]}, not rotated.
+Sample index n is 12 bits wide and counts modulo 4,096. Sample n sits in bank
+n mod 4 (``u_ring0`` .. ``u_ring3``) at address (n mod 2,048) >> 2, so one
+access at one address to all four banks returns the group of four
+consecutive samples 4g .. 4g+3.
+
+A free-running 2-bit phase counter shares the banks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Phase
+     - Access
+   * - 0
+     - search read of one group (all four banks)
+   * - 1
+     - tracking read of one group (all four banks)
+   * - 2, 3
+     - write of one sample from the 2-entry write buffer into its bank
+
+Each reader gets one group every four cycles, one sample per cycle. A read is
+granted in the cycle of its phase. The macros take it at the end of that
+cycle, and ``rvalid`` with the 128-bit data {bank3, bank2, bank1, bank0} is
+asserted exactly two cycles after the grant cycle. ``wr_index`` is the index
+of the next sample to accept and ``commit_index`` the first index not yet
+written into the SRAM. A reader requests only groups whose four samples are
+committed.
+
+The sequencer gives the ring the oldest index still needed (``prot_index``).
+A sample that arrives while (``wr_index`` - ``prot_index``) mod 4,096 >= 2,048
+is dropped, ``wr_index`` stays, and ``overrun`` pulses. While the BIST hold is
+up no bank is accessed and arriving samples are dropped without an overrun.
+
+PN code
+-------
+
+The preamble code comes from a 9-bit LFSR s[8:0] loaded with the slot's seed
+(a seed of 0 is replaced by 1). Each step outputs chip s[0], computes
+fb = s[0] xor s[4] and shifts s = {fb, s[8:1]}. The code c[0..255] is the first
+256 chips after loading, and it repeats every 256 chips. A chip 0 multiplies
+by +1 and a chip 1 by -1.
+
+For example, seed 1 starts with the chips 1, 0, 0, 0, 0, 0, 0, 0, 0, 1.
+
+Search
+------
+
+The search starts with ``window_base`` (ring index of window sample 0), the
+seed and ``freq_est``, the slot's restored carrier frequency. The window is
+samples w = 0 .. 574. The search works on x(w) = sample >>> 4 for I and Q
+(12-bit).
+
+Hypothesis h (0 .. 255) has code offset k = h >> 2 in half-chips and Doppler
+bin b = h & 3. The four bins of one offset are neighbours, so they share a
+pass. Hypothesis h runs on lane h mod ``LANES`` in pass h / ``LANES``, so a
+search takes P = ceil(256 / ``LANES``) passes, and the last pass may be
+partial (its unused lanes write nothing). At 16 lanes, for example,
+h = 37 (k = 9, b = 1) runs on lane 5 in pass 2.
+
+Bin rotators
+~~~~~~~~~~~~
+
+Bin b turns the samples by the 32-bit phase
+θ_b(w) = w x (freq_est + (2b - 3) x 2^23) mod 2^32, so the bins sit at -3, -1,
++1 and +3 times 1/512 cycle per sample from the estimate (at D = 4 the bins
+are 58.6 kHz apart). The rotators are shift-and-add. Take the sector
+m = θ[31:28], its quadrant Q = m >> 2 and j = m & 3, and the four multipliers::
+
+    mulA(x) = x - (x >>> 6)
+    mulB(x) = (x >>> 1) + (x >>> 2) + (x >>> 4) + (x >>> 6)
+    mulC(x) = (x >>> 1) + (x >>> 4)
+    mulD(x) = (x >>> 3) + (x >>> 4) + (x >>> 7)
+
+The base magnitudes (cm, sm) are (A, D) for j = 0, (B, C) for j = 1, (C, B) for
+j = 2 and (D, A) for j = 3. The quadrant then gives the coefficients:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Q
+     - c
+     - s
+   * - 0
+     - +cm
+     - +sm
+   * - 1
+     - -sm
+     - +cm
+   * - 2
+     - -cm
+     - -sm
+   * - 3
+     - +sm
+     - -cm
+
+A coefficient is applied to a sample x by computing its multiplier on x and
+negating the result if the coefficient is negative. The rotated sample is
+y_i = C(x_i) + S(x_q) and y_q = C(x_q) - S(x_i), kept to 13 bits.
+
+Lanes
+~~~~~
+
+A lane for hypothesis (k, b) runs over w = k .. k + 511. Sample w carries chip
+t = (w - k) >> 1, and the lane adds ±y_i and ±y_q by c[t] into 20-bit
+accumulators. When (w - k) mod 128 = 127, a 64-chip block ends. The lane adds
+mag(acc_i, acc_q) to its 23-bit unsigned sum and clears the accumulators. The
+result is the sum after four blocks.
+
+Passes and results
+~~~~~~~~~~~~~~~~~~
+
+One pass streams w = k_min .. k_max + 511 over its hypotheses' offsets, one
+sample per cycle, to all lanes at once. Each pass may add at most 32 cycles of
+its own (pipeline fill, restart and result writes that do not overlap the next
+pass). Result h is written into ``u_sums`` word h, zero-extended to 32 bits.
+The peak is the largest sum, the lowest h on ties, and it is reported as
+``peak_hyp`` and ``peak_val``. Done is signalled when every result is written.
+A slot strobe aborts a running search, with no done.
+
+A host read of the sums waits for at most one result write. The lanes keep
+their sums until they are written, so a pending result write can yield to the
+host without loss.
+
+The lanes run on a clock gate that is enabled while the search is busy.
+
+Carrier NCO and rotator
+-----------------------
+
+The NCO sits on the tracking path. Its phase update is one cycle, with the
+restore mux in the same cycle as the add::
+
+    phase <= restore ? restored_phase : (advance ? phase + freq : phase)
+
+The sine table holds T[k] = round(511 x sin(π/2 x (k + 0.5) / 64)) for
+k = 0 .. 63, 9-bit unsigned and rounded half up, so T[0] = 6 and
+T[63] = 511. With p = phase[31:24], Q = p[7:6] and k = p[5:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Q
+     - c
+     - s
+   * - 0
+     - T[63-k]
+     - T[k]
+   * - 1
+     - -T[k]
+     - T[63-k]
+   * - 2
+     - -T[63-k]
+     - -T[k]
+   * - 3
+     - T[k]
+     - -T[63-k]
+
+A ring sample (i, q) is derotated to r_i = sat16((i c + q s) >>> 9) and
+r_q = sat16((q c - i s) >>> 9). The four multipliers are pipelined over two
+stages. Sample n uses the phase before the advance that sample n causes.
+
+Tracking loops
+--------------
+
+Tracking runs in sample time, so its results depend only on the samples and
+never on the cycle timing. Its state is the code phase φ (2^24 per chip,
+2^32 per code period), the code rate (nominally 2^23 per sample),
+``code_start`` (code phase at window sample 0), the carrier frequency
+integrator f, the NCO frequency word, the lock count, the lock flag and the
+block count.
+
+Tracking always starts at window sample 0 with φ = ``code_start`` and the
+NCO frequency equal to f. After a search with peak (k*, b*) it first sets
+``code_start`` = -k* x 2^23 mod 2^32 and f = freq_est + (2b* - 3) x 2^23,
+sets the acquired flag and stores the peak hypothesis. The NCO phase, code
+rate, lock count and block count keep their restored values. A track-only
+slot starts from the restored state as it is.
+
+For each sample w the NCO-derotated (r_i, r_q) is added with the sign of
+chip c[(φ + 2^23)[31:24]] into E, c[φ[31:24]] into P and c[(φ - 2^23)[31:24]]
+into L (six 24-bit accumulators). Then φ_next = φ + code_rate and the NCO
+advances by its current frequency word.
+
+A block ends after the sample at which φ_next[31:30] differs from φ[31:30],
+that is, at a 64-chip boundary. The loops then update in this order::
+
+    e_c       = (P_i >= 0) ? P_q : -P_q            (negation kept to 24 bits)
+    f         = f + (e_c >>> ki_c)
+    nco_freq  = f + (e_c >>> kp_c)                 (uses the new f)
+    e_d       = mag(E_i, E_q) - mag(L_i, L_q)
+    corr      = ((e_d << 8) mod 2^32) >>> kd       (32-bit)
+    φ_next    = φ_next + corr
+    code_start = code_start + corr
+    code_rate = code_rate + (e_d >>> kr)
+    lock_count = (|P_i| > 2 |P_q|) ? min(lock_count + 1, 65535) : 0
+    locked    = lock_count >= 8
+    blocks    = min(blocks + 1, 65535)
+
+and the accumulators clear. All 32-bit state wraps modulo 2^32. The NCO
+advance after the block's last sample uses the frequency word from before the
+update, and the next sample sees the new one. The gains kp_c, ki_c, kd and kr
+are 4-bit shifts from the slot's configuration group.
+
+At every block end the checkpoint takes the state after the block: the NCO
+phase after the block's last sample, f, ``code_start``, code rate, lock
+count, lock flag and block count, beside the acquired flag and peak
+hypothesis. The restore also loads the checkpoint, and
+starting with a search result updates it, so a slot that ends before its
+first block end saves what it restored plus the search result. The
+checkpoint is what the swap writes back and what the record reports.
+
+Tracking reads the ring at one sample per cycle at most, never past
+``commit_index``, and stalls the sample stream at each block end for the loop
+update. It exposes ``track_index``, the ring index of its next sample. The
+tracking correlators run on a clock gate that is enabled while tracking is
+active or a restore is in progress. After a restore, tracking first builds
+its 256-chip code register from the seed, which takes up to about 256 cycles,
+and then catches up with the samples already in the ring.
+
+
+Slot sequence
+=============
+
+State swap
+----------
+
+Edges are counted from the core clock edge at which the synchronized slot
+strobe's rise is seen (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - 0
+     - strobe seen, tracking frozen (the checkpoint stays), search aborted
+   * - 1
+     - coincidence window closes and the next slot is chosen, the ended slot
+       is written back (groups 0 to 2 from the checkpoint, group 3 with
+       A_BM = 0) and its record is pushed
+   * - 2
+     - read of the next slot issued to all four state SRAMs
+   * - 3
+     - read data captured in the wrappers
+   * - 4
+     - read data registered beside the units
+   * - 5
+     - restore: NCO phase, loop state, checkpoint and configuration loaded
+   * - 6
+     - loops live, first restored loop update possible
+
+Edge 7 is the one spare cycle. The swap has priority at the state SRAMs, but
+a host access that was issued before the swap claimed the SRAMs finishes in
+its own cycle and pushes edges 1 to 6 back by one. Only one access can be in
+flight, so the swap never takes longer than 7 edges. ``SWAP_CYCLES`` records
+6 or 7.
+
+The next slot is 0 when a frame strobe was seen at edge 0 or 1 or is pending,
+and otherwise the current slot plus one, wrapping to 0 at NSLOTS. Because the
+ended slot is written back before the next one is read, a slot that follows
+itself (NSLOTS = 1) restores exactly the state it just saved. Masking group 3
+in the write-back leaves the SRAM copy of a slot's configuration as the host
+wrote it, even for the active slot.
+
+The first swap after ``rst_n``, after a BIST run or after a datapath reset has
+no active slot to end, so it makes no write-back and no record. The slot
+counter advances only on accepted slot strobes, and the first slot after
+``rst_n`` is slot 0. Strobes are ignored while CTRL.enable is 0, while the
+BIST hold is up and while the datapath is in reset. The outcome of coinciding
+strobes and of strobes during a swap is given in the interface specification.
+
+After the restore
+-----------------
+
+If the slot's ``slot_enable`` is 0, nothing runs and the ring's protection is
+off. Otherwise ``window_base`` = ``wr_index`` at edge 5, and the ring protects
+from ``window_base``.
+
+- With ``search_enable``, the sequencer waits until 575 samples from
+  ``window_base`` are committed, starts the search, and on done starts
+  tracking at window sample 0 with the search result. The protection then
+  follows ``track_index``. ``SEARCH_CYCLES`` takes the cycles from edge 0 to
+  done.
+- Without it, tracking starts at window sample 0 from the restored state,
+  and the protection follows ``track_index``.
+
+Tracking continues until the next slot strobe. The record of the ended slot
+is built from its checkpoint and the flags gathered during the slot, in the
+format given in the interface specification.
+
+Fixed latencies
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - Latency
+     - Note
+   * - synchronized slot strobe to first restored loop update
+     - 6 cycles, 7 at most
+     - the specification's limit is 7
+   * - NCO phase update with restore mux
+     - 1 cycle
+     - add and mux in one cycle
+   * - rotator
+     - 2 cycles
+     - four multipliers in two stages
+   * - SRAM read (request to wrapper output)
+     - 2 cycles
+     - macro at edge k, register at k+1
+   * - ring read (grant to ``rvalid``)
+     - 2 cycles
+     -
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - pad, east
+     - 8.333 ns (func, bist), 40 ns (shift)
+     - everything but the two below
+   * - ``adc_clk``
+     - pad, west
+     - 16.667 ns
+     - ADC capture registers and the FIFO's write side
+   * - ``spi_sclk``
+     - pad, north
+     - 40 ns
+     - SPI shift logic
+
+The three clocks are asynchronous to one another. Data crosses between them
+only in these places:
+
+- the ADC FIFO, with Gray pointers through ``sync_2ff`` both ways and words
+  read only after their pointer has crossed,
+- the SPI handshake, a request level and an acknowledge level through
+  ``sync_2ff``, beside holding registers that are stable while they are read,
+- the three strobes and the BIST start pin, through ``sync_2ff`` and a rising
+  edge detector,
+- the resets.
+
+SPI handshake
+-------------
+
+After the address of a read, or after the data of a write, the SPI side
+copies command, address and data into holding registers and raises a request
+flop that ``spi_cs_n`` high clears asynchronously. The core samples the
+holding registers only on the synchronized rise of the request, performs the
+access, puts read data into a held register and sets the acknowledge. The
+acknowledge falls once the access is complete and the synchronized request
+is low. A level is used rather than the falling edge because a write's
+request can fall before a long access completes. On a read the SPI side loads
+its shift register from the held data at the rising edge that launches data
+bit 31, if its synchronized acknowledge is 1, and loads all ones otherwise.
+
+The budget for a read at 25 MHz is set by the 8 dummy bits. The request rises
+at SCLK rising edge 24 of the frame. The acknowledge must reach the SPI side's
+first synchronizer flop before edge 30, so that the second flop holds it when
+edge 32 loads the data. That leaves 6 x 40 = 240 ns. About 3 ns go to the
+request and acknowledge wires and the setup time, and up to four core cycles
+(33 ns) to the request's two-flop synchronizer, one metastable cycle included.
+This leaves 204 ns, so every host access must set the acknowledge within
+24 core cycles of the cycle in which the core sees the synchronized request,
+including any wait for a swap or for a sums write. A swap delays a state
+access by at most three cycles and a sums write delays a sums read by at most
+one, so at the planned pipeline depth the longest access takes about 12
+cycles.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a ``reset_sync`` in
+each domain that it feeds. The CTRL register adds two partial resets, and the
+SPI shift logic has a reset of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 48
+
+   * - Reset
+     - Source
+     - Logic held in reset
+   * - ``rst_core_n``
+     - ``rst_n``, synchronized to clk
+     - sequencer, SPI register file and handshake, MBIST
+   * - ``rst_dp_n``
+     - ``rst_n`` and not CTRL.dp_reset, synchronized to clk
+     - NCO, ring, search, lanes, tracking
+   * - ``rst_fe_n``
+     - ``rst_n`` and not CTRL.fe_reset, synchronized to clk
+     - front end, clk side (FIFO read side, decimator, ``samp_count``)
+   * - ``rst_adc_n``
+     - ``rst_n`` and not CTRL.fe_reset, synchronized to adc_clk
+     - front end, adc_clk side (capture registers, FIFO write side)
+   * - ``rst_spi_n``
+     - ``spi_cs_n`` high (``rst_n`` in test mode)
+     - SPI bit counter, shift registers, request, acknowledge synchronizer
+
+The spi_sclk domain has no reset synchronizer, because its clock runs only
+during a transfer and a synchronizer would eat the first two command bits.
+Its logic is cleared while ``spi_cs_n`` is high, and that release is timed as
+recovery against the first SCLK edge. The host keeps ``spi_cs_n`` high while
+``rst_n`` is low. The FIFO's two sides leave reset at different times, which
+is harmless because both pointers restart at zero and the read side only
+sees entries whose pointer has crossed.
+
+What each reset does at the ports, and when the first access after it is
+accepted, is given in the interface specification. No port accepts a transfer
+while the logic behind it is in reset.
+
+
+Modes, BIST and scan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 14 50
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - BIST enable
+     - Clocks timed
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - clk 8.333 ns, adc_clk 16.667 ns, spi_sclk 40 ns
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - as func
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - clk 40 ns drives every flop through the test clock muxes
+
+With ``test_mode`` high the clock muxes put clk on the adc_clk and spi_sclk
+domains, every reset synchronizer is bypassed to ``rst_n``, and the clock
+gates are held open. ``scan_en`` is used only by the scan flops that the flow
+inserts.
+
+Memory BIST
+-----------
+
+A BIST run starts from CTRL.bist_start or from the pin ``scan_in[0]`` while
+``test_mode`` is low. The pin is synchronized and its rising edge starts a
+run, but only after it has been seen low since reset or since test mode was
+left, so a pin left high cannot start a March by itself. A start while a run
+is busy is ignored.
+
+The kit's SRAM datasheet (section Operation Tables) forbids any access in
+the cycle before and after A_BIST_EN changes. The run therefore goes as
+follows:
+
+1. raise the hold, which forces A_MEN low in all nine wrappers and stalls
+   the ring schedule, search, tracking, swaps and host SRAM accesses,
+2. wait one idle cycle and set A_BIST_EN (one register for all nine),
+3. wait one idle cycle and run March C- on all nine macros in parallel from
+   one address counter, ``u_sums`` sitting out addresses 256 and above,
+4. clear A_BIST_MEN, wait, clear A_BIST_EN, wait, and drop the hold.
+
+The March is ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0) with all-zero
+and all-one words and all mask bits set, 10 operations per address. Reads
+are compared at the wrapper output and set one fail bit per SRAM. Done is
+sticky until the next start or reset, and fail is the OR of the fail bits.
+When the hold rises, the sequencer drops its active slot without a
+write-back or record. Afterwards the SRAM contents are lost and there is no
+active slot.
+
+Scan
+----
+
+Every flop is replaced by a scan flop after the floorplan, and four chains
+are stitched by location after global placement, balanced to within one flop
+(about 1,600 flops each at 6,500 flops). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at
+25 MHz on clk. Every flop in the library is rising-edge, so the shift hazard
+is skew between the clk tree and the trees behind the two clock muxes, and
+hold repair in shift mode covers it.
+
+
+Sizes and margins
+=================
+
+Capture window
+--------------
+
+A lane integrates the whole preamble, 256 chips at two samples per chip, or
+512 samples, at its own offset. The largest offset is 63 half-chips, so the
+window is 512 + 63 = 575 samples.
+
+Search time
+-----------
+
+Pass p holds hypotheses p·L .. p·L + L - 1 (L = ``LANES``) and streams
+512 + spread_p samples, where spread_p is the difference between its largest
+and smallest offset. With the overhead bound of 32 cycles per pass::
+
+    S(L) = Σ_p (512 + spread_p + o),   o <= 32
+
+At 16 lanes every pass covers four offsets (spread 3), so a search streams
+16 x 515 = 8,240 cycles (68.7 us) and takes at most 16 x 547 = 8,752 cycles
+(72.9 us).
+
+Decimation bounds
+-----------------
+
+Two bounds limit D, and both depend on ``LANES``.
+
+The search must end within the 200 us shortest slot, 24,000 cycles from the
+slot strobe's edge at the pin. The window starts at edge 5 and its 575
+samples arrive within 575 sample periods of 2D cycles. We budget one more
+sample period for the front end's latency. Then come the search and 16
+cycles of allowance: 3 to synchronize the strobe, 6 from edge 0 to edge 5
+with an SPI push, 4 from the last committed sample to the search start and 3
+from done to the interrupt pin. This gives::
+
+    search_cycles = 16 + 576 · 2D + S(L) <= 24,000
+    D_max(L)      = floor((23,984 - S(L)) / 1,152)
+
+The ring must keep the window while the search runs. The other
+2,048 - 575 = 1,473 positions take the samples that arrive during the search
+and the few cycles (8 allowed) before tracking takes over the protection.
+From then on tracking reads up to one sample per cycle while a new one
+arrives every 2D cycles, so the backlog only shrinks::
+
+    (S(L) + 8) / 2D <= 1,473
+    D_min(L)        = ceil((S(L) + 8) / 2,946)
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Passes
+     - Spread of a full pass
+     - S at o = 0
+     - S at o = 32
+     - D_min
+     - D_max
+   * - 8
+     - 32
+     - 1
+     - 16,416
+     - 17,440
+     - 6
+     - 5 (6 if o <= 20)
+   * - 12
+     - 22
+     - 2
+     - 11,306
+     - 12,010
+     - 5
+     - 10
+   * - 16
+     - 16
+     - 3
+     - 8,240
+     - 8,752
+     - 3
+     - 13
+   * - 20
+     - 13
+     - 4
+     - 6,707
+     - 7,123
+     - 3
+     - 14
+
+At 16 lanes D therefore runs from 3 to 13. At D = 13 a search ends
+16 + 14,976 + 8,752 = 23,744 cycles after the strobe, 256 cycles inside the
+limit, and at D = 14 it would take 24,896. At D = 3 the ring takes
+(8,752 + 8) / 6 = 1,460 samples during the search, 13 fewer than it has
+room for. At 8 lanes only D = 6 works, and only if the search keeps its pass
+overhead to 20 cycles.
+
+Ring write margin
+-----------------
+
+Writes get two of every four cycles, 60 MS/s of write bandwidth at 120 MHz.
+At D = 3 the samples arrive at 20 MS/s, a third of that, so the 2-entry write
+buffer never fills. The front end's FIFO is written at 60 MHz at most and read
+at 120 MHz, so it stays nearly empty.
+
+SRAM read path
+--------------
+
+The macros' clock-to-output at the slow corner (1.08 V, 125 °C) is 6.42 ns
+for the 512x64 macros, 6.38 ns for the 512x32 and 5.13 ns for the 256x32, at
+the lightest load and fastest clock slew in their Liberty tables. The budget
+of the tightest one, the 512x64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - clock period
+     - 8.333
+   * - clock-to-output, light load
+     - -6.42
+   * - 5% late derate on it
+     - -0.32
+   * - setup uncertainty
+     - -0.25
+   * - setup of the output register (data slew near 0.1 ns)
+     - -0.2
+   * - left for wire and local skew
+     - 1.14
+
+At 0.064 pF on A_DOUT, the most the macro allows, and a 0.2 ns clock slew,
+the clock-to-output grows to 6.61 ns and the margin shrinks to about 0.9 ns. The chip's skew limit of
+0.6 ns is therefore not enough here. The local skew between a macro's clock
+pin and its output register must stay under 0.5 ns, and the register sits at
+the macro's pins so that the wire takes the rest.
+
+Outline
+-------
+
+Utilization is standard-cell area after scan replacement plus macro area,
+over the whole core, the reserved square included, and 53% at RTL freeze fixes
+the outline::
+
+    core edge = sqrt((A_cells + A_macros) / 0.53)
+
+Before synthesis we estimate A_cells from 6,500 scan flops at about 65 um²
+and 26,500 other cells at about 12 um², 0.74 mm². With the macros' 0.969 mm²
+that gives a core of 3.22 mm², an edge of about 1.80 mm. The synthesized
+netlist replaces the estimate, and the floorplan script computes the edge from
+it at every run, rounded to 5 um.
+
+Each side of the die adds a 70 um seal ring offset, a 70 um bond pad, the
+180 um pad cell and a 40 um channel for the core ring and the Q-data wires,
+360 um in all, so the die is about 1.80 + 0.72 = 2.52 mm square.
+
+Pads
+----
+
+There are 48 signal pads and 20 supply pads, 17 on each side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal
+     - Core VDD, VSS
+     - IOVDD and IOVSS
+     - Total
+   * - west
+     - 14
+     - 1 + 1
+     - 1
+     - 17
+   * - south
+     - 12
+     - 2 + 2
+     - 1
+     - 17
+   * - east
+     - 14
+     - 1 + 1
+     - 1
+     - 17
+   * - north
+     - 8
+     - 1 + 1
+     - 7
+     - 17
+
+A side of a 2.52 mm die has 2,520 - 2 x 140 - 2 x 180 = 1,880 um between the
+corner cells, and 17 pads of 80 um take 1,360 um of it. The rest is pad
+filler.
+
+
+Floorplan
+=========
+
+The reserved square is the core's northeast 300 um x 300 um. It has no rows,
+cells, macros, fill cells or routing on Metal1 to Metal5, and only the
+TopMetal1 and TopMetal2 grid crosses it. Signals route on Metal1 to Metal5.
+
+The placement follows the data flow from the southwest corner:
+
+- The ADC pads fill most of the west and south sides. The 25 capture
+  registers and the FIFO's write side are clustered in the southwest corner,
+  with ``adc_clk`` on the west pad nearest it, so the adc_clk tree stays
+  small. The long pad wires fit the ADC budget, which has about 5 ns of setup
+  slack. Q-data wires from the south pads run in the channel between the pad
+  ring and the core.
+- The capture ring wraps the front end: ``u_ring0`` and ``u_ring1`` on the
+  south edge with pins north, ``u_ring2`` and ``u_ring3`` on the west edge,
+  rotated, with pins east.
+- The lanes fill the south-centre north of the ring banks, with ``u_sums`` on
+  the south edge east of ``u_ring1``. The broadcast pipeline runs through the
+  middle of the lane array.
+- Tracking and the NCO sit together in the centre-west, between the west ring
+  banks and the state SRAMs, because the carrier loop updates the NCO
+  continuously.
+- ``u_state0`` lies on the north edge with pins south, ``u_state1`` on the
+  east edge below the reserved square with pins west, and ``u_state2`` and
+  ``u_state3`` back to back in the upper interior with pins north and south.
+  The sequencer, SPI target and BIST controller fill the band between them
+  and the north edge.
+
+Every SRAM pin edge faces logic, with at least 40 um to the next macro, and
+macros sit flush with the core edge where they touch it. Long state buses get
+one register stage, which edge 4 of the swap allows for.
+
+
+Power grid
+==========
+
+A TopMetal1 and TopMetal2 core ring is joined to each core supply pad by wide
+straps. A TopMetal2 and TopMetal1 mesh covers the whole core, the reserved
+square included, with a tighter pitch over the lanes, and Metal1 follow-pin
+rails reach it through via stacks. The core supply pads sit nearest the lanes
+and away from the reserved corner.
+
+Each SRAM's supply pins (VDD!, VDDARRAY!, VSS!) are Metal4 bars that run
+upright in the macro's own frame. Over an unrotated macro, horizontal Metal5
+stripes cross them. Over a rotated macro (``u_ring2``, ``u_ring3``,
+``u_state1``) the bars run east to west, parallel to Metal5, so vertical
+TopMetal1 straps drop onto them through via stacks in a macro grid of their
+own. Metal5 straps stay out of the lane area, where the broadcast fan-out
+and the state buses need the tracks.
+
+The IR-drop limits are a percentage of the 1.2 V nominal core supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - At 1.25 x virus power
+     - At virus power
+   * - every cell, each rail
+     - 2% (24 mV)
+     - 1.6% (19.2 mV)
+   * - clock buffers and clock gates
+     - 1.5% (18 mV)
+     - 1.2% (14.4 mV)
+
+Static drop is linear in current, so sign-off checks the right-hand column at
+the virus power itself. The chip is one level, so the whole budget is its
+own, measured at the supply pins of the cells and macros. The clock-cell figure is read from sign-off's per-instance voltages by
+our own script.
+
+
+Clock tree
+==========
+
+The core clock enters on the east side and is buffered to a root near the
+core centre. Clusters hold at most 8 sinks, the kit's fanout limit, and the
+SRAM clock pins are leaves of the register tree, beside their output
+registers. From the clk pad to every register and SRAM clock pin at the slow
+corner, skew must stay within 0.6 ns and insertion delay within 3.5 ns, and
+our own script measures both. The adc_clk tree covers only the southwest
+cluster, and the spi_sclk tree only the SPI shift logic.
+
+
+Verification figures
+====================
+
+The testbench prints two figures, and the specification's limits bound the
+largest of each over all runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Figure
+     - Measured from, to
+     - Limit
+   * - ``search_cycles``
+     - slot strobe's edge at the pin to the rise of ``spi_irq`` for IRQ
+       bit 3 (only bit 3 enabled)
+     - 24,000
+   * - ``swap_cycles``
+     - ``SWAP_CYCLES[3:0]`` read after the swap
+     - 7
+
+One run uses the slowest decimation allowed at the chosen ``LANES`` and one
+the fastest, which must show no overrun. A run one step beyond D_min must
+report the overrun in the record and in IRQ bit 2.
+
+The virus run is the power workload. It lasts under 50,000 cycles with
+full-scale random samples, runs a search overlapped with catch-up tracking,
+makes two state swaps and keeps SPI reads in flight. Its activity drives the
+IR-drop analysis.
