@@ -1,0 +1,18 @@
+# rdm_chip for the implementation flow: functional clocks with the test pins left free
+
+# The flow reads a copy of this file from its results folder, where the
+# project's folder comes from the environment.
+set constraints_dir [file dirname [file normalize [info script]]]
+if { ![file exists [file join $constraints_dir rdm_chip_common.sdc]] } {
+  set constraints_dir [file join $::env(PROJECT_DIR) constraints]
+}
+source [file join $constraints_dir rdm_chip_common.sdc]
+
+# test_mode and scan_en stay free, so shift paths through the test clock
+# muxes are timed and get hold repair at the functional period. scan_in[0]
+# is also the asynchronous BIST start pin of the common constraints.
+set scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock clk -max 2.0 $scan_inputs
+set_input_delay -clock clk -min 0.0 $scan_inputs
+set_output_delay -clock clk -max 2.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]

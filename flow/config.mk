@@ -1,0 +1,75 @@
+# rdm_chip on IHP SG13G2, OpenROAD-flow-scripts design configuration
+
+export PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR     := $(PROJECT_DIR)/flow
+export RTL_DIR      ?= $(PROJECT_DIR)/rtl
+
+export DESIGN_NAME     = rdm_chip
+export DESIGN_NICKNAME = rdm_chip
+export PLATFORM        = ihp-sg13g2
+
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Synthesis
+export VERILOG_FILES = $(wildcard $(RTL_DIR)/rdm_pkg.sv) \
+                       $(filter-out $(RTL_DIR)/rdm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export SDC_FILE           = $(PROJECT_DIR)/constraints/rdm_chip_flow.sdc
+export FLOW_SDC           = $(SDC_FILE)
+
+# Pad cells must never serve as buffers, and the clock gates stay the wrappers' own
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Libraries at both corners, macros and pads included
+export ADDITIONAL_LEFS      = $(foreach c,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(c).lef)
+export ADDITIONAL_GDS       = $(foreach c,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(c).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach c,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach c,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach c,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+export CORNERS              = slow fast
+
+# Floorplan: the core edge follows from the synthesized area at this utilization
+export CORE_UTILIZATION_TARGET = 53
+export RESERVED_SQUARE         = 300
+export PAD_TO_CORE             = 40
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan_size.tcl
+export FOOTPRINT_TCL           = $(FLOW_DIR)/pads.tcl
+export MAKE_TRACKS             = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO        = 20 20
+export TAPCELL_TCL             = $(FLOW_DIR)/rows.tcl
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER       = Metal2
+export MAX_ROUTING_LAYER       = Metal5
+export DONT_BUFFER_PORTS       = 1
+
+# Placement
+export SCAN_CHAINS           = 4
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# Fill without decap
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+export SKIP_REPORT_METRICS = 1
