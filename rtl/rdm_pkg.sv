@@ -1,7 +1,7 @@
 // Shared sizes, register map and state field layout
 package rdm_pkg;
 
-  localparam int LANES = 16;
+  localparam int LANES = 8;
 
   // Search window and slot limits
   localparam int WINDOW_SAMPLES = 575;
