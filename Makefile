@@ -3,9 +3,8 @@ SHELL := /bin/bash
 BUILD ?= build
 JOBS ?= 8
 SIGNOFF_CFG := signoff/rdm_chip.toml
-RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all model cases bench mutants ci signoff clean
+.PHONY: all model cases bench function ci clean
 
 all: ci
 
@@ -20,10 +19,13 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
-	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+function:
+	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 include flow/Makefile.inc
+
+# What CI runs on every landing
+ci: model function flow-ci
 
 clean:
 	rm -rf $(BUILD)/*

@@ -69,8 +69,9 @@ Plan review
        plus search took 24,292 cycles, over 24,000, and the lower rate bound
        was misstated.
      - serious
-     - Bin-minor hypotheses, 575-sample window, D from 3 to 13 at 16 lanes,
-       both bounds as functions of ``LANES``, ``search_cycles`` from the
+     - Bin-minor hypotheses, 575-sample window, D from 3 to 13 at 16 lanes
+       (D = 6 at the 8 lanes that the cell count chose), both bounds as
+       functions of ``LANES``, ``search_cycles`` from the
        strobe at the pin.
      - the slowest-decimation search run, the fastest-decimation run, the
        beyond-the-bound run that must report the overrun

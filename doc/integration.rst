@@ -183,7 +183,7 @@ Bring-up
 3. If a memory test is wanted, run it now, because it destroys the SRAM
    contents (see below).
 4. Write DECIM and NSLOTS. D must lie within the specification's range for
-   the chip's lane count, 3 to 13 at 16 lanes.
+   the chip's lane count. The chip has 8 lanes, which allow D = 6 only.
 5. Write all eight STATE words of every slot from 0 to NSLOTS - 1. The state
    SRAMs are not cleared at power-up, so a slot left unwritten runs with
    random state and configuration. A slot that is not in use gets

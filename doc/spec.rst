@@ -14,10 +14,12 @@ one 128-bit measurement record that the host reads over SPI.
 
 The chip is built flat in IHP SG13G2 with its own pad ring, about 33,000
 standard cells and nine SRAMs, and its core runs at 120 MHz. The sizing
-parameter is ``LANES``, the number of correlator lanes. We plan 16, and
+parameter is ``LANES``, the number of correlator lanes. We planned 16, and
 anything from 8 to 20 is accepted. ``LANES`` is set once the first synthesis
 has counted cells, to the value that comes nearest 33,000 cells, and every
-bound below is given as a function of it.
+bound below is given as a function of it. The first synthesis counted about
+34,000 cells outside the lanes and about 1,500 in each lane, so ``LANES`` is
+8 (the runs record of that synthesis has the counts).
 
 What the host sees at the pins and registers (ports, SPI frame, register map,
 state layout, records and the outcome of colliding requests) is specified in
@@ -760,6 +762,13 @@ limit, and at D = 14 it would take 24,896. At D = 3 the ring takes
 (8,752 + 8) / 6 = 1,460 samples during the search, 13 fewer than it has
 room for. At 8 lanes only D = 6 works, and only if the search keeps its pass
 overhead to 20 cycles.
+
+The chip is built with 8 lanes. Its passes take 516 cycles (o = 3) and a
+search adds 26 cycles of start and collection, so S(8) = 32 x 516 + 26 =
+16,538 cycles. That gives D_max = floor((23,984 - 16,538) / 1,152) = 6 and
+D_min = ceil(16,546 / 2,946) = 6, so D = 6 (10 MS/s from a 60 MS/s ADC, 5
+Mchip/s) is the one decimation the chip supports. At D = 6 a search ends
+about 16 + 6,912 + 16,538 = 23,466 cycles after the strobe.
 
 Ring write margin
 -----------------

@@ -270,6 +270,56 @@ if { [llength $found] != 9 } {
   fail "[llength $found] of the nine SRAMs found: $found"
 }
 
+# Macro legality: inside the core, on the manufacturing grid, no overlap
+set grid_dbu [expr { round([$tech getManufacturingGrid]) }]
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    lappend illegal "[$inst getName] outside the core"
+  }
+  if { $grid_dbu > 0 && ([$box xMin] % $grid_dbu || [$box yMin] % $grid_dbu) } {
+    lappend illegal "[$inst getName] off the manufacturing grid"
+  }
+  foreach other $macros {
+    if { [string compare [$inst getName] [$other getName]] < 0 } {
+      set other_box [$other getBBox]
+      if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+           [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+        lappend illegal "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+}
+if { [llength $illegal] == 0 } {
+  pass "[llength $macros] macros inside the core, on grid, without overlap"
+} else {
+  fail "illegal macros: [lrange $illegal 0 5]"
+}
+
+# Every supply pin of every instance is on a supply net
+set unconnected {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ne "POWER" && $type ne "GROUND" } {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne $type } {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if { [llength $unconnected] == 0 } {
+  pass "$supply_pins supply pins on supply nets"
+} else {
+  fail "[llength $unconnected] supply pins unconnected: [lrange $unconnected 0 5]"
+}
+
 # SRAM supply pins: every bar of VDD!, VDDARRAY! and VSS! meets a via of the grid
 proc placed_box { inst box } {
   set master [$inst getMaster]

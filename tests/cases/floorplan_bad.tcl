@@ -31,4 +31,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# One standard cell with its VDD pin off the supply net
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isCore] } {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] eq "POWER" } {
+        $iterm disconnect
+        break
+      }
+    }
+    break
+  }
+}
+
+# The sums SRAM pushed into its neighbour
+foreach inst [$block getInsts] {
+  if { [regexp {u_sums[./]u_macro$} [$inst getName]] } {
+    foreach other [$block getInsts] {
+      if { [regexp {u_ring1[./]u_macro$} [$other getName]] } {
+        set box [$other getBBox]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr { [$box xMax] - 20 * $dbu }] [$box yMin]
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
 write_db $::env(BAD_ODB)

@@ -1,0 +1,2 @@
+# Supply pins of the buffers and resized cells that placement repair added
+global_connect
