@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow or one synthesis that decided something. Timing is
+at the slow corner (1.08 V, 125 C) in mode func with 5% OCV and 250 ps of setup
+uncertainty, from ``scripts/report_place_timing.tcl`` on the placed database
+(placement parasitics, ideal clocks). Hold before the clock tree is only
+indicative. Cells are the synthesized netlist's, pads and SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - GR overflow
+     - DRC
+     - Cells
+     - Core, utilization
+   * - r01
+     - 2316d1d
+     - 16
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 63,435
+     - 
+   * - r02
+     - 2316d1d
+     - 16
+     - detailed placement
+     - -10.17
+     - -3,765
+     - -0.52
+     - not run
+     - not run
+     - 63,435
+     - 1,924.8 um, 53.04%
+   * - r03
+     - 517e719
+     - 8
+     - detailed placement
+     - -10.75
+     - -4,448
+     - -0.49
+     - not run
+     - not run
+     - 49,795
+     - 1,814.9 um, 52.91%
+
+Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
+``r03_eight_lanes.rst``.
