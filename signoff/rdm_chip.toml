@@ -2,9 +2,13 @@ include = "signoff/rdm_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database to judge; -D stage=3_place looks at the placed design
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/rdm_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rdm_chip/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/rdm_chip/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/rdm_chip/base/6_final.gds"
 
 [[macro]]
@@ -64,3 +68,66 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 500
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["epoch_strobe", "frame_strobe", "slot_strobe"]
+to = ["u_core.u_sequencer.u_strobe_sync.meta"]
+reason = "slot, frame and epoch strobes are asynchronous pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_in[0]"]
+to = ["u_core.u_mbist.u_start_sync.meta"]
+reason = "the BIST start pin is asynchronous while test_mode is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_frontend.u_fifo.wr_gray", "u_core.u_frontend.u_fifo.wr_bin[3]", "u_core.u_frontend.u_fifo.rd_gray"]
+reason = "Gray-coded pointers of the ADC FIFO, each bit through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_frontend.overflow_toggle"]
+reason = "a toggle per dropped ADC sample, turned back into a pulse in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.req", "u_core.u_spi.ack"]
+reason = "four-phase request and acknowledge between spi_sclk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clkrst.u_adc_reset.stages", "u_core.u_clkrst.u_core_reset.stages", "u_core.u_clkrst.u_dp_reset.stages", "u_core.u_clkrst.u_fe_reset.stages"]
+reason = "the chip reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_spi.fe_reset"]
+reason = "the front-end reset bit resets the adc_clk domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_frontend.u_fifo.storage"]
+to = ["u_core.u_frontend.pop_data"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.hold_addr", "u_core.u_spi.hold_we", "u_core.u_spi.hold_wdata"]
+reason = "command, address and write data held on the SPI side, sampled on the synchronized request's rise"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.ack_data"]
+to = ["u_core.u_spi.shift_out"]
+reason = "read data held in the clk domain, loaded once the synchronized acknowledge is seen"
+
+# Scan chains that the flow stitches after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and chain stitching happen in the flow; scan_in[0] is also the BIST start pin"
