@@ -4,7 +4,7 @@ BUILD ?= build
 JOBS ?= 8
 SIGNOFF_CFG := signoff/rdm_chip.toml
 
-.PHONY: all model cases bench function ci clean
+.PHONY: all model cases bench function sim-bist-enable sim-bist-enable-bad ci clean
 
 all: ci
 
@@ -22,10 +22,22 @@ bench:
 function:
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# A_BIST_EN quiet cycles (review item R7) on RTL, with a checker bound into
+# rdm_core; the second target must see the check fail on a wrong expectation
+sim-bist-enable:
+	scripts/sim_bist_enable.sh
+
+sim-bist-enable-bad:
+	@if BIST_ENABLE_QUIET_AFTER=2 BUILD=$(BUILD)/bad scripts/sim_bist_enable.sh; then \
+	  echo "the A_BIST_EN check passed a wrong expectation"; exit 1; \
+	else \
+	  echo "the A_BIST_EN check failed on a wrong expectation, as it must"; \
+	fi
+
 include flow/Makefile.inc
 
 # What CI runs on every landing
-ci: model function flow-ci
+ci: model function sim-bist-enable sim-bist-enable-bad flow-ci
 
 clean:
 	rm -rf $(BUILD)/*

@@ -63,13 +63,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus_workload",
-      "+test=search_d13",
-      "+test=search_d3",
-      "+test=overrun_d2",
+      "+test=search_slowest",
+      "+test=search_fastest",
+      "+test=overrun",
       "+test=track_slots",
       "+test=strobes",
       "+test=spi",
       "+test=resets",
+      "+test=test_mode",
+      "+test=bist_collision",
       "+test=bist"
     ]
   },

@@ -4,16 +4,49 @@
 import argparse
 import math
 import os
+import re
 
 import rdm_model as m
 
 EXPECT_WORDS_HEAD = 16
 EXPECT_CHECKPOINTS = 24
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Search time budget and decimation bounds of the specification
+SEARCH_LIMIT = 24000
+SYNC_ALLOWANCE = 16
+RING_FREE = 2048 - m.WINDOW
+MAX_PASS_OVERHEAD = 32
+
+
+def package_lanes():
+    with open(os.path.join(ROOT, "rtl", "rdm_pkg.sv")) as package:
+        return int(re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", package.read()).group(1))
+
+
+def search_cycles(lanes, overhead):
+    total = 0
+    for first in range(0, m.HYPOTHESES, lanes):
+        last = min(first + lanes, m.HYPOTHESES) - 1
+        total += m.PREAMBLE_SAMPLES + (last >> 2) - (first >> 2) + overhead
+    return total
+
+
+def decimation_bounds(lanes):
+    """Fastest and slowest D, at the largest pass overhead that leaves one allowed."""
+    for overhead in range(MAX_PASS_OVERHEAD, -1, -1):
+        cycles = search_cycles(lanes, overhead)
+        fastest = -(-(cycles + 8) // (2 * RING_FREE))
+        slowest = (SEARCH_LIMIT - SYNC_ALLOWANCE - cycles) // (2 * (m.WINDOW + 1))
+        if fastest <= slowest:
+            return fastest, slowest, overhead
+    raise ValueError(f"no decimation meets both bounds at {lanes} lanes")
+
 
 class Case:
     def __init__(self, name, factor, adc_count, config, restored, code_offset, doppler_word, amplitude, noise,
-                 carrier_phase, noise_seed, searched):
+                 carrier_phase, noise_seed, searched, lead=0):
         self.name = name
         self.factor = factor
         self.adc_count = adc_count
@@ -26,6 +59,7 @@ class Case:
         self.carrier_phase = carrier_phase
         self.noise_seed = noise_seed
         self.searched = searched
+        self.lead = lead
 
 
 def aligned_phase(carrier_phase):
@@ -33,22 +67,24 @@ def aligned_phase(carrier_phase):
     return int(round(carrier_phase / (2.0 * math.pi) * 2**32)) & m.MASK32
 
 
-CASES = [
-    # Slowest decimation, search then tracking
-    Case("search_d13", 13, 16000, m.Config(pn_seed=0x0A5, kp_c=0, ki_c=4, kd=8, kr=12),
-         m.LoopState(f=0x0123_4567, nco_phase=0x4000_0000, code_rate=1 << 23), code_offset=37,
-         doppler_word=0x0123_4567 + 3 * m.HALF_CHIP + 0x1000, amplitude=500, noise=250,
-         carrier_phase=0.7, noise_seed=11, searched=True),
-    # Fastest decimation, search then tracking
-    Case("search_d3", 3, 12000, m.Config(pn_seed=0x1C3, kp_c=1, ki_c=5, kd=9, kr=13),
-         m.LoopState(f=0xFF80_0000, nco_phase=0, code_rate=1 << 23), code_offset=12,
-         doppler_word=(0xFF80_0000 - m.HALF_CHIP - 0x4000) & m.MASK32, amplitude=900, noise=400,
-         carrier_phase=-1.9, noise_seed=23, searched=True),
-    # Track-only first slot with a known good state, D = 4
-    Case("track_d4", 4, 20000, m.Config(pn_seed=0x133, search_enable=0, kp_c=0, ki_c=3, kd=8, kr=12),
-         None, code_offset=20, doppler_word=0x0040_0000, amplitude=700, noise=200,
-         carrier_phase=2.2, noise_seed=37, searched=False),
-]
+def make_cases(lanes):
+    fastest, slowest, _ = decimation_bounds(lanes)
+    return [
+        # Slowest decimation, search then tracking
+        Case("search_slowest", slowest, 16000, m.Config(pn_seed=0x0A5, kp_c=0, ki_c=4, kd=8, kr=12),
+             m.LoopState(f=0x0123_4567, nco_phase=0x4000_0000, code_rate=1 << 23), code_offset=37,
+             doppler_word=0x0123_4567 + 3 * m.HALF_CHIP + 0x1000, amplitude=500, noise=250,
+             carrier_phase=0.7, noise_seed=11, searched=True),
+        # Fastest decimation, window starting at sample 203 so that it is not group aligned
+        Case("search_fastest", fastest, 20000, m.Config(pn_seed=0x1C3, kp_c=1, ki_c=5, kd=9, kr=13),
+             m.LoopState(f=0xFF80_0000, nco_phase=0, code_rate=1 << 23), code_offset=58,
+             doppler_word=(0xFF80_0000 - 3 * m.HALF_CHIP - 0x4000) & m.MASK32, amplitude=900, noise=400,
+             carrier_phase=-1.9, noise_seed=23, searched=True, lead=203),
+        # Track-only first slot, starting on a block boundary, D = 4
+        Case("track_d4", 4, 20000, m.Config(pn_seed=0x133, search_enable=0, kp_c=0, ki_c=3, kd=8, kr=12),
+             None, code_offset=128, doppler_word=0x0040_0000, amplitude=700, noise=200,
+             carrier_phase=2.2, noise_seed=37, searched=False),
+    ]
 
 
 def doppler_cycles(word):
@@ -56,10 +92,10 @@ def doppler_cycles(word):
 
 
 def build(case):
-    adc = m.adc_signal(case.adc_count, case.factor, case.config.pn_seed, case.code_offset,
+    adc = m.adc_signal(case.adc_count, case.factor, case.config.pn_seed, case.code_offset + case.lead,
                        doppler_cycles(case.doppler_word), case.amplitude, case.noise,
                        case.carrier_phase, case.noise_seed)
-    decimated = m.decimate(adc, case.factor)
+    decimated = m.decimate(adc, case.factor)[case.lead:]
 
     restored = case.restored
     if restored is None:
@@ -88,7 +124,7 @@ def write_case(folder, case):
     g0, g1, g2 = restored.groups()
     words = [case.factor, restored.f, restored.nco_phase, restored.code_start, restored.code_rate,
              g2 & m.MASK32, g2 >> 32, case.config.word(),
-             peak_hyp if case.searched else m.MASK32, peak_val, len(checkpoints), len(adc)]
+             peak_hyp if case.searched else m.MASK32, peak_val, len(checkpoints), len(adc), case.lead]
     words += [0] * (EXPECT_WORDS_HEAD - len(words))
     words += sums
     words += [m.pack_sample(i, q) for i, q in decimated[:m.WINDOW]]
@@ -108,12 +144,15 @@ def write_case(folder, case):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("out", nargs="?", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--lanes", type=int, default=None)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    for case in CASES:
+    lanes = args.lanes or package_lanes()
+    fastest, slowest, overhead = decimation_bounds(lanes)
+    print(f"{lanes} lanes: D from {fastest} to {slowest} with at most {overhead} cycles of overhead per pass")
+    for case in make_cases(lanes):
         peak_hyp, peak_val, checkpoints = write_case(args.out, case)
         locked = checkpoints[-1].locked if checkpoints else 0
         print(f"{case.name}: D={case.factor} peak hyp {peak_hyp} (offset {peak_hyp >> 2}, bin {peak_hyp & 3}) "

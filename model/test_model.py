@@ -6,6 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases
 import rdm_model as m
 
 
@@ -95,6 +96,17 @@ def test_tracking_holds_a_clean_signal():
     assert len(checkpoints) >= 14
     assert checkpoints[-1].locked == 1
     assert abs(m.wrap(checkpoints[-1].code_start, 32) + (20 << 23)) < 1 << 20
+
+
+def test_decimation_bounds():
+    # The specification's table of search time and decimation bounds
+    assert gen_cases.search_cycles(16, 0) == 8240
+    assert gen_cases.search_cycles(8, 0) == 16416
+    assert gen_cases.search_cycles(12, 32) == 12010
+    assert gen_cases.decimation_bounds(16) == (3, 13, 32)
+    assert gen_cases.decimation_bounds(12) == (5, 10, 32)
+    assert gen_cases.decimation_bounds(20) == (3, 14, 32)
+    assert gen_cases.decimation_bounds(8) == (6, 6, 20)
 
 
 if __name__ == "__main__":
