@@ -18,6 +18,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export ABC_AREA           = 1
+# Booth multipliers for the rotator. The adders keep the Kogge-Stone map,
+# because area mapping turns the default carry chains into ripple chains
+# that miss the cycle.
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export REMOVE_ABC_BUFFERS = 1
 export SDC_FILE           = $(PROJECT_DIR)/constraints/rdm_chip_flow.sdc
 export FLOW_SDC           = $(SDC_FILE)

@@ -143,6 +143,7 @@ module rdm_core (
 
   // BIST
   logic         hold;
+  logic [2:0]   hold_copy;
   logic         bist_en;
   logic         bist_men;
   logic         bist_wen;
@@ -210,7 +211,7 @@ module rdm_core (
   rdm_ring u_ring (
     .clk          (clk),
     .rst_n        (rst_dp_n),
-    .hold         (hold),
+    .hold         (hold_copy[0]),
     .wr_valid     (samp_valid),
     .wr_data      ({samp_q, samp_i}),
     .wr_index     (wr_index),
@@ -239,7 +240,7 @@ module rdm_core (
   rdm_search u_search (
     .clk          (clk),
     .rst_n        (rst_dp_n),
-    .hold         (hold),
+    .hold         (hold_copy[1]),
     .test_mode    (test_mode),
     .start        (search_start),
     .abort        (search_abort),
@@ -326,7 +327,8 @@ module rdm_core (
   rdm_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (rst_core_n),
-    .hold              (hold),
+    .hold              (hold_copy[2]),
+    .test_mode         (test_mode),
     .slot_strobe       (slot_strobe),
     .frame_strobe      (frame_strobe),
     .epoch_strobe      (epoch_strobe),
@@ -438,6 +440,7 @@ module rdm_core (
     .start_spi  (bist_start),
     .start_pin  (scan_in[0]),
     .hold       (hold),
+    .hold_copy  (hold_copy),
     .bist_en    (bist_en),
     .bist_men   (bist_men),
     .bist_wen   (bist_wen),

@@ -10,6 +10,7 @@ module rdm_mbist (
   input  logic        start_spi,
   input  logic        start_pin,
   output logic        hold,
+  output logic [2:0]  hold_copy,
   output logic        bist_en,
   output logic        bist_men,
   output logic        bist_wen,
@@ -201,6 +202,21 @@ module rdm_mbist (
 
   assign busy = (state != S_IDLE);
 
+  // Hold copies for the ring, the search and the sequencer. Each one feeds
+  // its own unit's stall logic, so no single flop drives the whole core.
+  // keep stops synthesis from merging the copies.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_hold_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        hold_copy[copy] <= 1'b0;
+      else if (state == S_IDLE)
+        hold_copy[copy] <= start;
+      else if (state == S_RELEASE)
+        hold_copy[copy] <= 1'b0;
+    end
+  end
+
   // Read compare, aligned with the wrapper output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,12 +230,14 @@ module rdm_mbist (
     end
   end
 
+  // The background bit selects between two reductions of each word, so it
+  // drives nine multiplexers and not every compare gate.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      mismatch[i] = state_dout[i] != {64{check_value[2]}};
-      mismatch[4 + i] = ring_dout[i] != {32{check_value[2]}};
+      mismatch[i] = check_value[2] ? !(&state_dout[i]) : (|state_dout[i]);
+      mismatch[4 + i] = check_value[2] ? !(&ring_dout[i]) : (|ring_dout[i]);
     end
-    mismatch[8] = !check_upper[2] && (sums_dout != {32{check_value[2]}});
+    mismatch[8] = !check_upper[2] && (check_value[2] ? !(&sums_dout) : (|sums_dout));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

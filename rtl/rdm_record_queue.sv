@@ -1,7 +1,8 @@
-// Four-entry queue of 128-bit measurement records
+// Four-entry queue of 128-bit measurement records, one clock gate per entry
 module rdm_record_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         push,
   input  logic [127:0] push_data,
   input  logic         pop,
@@ -11,11 +12,11 @@ module rdm_record_queue (
   output logic         dropped
 );
 
-  logic [127:0] entries [4];
   logic [1:0]   read_ptr;
   logic [1:0]   write_ptr;
   logic         do_pop;
   logic         do_push;
+  logic [127:0] words [4];
 
   // A pop frees its entry in the same cycle, so a full queue still takes
   // a record that arrives with the read of RECORD3.
@@ -42,12 +43,26 @@ module rdm_record_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (do_push) begin
-      entries[write_ptr] <= push_data;
+  // Entries are written only through their gated clocks, so they need no
+  // enable multiplexers.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (do_push && (write_ptr == entry[1:0])),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= push_data;
     end
+
+    assign words[entry] = word;
   end
 
-  assign head = (count == 3'd0) ? '0 : entries[read_ptr];
+  assign head = (count == 3'd0) ? '0 : words[read_ptr];
 
 endmodule

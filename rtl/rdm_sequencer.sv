@@ -10,6 +10,7 @@ module rdm_sequencer
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold,
+  input  logic        test_mode,
   input  logic        slot_strobe,
   input  logic        frame_strobe,
   input  logic        epoch_strobe,
@@ -289,7 +290,19 @@ module rdm_sequencer
     end
   end
 
-  assign track_restore = (swap_state == SW_RESTORE) & ~stop_all;
+  // The restore pulse starts at a flop of its own, kept apart from the swap
+  // state, because it loads every loop register in the tracking unit. A hold
+  // that rises in the restore cycle itself still restores, but the freeze
+  // keeps the loops idle and the swap figure is dropped as for any stopped
+  // swap.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_restore <= 1'b0;
+    end else begin
+      track_restore <= (swap_state == SW_CAPTURE) & ~stop_all;
+    end
+  end
 
   // State SRAM port: an issued host access, then write-back, then read
   assign request_writeback = ~stop_all & ~host_issue &
@@ -359,12 +372,17 @@ module rdm_sequencer
     end
   end
 
-  // Restore words, registered beside the units at edge 4
+  // Restore words, registered beside the units at edge 4. The tracking unit
+  // takes the loop groups only in the restore cycle, so their registers
+  // follow the SRAM outputs freely. The configuration group and the
+  // frequency estimate are used for the whole slot and load only here.
   always_ff @(posedge clk) begin
+    restore_group[1] <= st_dout[GROUP_MACRO[2 +: 2]];
+    restore_group[2] <= st_dout[GROUP_MACRO[4 +: 2]];
+    restore_group[0][31:0] <= st_dout[GROUP_MACRO[0 +: 2]][31:0];
     if (swap_state == SW_CAPTURE) begin
-      for (int g = 0; g < 4; g++) begin
-        restore_group[g] <= st_dout[GROUP_MACRO[2 * g +: 2]];
-      end
+      restore_group[0][63:32] <= st_dout[GROUP_MACRO[0 +: 2]][63:32];
+      restore_group[3] <= st_dout[GROUP_MACRO[6 +: 2]];
     end
   end
 
@@ -489,6 +507,8 @@ module rdm_sequencer
       if (slot_accept) begin
         swap_timing <= 1'b1;
         swap_count <= 4'd1;
+      end else if (stop_all) begin
+        swap_timing <= 1'b0;
       end else if (swap_timing) begin
         if (loops_live) begin
           swap_timing <= 1'b0;
@@ -548,6 +568,7 @@ module rdm_sequencer
   rdm_record_queue u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .push      (record_push),
     .push_data (record),
     .pop       (record_pop),

@@ -1,13 +1,16 @@
 // Early, prompt and late tracking with a Costas carrier loop and a delay-lock
 // code loop, run in sample time over the capture ring from window sample 0.
-// Samples are fed one per cycle through the carrier NCO while the code NCO
-// picks the three chips. At every 64-chip block end the feed stops, the loops
-// update over five cycles and the saved state (the checkpoint) is replaced in
-// one cycle, so a freeze always leaves the state after a whole block.
+// Samples go one per cycle at most through a registered hand-off into the
+// carrier NCO while the code NCO picks the three chips. At every 64-chip
+// block end the feed stops and the loops update over nine steps through one
+// shifter and one adder, and the checkpoint registers all change in the last
+// step, so a freeze always leaves the state after a whole block.
 module rdm_track (
   input  logic         clk,
   input  logic         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         hold,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         test_mode,
 
   input  logic         restore,
@@ -30,7 +33,9 @@ module rdm_track (
   output logic         nco_in_valid,
   output logic [15:0]  nco_in_i,
   output logic [15:0]  nco_in_q,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         nco_out_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]  nco_out_i,
   input  logic [15:0]  nco_out_q,
 
@@ -51,18 +56,14 @@ module rdm_track (
   output logic         loops_live
 );
 
-  localparam logic [31:0] HALF_CHIP = 32'h0080_0000;
+  localparam int STEPS = 9;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT_CODE,
     RUN,
     DRAIN,
-    LOOP_ABS,
-    LOOP_MAG,
-    LOOP_ERR,
-    LOOP_STEP,
-    LOOP_COMMIT
+    LOOP
   } state_t;
 
   state_t state;
@@ -83,9 +84,13 @@ module rdm_track (
   logic [3:0]  kd;
   logic [3:0]  kr;
 
+  // Boundary registers
+  logic        stop;
+
   // Code register
   logic         correlator_clk;
   logic         correlator_enable;
+  logic         code_clk;
   logic         fill_active;
   logic [7:0]   fill_count;
   logic         code_chip;
@@ -95,11 +100,13 @@ module rdm_track (
   logic [9:0]   fetch_group;
   logic [9:0]   commit_distance;
   logic         group_committed;
-  logic         fetch_taken;
   logic         fetch_return;
   logic [1:0]   credits;
   logic [1:0]   in_flight;
-  logic [127:0] group_buffer [2];
+  logic [1:0]   buffer_clk;
+  logic [1:0]   buffer_load;
+  logic [127:0] group_even;
+  logic [127:0] group_odd;
   logic         buffer_write;
   logic         buffer_read;
   logic [1:0]   buffer_count;
@@ -116,14 +123,16 @@ module rdm_track (
   logic         early_chip;
   logic         prompt_chip;
   logic         late_chip;
-  logic [2:0]   pipe_valid;
-  logic [2:0]   pipe_last;
-  logic [2:0]   pipe_early;
-  logic [2:0]   pipe_prompt;
-  logic [2:0]   pipe_late;
+  logic [3:0]   pipe_valid;
+  logic [3:0]   pipe_last;
+  logic [3:0]   pipe_early;
+  logic [3:0]   pipe_prompt;
+  logic [3:0]   pipe_late;
 
   // Correlators
   logic               accumulate;
+  logic               block_done;
+  logic               clear;
   logic signed [23:0] early_i;
   logic signed [23:0] early_q;
   logic signed [23:0] prompt_i;
@@ -132,28 +141,35 @@ module rdm_track (
   logic signed [23:0] late_q;
 
   // Loop update
-  logic [23:0]        abs_early_i;
-  logic [23:0]        abs_early_q;
-  logic [23:0]        abs_late_i;
-  logic [23:0]        abs_late_q;
-  logic signed [23:0] carrier_error;
-  logic               lock_ok;
+  logic [STEPS-1:0]   step;
+  logic [23:0]        abs_a;
+  logic [23:0]        abs_b;
+  logic [23:0]        negate_a_in;
+  logic [23:0]        negate_b_in;
+  logic               negate_a;
+  logic               negate_b;
+  logic [23:0]        negate_a_out;
+  logic [23:0]        negate_b_out;
   logic [24:0]        mag_early;
   logic [24:0]        mag_late;
-  logic [31:0]        freq_next;
+  logic signed [23:0] carrier_error;
   logic signed [25:0] code_error;
-  logic signed [31:0] carrier_error_wide;
-  logic signed [31:0] code_error_wide;
-  logic signed [31:0] correction;
-  logic signed [31:0] freq_step;
-  logic signed [31:0] nco_step;
-  logic signed [31:0] rate_step;
-  logic signed [31:0] correction_q;
-  logic signed [31:0] rate_step_q;
+  logic               lock_ok;
   logic [15:0]        lock_count_next;
-  logic [31:0]        search_code_start;
-  logic [8:0]         bin_offset;
-  logic [31:0]        search_freq;
+  logic signed [31:0] shift_in;
+  logic [3:0]         shift_amount;
+  logic signed [31:0] shift_q;
+  logic [31:0]        sum_operand;
+  logic [31:0]        operand_q;
+  logic [31:0]        sum;
+  logic [31:0]        freq_next;
+  logic [31:0]        code_start_next;
+
+  // Search result at start
+  logic [8:0]  bin_offset;
+  logic [8:0]  search_start_top;
+  logic [31:0] search_code_start;
+  logic [31:0] search_freq;
 
   // Restore into the NCO in the same cycle
   assign nco_restore        = restore;
@@ -166,7 +182,17 @@ module rdm_track (
       loops_live <= restore;
   end
 
-  // Correlator clock gate
+  // The freeze comes from the sequencer's strobe decode, so it is taken one
+  // cycle late. A block that commits in that cycle still commits whole,
+  // before the write-back and the record read the checkpoint.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stop <= 1'b0;
+    else
+      stop <= freeze;
+  end
+
+  // Clock gates
   assign correlator_enable = restore || start || fill_active || (state != IDLE);
 
   clock_gate u_correlator_gate (
@@ -175,6 +201,22 @@ module rdm_track (
     .test_enable (test_mode),
     .gclk        (correlator_clk)
   );
+
+  clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (fill_active),
+    .test_enable (test_mode),
+    .gclk        (code_clk)
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_load[b]),
+      .test_enable (test_mode),
+      .gclk        (buffer_clk[b])
+    );
+  end
 
   // Code register fill after restore
   rdm_pn_gen u_code_gen (
@@ -201,9 +243,8 @@ module rdm_track (
   end
 
   // Chip t of the code ends up in bit t after 256 shifts
-  always_ff @(posedge correlator_clk) begin
-    if (fill_active)
-      code_chips <= {code_chip, code_chips[255:1]};
+  always_ff @(posedge code_clk) begin
+    code_chips <= {code_chip, code_chips[255:1]};
   end
 
   // Ring fetch
@@ -212,10 +253,20 @@ module rdm_track (
   // groups is a full ring and not a reader ahead of the writer.
   assign commit_distance = commit_index[11:2] - fetch_group;
   assign group_committed = (commit_distance != 10'd0) && (commit_distance <= 10'd512);
-  assign tr_req = (state != IDLE) && !hold && !freeze && !restore && (credits != 2'd0) && group_committed;
   assign tr_group = fetch_group;
-  assign fetch_taken = tr_req && tr_grant;
   assign fetch_return = tr_rvalid && (in_flight != 2'd0);
+
+  // The request is a register, so the ring's grant does not wait for the
+  // credit and distance logic. It can be one cycle stale after a grant,
+  // but the next tracking phase is four cycles away by then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tr_req <= 1'b0;
+    else if (restore || start || stop || freeze)
+      tr_req <= 1'b0;
+    else
+      tr_req <= (state != IDLE) && !tr_grant && (credits != 2'd0) && group_committed;
+  end
 
   // A read still in flight at a restore or start is forgotten, and its data
   // is dropped, so it can never land in the buffer of the new run.
@@ -225,42 +276,32 @@ module rdm_track (
     else if (restore || start)
       in_flight <= '0;
     else
-      in_flight <= in_flight + {1'b0, fetch_taken} - {1'b0, fetch_return};
+      in_flight <= in_flight + {1'b0, tr_grant} - {1'b0, fetch_return};
   end
 
-  always_ff @(posedge correlator_clk) begin
-    if (fetch_return && (state != IDLE))
-      group_buffer[buffer_write] <= tr_rdata;
+  assign buffer_load[0] = fetch_return && !buffer_write;
+  assign buffer_load[1] = fetch_return && buffer_write;
+
+  always_ff @(posedge buffer_clk[0]) begin
+    group_even <= tr_rdata;
+  end
+
+  always_ff @(posedge buffer_clk[1]) begin
+    group_odd <= tr_rdata;
   end
 
   // Sample feed
-  assign feed = (state == RUN) && (buffer_count != 2'd0) && !freeze && !restore;
+  // A restore always comes five cycles after the freeze that stopped the
+  // feed, so the feed does not wait for it.
+  assign feed = (state == RUN) && (buffer_count != 2'd0) && !stop;
   assign pop = feed && (track_index[1:0] == 2'd3);
-  assign feed_group = group_buffer[buffer_read];
+  assign feed_group = buffer_read ? group_odd : group_even;
   assign feed_sample = feed_group[32 * track_index[1:0] +: 32];
-
-  assign nco_in_valid = feed;
-  assign nco_in_i = feed_sample[15:0];
-  assign nco_in_q = feed_sample[31:16];
 
   assign code_phase_next = code_phase + code_rate;
   assign block_end = (code_phase_next[31:30] != code_phase[31:30]);
-  assign early_index = 8'((code_phase + HALF_CHIP) >> 24);
-  assign late_index = 8'((code_phase - HALF_CHIP) >> 24);
-
-  // Chips wait in step with the NCO's three-cycle latency
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pipe_valid <= '0;
-      pipe_last  <= '0;
-    end else if (freeze || restore) begin
-      pipe_valid <= '0;
-      pipe_last  <= '0;
-    end else begin
-      pipe_valid <= {pipe_valid[1:0], feed};
-      pipe_last  <= {pipe_last[1:0], feed && block_end};
-    end
-  end
+  assign early_index = code_phase[31:24] + {7'd0, code_phase[23]};
+  assign late_index = code_phase[31:24] - {7'd0, ~code_phase[23]};
 
   // The prompt chip is the early chip in the first half of a chip and the
   // late chip in the second, so two table reads cover all three.
@@ -268,14 +309,52 @@ module rdm_track (
   assign late_chip = code_chips[late_index];
   assign prompt_chip = code_phase[23] ? late_chip : early_chip;
 
-  always_ff @(posedge clk) begin
-    pipe_early  <= {pipe_early[1:0], early_chip};
-    pipe_prompt <= {pipe_prompt[1:0], prompt_chip};
-    pipe_late   <= {pipe_late[1:0], late_chip};
+  // Registered hand-off to the NCO, whose output follows three cycles later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      nco_in_valid <= 1'b0;
+    else
+      nco_in_valid <= feed;
   end
 
-  // Early, prompt and late correlators, chip 1 subtracts
-  assign accumulate = nco_out_valid && pipe_valid[2] && ((state == RUN) || (state == DRAIN));
+  always_ff @(posedge clk) begin
+    if (feed) begin
+      nco_in_i <= feed_sample[15:0];
+      nco_in_q <= feed_sample[31:16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid <= '0;
+      pipe_last  <= '0;
+    end else if (stop || restore) begin
+      pipe_valid <= '0;
+      pipe_last  <= '0;
+    end else begin
+      pipe_valid <= {pipe_valid[2:0], feed};
+      pipe_last  <= {pipe_last[2:0], feed && block_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_early  <= {pipe_early[2:0], early_chip};
+    pipe_prompt <= {pipe_prompt[2:0], prompt_chip};
+    pipe_late   <= {pipe_late[2:0], late_chip};
+  end
+
+  // Early, prompt and late correlators, chip 1 subtracts. Every fed sample
+  // leaves the NCO exactly when its pipe stage does, so the pipe alone
+  // qualifies the sum.
+  assign accumulate = pipe_valid[3];
+  assign block_done = pipe_valid[3] && pipe_last[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clear <= 1'b0;
+    else
+      clear <= restore || start || step[2];
+  end
 
   always_ff @(posedge correlator_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,7 +364,7 @@ module rdm_track (
       prompt_q <= '0;
       late_i   <= '0;
       late_q   <= '0;
-    end else if (restore || start || (state == LOOP_ABS)) begin
+    end else if (clear) begin
       early_i  <= '0;
       early_q  <= '0;
       prompt_i <= '0;
@@ -293,53 +372,130 @@ module rdm_track (
       late_i   <= '0;
       late_q   <= '0;
     end else if (accumulate) begin
-      early_i  <= add_chip(early_i, nco_out_i, pipe_early[2]);
-      early_q  <= add_chip(early_q, nco_out_q, pipe_early[2]);
-      prompt_i <= add_chip(prompt_i, nco_out_i, pipe_prompt[2]);
-      prompt_q <= add_chip(prompt_q, nco_out_q, pipe_prompt[2]);
-      late_i   <= add_chip(late_i, nco_out_i, pipe_late[2]);
-      late_q   <= add_chip(late_q, nco_out_q, pipe_late[2]);
+      early_i  <= add_chip(early_i, nco_out_i, pipe_early[3]);
+      early_q  <= add_chip(early_q, nco_out_q, pipe_early[3]);
+      prompt_i <= add_chip(prompt_i, nco_out_i, pipe_prompt[3]);
+      prompt_q <= add_chip(prompt_q, nco_out_q, pipe_prompt[3]);
+      late_i   <= add_chip(late_i, nco_out_i, pipe_late[3]);
+      late_q   <= add_chip(late_q, nco_out_q, pipe_late[3]);
     end
   end
 
-  // Loop update pipeline
-  assign carrier_error_wide = 32'(carrier_error);
-  assign code_error_wide = 32'(code_error);
-  assign correction = (code_error_wide <<< 8) >>> kd;
-  assign freq_step = carrier_error_wide >>> ki_c;
-  assign nco_step = carrier_error_wide >>> kp_c;
-  assign rate_step = code_error_wide >>> kr;
-  assign lock_count_next = !lock_ok ? 16'd0 : (lock_count == 16'hFFFF) ? lock_count : lock_count + 16'd1;
+  // Loop update steps
+  // 0: |E_i|, |E_q|
+  // 1: mag(E); |L_i|, |L_q|
+  // 2: mag(L); |P_i|, carrier error
+  // 3: code error; |P_q|; shift by ki_c
+  // 4: lock test; new f; shift by kp_c
+  // 5: NCO frequency; shift by kd
+  // 6: code phase
+  // 7: new code start; shift by kr
+  // 8: code rate and commit of the checkpoint
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      step <= '0;
+    else if (stop || restore)
+      step <= '0;
+    else
+      step <= {step[STEPS-2:0], (state == DRAIN) && block_done};
+  end
+
+  // Two conditional negators serve every absolute value
+  always_comb begin
+    negate_a_in = early_i;
+    negate_b_in = early_q;
+    if (step[1]) begin
+      negate_a_in = late_i;
+      negate_b_in = late_q;
+    end else if (step[2]) begin
+      negate_a_in = prompt_i;
+      negate_b_in = prompt_q;
+    end else if (step[3]) begin
+      negate_b_in = carrier_error;
+    end
+  end
+
+  assign negate_a = negate_a_in[23];
+  assign negate_b = step[2] ? prompt_i[23] : negate_b_in[23];
+  assign negate_a_out = negate_a ? -negate_a_in : negate_a_in;
+  assign negate_b_out = negate_b ? -negate_b_in : negate_b_in;
+
+  // One shifter and one adder for the 32-bit loop state
+  always_comb begin
+    shift_in = 32'(carrier_error);
+    shift_amount = ki_c;
+    if (step[4]) begin
+      shift_amount = kp_c;
+    end else if (step[5]) begin
+      shift_in = 32'(code_error) <<< 8;
+      shift_amount = kd;
+    end else if (step[7]) begin
+      shift_in = 32'(code_error);
+      shift_amount = kr;
+    end
+  end
+
+  // The adder's first operand is chosen a step ahead and registered, so the
+  // carry chain starts at a flop and not behind the step decode.
+  always_comb begin
+    sum_operand = code_rate;
+    if (step[3])
+      sum_operand = freq_int;
+    else if (step[4])
+      sum_operand = sum;
+    else if (step[5])
+      sum_operand = code_phase;
+    else if (step[6])
+      sum_operand = code_start;
+  end
 
   always_ff @(posedge correlator_clk) begin
-    if (state == LOOP_ABS) begin
-      abs_early_i   <= absolute(early_i);
-      abs_early_q   <= absolute(early_q);
-      abs_late_i    <= absolute(late_i);
-      abs_late_q    <= absolute(late_q);
-      carrier_error <= prompt_i[23] ? -prompt_q : prompt_q;
-      lock_ok       <= {1'b0, absolute(prompt_i)} > {absolute(prompt_q), 1'b0};
-    end
+    operand_q <= sum_operand;
+  end
 
-    if (state == LOOP_MAG) begin
-      mag_early <= magnitude(abs_early_i, abs_early_q);
-      mag_late  <= magnitude(abs_late_i, abs_late_q);
-      freq_next <= freq_int + freq_step;
-    end
+  assign sum = operand_q + shift_q;
 
-    if (state == LOOP_ERR)
+  always_ff @(posedge correlator_clk) begin
+    if (step[0] || step[1] || step[2]) begin
+      abs_a <= negate_a_out;
+    end
+    if (step[0] || step[1] || step[3]) begin
+      abs_b <= negate_b_out;
+    end
+    if (step[1]) begin
+      mag_early <= magnitude(abs_a, abs_b);
+    end
+    if (step[2]) begin
+      mag_late      <= magnitude(abs_a, abs_b);
+      carrier_error <= negate_b_out;
+    end
+    if (step[3]) begin
       code_error <= $signed({1'b0, mag_early}) - $signed({1'b0, mag_late});
-
-    if (state == LOOP_STEP) begin
-      correction_q <= correction;
-      rate_step_q  <= rate_step;
+    end
+    if (step[4]) begin
+      lock_ok   <= {1'b0, abs_a} > {abs_b, 1'b0};
+      freq_next <= sum;
+    end
+    if (step[7]) begin
+      code_start_next <= sum;
+    end
+    if (step[3] || step[4] || step[5] || step[7]) begin
+      shift_q <= shift_in >>> shift_amount;
     end
   end
 
+  assign lock_count_next = !lock_ok ? 16'd0 : (lock_count == 16'hFFFF) ? lock_count : lock_count + 16'd1;
+
   // Search result at start
-  assign search_code_start = {9'd0 - {3'd0, peak_hyp[7:2]}, 23'd0};
   assign bin_offset = {6'd0, peak_hyp[1:0], 1'b0} - 9'd3;
-  assign search_freq = freq_int + {bin_offset, 23'd0};
+  assign search_start_top = 9'd0 - {3'd0, peak_hyp[7:2]};
+
+  // Both values follow their inputs every cycle, so the start pulse only
+  // selects registers. The peak and f are steady for many cycles before it.
+  always_ff @(posedge clk) begin
+    search_code_start <= {search_start_top, 23'd0};
+    search_freq       <= {freq_int[31:23] + bin_offset, freq_int[22:0]};
+  end
 
   // Sequencing and loop state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -382,7 +538,7 @@ module rdm_track (
       ki_c             <= restore_g3[18:15];
       kd               <= restore_g3[22:19];
       kr               <= restore_g3[26:23];
-    end else if (freeze) begin
+    end else if (stop) begin
       state <= IDLE;
     end else if (start) begin
       state        <= WAIT_CODE;
@@ -404,9 +560,9 @@ module rdm_track (
       end
     end else begin
       // Fetch accounting
-      if (fetch_taken)
+      if (tr_grant)
         fetch_group <= fetch_group + 10'd1;
-      credits <= credits + {1'b0, pop} - {1'b0, fetch_taken};
+      credits <= credits + {1'b0, pop} - {1'b0, tr_grant};
       buffer_count <= buffer_count + {1'b0, fetch_return} - {1'b0, pop};
       if (fetch_return)
         buffer_write <= !buffer_write;
@@ -429,36 +585,28 @@ module rdm_track (
             state <= DRAIN;
         end
         DRAIN: begin
-          if (accumulate && pipe_last[2])
-            state <= LOOP_ABS;
-        end
-        LOOP_ABS: begin
-          state <= LOOP_MAG;
-        end
-        LOOP_MAG: begin
-          state <= LOOP_ERR;
-        end
-        LOOP_ERR: begin
-          nco_freq <= freq_next + nco_step;
-          state    <= LOOP_STEP;
-        end
-        LOOP_STEP: begin
-          state <= LOOP_COMMIT;
-        end
-        LOOP_COMMIT: begin
-          code_phase       <= code_phase + correction_q;
-          code_start       <= code_start + correction_q;
-          code_rate        <= code_rate + rate_step_q;
-          freq_int         <= freq_next;
-          lock_count       <= lock_count_next;
-          locked           <= (lock_count_next >= 16'd8);
-          blocks           <= (blocks == 16'hFFFF) ? blocks : blocks + 16'd1;
-          checkpoint_phase <= nco_phase;
-          state            <= RUN;
+          if (block_done)
+            state <= LOOP;
         end
         default: begin
         end
       endcase
+
+      // Loop steps only run in LOOP, so they need no state decode
+      if (step[5])
+        nco_freq <= sum;
+      if (step[6])
+        code_phase <= sum;
+      if (step[8]) begin
+        code_rate        <= sum;
+        code_start       <= code_start_next;
+        freq_int         <= freq_next;
+        lock_count       <= lock_count_next;
+        locked           <= (lock_count_next >= 16'd8);
+        blocks           <= (blocks == 16'hFFFF) ? blocks : blocks + 16'd1;
+        checkpoint_phase <= nco_phase;
+        state            <= RUN;
+      end
     end
   end
 
@@ -468,15 +616,11 @@ module rdm_track (
   assign save_g1 = {code_rate, code_start};
   assign save_g2 = {16'd0, blocks, 6'd0, search_hyp, acquired, locked, lock_count};
 
-  function automatic logic signed [23:0] add_chip(input logic signed [23:0] sum, input logic [15:0] value,
+  function automatic logic signed [23:0] add_chip(input logic signed [23:0] total, input logic [15:0] value,
                                                   input logic chip);
     logic signed [23:0] term;
     term = 24'($signed(value));
-    return chip ? sum - term : sum + term;
-  endfunction
-
-  function automatic logic [23:0] absolute(input logic signed [23:0] value);
-    return value[23] ? -value : value;
+    return chip ? total - term : total + term;
   endfunction
 
   function automatic logic [24:0] magnitude(input logic [23:0] a, input logic [23:0] b);
