@@ -28,6 +28,14 @@ set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
+# spi_cs_n reaches spi_miso only through the pad's driver enable. The host
+# lowers spi_cs_n at least 24 ns before the first SCLK edge and samples the
+# first data bit at the 33rd, and raises it after the last sampling edge, so
+# the enable has a second SCLK period. The testbench checks that spi_miso is
+# released whenever spi_cs_n is high.
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+
 # Asynchronous inputs: the strobes, the reset and the BIST start pin
 # (scan_in[0] while test_mode is low)
 set async_inputs [get_ports {slot_strobe frame_strobe epoch_strobe rst_n scan_in[0]}]
