@@ -55,5 +55,17 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 49,795
      - 1,814.9 um, 52.91%
 
+   * - r04
+     - 0bd9039
+     - 8
+     - detailed placement
+     - -3.23
+     - -371
+     - -0.48
+     - not run
+     - not run
+     - 43,704
+     - 1,789.9 um, 53.12%
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
-``r03_eight_lanes.rst``.
+``r03_eight_lanes.rst``, ``r04_registered_control.rst``.
