@@ -387,9 +387,12 @@ checkpoint is what the swap writes back and what the record reports.
 
 Tracking reads the ring at one sample per cycle at most, never past
 ``commit_index``, and stalls the sample stream at each block end for the loop
-update. It exposes ``track_index``, the ring index of its next sample. The
-tracking correlators run on a clock gate that is enabled while tracking is
-active or a restore is in progress. After a restore, tracking first builds
+update. The update runs in nine steps through one adder and one shifter and
+holds the sample stream for about 13 cycles, so with samples waiting tracking
+takes about 0.9 samples per cycle. It exposes ``track_index``, the ring index
+of its next sample. The tracking correlators run on a clock gate that is
+enabled while tracking is active or a restore is in progress, and the code
+register and the two ring group buffers have clock gates of their own. After a restore, tracking first builds
 its 256-chip code register from the seed, which takes up to about 256 cycles,
 and then catches up with the samples already in the ring.
 
