@@ -16,3 +16,13 @@ set_input_delay -clock clk -max 2.0 $scan_inputs
 set_input_delay -clock clk -min 0.0 $scan_inputs
 set_output_delay -clock clk -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+
+# With test_mode free, clk also reaches the adc_clk and spi_sclk domains
+# through the test clock muxes, and clk launches into spi_sclk ports and
+# registers are timed over the two periods' common multiple (repair after the
+# clock tree chased spi_miso at -15 ns). The flow therefore drops the paths
+# between clk and the two other clocks. The functional crossings among them are
+# synchronizers and held words, whose bounds the mode constraints keep and
+# sign-off times.
+set_false_path -from [get_clocks clk] -to [get_clocks {adc_clk spi_sclk}]
+set_false_path -from [get_clocks {adc_clk spi_sclk}] -to [get_clocks clk]

@@ -92,12 +92,14 @@ module rdm_core (
 
   // Tracking and NCO
   logic         track_restore;
+  logic         track_restore_next;
   logic [63:0]  restore_g0;
   logic [63:0]  restore_g1;
   logic [63:0]  restore_g2;
   logic [63:0]  restore_g3;
   logic         track_freeze;
   logic         track_start;
+  logic         track_start_next;
   logic         track_use_search;
   logic         track_busy;
   logic [11:0]  track_index;
@@ -290,12 +292,14 @@ module rdm_core (
     .hold               (hold),
     .test_mode          (test_mode),
     .restore            (track_restore),
+    .restore_next       (track_restore_next),
     .restore_g0         (restore_g0),
     .restore_g1         (restore_g1),
     .restore_g2         (restore_g2),
     .restore_g3         (restore_g3),
     .freeze             (track_freeze),
     .start              (track_start),
+    .start_next         (track_start_next),
     .window_base        (window_base),
     .use_search         (track_use_search),
     .peak_hyp           (peak_hyp),
@@ -358,12 +362,14 @@ module rdm_core (
     .peak_hyp          (peak_hyp),
     .peak_val          (peak_val),
     .track_restore     (track_restore),
+    .track_restore_next (track_restore_next),
     .restore_g0        (restore_g0),
     .restore_g1        (restore_g1),
     .restore_g2        (restore_g2),
     .restore_g3        (restore_g3),
     .track_freeze      (track_freeze),
     .track_start       (track_start),
+    .track_start_next  (track_start_next),
     .track_use_search  (track_use_search),
     .track_busy        (track_busy),
     .track_index       (track_index),

@@ -26,10 +26,14 @@ module rdm_nco (
   logic [9:0]         cos_value;
 
   logic               table_valid;
+  logic signed [9:0]  cos_i;
   logic signed [9:0]  cos_q;
+  logic signed [9:0]  sin_i;
   logic signed [9:0]  sin_q;
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
+  logic signed [15:0] sample_i_cos;
+  logic signed [15:0] sample_i_sin;
+  logic signed [15:0] sample_q_cos;
+  logic signed [15:0] sample_q_sin;
 
   logic               product_valid;
   logic signed [25:0] product_ic;
@@ -99,22 +103,48 @@ module rdm_nco (
     end
   end
 
+  // Every multiplier gets its own copy of both operands, because a shared
+  // operand register fanned out to two multipliers' encoders missed the
+  // cycle at placement. keep stops synthesis from merging the copies.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      cos_q    <= cos_value;
-      sin_q    <= sin_value;
-      sample_i <= in_i;
-      sample_q <= in_q;
+      cos_i        <= cos_value;
+      sample_i_cos <= in_i;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      sin_q        <= sin_value;
+      sample_q_sin <= in_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      cos_q        <= cos_value;
+      sample_q_cos <= in_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      sin_i        <= sin_value;
+      sample_i_sin <= in_i;
     end
   end
 
   // Products
   always_ff @(posedge clk) begin
     if (table_valid) begin
-      product_ic <= sample_i * cos_q;
-      product_qs <= sample_q * sin_q;
-      product_qc <= sample_q * cos_q;
-      product_is <= sample_i * sin_q;
+      product_ic <= sample_i_cos * cos_i;
+      product_qs <= sample_q_sin * sin_q;
+      product_qc <= sample_q_cos * cos_q;
+      product_is <= sample_i_sin * sin_i;
     end
   end
 

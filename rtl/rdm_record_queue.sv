@@ -17,11 +17,16 @@ module rdm_record_queue (
   logic         do_pop;
   logic         do_push;
   logic [127:0] words [4];
+  logic [1:0]   read_ptr_next;
+  logic [2:0]   count_next;
+  logic [3:0]   head_select [4];
 
   // A pop frees its entry in the same cycle, so a full queue still takes
   // a record that arrives with the read of RECORD3.
   assign do_pop = pop && (count != 3'd0);
   assign do_push = push && (count != 3'd4 || do_pop);
+  assign read_ptr_next = read_ptr + {1'b0, do_pop};
+  assign count_next = count + {2'd0, do_push} - {2'd0, do_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -33,13 +38,26 @@ module rdm_record_queue (
     end else begin
       pushed <= do_push;
       dropped <= push && !do_push;
-      if (do_pop) begin
-        read_ptr <= read_ptr + 2'd1;
-      end
+      read_ptr <= read_ptr_next;
       if (do_push) begin
         write_ptr <= write_ptr + 2'd1;
       end
-      count <= count + {2'd0, do_push} - {2'd0, do_pop};
+      count <= count_next;
+    end
+  end
+
+  // Head entry as a one-hot select, all zero when empty, one copy for each
+  // 32-bit word of the head. The decoded read pointer fanned out to all 128
+  // head bits missed the cycle into the host read data.
+  for (genvar part = 0; part < 4; part++) begin : g_head_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        head_select[part] <= '0;
+      else if (count_next == 3'd0)
+        head_select[part] <= '0;
+      else
+        head_select[part] <= 4'd1 << read_ptr_next;
     end
   end
 
@@ -63,6 +81,14 @@ module rdm_record_queue (
     assign words[entry] = word;
   end
 
-  assign head = (count == 3'd0) ? '0 : words[read_ptr];
+  always_comb begin
+    head = '0;
+    for (int part = 0; part < 4; part++) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (head_select[part][entry])
+          head[32 * part +: 32] = head[32 * part +: 32] | words[entry][32 * part +: 32];
+      end
+    end
+  end
 
 endmodule

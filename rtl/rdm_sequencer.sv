@@ -40,12 +40,14 @@ module rdm_sequencer
   input  logic [7:0]  peak_hyp,
   input  logic [22:0] peak_val,
   output logic        track_restore,
+  output logic        track_restore_next,
   output logic [63:0] restore_g0,
   output logic [63:0] restore_g1,
   output logic [63:0] restore_g2,
   output logic [63:0] restore_g3,
   output logic        track_freeze,
   output logic        track_start,
+  output logic        track_start_next,
   output logic        track_use_search,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        track_busy,
@@ -164,13 +166,13 @@ module rdm_sequencer
   logic        writeback_q;
   logic        host_we_q;
   logic        host_half_q;
-  logic [1:0]  host_macro_q;
+  logic [7:0]  host_read_select;
   logic [31:0] host_wdata_q;
   logic        host_masked;
   logic [1:0]  host_macro;
   logic [63:0] save_group [4];
   logic [63:0] restore_group [4];
-  logic [63:0] host_word;
+  logic [31:0] host_read_word;
 
   // Records and register reads
   logic [127:0] record;
@@ -295,12 +297,14 @@ module rdm_sequencer
   // that rises in the restore cycle itself still restores, but the freeze
   // keeps the loops idle and the swap figure is dropped as for any stopped
   // swap.
+  assign track_restore_next = (swap_state == SW_CAPTURE) & ~stop_all;
+
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_restore <= 1'b0;
     end else begin
-      track_restore <= (swap_state == SW_CAPTURE) & ~stop_all;
+      track_restore <= track_restore_next;
     end
   end
 
@@ -324,7 +328,7 @@ module rdm_sequencer
       writeback_q <= 1'b0;
       host_we_q <= 1'b0;
       host_half_q <= 1'b0;
-      host_macro_q <= '0;
+      host_read_select <= '0;
       host_wdata_q <= '0;
     end else begin
       st_men <= '0;
@@ -338,7 +342,7 @@ module rdm_sequencer
         st_addr <= hp_addr[11:3];
         host_we_q <= hp_we;
         host_half_q <= hp_addr[0];
-        host_macro_q <= host_macro;
+        host_read_select <= 8'd1 << {host_macro, hp_addr[0]};
         host_wdata_q <= hp_wdata;
       end else if (request_writeback) begin
         st_men <= '1;
@@ -403,14 +407,12 @@ module rdm_sequencer
       window_base <= '0;
       window_count <= '0;
       search_start <= 1'b0;
-      track_start <= 1'b0;
       track_use_search <= 1'b0;
       searched <= 1'b0;
       search_late <= 1'b0;
       slot_peak <= '0;
     end else begin
       search_start <= 1'b0;
-      track_start <= 1'b0;
 
       if (stop_all || slot_accept) begin
         run_state <= RUN_IDLE;
@@ -424,6 +426,7 @@ module rdm_sequencer
         window_count <= samp_count;
         searched <= 1'b0;
         search_late <= 1'b0;
+        track_use_search <= restore_g3[G3_SEARCH_ENABLE];
         if (!restore_g3[G3_SLOT_ENABLE]) begin
           run_state <= RUN_IDLE;
         end else if (restore_g3[G3_SEARCH_ENABLE]) begin
@@ -444,15 +447,11 @@ module rdm_sequencer
             if (search_done) begin
               searched <= 1'b1;
               slot_peak <= peak_hyp;
-              track_start <= 1'b1;
-              track_use_search <= 1'b1;
               run_state <= RUN_TRACK;
             end
           end
 
           RUN_TRACK_START: begin
-            track_start <= 1'b1;
-            track_use_search <= 1'b0;
             run_state <= RUN_TRACK;
           end
 
@@ -460,6 +459,18 @@ module rdm_sequencer
         endcase
       end
     end
+  end
+
+  // Tracking start, with its decode also sent a cycle ahead so that the
+  // tracking unit can register its load selects
+  assign track_start_next = ~stop_all & ~slot_accept & ~track_restore &
+                            ((run_state == RUN_SEARCH && search_done) || run_state == RUN_TRACK_START);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      track_start <= 1'b0;
+    else
+      track_start <= track_start_next;
   end
 
   assign prot_valid = (run_state != RUN_IDLE);
@@ -599,7 +610,17 @@ module rdm_sequencer
     endcase
   end
 
-  assign host_word = st_dout[host_macro_q];
+  // Read word by a one-hot select of macro and half, kept apart from the
+  // bit-mask half, which fans out to every write mask bit
+  always_comb begin
+    host_read_word = '0;
+    for (int m = 0; m < 4; m++) begin
+      if (host_read_select[2 * m])
+        host_read_word = host_read_word | st_dout[m][31:0];
+      if (host_read_select[2 * m + 1])
+        host_read_word = host_read_word | st_dout[m][63:32];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -671,7 +692,7 @@ module rdm_sequencer
         HOST_DATA: begin
           hp_err <= host_masked;
           if (!host_masked) begin
-            hp_rdata <= host_half_q ? host_word[63:32] : host_word[31:0];
+            hp_rdata <= host_read_word;
           end
           hp_ack <= 1'b1;
           host_state <= HOST_IDLE;

@@ -2,9 +2,10 @@
 // code loop, run in sample time over the capture ring from window sample 0.
 // Samples go one per cycle at most through a registered hand-off into the
 // carrier NCO while the code NCO picks the three chips. At every 64-chip
-// block end the feed stops and the loops update over nine steps through one
-// shifter and one adder, and the checkpoint registers all change in the last
-// step, so a freeze always leaves the state after a whole block.
+// block end the feed stops and, after one cycle that loads the operands, the
+// loops update over nine steps through one shifter and one adder. The
+// checkpoint registers all change in the last step, so a freeze always
+// leaves the state after a whole block.
 module rdm_track (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,6 +15,7 @@ module rdm_track (
   input  logic         test_mode,
 
   input  logic         restore,
+  input  logic         restore_next,
   input  logic [63:0]  restore_g0,
   input  logic [63:0]  restore_g1,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -22,6 +24,7 @@ module rdm_track (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         freeze,
   input  logic         start,
+  input  logic         start_next,
   input  logic [11:0]  window_base,
   input  logic         use_search,
   input  logic [7:0]   peak_hyp,
@@ -56,8 +59,6 @@ module rdm_track (
   output logic         loops_live
 );
 
-  localparam int STEPS = 9;
-
   typedef enum logic [2:0] {
     IDLE,
     WAIT_CODE,
@@ -84,8 +85,25 @@ module rdm_track (
   logic [3:0]  kd;
   logic [3:0]  kr;
 
-  // Boundary registers
+  // Boundary registers and load selects
   logic        stop;
+  logic        run_next;
+  logic        step_next_ok;
+  logic        restore_pick;
+  logic        search_pick;
+  logic        commit_pick;
+  logic        nco_step_pick;
+  logic [3:0]  freq_select;
+  logic [3:0]  nco_select;
+  logic [3:0]  checkpoint_select;
+  logic [3:0]  start_select;
+  logic [3:0]  rate_select;
+  logic [1:0]  restore_load;
+  logic [1:0]  search_load;
+  logic [1:0]  start_load;
+  logic [1:0]  run_load;
+  logic [1:0]  commit_load;
+  logic        phase_step_load;
 
   // Code register
   logic         correlator_clk;
@@ -120,14 +138,17 @@ module rdm_track (
   logic         block_end;
   logic [7:0]   early_index;
   logic [7:0]   late_index;
+  logic [7:0]   early_index_q;
+  logic [7:0]   late_index_q;
+  logic         second_half_q;
   logic         early_chip;
   logic         prompt_chip;
   logic         late_chip;
   logic [3:0]   pipe_valid;
   logic [3:0]   pipe_last;
-  logic [3:0]   pipe_early;
-  logic [3:0]   pipe_prompt;
-  logic [3:0]   pipe_late;
+  logic [2:0]   pipe_early;
+  logic [2:0]   pipe_prompt;
+  logic [2:0]   pipe_late;
 
   // Correlators
   logic               accumulate;
@@ -141,18 +162,19 @@ module rdm_track (
   logic signed [23:0] late_q;
 
   // Loop update
-  logic [STEPS-1:0]   step;
+  logic               step_first;
+  logic [7:0]         step;
   logic [23:0]        abs_a;
   logic [23:0]        abs_b;
   logic [23:0]        negate_a_in;
   logic [23:0]        negate_b_in;
   logic               negate_a;
   logic               negate_b;
+  logic               negate_b_sign;
   logic [23:0]        negate_a_out;
   logic [23:0]        negate_b_out;
   logic [24:0]        mag_early;
   logic [24:0]        mag_late;
-  logic signed [23:0] carrier_error;
   logic signed [25:0] code_error;
   logic               lock_ok;
   logic [15:0]        lock_count_next;
@@ -262,7 +284,7 @@ module rdm_track (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       tr_req <= 1'b0;
-    else if (restore || start || stop || freeze)
+    else if (restore_load[0] || start_load[1] || stop || freeze)
       tr_req <= 1'b0;
     else
       tr_req <= (state != IDLE) && !tr_grant && (credits != 2'd0) && group_committed;
@@ -304,10 +326,18 @@ module rdm_track (
   assign late_index = code_phase[31:24] - {7'd0, ~code_phase[23]};
 
   // The prompt chip is the early chip in the first half of a chip and the
-  // late chip in the second, so two table reads cover all three.
-  assign early_chip = code_chips[early_index];
-  assign late_chip = code_chips[late_index];
-  assign prompt_chip = code_phase[23] ? late_chip : early_chip;
+  // late chip in the second, so two table reads cover all three. The chip
+  // indices are registered ahead of the 256-way reads, and that register
+  // stands for the first stage of the chip pipe.
+  always_ff @(posedge clk) begin
+    early_index_q <= early_index;
+    late_index_q  <= late_index;
+    second_half_q <= code_phase[23];
+  end
+
+  assign early_chip = code_chips[early_index_q];
+  assign late_chip = code_chips[late_index_q];
+  assign prompt_chip = second_half_q ? late_chip : early_chip;
 
   // Registered hand-off to the NCO, whose output follows three cycles later
   always_ff @(posedge clk or negedge rst_n) begin
@@ -338,9 +368,9 @@ module rdm_track (
   end
 
   always_ff @(posedge clk) begin
-    pipe_early  <= {pipe_early[2:0], early_chip};
-    pipe_prompt <= {pipe_prompt[2:0], prompt_chip};
-    pipe_late   <= {pipe_late[2:0], late_chip};
+    pipe_early  <= {pipe_early[1:0], early_chip};
+    pipe_prompt <= {pipe_prompt[1:0], prompt_chip};
+    pipe_late   <= {pipe_late[1:0], late_chip};
   end
 
   // Early, prompt and late correlators, chip 1 subtracts. Every fed sample
@@ -372,16 +402,17 @@ module rdm_track (
       late_i   <= '0;
       late_q   <= '0;
     end else if (accumulate) begin
-      early_i  <= add_chip(early_i, nco_out_i, pipe_early[3]);
-      early_q  <= add_chip(early_q, nco_out_q, pipe_early[3]);
-      prompt_i <= add_chip(prompt_i, nco_out_i, pipe_prompt[3]);
-      prompt_q <= add_chip(prompt_q, nco_out_q, pipe_prompt[3]);
-      late_i   <= add_chip(late_i, nco_out_i, pipe_late[3]);
-      late_q   <= add_chip(late_q, nco_out_q, pipe_late[3]);
+      early_i  <= add_chip(early_i, nco_out_i, pipe_early[2]);
+      early_q  <= add_chip(early_q, nco_out_q, pipe_early[2]);
+      prompt_i <= add_chip(prompt_i, nco_out_i, pipe_prompt[2]);
+      prompt_q <= add_chip(prompt_q, nco_out_q, pipe_prompt[2]);
+      late_i   <= add_chip(late_i, nco_out_i, pipe_late[2]);
+      late_q   <= add_chip(late_q, nco_out_q, pipe_late[2]);
     end
   end
 
   // Loop update steps
+  // first: negator operands for step 0
   // 0: |E_i|, |E_q|
   // 1: mag(E); |L_i|, |L_q|
   // 2: mag(L); |P_i|, carrier error
@@ -392,46 +423,59 @@ module rdm_track (
   // 7: new code start; shift by kr
   // 8: code rate and commit of the checkpoint
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      step <= '0;
-    else if (stop || restore)
-      step <= '0;
-    else
-      step <= {step[STEPS-2:0], (state == DRAIN) && block_done};
+    if (!rst_n) begin
+      step_first <= 1'b0;
+      step       <= '0;
+    end else if (stop || restore) begin
+      step_first <= 1'b0;
+      step       <= '0;
+    end else begin
+      step_first <= (state == DRAIN) && block_done;
+      step       <= {step[6:0], step_first};
+    end
   end
 
-  // Two conditional negators serve every absolute value
-  always_comb begin
-    negate_a_in = early_i;
-    negate_b_in = early_q;
-    if (step[1]) begin
-      negate_a_in = late_i;
-      negate_b_in = late_q;
+  // Two conditional negators serve every absolute value. Their operands and
+  // signs are loaded a step ahead, so each negator starts at flops. Step 3
+  // takes |P_q|, which equals the absolute carrier error in 24 bits for
+  // every P_q.
+  always_ff @(posedge correlator_clk) begin
+    if (step_first) begin
+      negate_a_in   <= early_i;
+      negate_b_in   <= early_q;
+      negate_b_sign <= early_q[23];
+    end else if (step[0]) begin
+      negate_a_in   <= late_i;
+      negate_b_in   <= late_q;
+      negate_b_sign <= late_q[23];
+    end else if (step[1]) begin
+      negate_a_in   <= prompt_i;
+      negate_b_in   <= prompt_q;
+      negate_b_sign <= prompt_i[23];
     end else if (step[2]) begin
-      negate_a_in = prompt_i;
-      negate_b_in = prompt_q;
-    end else if (step[3]) begin
-      negate_b_in = carrier_error;
+      negate_b_sign <= prompt_q[23];
     end
   end
 
   assign negate_a = negate_a_in[23];
-  assign negate_b = step[2] ? prompt_i[23] : negate_b_in[23];
+  assign negate_b = negate_b_sign;
   assign negate_a_out = negate_a ? -negate_a_in : negate_a_in;
   assign negate_b_out = negate_b ? -negate_b_in : negate_b_in;
 
-  // One shifter and one adder for the 32-bit loop state
-  always_comb begin
-    shift_in = 32'(carrier_error);
-    shift_amount = ki_c;
-    if (step[4]) begin
-      shift_amount = kp_c;
-    end else if (step[5]) begin
-      shift_in = 32'(code_error) <<< 8;
-      shift_amount = kd;
-    end else if (step[7]) begin
-      shift_in = 32'(code_error);
-      shift_amount = kr;
+  // One shifter and one adder for the 32-bit loop state. The shifter input
+  // and amount are also loaded a step ahead.
+  always_ff @(posedge correlator_clk) begin
+    if (step[2]) begin
+      shift_in     <= 32'($signed(negate_b_out));
+      shift_amount <= ki_c;
+    end else if (step[3]) begin
+      shift_amount <= kp_c;
+    end else if (step[4]) begin
+      shift_in     <= 32'(code_error) <<< 8;
+      shift_amount <= kd;
+    end else if (step[6]) begin
+      shift_in     <= 32'(code_error);
+      shift_amount <= kr;
     end
   end
 
@@ -466,8 +510,7 @@ module rdm_track (
       mag_early <= magnitude(abs_a, abs_b);
     end
     if (step[2]) begin
-      mag_late      <= magnitude(abs_a, abs_b);
-      carrier_error <= negate_b_out;
+      mag_late <= magnitude(abs_a, abs_b);
     end
     if (step[3]) begin
       code_error <= $signed({1'b0, mag_early}) - $signed({1'b0, mag_late});
@@ -497,50 +540,172 @@ module rdm_track (
     search_freq       <= {freq_int[31:23] + bin_offset, freq_int[22:0]};
   end
 
-  // Sequencing and loop state
+  // Load selects, registered from the next-cycle restore, freeze and start.
+  // They keep the restore > freeze > start > loop-step priority but reach
+  // every loop register as one-hot flops of its own, with hold as a select
+  // too, because the decoded priority fanned out to every loop register
+  // missed the cycle. keep stops synthesis from merging the copies.
+  assign run_next = !restore_next && !freeze && !start_next;
+  assign step_next_ok = run_next && !stop && !restore;
+  assign restore_pick = restore_next;
+  assign search_pick = start_next && use_search && !restore_next && !freeze;
+  assign commit_pick = step[7] && step_next_ok;
+  assign nco_step_pick = step[4] && step_next_ok;
+
+  // Select order: restore, search result, loop step, hold
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      freq_select <= 4'b1000;
+    else
+      freq_select <= one_hot(restore_pick, search_pick, commit_pick);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      nco_select <= 4'b1000;
+    else
+      nco_select <= one_hot(restore_pick, search_pick, nco_step_pick);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checkpoint_select <= 4'b1000;
+    else
+      checkpoint_select <= one_hot(restore_pick, 1'b0, commit_pick);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      start_select <= 4'b1000;
+    else
+      start_select <= one_hot(restore_pick, search_pick, commit_pick);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rate_select <= 4'b1000;
+    else
+      rate_select <= one_hot(restore_pick, 1'b0, commit_pick);
+  end
+
+  // Control (0) and lock (1) groups
+  for (genvar group = 0; group < 2; group++) begin : g_load_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        restore_load[group] <= 1'b0;
+        search_load[group]  <= 1'b0;
+        commit_load[group]  <= 1'b0;
+      end else begin
+        restore_load[group] <= restore_pick;
+        search_load[group]  <= search_pick;
+        commit_load[group]  <= commit_pick;
+      end
+    end
+  end
+
+  // Start and run selects for the code phase (0) and the control group (1)
+  for (genvar group = 0; group < 2; group++) begin : g_run_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_load[group] <= 1'b0;
+        run_load[group]   <= 1'b0;
+      end else begin
+        start_load[group] <= start_next && !restore_next && !freeze;
+        run_load[group]   <= run_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      phase_step_load <= 1'b0;
+    else
+      phase_step_load <= step[5] && step_next_ok;
+  end
+
+  // Carrier and code loop registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= IDLE;
-      code_phase       <= '0;
-      code_rate        <= '0;
-      code_start       <= '0;
       freq_int         <= '0;
       nco_freq         <= '0;
       checkpoint_phase <= '0;
-      lock_count       <= '0;
-      locked           <= 1'b0;
-      acquired         <= 1'b0;
-      search_hyp       <= '0;
-      blocks           <= '0;
-      kp_c             <= '0;
-      ki_c             <= '0;
-      kd               <= '0;
-      kr               <= '0;
-      track_index      <= '0;
-      fetch_group      <= '0;
-      credits          <= '0;
-      buffer_count     <= '0;
-      buffer_write     <= 1'b0;
-      buffer_read      <= 1'b0;
-    end else if (restore) begin
-      state            <= IDLE;
-      checkpoint_phase <= restore_g0[31:0];
-      freq_int         <= restore_g0[63:32];
-      nco_freq         <= restore_g0[63:32];
-      code_start       <= restore_g1[31:0];
-      code_rate        <= restore_g1[63:32];
-      lock_count       <= restore_g2[15:0];
-      locked           <= restore_g2[16];
-      acquired         <= restore_g2[17];
-      search_hyp       <= restore_g2[25:18];
-      blocks           <= restore_g2[47:32];
-      kp_c             <= restore_g3[14:11];
-      ki_c             <= restore_g3[18:15];
-      kd               <= restore_g3[22:19];
-      kr               <= restore_g3[26:23];
-    end else if (stop) begin
+      code_start       <= '0;
+      code_rate        <= '0;
+    end else begin
+      freq_int         <= pick(freq_select, restore_g0[63:32], search_freq, freq_next, freq_int);
+      nco_freq         <= pick(nco_select, restore_g0[63:32], search_freq, sum, nco_freq);
+      checkpoint_phase <= pick(checkpoint_select, restore_g0[31:0], '0, nco_phase, checkpoint_phase);
+      code_start       <= pick(start_select, restore_g1[31:0], search_code_start, code_start_next, code_start);
+      code_rate        <= pick(rate_select, restore_g1[63:32], '0, sum, code_rate);
+    end
+  end
+
+  // Lock, block count and configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_count <= '0;
+      locked     <= 1'b0;
+      acquired   <= 1'b0;
+      search_hyp <= '0;
+      blocks     <= '0;
+      kp_c       <= '0;
+      ki_c       <= '0;
+      kd         <= '0;
+      kr         <= '0;
+    end else if (restore_load[1]) begin
+      lock_count <= restore_g2[15:0];
+      locked     <= restore_g2[16];
+      acquired   <= restore_g2[17];
+      search_hyp <= restore_g2[25:18];
+      blocks     <= restore_g2[47:32];
+      kp_c       <= restore_g3[14:11];
+      ki_c       <= restore_g3[18:15];
+      kd         <= restore_g3[22:19];
+      kr         <= restore_g3[26:23];
+    end else if (search_load[1]) begin
+      acquired   <= 1'b1;
+      search_hyp <= peak_hyp;
+    end else if (commit_load[1]) begin
+      lock_count <= lock_count_next;
+      locked     <= (lock_count_next >= 16'd8);
+      blocks     <= (blocks == 16'hFFFF) ? blocks : blocks + 16'd1;
+    end
+  end
+
+  // Code NCO. The loop correction in step 6 wins over a fed sample.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      code_phase <= '0;
+    else if (search_load[0])
+      code_phase <= search_code_start;
+    else if (start_load[0])
+      code_phase <= code_start;
+    else if (phase_step_load)
+      code_phase <= sum;
+    else if (feed && run_load[0])
+      code_phase <= code_phase_next;
+  end
+
+  // Sequencing and ring fetch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      track_index  <= '0;
+      fetch_group  <= '0;
+      credits      <= '0;
+      buffer_count <= '0;
+      buffer_write <= 1'b0;
+      buffer_read  <= 1'b0;
+    end else if (restore_load[0] || stop) begin
       state <= IDLE;
-    end else if (start) begin
+    end else if (start_load[1]) begin
       state        <= WAIT_CODE;
       track_index  <= window_base;
       fetch_group  <= window_base[11:2];
@@ -548,18 +713,7 @@ module rdm_track (
       buffer_count <= '0;
       buffer_write <= 1'b0;
       buffer_read  <= 1'b0;
-      if (use_search) begin
-        code_start <= search_code_start;
-        code_phase <= search_code_start;
-        freq_int   <= search_freq;
-        nco_freq   <= search_freq;
-        acquired   <= 1'b1;
-        search_hyp <= peak_hyp;
-      end else begin
-        code_phase <= code_start;
-      end
-    end else begin
-      // Fetch accounting
+    end else if (run_load[1]) begin
       if (tr_grant)
         fetch_group <= fetch_group + 10'd1;
       credits <= credits + {1'b0, pop} - {1'b0, tr_grant};
@@ -568,12 +722,8 @@ module rdm_track (
         buffer_write <= !buffer_write;
       if (pop)
         buffer_read <= !buffer_read;
-
-      // Code NCO
-      if (feed) begin
+      if (feed)
         track_index <= track_index + 12'd1;
-        code_phase  <= code_phase_next;
-      end
 
       unique case (state)
         WAIT_CODE: begin
@@ -593,20 +743,8 @@ module rdm_track (
       endcase
 
       // Loop steps only run in LOOP, so they need no state decode
-      if (step[5])
-        nco_freq <= sum;
-      if (step[6])
-        code_phase <= sum;
-      if (step[8]) begin
-        code_rate        <= sum;
-        code_start       <= code_start_next;
-        freq_int         <= freq_next;
-        lock_count       <= lock_count_next;
-        locked           <= (lock_count_next >= 16'd8);
-        blocks           <= (blocks == 16'hFFFF) ? blocks : blocks + 16'd1;
-        checkpoint_phase <= nco_phase;
-        state            <= RUN;
-      end
+      if (commit_load[0])
+        state <= RUN;
     end
   end
 
@@ -615,6 +753,17 @@ module rdm_track (
   assign save_g0 = {freq_int, checkpoint_phase};
   assign save_g1 = {code_rate, code_start};
   assign save_g2 = {16'd0, blocks, 6'd0, search_hyp, acquired, locked, lock_count};
+
+  function automatic logic [3:0] one_hot(input logic restore_word, input logic search_word, input logic step_word);
+    return {!(restore_word || search_word || step_word), step_word, search_word, restore_word};
+  endfunction
+
+  function automatic logic [31:0] pick(input logic [3:0] select, input logic [31:0] restore_word,
+                                       input logic [31:0] search_word, input logic [31:0] step_word,
+                                       input logic [31:0] hold_word);
+    return ({32{select[0]}} & restore_word) | ({32{select[1]}} & search_word) |
+           ({32{select[2]}} & step_word) | ({32{select[3]}} & hold_word);
+  endfunction
 
   function automatic logic signed [23:0] add_chip(input logic signed [23:0] total, input logic [15:0] value,
                                                   input logic chip);
