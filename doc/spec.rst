@@ -387,8 +387,8 @@ checkpoint is what the swap writes back and what the record reports.
 
 Tracking reads the ring at one sample per cycle at most, never past
 ``commit_index``, and stalls the sample stream at each block end for the loop
-update. The update runs in nine steps through one adder and one shifter and
-holds the sample stream for about 13 cycles, so with samples waiting tracking
+update. The update runs in ten steps through one adder and one shifter and
+holds the sample stream for about 14 cycles, so with samples waiting tracking
 takes about 0.9 samples per cycle. It exposes ``track_index``, the ring index
 of its next sample. The tracking correlators run on a clock gate that is
 enabled while tracking is active or a restore is in progress, and the code

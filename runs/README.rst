@@ -67,5 +67,18 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 43,704
      - 1,789.9 um, 53.12%
 
+   * - r05
+     - bdf7b43
+     - 8
+     - detailed placement
+     - -0.08
+     - -0.08
+     - -0.48
+     - not run
+     - not run
+     - 43,570
+     - 1,794.7 um, 53.04%
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
-``r03_eight_lanes.rst``, ``r04_registered_control.rst``.
+``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
+``r05_one_hot_selects.rst``.

@@ -9,24 +9,61 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Placed rdm_chip, cells coloured by unit](runs/images/RUN_placed.png)
+![Placed rdm_chip, cells coloured by unit](runs/images/r05_placed.png)
 
-Placed design of run RUN (lanes red, search pink, tracking dark green, NCO
+Placed design of run r05 (lanes red, search pink, tracking dark green, NCO
 light green, sequencer purple, SPI lilac, front end magenta, ring olive, SRAMs
 blue). The reserved 300 um square at the core's northeast corner is empty.
 
 ## Targets and results
 
-Figures come from commit COMMIT and the runs named; the runs table is in
+Figures come from commit bdf7b43 and the runs named; the runs table is in
 [runs/README.rst](runs/README.rst). The design is **not signed off**: the flow
 stops after placement, so nothing that needs a clock tree, routing or a GDS has
 been measured yet.
 
-TABLE
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | after placement, ideal clocks: WNS -0.08 ns in func and bist (one endpoint), +15.49 ns in shift; not yet after the clock tree or routing | r05 |
+| Hold met at slow and fast corners, 50 ps uncertainty | not measured (no clock tree yet) | |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power, 1.6% at 1 times | not measured (no routed database yet) | |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | not measured | |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | not measured (no clock tree yet) | |
+| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | testbench at bdf7b43 |
+| State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | testbench at bdf7b43 |
+| Utilization 53% at RTL freeze fixes the outline | 53.04%, core 1,794.7 um square | r05 |
+| About 33,000 cells (estimate, `LANES` set nearest) | 43,570 cells with `LANES = 8` (45,861 logic cells at r03) | r05, r01 |
+| BIST on all nine SRAMs passes | passes on RTL (testbench runs `bist`, `bist_collision`); not yet on a netlist | testbench |
+| Scan shift through four balanced chains | 4 chains of 1,568 to 1,569 flops, stitched; no shift simulation yet | r05 |
+| Full-chip GDS with seal ring and fill, DRC and LVS clean | not reached | |
 
 ## What is closed and what is open
 
-CLOSED_OPEN
+Closed at bdf7b43:
+
+- the specification, interface, review table and integration notes in `doc/`,
+- the full RTL at 8 lanes, the reference model and the testbench, whose eleven
+  runs pass through `signoff --only lock,design,bench,coverage`,
+- the constraints for func, bist and shift, which `signoff --early` passes on
+  the placed database (sdc, constrained, exceptions),
+- the floorplan, pad ring, power grid, macro placement and scan chains, which
+  the project's floorplan check passes,
+- placed timing within 5% of the period.
+
+Open (each stands in `signoff/pending`):
+
+- mutants: 23 of 30 caught in the all-modules draw, 26 needed,
+- the flow after placement: clock tree, routing, fill, seal ring and GDS, and
+  with them every layout, timing, power, IR, DRC and LVS check of sign-off,
+- the project's own checks that need a routed design: IR at the clock buffers
+  and gates, skew and insertion from the clk pad, the scan shift simulation,
+  the four-state reset check, and the A_BIST_EN check on the final netlist,
+- the tracking unit (9,642 cells) and the NCO (5,241) are still about twice
+  their planned size.
+
+At 8 lanes the specification allows one decimation, D = 6 (10 MS/s from a
+60 MS/s ADC), because the search takes 32 passes; see the decimation bounds in
+`doc/spec.rst`.
 
 ## Layout of the repository
 
