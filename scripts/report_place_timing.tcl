@@ -1,6 +1,6 @@
-# Placed timing at the slow corner in one mode, with placement parasitics
+# Timing at the slow corner in one mode, with placement parasitics
 # Usage: openroad -exit -no_splash scripts/report_place_timing.tcl, with
-# PLACED_ODB and MODE (func, bist or shift) set
+# PLACED_ODB and MODE (func, bist or shift) set, and PROPAGATED after the clock tree
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -11,10 +11,16 @@ foreach macro {512x64 512x32 256x32} {
 }
 read_db $::env(PLACED_ODB)
 source $platform/setRC.tcl
+# A database with its clock tree is timed with propagated clocks
+set clocks "ideal clocks"
+if { [info exists ::env(PROPAGATED)] } {
+  set ::clock_tree_built 1
+  set clocks "propagated clocks"
+}
 read_sdc constraints/rdm_chip_$::env(MODE).sdc
 estimate_parasitics -placement
 
-puts "mode $::env(MODE), slow corner, placement parasitics, ideal clocks"
+puts "mode $::env(MODE), slow corner, placement parasitics, $clocks"
 report_worst_slack -max
 report_tns
 report_worst_slack -min

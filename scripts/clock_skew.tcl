@@ -1,0 +1,59 @@
+# Core clock skew and insertion delay from the clk pad to every register and
+# SRAM clock pin, at the slow corner, on a database with its clock tree
+# Usage: openroad -exit -no_splash scripts/clock_skew.tcl, with CLOCK_ODB set
+# (and CLOCK_SPEF for extracted parasitics; placement parasitics otherwise)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach macro {512x64 512x32 256x32} {
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
+}
+read_db $::env(CLOCK_ODB)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/rdm_chip_func.sdc
+if { [info exists ::env(CLOCK_SPEF)] } {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Rising-edge arrival of clk at each sink, registers and SRAM clock pins
+set groups [dict create \
+  registers [all_registers -clock clk -clock_pins] \
+  sram [concat [get_pins -hierarchical */u_macro/A_CLK] [get_pins -hierarchical */u_macro/A_BIST_CLK]]]
+set latest -1.0e9
+set earliest 1.0e9
+set count 0
+dict for {group sinks} $groups {
+  set group_latest -1.0e9
+  set group_earliest 1.0e9
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    set arrival_min [get_property $pin arrival_min_rise]
+    if { $arrival eq "" || $arrival_min eq "" } {
+      puts "FAIL no arrival at [get_full_name $pin]"
+      exit 1
+    }
+    if { $arrival > $latest } { set latest $arrival; set latest_pin [get_full_name $pin] }
+    if { $arrival_min < $earliest } { set earliest $arrival_min; set earliest_pin [get_full_name $pin] }
+    set group_latest [expr { max($group_latest, $arrival) }]
+    set group_earliest [expr { min($group_earliest, $arrival_min) }]
+    incr count
+  }
+  puts [format "%s: %d pins, %.3f to %.3f ns" $group [llength $sinks] $group_earliest $group_latest]
+}
+if { $count == 0 } {
+  puts "FAIL no clk sinks found"
+  exit 1
+}
+set skew [expr { $latest - $earliest }]
+puts [format "clk sinks %d, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
+  $count $latest $latest_pin $earliest $earliest_pin $skew]
+set failed 0
+if { $skew > 0.6 } { puts "FAIL skew over 0.6 ns"; set failed 1 }
+if { $latest > 3.5 } { puts "FAIL insertion over 3.5 ns"; set failed 1 }
+if { $failed } { exit 1 }
+puts "clock_skew: passed"
