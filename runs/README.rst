@@ -79,6 +79,20 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 43,570
      - 1,794.7 um, 53.04%
 
+   * - r06
+     - bdf7b43
+     - 8
+     - clock tree, global route
+     - -3.61
+     - -8.70
+     - -0.95 (func), -2.13 (shift)
+     - 0
+     - not run
+     - 43,570 and the tree
+     - as r05
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
-``r05_one_hot_selects.rst``.
+``r05_one_hot_selects.rst``, ``r06_first_clock_tree.rst``. From r06 on the
+timing columns are with propagated clocks; r06's come from global-route
+parasitics.
