@@ -19,16 +19,16 @@ blue). The reserved 300 um square at the core's northeast corner is empty.
 
 Figures come from commit bdf7b43 and the runs named; the runs table is in
 [runs/README.rst](runs/README.rst). The design is **not signed off**: the flow
-stops after placement, so nothing that needs a clock tree, routing or a GDS has
-been measured yet.
+has reached a first clock tree and global route (r06) but not detailed
+routing, so nothing that needs routed wires or a GDS has been measured yet.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | after placement, ideal clocks: WNS -0.08 ns in func and bist (one endpoint), +15.49 ns in shift; not yet after the clock tree or routing | r05 |
-| Hold met at slow and fast corners, 50 ps uncertainty | not measured (no clock tree yet) | |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | after placement, ideal clocks: WNS -0.08 ns in func and bist (one endpoint), +15.49 ns in shift; after the first clock tree and global route: -3.61 ns in func and bist; not routed | r05, r06 |
+| Hold met at slow and fast corners, 50 ps uncertainty | slow corner after global route: -0.95 ns in func, -2.13 ns in shift; fast corner not measured | r06 |
 | Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power, 1.6% at 1 times | not measured (no routed database yet) | |
 | At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | not measured | |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | not measured (no clock tree yet) | |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | first tree: skew 2.15 ns, insertion 3.58 ns (`scripts/clock_skew.tcl`, placement parasitics) | r06 |
 | Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | testbench at bdf7b43 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | testbench at bdf7b43 |
 | Utilization 53% at RTL freeze fixes the outline | 53.04%, core 1,794.7 um square | r05 |
@@ -53,8 +53,9 @@ Closed at bdf7b43:
 Open (each stands in `signoff/pending`):
 
 - mutants: 23 of 30 caught in the all-modules draw, 26 needed,
-- the flow after placement: clock tree, routing, fill, seal ring and GDS, and
-  with them every layout, timing, power, IR, DRC and LVS check of sign-off,
+- the flow after placement: a balanced clock tree (r06 has 2.15 ns of skew),
+  hold repair, detailed routing, fill, seal ring and GDS, and with them every
+  layout, timing, power, IR, DRC and LVS check of sign-off,
 - the project's own checks that need a routed design: IR at the clock buffers
   and gates, skew and insertion from the clk pad, the scan shift simulation,
   the four-state reset check, and the A_BIST_EN check on the final netlist,
