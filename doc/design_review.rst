@@ -220,6 +220,47 @@ shown, and the specification carries their fixes.
      - record reads with a swap between the RECORD0 and RECORD3 reads, with
        the queue empty and with one record
 
+Later work found these, after the review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The first synthesis counted about 1,500 to 1,700 cells a lane and
+       about 34,000 outside the lanes, so 8 lanes comes nearest the 33,000
+       cell estimate. At 8 lanes a search is 32 passes (16,538 cycles), and
+       only D = 6 meets both decimation bounds.
+     - minor
+     - ``LANES`` is 8 as the cell count asks, and the specification states
+       D = 6 as the one supported decimation. No decimation range is left
+       for other chip rates.
+     - the slowest- and fastest-decimation runs, both at D = 6, and the
+       overrun run at D = 5
+   * - L2
+     - ``scan_in[0]`` is also the asynchronous BIST start pin, so its hold
+       check is cut in func and bist. The flow's single SDC then never
+       repairs hold from it to chain 0's first flop, and shift mode misses
+       hold there by 2.13 ns after global route.
+     - serious
+     - A hold check on ``scan_in[0]`` in the flow's constraints, so that
+       repair after the clock tree covers it.
+     - shift-mode hold after the clock tree (run r06 found it)
+   * - L3
+     - With ``test_mode`` free in the flow, clk reaches the SPI and ADC
+       domains through the test clock muxes, and clk launches into
+       ``spi_miso`` are timed against spi_sclk. Repair after the clock tree
+       chased a -15.2 ns path and did not converge.
+     - minor
+     - The flow's SDC drops paths between clk and the other two clocks. The
+       mode constraints keep the crossings' bounds for sign-off.
+     - the clock tree step of run r06
+
 These cases were worked and hold:
 
 .. list-table::
