@@ -93,6 +93,7 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
-``r05_one_hot_selects.rst``, ``r06_first_clock_tree.rst``. From r06 on the
+``r05_one_hot_selects.rst``, ``r06_first_clock_tree.rst``,
+``r07_netlist_checks.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
