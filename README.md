@@ -33,7 +33,7 @@ routing, so nothing that needs routed wires or a GDS has been measured yet.
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | testbench at bdf7b43 |
 | Utilization 53% at RTL freeze fixes the outline | 53.04%, core 1,794.7 um square | r05 |
 | About 33,000 cells (estimate, `LANES` set nearest) | 43,570 cells with `LANES = 8` (45,861 logic cells at r03) | r05, r01 |
-| BIST on all nine SRAMs passes | passes on RTL (testbench runs `bist`, `bist_collision`); not yet on a netlist | testbench |
+| BIST on all nine SRAMs passes | passes on RTL and on the synthesized and placed netlists (bench runs `bist`, `bist_collision` in gatesim); not yet on the final netlist | r07 |
 | Scan shift through four balanced chains | 4 chains of 1,568 to 1,569 flops, stitched; no shift simulation yet | r05 |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | not reached | |
 
@@ -48,11 +48,16 @@ Closed at bdf7b43:
   the placed database (sdc, constrained, exceptions),
 - the floorplan, pad ring, power grid, macro placement and scan chains, which
   the project's floorplan check passes,
-- placed timing within 5% of the period.
+- placed timing within 5% of the period,
+- sign-off's size, structure, crossings, gatesim and equiv checks on the
+  placed netlist (r07).
 
 Open (each stands in `signoff/pending`):
 
 - mutants: 23 of 30 caught in the all-modules draw, 26 needed,
+- the rtl check: 2,557 of 6,231 registers of the placed netlist differ from
+  the RTL as the check reads it, although the bench passes on that netlist
+  (r07),
 - the flow after placement: a balanced clock tree (r06 has 2.15 ns of skew),
   hold repair, detailed routing, fill, seal ring and GDS, and with them every
   layout, timing, power, IR, DRC and LVS check of sign-off,
