@@ -28,5 +28,13 @@ set_case_analysis 1 $bist_enable
 set scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay -clock clk -max 2.0 $scan_inputs
 set_input_delay -clock clk -min 0.0 $scan_inputs
-set_output_delay -clock clk -max 2.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+
+# Outside shift, scan_out follows the last flop of its chain and nothing
+# samples it, so it is timed like the static status outputs. The tester reads
+# it only in shift, where the shift constraints give it a clocked budget.
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay -clock clk 0.0 $scan_outputs
+# One core cycle bounds the pad path.
+set_max_delay $clk_period -ignore_clock_latency -to $scan_outputs
+# No hold check on an output that no clock samples
+set_false_path -hold -to $scan_outputs

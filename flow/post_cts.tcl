@@ -1,7 +1,10 @@
-# After the clock tree: port budgets follow the built tree
+# After the clock tree: branch balancing, then port budgets follow the built tree
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+source $::env(FLOW_DIR)/cts_balance.tcl
+detailed_placement
 
 repair_timing_helper
 detailed_placement

@@ -20,9 +20,12 @@ if { [info exists ::env(CLOCK_SPEF)] } {
   estimate_parasitics -placement
 }
 
-# Rising-edge arrival of clk at each sink, registers and SRAM clock pins
+# Rising-edge arrival of clk at each sink, registers and SRAM clock pins. The
+# clock gates hold a latch, so all_registers lists them too, but their clock
+# pin must lead their branch's flops and is left out.
 set groups [dict create \
-  registers [all_registers -clock clk -clock_pins] \
+  registers [get_pins -filter "is_clock" -of_objects \
+    [get_cells -filter "ref_name !~ sg13g2_slgcp*" [all_registers -clock clk -cells]]] \
   sram [concat [get_pins -hierarchical */u_macro/A_CLK] [get_pins -hierarchical */u_macro/A_BIST_CLK]]]
 set latest -1.0e9
 set earliest 1.0e9
@@ -31,6 +34,10 @@ dict for {group sinks} $groups {
   set group_latest -1.0e9
   set group_earliest 1.0e9
   foreach pin $sinks {
+    # Flops of the adc_clk and spi_sclk domains see clk only in test mode
+    if { [lsearch -exact [get_full_name [get_property $pin clocks]] clk] < 0 } {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     set arrival_min [get_property $pin arrival_min_rise]
     if { $arrival eq "" || $arrival_min eq "" } {
@@ -43,7 +50,7 @@ dict for {group sinks} $groups {
     set group_earliest [expr { min($group_earliest, $arrival_min) }]
     incr count
   }
-  puts [format "%s: %d pins, %.3f to %.3f ns" $group [llength $sinks] $group_earliest $group_latest]
+  puts [format "%s: %.3f to %.3f ns" $group $group_earliest $group_latest]
 }
 if { $count == 0 } {
   puts "FAIL no clk sinks found"

@@ -46,17 +46,13 @@ sdc = ["constraints/rdm_chip_bist.sdc"]
 name = "shift"
 sdc = ["constraints/rdm_chip_shift.sdc"]
 
-# Port budgets that the specification leaves to the implementation: scan at
-# the tester, static status pins, and the functional pins held during shift
+# Port budgets that the specification leaves to the implementation: scan
+# inputs at the tester, and the functional pins held during shift. Outside
+# shift scan_out is timed like the static status outputs.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "bist"]
 input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "*"

@@ -1,0 +1,195 @@
+# Branch balancing on the built core clock tree
+
+# The tree builder hangs the clock gates, the clk inputs of the test clock
+# muxes and the SRAM clock pins on a short macro tree of its own, so the
+# gated branches and the SRAMs came out up to 2 ns apart from the free
+# registers. We move each of those branch heads onto the register tree, at
+# the node whose arrival lets its branch end level with the free registers,
+# and then remove the emptied macro tree.
+
+set block [ord::get_db_block]
+set pad_net [[$block findBTerm clk] getNet]
+foreach iterm [$pad_net getITerms] {
+  if { [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
+    set ::core_clock_net [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival { iterm } {
+  set value [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  if { $value eq "" } {
+    utl::error FLW 801 "No clock arrival at [pin_name $iterm]."
+  }
+  return $value
+}
+
+proc load_count { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { incr count }
+  }
+  return $count
+}
+
+proc middle { values } {
+  set values [lsort -real $values]
+  return [expr { ([lindex $values 0] + [lindex $values end]) / 2.0 }]
+}
+
+# Buffers, register clock pins and branch heads below a net. A buffer's entry
+# holds its output pin and whether any register lies below it.
+proc walk_tree { net } {
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$inst getMaster] isBlock] } {
+      lappend ::heads [list $iterm {}]
+    } elseif { [string match sg13g2_slgcp* $master] } {
+      lappend ::heads [list $iterm [[$inst findITerm GCLK] getNet]]
+    } elseif { [string match sg13g2_mux2* $master] } {
+      lappend ::heads [list $iterm [[$inst findITerm X] getNet]]
+    } elseif { [string match sg13g2_buf* $master] } {
+      set output [$inst findITerm X]
+      if { [$output getNet] eq "NULL" } { continue }
+      set below [walk_tree [$output getNet]]
+      lappend ::buffers [list $output $below]
+      incr registers $below
+    } else {
+      lappend ::registers $iterm
+      incr registers
+    }
+  }
+  return $registers
+}
+
+proc branch_registers { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    if { [string match sg13g2_buf* [[$inst getMaster] getName]] } {
+      set output [$inst findITerm X]
+      if { [$output getNet] ne "NULL" } {
+        lappend pins {*}[branch_registers [$output getNet]]
+      }
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc distance { iterm_a iterm_b } {
+  lassign [[$iterm_a getInst] getLocation] xa ya
+  lassign [[$iterm_b getInst] getLocation] xb yb
+  return [expr { (abs($xa - $xb) + abs($ya - $yb)) / 1000.0 }]
+}
+
+proc walk_core_tree {} {
+  set ::buffers {}
+  set ::registers {}
+  set ::heads {}
+  walk_tree $::core_clock_net
+  set ::free_middle [middle [lmap pin $::registers { arrival $pin }]]
+}
+
+# Each head goes onto the register tree buffer nearest in arrival to what
+# its branch needs, within reach and below the kit's fanout limit of 8.
+# Placement parasitics give the latencies; the wire to the new node is short
+# against a buffer stage.
+proc move_heads { adjust } {
+  set moved 0
+  foreach head $::heads {
+    lassign $head pin branch_net
+    set head_arrival [arrival $pin]
+    if { $branch_net eq "" } {
+      set branch_delay 0.0
+    } else {
+      set branch_delay [expr { [middle [lmap sink [branch_registers $branch_net] { arrival $sink }]] - $head_arrival }]
+    }
+    set target [expr { $::free_middle - $branch_delay }]
+    if { $adjust && abs($target - $head_arrival) < 0.05 } { continue }
+
+    set best ""
+    set best_cost 1e9
+    foreach buffer $::buffers {
+      lassign $buffer output registers
+      if { $registers == 0 } { continue }
+      set net [$output getNet]
+      if { $net eq [$pin getNet] } { continue }
+      if { [load_count $net] >= 8 } { continue }
+      set reach [distance $output $pin]
+      if { $reach > 400 } { continue }
+      set cost [expr { abs([arrival $output] - $target) + 0.0002 * $reach }]
+      if { $cost < $best_cost } {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if { $best eq "" } {
+      utl::warn FLW 802 "No tree node within reach for [pin_name $pin]."
+      continue
+    }
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  }
+  return $moved
+}
+
+# The tree builder's dummy loads are buffers with a free output. A clock
+# buffer that drives nothing else goes, together with its dummy loads.
+proc remove_empty_buffers {} {
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![string match clkbuf_* [$inst getName]] } { continue }
+      set net [[$inst findITerm X] getNet]
+      set dummies {}
+      if { $net ne "NULL" } {
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } { continue }
+          set load [$iterm getInst]
+          set load_output [$load findITerm X]
+          if { $load_output eq "NULL" || [$load_output getNet] ne "NULL" } {
+            set dummies {}
+            break
+          }
+          lappend dummies $load
+        }
+        if { [llength $dummies] != [load_count $net] } { continue }
+      }
+      foreach load $dummies { odb::dbInst_destroy $load }
+      odb::dbInst_destroy $inst
+      if { $net ne "NULL" } { odb::dbNet_destroy $net }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# Branches are timed with test_mode high, so that arrivals behind the test
+# clock muxes are those of clk and not of adc_clk or spi_sclk.
+set test_mode_pin [get_pins -of_objects [get_cells -of_objects [get_nets test_mode]] -filter "lib_pin_name == p2c"]
+set_case_analysis 1 $test_mode_pin
+
+# First pass from the built tree, then two corrections with the new loads
+walk_core_tree
+utl::info FLW 803 "Moved [move_heads 0] clock branch heads onto the register tree."
+utl::info FLW 804 "Removed [remove_empty_buffers] emptied clock buffers."
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  walk_core_tree
+  utl::info FLW 805 "Correction $pass moved [move_heads 1] clock branch heads."
+}
+unset_case_analysis $test_mode_pin
+estimate_parasitics -placement
