@@ -91,9 +91,21 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 43,570 and the tree
      - as r05
 
+   * - r08
+     - 7141c1a
+     - 8
+     - clock tree, global route
+     - -2.05
+     - -7.77
+     - -0.67
+     - 0
+     - not run
+     - as r05 and the tree
+     - as r05
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
 ``r05_one_hot_selects.rst``, ``r06_first_clock_tree.rst``,
-``r07_netlist_checks.rst``. From r06 on the
+``r07_netlist_checks.rst``, ``r08_balanced_tree.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
