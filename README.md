@@ -17,18 +17,18 @@ blue). The reserved 300 um square at the core's northeast corner is empty.
 
 ## Targets and results
 
-Figures come from commit bdf7b43 and the runs named; the runs table is in
+Figures come from the runs named (r05 to r08, at commits bdf7b43 and 7141c1a); the runs table is in
 [runs/README.rst](runs/README.rst). The design is **not signed off**: the flow
-has reached a first clock tree and global route (r06) but not detailed
+has reached a balanced clock tree and global route (r08) but not detailed
 routing, so nothing that needs routed wires or a GDS has been measured yet.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | after placement, ideal clocks: WNS -0.08 ns in func and bist (one endpoint), +15.49 ns in shift; after the first clock tree and global route: -3.61 ns in func and bist; not routed | r05, r06 |
-| Hold met at slow and fast corners, 50 ps uncertainty | slow corner after global route: -0.95 ns in func, -2.13 ns in shift; fast corner not measured | r06 |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | after placement, ideal clocks: WNS -0.08 ns in func and bist (one endpoint), +15.49 ns in shift; after the balanced tree +0.03 ns; after global route -2.05 ns in func and bist; not routed | r05, r08 |
+| Hold met at slow and fast corners, 50 ps uncertainty | after the tree +0.06 ns in all modes (fast corner +0.05 ns); after global route -0.67 ns at the slow corner | r08 |
 | Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power, 1.6% at 1 times | not measured (no routed database yet) | |
 | At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | not measured | |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | first tree: skew 2.15 ns, insertion 3.58 ns (`scripts/clock_skew.tcl`, placement parasitics) | r06 |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | balanced tree: skew 0.68 ns with 5% derates both ways, insertion 3.09 ns (`scripts/clock_skew.tcl`, placement parasitics); the first tree had 2.15 and 3.58 | r08, r06 |
 | Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | testbench at bdf7b43 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | testbench at bdf7b43 |
 | Utilization 53% at RTL freeze fixes the outline | 53.04%, core 1,794.7 um square | r05 |
@@ -58,8 +58,8 @@ Open (each stands in `signoff/pending`):
 - the rtl check: 2,557 of 6,231 registers of the placed netlist differ from
   the RTL as the check reads it, although the bench passes on that netlist
   (r07),
-- the flow after placement: a balanced clock tree (r06 has 2.15 ns of skew),
-  hold repair, detailed routing, fill, seal ring and GDS, and with them every
+- the flow after placement: clock skew (0.68 ns against 0.6), setup and hold
+  after global route (-2.05 and -0.67 ns), detailed routing, fill, seal ring and GDS, and with them every
   layout, timing, power, IR, DRC and LVS check of sign-off,
 - the project's own checks that need a routed design: IR at the clock buffers
   and gates, skew and insertion from the clk pad, the scan shift simulation,
