@@ -3,7 +3,7 @@
 // Samples go one per cycle at most through a registered hand-off into the
 // carrier NCO while the code NCO picks the three chips. At every 64-chip
 // block end the feed stops and, after one cycle that loads the operands, the
-// loops update over nine steps through one shifter and one adder. The
+// loops update over ten steps through one shifter and one adder. The
 // checkpoint registers all change in the last step, so a freeze always
 // leaves the state after a whole block.
 module rdm_track (
