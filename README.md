@@ -39,7 +39,7 @@ routing, so nothing that needs routed wires or a GDS has been measured yet.
 
 ## What is closed and what is open
 
-Closed at bdf7b43:
+Closed (runs r05 to r08):
 
 - the specification, interface, review table and integration notes in `doc/`,
 - the full RTL at 8 lanes, the reference model and the testbench, whose eleven
@@ -58,12 +58,13 @@ Open (each stands in `signoff/pending`):
 - the rtl check: 2,557 of 6,231 registers of the placed netlist differ from
   the RTL as the check reads it, although the bench passes on that netlist
   (r07),
-- the flow after placement: clock skew (0.68 ns against 0.6), setup and hold
-  after global route (-2.05 and -0.67 ns), detailed routing, fill, seal ring and GDS, and with them every
-  layout, timing, power, IR, DRC and LVS check of sign-off,
-- the project's own checks that need a routed design: IR at the clock buffers
-  and gates, skew and insertion from the clk pad, the scan shift simulation,
-  the four-state reset check, and the A_BIST_EN check on the final netlist,
+- the flow after placement: clock skew (0.68 ns against 0.6, so
+  `scripts/clock_skew.tcl` fails), setup and hold after global route (-2.05
+  and -0.67 ns), detailed routing, fill, seal ring and GDS, and with them
+  every layout, timing, power, IR, DRC and LVS check of sign-off,
+- the project's own checks still to write: IR at the clock buffers and gates,
+  the scan shift simulation, the four-state reset check, and the A_BIST_EN
+  check on the final netlist,
 - the tracking unit (9,642 cells) and the NCO (5,241) are still about twice
   their planned size.
 
@@ -99,5 +100,8 @@ KLayout. `build/` holds every result.
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make sim-bist-enable` | the A_BIST_EN quiet-cycle check (review item R7) on RTL |
+| `make cts`, `make global-route` | the clock tree with its branch balancing, and global routing |
+| `make clock-skew` | skew and insertion from the clk pad after the clock tree |
 
 `.ci/run` installs what it needs and runs `make ci`.
