@@ -4,7 +4,7 @@ BUILD ?= build
 JOBS ?= 8
 SIGNOFF_CFG := signoff/rdm_chip.toml
 
-.PHONY: all model cases bench function sim-bist-enable sim-bist-enable-bad ci clean
+.PHONY: all model cases bench function sim-bist-enable sim-bist-enable-bad x-check x-check-bad ci clean
 
 all: ci
 
@@ -34,10 +34,22 @@ sim-bist-enable-bad:
 	  echo "the A_BIST_EN check failed on a wrong expectation, as it must"; \
 	fi
 
+# Four-state reset check in Icarus; the second target must see it fail
+# when the reset is never asserted
+x-check:
+	scripts/x_check.sh
+
+x-check-bad:
+	@if BUILD=$(BUILD)/bad scripts/x_check.sh +skip_reset; then \
+	  echo "the four-state check passed without a reset"; exit 1; \
+	else \
+	  echo "the four-state check failed without a reset, as it must"; \
+	fi
+
 include flow/Makefile.inc
 
 # What CI runs on every landing
-ci: model function sim-bist-enable sim-bist-enable-bad flow-ci
+ci: model function sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci
 
 clean:
 	rm -rf $(BUILD)/*

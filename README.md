@@ -50,7 +50,9 @@ Closed (runs r05 to r08):
   the project's floorplan check passes,
 - placed timing within 5% of the period,
 - sign-off's size, structure, crossings, gatesim and equiv checks on the
-  placed netlist (r07).
+  placed netlist (r07),
+- the four-state reset check (`make x-check`): no control output is unknown
+  after reset in Icarus, and the check fails without a reset.
 
 Open (each stands in `signoff/pending`):
 
@@ -63,8 +65,7 @@ Open (each stands in `signoff/pending`):
   and -0.67 ns), detailed routing, fill, seal ring and GDS, and with them
   every layout, timing, power, IR, DRC and LVS check of sign-off,
 - the project's own checks still to write: IR at the clock buffers and gates,
-  the scan shift simulation, the four-state reset check, and the A_BIST_EN
-  check on the final netlist,
+  the scan shift simulation, and the A_BIST_EN check on the final netlist,
 - the tracking unit (9,642 cells) and the NCO (5,241) are still about twice
   their planned size.
 
@@ -95,12 +96,13 @@ KLayout. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the A_BIST_EN check and its failing case, synthesis and placement, `signoff --early` on the placed database, the floorplan check and its failing case |
+| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the A_BIST_EN check and the four-state reset check with their failing cases, synthesis and placement, `signoff --early` on the placed database, the floorplan check and its failing case |
 | `make bench` | the testbench's eleven runs through `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make sim-bist-enable` | the A_BIST_EN quiet-cycle check (review item R7) on RTL |
+| `make x-check` | the four-state reset check in Icarus |
 | `make cts`, `make global-route` | the clock tree with its branch balancing, and global routing |
 | `make clock-skew` | skew and insertion from the clk pad after the clock tree |
 
