@@ -4,7 +4,7 @@ BUILD ?= build
 JOBS ?= 8
 SIGNOFF_CFG := signoff/rdm_chip.toml
 
-.PHONY: all model cases bench function sim-bist-enable sim-bist-enable-bad x-check x-check-bad ci clean
+.PHONY: all model cases bench function sim-bist-enable sim-bist-enable-bad x-check x-check-bad scan-shift scan-shift-bad ci clean
 
 all: ci
 
@@ -48,8 +48,20 @@ x-check-bad:
 
 include flow/Makefile.inc
 
+# Scan shift through the four chains of the placed netlist; the second target
+# must see it fail with scan_en low
+scan-shift: place
+	SCAN_ODB=$(PLACED_ODB) scripts/scan_shift.sh
+
+scan-shift-bad: scan-shift
+	@if REUSE_BUILD=1 SCAN_ODB=$(PLACED_ODB) scripts/scan_shift.sh +no_scan_enable; then \
+	  echo "the scan shift check passed with scan_en low"; exit 1; \
+	else \
+	  echo "the scan shift check failed with scan_en low, as it must"; \
+	fi
+
 # What CI runs on every landing
-ci: model function sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci
+ci: model function sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
 
 clean:
 	rm -rf $(BUILD)/*

@@ -19,6 +19,7 @@ models=(
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   tb/rdm_kit_models.sv
+  tb/rdm_mux_model.sv
 )
 for file in "${models[@]}"; do
   [ -f "$file" ] || { echo "FAIL: $file missing"; exit 1; }

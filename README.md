@@ -34,7 +34,7 @@ routing, so nothing that needs routed wires or a GDS has been measured yet.
 | Utilization 53% at RTL freeze fixes the outline | 53.04%, core 1,794.7 um square | r05 |
 | About 33,000 cells (estimate, `LANES` set nearest) | 43,570 cells with `LANES = 8` (45,861 logic cells at r03) | r05, r01 |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and placed netlists (bench runs `bist`, `bist_collision` in gatesim); not yet on the final netlist | r07 |
-| Scan shift through four balanced chains | 4 chains of 1,568 to 1,569 flops, stitched; no shift simulation yet | r05 |
+| Scan shift through four balanced chains | 4 chains of 1,568 to 1,569 flops; a random pattern shifts through each unchanged on the placed netlist (`make scan-shift`); not yet on the final netlist | r05 |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | not reached | |
 
 ## What is closed and what is open
@@ -52,7 +52,10 @@ Closed (runs r05 to r08):
 - sign-off's size, structure, crossings, gatesim and equiv checks on the
   placed netlist (r07),
 - the four-state reset check (`make x-check`): no control output is unknown
-  after reset in Icarus, and the check fails without a reset.
+  after reset in Icarus, and the check fails without a reset,
+- the scan shift check (`make scan-shift`) on the placed netlist: four chains
+  of 1,569, 1,568, 1,568 and 1,568 flops pass a random pattern unchanged, and
+  the check fails with scan_en low.
 
 Open (each stands in `signoff/pending`):
 
@@ -64,8 +67,8 @@ Open (each stands in `signoff/pending`):
   `scripts/clock_skew.tcl` fails), setup and hold after global route (-2.05
   and -0.67 ns), detailed routing, fill, seal ring and GDS, and with them
   every layout, timing, power, IR, DRC and LVS check of sign-off,
-- the project's own checks still to write: IR at the clock buffers and gates,
-  the scan shift simulation, and the A_BIST_EN check on the final netlist,
+- the project's own checks still to write or run on a final netlist: IR at
+  the clock buffers and gates, the scan shift and the A_BIST_EN checks,
 - the tracking unit (9,642 cells) and the NCO (5,241) are still about twice
   their planned size.
 
@@ -96,13 +99,14 @@ KLayout. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the A_BIST_EN check and the four-state reset check with their failing cases, synthesis and placement, `signoff --early` on the placed database, the floorplan check and its failing case |
+| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the A_BIST_EN check and the four-state reset check with their failing cases, synthesis and placement, `signoff --early` on the placed database, the floorplan and scan shift checks with their failing cases |
 | `make bench` | the testbench's eleven runs through `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make sim-bist-enable` | the A_BIST_EN quiet-cycle check (review item R7) on RTL |
 | `make x-check` | the four-state reset check in Icarus |
+| `make scan-shift` | scan shift through the four chains of the placed netlist |
 | `make cts`, `make global-route` | the clock tree with its branch balancing, and global routing |
 | `make clock-skew` | skew and insertion from the clk pad after the clock tree |
 
