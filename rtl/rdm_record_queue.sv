@@ -1,4 +1,7 @@
-// Four-entry queue of 128-bit measurement records, one clock gate per entry
+// Four-entry queue of 128-bit measurement records with a registered read port.
+// A read takes two cycles: each entry's word is selected beside the entry,
+// then the head's word is taken together with the head select of the same
+// cycle, so a record pushed during the read is either whole or absent.
 module rdm_record_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -6,27 +9,27 @@ module rdm_record_queue (
   input  logic         push,
   input  logic [127:0] push_data,
   input  logic         pop,
-  output logic [127:0] head,
+  input  logic [1:0]   read_word,
+  output logic [31:0]  head_word,
   output logic [2:0]   count,
   output logic         pushed,
   output logic         dropped
 );
 
-  logic [1:0]   read_ptr;
-  logic [1:0]   write_ptr;
-  logic         do_pop;
-  logic         do_push;
-  logic [127:0] words [4];
-  logic [1:0]   read_ptr_next;
-  logic [2:0]   count_next;
-  logic [3:0]   head_select [4];
+  logic [1:0]  read_ptr;
+  logic [1:0]  write_ptr;
+  logic        do_pop;
+  logic        do_push;
+  logic [31:0] entry_word [4];
+  logic [3:0]  head_select;
+  logic        head_valid;
 
   // A pop frees its entry in the same cycle, so a full queue still takes
-  // a record that arrives with the read of RECORD3.
-  assign do_pop = pop && (count != 3'd0);
+  // a record that arrives with the read of RECORD3. Only a read that
+  // returned a record may pop, because a push after its snapshot would
+  // otherwise be removed unseen.
+  assign do_pop = pop && head_valid && (count != 3'd0);
   assign do_push = push && (count != 3'd4 || do_pop);
-  assign read_ptr_next = read_ptr + {1'b0, do_pop};
-  assign count_next = count + {2'd0, do_push} - {2'd0, do_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -38,34 +41,21 @@ module rdm_record_queue (
     end else begin
       pushed <= do_push;
       dropped <= push && !do_push;
-      read_ptr <= read_ptr_next;
+      if (do_pop) begin
+        read_ptr <= read_ptr + 2'd1;
+      end
       if (do_push) begin
         write_ptr <= write_ptr + 2'd1;
       end
-      count <= count_next;
+      count <= count + {2'd0, do_push} - {2'd0, do_pop};
     end
   end
 
-  // Head entry as a one-hot select, all zero when empty, one copy for each
-  // 32-bit word of the head. The decoded read pointer fanned out to all 128
-  // head bits missed the cycle into the host read data.
-  for (genvar part = 0; part < 4; part++) begin : g_head_select
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        head_select[part] <= '0;
-      else if (count_next == 3'd0)
-        head_select[part] <= '0;
-      else
-        head_select[part] <= 4'd1 << read_ptr_next;
-    end
-  end
-
-  // Entries are written only through their gated clocks, so they need no
-  // enable multiplexers.
+  // Entries and their word selects
   for (genvar entry = 0; entry < 4; entry++) begin : g_entry
     logic         entry_clk;
     logic [127:0] word;
+    logic [1:0]   word_select;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -74,20 +64,48 @@ module rdm_record_queue (
       .gclk        (entry_clk)
     );
 
+    // Entries are written only through their gated clocks, so they need
+    // no enable multiplexers.
     always_ff @(posedge entry_clk) begin
       word <= push_data;
     end
 
-    assign words[entry] = word;
+    // One word select per entry, so that each can be placed beside its entry
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        word_select <= '0;
+      else
+        word_select <= read_word;
+    end
+
+    always_ff @(posedge clk) begin
+      entry_word[entry] <= word[32 * word_select +: 32];
+    end
   end
 
-  always_comb begin
-    head = '0;
-    for (int part = 0; part < 4; part++) begin
-      for (int entry = 0; entry < 4; entry++) begin
-        if (head_select[part][entry])
-          head[32 * part +: 32] = head[32 * part +: 32] | words[entry][32 * part +: 32];
-      end
+  // Head select of the cycle in which the entry words were taken, all zero
+  // when empty
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_select <= '0;
+    else if (count == 3'd0)
+      head_select <= '0;
+    else
+      head_select <= 4'd1 << read_ptr;
+  end
+
+  // Head word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_word <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      head_word <= ({32{head_select[0]}} & entry_word[0]) |
+                   ({32{head_select[1]}} & entry_word[1]) |
+                   ({32{head_select[2]}} & entry_word[2]) |
+                   ({32{head_select[3]}} & entry_word[3]);
+      head_valid <= |head_select;
     end
   end
 

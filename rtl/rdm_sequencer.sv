@@ -102,6 +102,9 @@ module rdm_sequencer
     HOST_PRESENT,
     HOST_WAIT,
     HOST_DATA,
+    HOST_MERGE,
+    HOST_SNAPSHOT,
+    HOST_SELECT,
     HOST_REGISTER,
     HOST_SUMS,
     HOST_ANSWER
@@ -172,13 +175,14 @@ module rdm_sequencer
   logic [1:0]  host_macro;
   logic [63:0] save_group [4];
   logic [63:0] restore_group [4];
+  logic [31:0] host_macro_word [4];
   logic [31:0] host_read_word;
 
   // Records and register reads
   logic [127:0] record;
   logic         record_push;
   logic         record_pop;
-  logic [127:0] queue_head;
+  logic [31:0]  queue_word;
   logic [31:0]  register_data;
   logic         is_state;
   logic         is_sums;
@@ -583,7 +587,8 @@ module rdm_sequencer
     .push      (record_push),
     .push_data (record),
     .pop       (record_pop),
-    .head      (queue_head),
+    .read_word (hp_addr[1:0]),
+    .head_word (queue_word),
     .count     (queue_count),
     .pushed    (irq_record),
     .dropped   (irq_drop)
@@ -602,25 +607,26 @@ module rdm_sequencer
       ADDR_SEARCH_CYCLES: register_data = {search_max, search_last};
       ADDR_PEAK: register_data = {1'b0, last_peak_val, last_peak_hyp};
       ADDR_WINDOW: register_data = {window_count, 4'd0, window_base};
-      ADDR_RECORD0: register_data = queue_head[31:0];
-      ADDR_RECORD0 + 16'd1: register_data = queue_head[63:32];
-      ADDR_RECORD0 + 16'd2: register_data = queue_head[95:64];
-      ADDR_RECORD3: register_data = queue_head[127:96];
+      ADDR_RECORD0,
+      ADDR_RECORD0 + 16'd1,
+      ADDR_RECORD0 + 16'd2,
+      ADDR_RECORD3: register_data = queue_word;
       default: register_data = '0;
     endcase
   end
 
   // Read word by a one-hot select of macro and half, kept apart from the
-  // bit-mask half, which fans out to every write mask bit
-  always_comb begin
-    host_read_word = '0;
+  // bit-mask half, which fans out to every write mask bit. The half is
+  // chosen in a register beside each macro and the four are merged a cycle
+  // later, because the state macros lie too far apart for one cycle.
+  always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (host_read_select[2 * m])
-        host_read_word = host_read_word | st_dout[m][31:0];
-      if (host_read_select[2 * m + 1])
-        host_read_word = host_read_word | st_dout[m][63:32];
+      host_macro_word[m] <= ({32{host_read_select[2 * m]}} & st_dout[m][31:0]) |
+                            ({32{host_read_select[2 * m + 1]}} & st_dout[m][63:32]);
     end
   end
+
+  assign host_read_word = host_macro_word[0] | host_macro_word[1] | host_macro_word[2] | host_macro_word[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -658,7 +664,7 @@ module rdm_sequencer
                 host_state <= HOST_SUMS;
               end
             end else begin
-              host_state <= HOST_REGISTER;
+              host_state <= HOST_SNAPSHOT;
             end
           end
         end
@@ -690,12 +696,26 @@ module rdm_sequencer
         end
 
         HOST_DATA: begin
+          host_state <= HOST_MERGE;
+        end
+
+        HOST_MERGE: begin
           hp_err <= host_masked;
           if (!host_masked) begin
             hp_rdata <= host_read_word;
           end
           hp_ack <= 1'b1;
           host_state <= HOST_IDLE;
+        end
+
+        // Every register read waits the two cycles of the record queue's
+        // read port, so all of them answer alike.
+        HOST_SNAPSHOT: begin
+          host_state <= HOST_SELECT;
+        end
+
+        HOST_SELECT: begin
+          host_state <= HOST_REGISTER;
         end
 
         HOST_REGISTER: begin
