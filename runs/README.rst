@@ -103,9 +103,22 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - as r05 and the tree
      - as r05
 
+   * - r09
+     - 4dd4539
+     - 8
+     - clock tree, global route
+     - -0.08 (placed -1.03)
+     - -0.13 (placed -7.98)
+     - +0.15
+     - 0
+     - not run
+     - 44,147 and the tree
+     - 53%
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
 ``r05_one_hot_selects.rst``, ``r06_first_clock_tree.rst``,
-``r07_netlist_checks.rst``, ``r08_balanced_tree.rst``. From r06 on the
+``r07_netlist_checks.rst``, ``r08_balanced_tree.rst``,
+``r09_host_read_path.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.

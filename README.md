@@ -9,30 +9,30 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Placed rdm_chip, cells coloured by unit](runs/images/r05_placed.png)
+![Placed rdm_chip, cells coloured by unit](runs/images/r09_placed.png)
 
-Placed design of run r05 (lanes red, search pink, tracking dark green, NCO
+Placed design of run r09 (lanes red, search pink, tracking dark green, NCO
 light green, sequencer purple, SPI lilac, front end magenta, ring olive, SRAMs
 blue). The reserved 300 um square at the core's northeast corner is empty.
 
 ## Targets and results
 
-Figures come from the runs named (r05 to r08, at commits bdf7b43 and 7141c1a); the runs table is in
+Figures come from the runs named (r05 to r09, at commits bdf7b43, 7141c1a and 4dd4539); the runs table is in
 [runs/README.rst](runs/README.rst). The design is **not signed off**: the flow
-has reached a balanced clock tree and global route (r08) but not detailed
+has reached a balanced clock tree and global route (r09) but not detailed
 routing, so nothing that needs routed wires or a GDS has been measured yet.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | after placement, ideal clocks: WNS -0.08 ns in func and bist (one endpoint), +15.49 ns in shift; after the balanced tree +0.03 ns; after global route -2.05 ns in func and bist; not routed | r05, r08 |
-| Hold met at slow and fast corners, 50 ps uncertainty | after the tree +0.06 ns in all modes (fast corner +0.05 ns); after global route -0.67 ns at the slow corner | r08 |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | at the last commit: after global route -0.08 ns (TNS -0.13 ns) in func and bist, +15.47 ns in shift; after the tree +0.02 ns; after placement with ideal clocks -1.03 ns (r05 reached -0.08 ns there); not routed | r09, r05 |
+| Hold met at slow and fast corners, 50 ps uncertainty | after global route +0.15 ns at the slow corner in all modes; fast corner measured only after r08's tree (+0.05 ns) | r09, r08 |
 | Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power, 1.6% at 1 times | not measured (no routed database yet) | |
 | At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | not measured | |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | balanced tree: skew 0.68 ns with 5% derates both ways, insertion 3.09 ns (`scripts/clock_skew.tcl`, placement parasitics); the first tree had 2.15 and 3.58 | r08, r06 |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | skew 1.08 ns, insertion 3.24 ns at the last commit; 0.68 and 3.09 on r05's placement; 2.15 and 3.58 with the stock tree (`scripts/clock_skew.tcl`, 5% derates both ways) | r09, r08, r06 |
 | Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | testbench at bdf7b43 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | testbench at bdf7b43 |
-| Utilization 53% at RTL freeze fixes the outline | 53.04%, core 1,794.7 um square | r05 |
-| About 33,000 cells (estimate, `LANES` set nearest) | 43,570 cells with `LANES = 8` (45,861 logic cells at r03) | r05, r01 |
+| Utilization 53% at RTL freeze fixes the outline | 53.04%, core 1,794.7 um square (r05); 53% at r09 | r05, r09 |
+| About 33,000 cells (estimate, `LANES` set nearest) | 44,147 cells with `LANES = 8` | r09, r01 |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and placed netlists (bench runs `bist`, `bist_collision` in gatesim); not yet on the final netlist | r07 |
 | Scan shift through four balanced chains | 4 chains of 1,568 to 1,569 flops; a random pattern shifts through each unchanged on the placed netlist (`make scan-shift`); not yet on the final netlist | r05 |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | not reached | |
@@ -48,7 +48,8 @@ Closed (runs r05 to r08):
   the placed database (sdc, constrained, exceptions),
 - the floorplan, pad ring, power grid, macro placement and scan chains, which
   the project's floorplan check passes,
-- placed timing within 5% of the period,
+- placed timing within 5% of the period at r05 (-0.08 ns); the last commit
+  trades it for timing after global route (r09),
 - sign-off's size, structure, crossings, gatesim and equiv checks on the
   placed netlist (r07),
 - the four-state reset check (`make x-check`): no control output is unknown
@@ -63,10 +64,11 @@ Open (each stands in `signoff/pending`):
 - the rtl check: 2,557 of 6,231 registers of the placed netlist differ from
   the RTL as the check reads it, although the bench passes on that netlist
   (r07),
-- the flow after placement: clock skew (0.68 ns against 0.6, so
-  `scripts/clock_skew.tcl` fails), setup and hold after global route (-2.05
-  and -0.67 ns), detailed routing, fill, seal ring and GDS, and with them
-  every layout, timing, power, IR, DRC and LVS check of sign-off,
+- timing: placed WNS -1.03 ns with ideal clocks at the last commit (outside
+  5%), setup -0.08 ns after global route, clock skew 1.08 ns against 0.6 (so
+  `scripts/clock_skew.tcl` fails),
+- detailed routing, fill, seal ring and GDS, and with them every layout,
+  timing, power, IR, DRC and LVS check of sign-off,
 - the project's own checks still to write or run on a final netlist: IR at
   the clock buffers and gates, the scan shift and the A_BIST_EN checks,
 - the tracking unit (9,642 cells) and the NCO (5,241) are still about twice
