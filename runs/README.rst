@@ -113,7 +113,7 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - not run
      - 44,147 and the tree
-     - 53%
+     - 1,809.6 um, 52.83%
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,

@@ -58,8 +58,10 @@ nearly the same netlist; the repair after the tree recovers it (+0.02 ns). The
 skew also follows the placement through the branch balancing. Placed timing
 with ideal clocks is therefore outside the 5% bar at this commit, although
 the design is closer to closure after global route than at any earlier run.
-The testbench passed all eleven runs (search_cycles 23,446, swap_cycles 6) and
-the four-state check passed. Not run: detailed routing and sign-off timing.
+The testbench passed all eleven runs (search_cycles 23,446, swap_cycles 6),
+and ``.ci/run`` from a clean checkout of 4dd4539 passed in 15 min 3 s: core
+1,809.6 um at 52.83%, four chains of 1,641, 1,640, 1,640 and 1,640 flops
+shifting a random pattern unchanged, mutants unchanged at 23 of 30. Not run: detailed routing and sign-off timing.
 
 .. image:: images/r09_placed.png
    :width: 400

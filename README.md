@@ -31,10 +31,10 @@ routing, so nothing that needs routed wires or a GDS has been measured yet.
 | Core clock skew at most 0.6 ns, insertion at most 3.5 ns | skew 1.08 ns, insertion 3.24 ns at the last commit; 0.68 and 3.09 on r05's placement; 2.15 and 3.58 with the stock tree (`scripts/clock_skew.tcl`, 5% derates both ways) | r09, r08, r06 |
 | Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | testbench at bdf7b43 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | testbench at bdf7b43 |
-| Utilization 53% at RTL freeze fixes the outline | 53.04%, core 1,794.7 um square (r05); 53% at r09 | r05, r09 |
+| Utilization 53% at RTL freeze fixes the outline | 52.83%, core 1,809.6 um square (53.04% and 1,794.7 um at r05) | r09, r05 |
 | About 33,000 cells (estimate, `LANES` set nearest) | 44,147 cells with `LANES = 8` | r09, r01 |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and placed netlists (bench runs `bist`, `bist_collision` in gatesim); not yet on the final netlist | r07 |
-| Scan shift through four balanced chains | 4 chains of 1,568 to 1,569 flops; a random pattern shifts through each unchanged on the placed netlist (`make scan-shift`); not yet on the final netlist | r05 |
+| Scan shift through four balanced chains | 4 chains of 1,640 to 1,641 flops; a random pattern shifts through each unchanged on the placed netlist (`make scan-shift`); not yet on the final netlist | r09 |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | not reached | |
 
 ## What is closed and what is open
@@ -55,7 +55,7 @@ Closed (runs r05 to r08):
 - the four-state reset check (`make x-check`): no control output is unknown
   after reset in Icarus, and the check fails without a reset,
 - the scan shift check (`make scan-shift`) on the placed netlist: four chains
-  of 1,569, 1,568, 1,568 and 1,568 flops pass a random pattern unchanged, and
+  of 1,641, 1,640, 1,640 and 1,640 flops pass a random pattern unchanged, and
   the check fails with scan_en low.
 
 Open (each stands in `signoff/pending`):
