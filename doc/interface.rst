@@ -267,7 +267,7 @@ Unused bits read 0.
      - RO
      - 0
      - [11:0] ring index of the last window's sample 0, [31:16]
-       ``samp_count`` of that sample
+       ``adc_count`` of its first ADC sample (the slot strobe's mark)
    * - 0x0010 to 0x0013
      - RECORD0 to RECORD3
      - RO
@@ -427,6 +427,13 @@ code_start to 0xFB00_0000, five chips. The Doppler is f x f_s / 2^32 with f
 taken as signed and f_s = 60 MHz / D, so f = 0x0080_0000 at D = 4 is
 29.3 kHz.
 
+Window sample 0 begins with the ADC sample taken at the second adc_clk
+rising edge after the slot strobe's rise at its pin, or at the third when the
+rise falls within the synchronizer's aperture. The delay from the strobe to
+the preamble is therefore the code delay above plus two adc_clk periods
+(33.3 ns), with an uncertainty of one adc_clk period. Equal delays give equal
+ranges whatever the phase of the decimator was before the strobe.
+
 The host reads a record as RECORD0 to RECORD3 in that order, and only after
 STATUS shows a count of at least one. A push never changes the oldest
 record, so the four reads return one record. Reads of an empty queue return
@@ -536,11 +543,11 @@ contents are never cleared by a reset.
        write-back and no record.
    * - CTRL.fe_reset
      - The front end is held on both clocks: ADC samples are dropped
-       without an overflow flag, the decimator and ``samp_count`` are
+       without an overflow flag, the decimator and ``adc_count`` are
        cleared, and the ring receives nothing. STATUS bit 10 is set.
      - The first sample taken is the one at the first adc_clk edge after
        the adc_clk-domain reset releases. It starts the first decimated
-       sample, which has ``samp_count`` 0.
+       sample, which has ``adc_count`` 0.
    * - CTRL.dp_reset
      - The NCO, ring, search, lanes and tracking are held. The active slot
        is dropped without a write-back or record, strobes are ignored,

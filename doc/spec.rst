@@ -164,8 +164,31 @@ I and Q to 16 bits and adds them to two accumulators. After D popped entries
 it outputs one decimated sample (``samp_i``, ``samp_q`` = the accumulators)
 for one cycle and clears the accumulators. D is the DECIM register, and D = 0
 acts as 1. No saturation is needed, because 15 x 2,048 < 32,768. A new D takes
-effect at the next dump boundary. ``samp_count`` counts the decimated samples
-since the front end's reset ended and wraps at 2^16.
+effect at the next dump boundary. ``adc_count`` counts the popped entries
+since the front end's reset ended and wraps at 2^16, so entry number j is the
+j-th sample that reached the FIFO.
+
+Slot marks
+~~~~~~~~~~
+
+Window sample 0 of a slot must sit at a fixed distance from its slot strobe,
+or equal delays would give ranges that differ by up to one decimated sample
+(D ADC samples, 15 m at D = 6). The decimator is therefore restarted at the
+strobe. The adc_clk side synchronizes ``slot_strobe`` through its own
+``sync_2ff`` and detects the rise. The sample taken at the adc_clk edge at
+which the synchronized strobe is first seen high carries a mark, which is the
+second adc_clk rising edge after the rise at the pin, or the third when the
+rise falls within the first flop's aperture. If no sample is taken at that
+edge, the next sample taken carries the mark. The mark travels through the
+FIFO as a 25th bit.
+
+A marked entry restarts decimation when it is popped. The accumulators load
+that entry, a partial sum in progress is dropped, and the decimated sample
+that the entry begins carries the mark. The front end keeps ``mark_count``,
+the ``adc_count`` of the last marked entry. The ring reports the index that
+a marked sample takes on arrival (``mark_index``), whether it is written or
+dropped by an overrun. Every slot strobe makes a mark, including strobes that
+the sequencer ignores, because the adc_clk side cannot tell them apart.
 
 With a 60 MS/s ADC (``adc_valid`` always high) the decimated rate is 60/D MS/s,
 and it is two samples per chip, so one decimated sample arrives every 2D core
@@ -453,20 +476,54 @@ After the restore
 -----------------
 
 If the slot's ``slot_enable`` is 0, nothing runs and the ring's protection is
-off. Otherwise ``window_base`` = ``wr_index`` at edge 5, and the ring protects
-from ``window_base``.
+off. Otherwise ``window_base`` is the ring index of the slot strobe's mark.
+The sequencer counts the marks that it is owed. Each accepted slot strobe
+adds one at edge 0, each marked sample that arrives takes one away, and the
+mark that brings the count to zero gives ``window_base``. A mark that arrives
+while nothing is owed belongs to an ignored strobe and is not used. The mark
+reaches the ring about 100 to 250 ns after the strobe, so it may arrive
+before or after the restore. Until it has arrived, the ring protects from
+``wr_index`` at edge 5, and nothing starts.
 
-- With ``search_enable``, the sequencer waits until 575 samples from
-  ``window_base`` are committed, starts the search, and on done starts
-  tracking at window sample 0 with the search result. The protection then
-  follows ``track_index``. ``SEARCH_CYCLES`` takes the cycles from edge 0 to
-  done.
-- Without it, tracking starts at window sample 0 from the restored state,
-  and the protection follows ``track_index``.
+Once ``window_base`` is known, tracking starts at window sample 0 from the
+restored state in every enabled slot, and the protection follows the older
+of ``window_base`` (while a search needs the window) and ``track_index``.
 
-Tracking continues until the next slot strobe. The record of the ended slot
-is built from its checkpoint and the flags gathered during the slot, in the
-format given in the interface specification.
+- With ``search_enable``, the search starts as soon as 575 samples from
+  ``window_base`` are committed, and runs beside the tracking. At done, the
+  tracking unit restores the slot's state once more from the restore
+  registers (the SRAMs are not read again), applies the search result, and
+  restarts at window sample 0. This catch-up tracking then works through
+  the samples that the ring has collected during the search.
+  ``SEARCH_CYCLES`` takes the cycles from edge 0 to done.
+- Without it, the tracking from the restored state simply continues.
+
+Tracking continues until the next slot strobe. A slot that ends before its
+search is done saves the checkpoint of its tracking from the restored state.
+The record of the ended slot is built from its checkpoint and the flags
+gathered during the slot, in the format given in the interface
+specification.
+
+For example, at D = 6 and 8 lanes a slot with a search runs this way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycles after the strobe
+     - Activity
+   * - 0 to 6
+     - swap, loops restored at edge 5
+   * - about 15 to 30
+     - mark arrives, tracking from the restored state builds its code
+       register and follows the samples as they arrive
+   * - about 6,900
+     - 575 samples committed, search starts beside the tracking
+   * - about 23,400
+     - search done, restore with the search result, catch-up tracking
+       from window sample 0 over about 1,950 samples, 0.9 samples a cycle
+   * - about 25,900
+     - tracking has caught up and follows the samples until the next strobe
 
 Fixed latencies
 ---------------
@@ -527,7 +584,7 @@ only in these places:
 - the SPI handshake, a request level and an acknowledge level through
   ``sync_2ff``, beside holding registers that are stable while they are read,
 - the three strobes and the BIST start pin, through ``sync_2ff`` and a rising
-  edge detector,
+  edge detector, and the slot strobe also into adc_clk for the slot mark,
 - the resets.
 
 SPI handshake
@@ -579,7 +636,7 @@ SPI shift logic has a reset of its own.
      - NCO, ring, search, lanes, tracking
    * - ``rst_fe_n``
      - ``rst_n`` and not CTRL.fe_reset, synchronized to clk
-     - front end, clk side (FIFO read side, decimator, ``samp_count``)
+     - front end, clk side (FIFO read side, decimator, ``adc_count``)
    * - ``rst_adc_n``
      - ``rst_n`` and not CTRL.fe_reset, synchronized to adc_clk
      - front end, adc_clk side (capture registers, FIFO write side)
