@@ -45,7 +45,10 @@ module rdm_core (
   logic         samp_valid;
   logic [15:0]  samp_i;
   logic [15:0]  samp_q;
-  logic [15:0]  samp_count;
+  logic         samp_mark;
+  logic [15:0]  mark_count;
+  logic         mark;
+  logic [11:0]  mark_index;
   logic         fe_overflow;
   logic [11:0]  wr_index;
   logic [11:0]  commit_index;
@@ -200,13 +203,15 @@ module rdm_core (
     .rst_adc_n   (rst_adc_n),
     .adc_valid   (adc_valid),
     .adc_data    (adc_data),
+    .slot_strobe (slot_strobe),
     .clk         (clk),
     .rst_n       (rst_fe_n),
     .decim       (decim),
     .samp_valid  (samp_valid),
     .samp_i      (samp_i),
     .samp_q      (samp_q),
-    .samp_count  (samp_count),
+    .samp_mark   (samp_mark),
+    .mark_count  (mark_count),
     .fe_overflow (fe_overflow)
   );
 
@@ -216,7 +221,10 @@ module rdm_core (
     .hold         (hold_copy[0]),
     .wr_valid     (samp_valid),
     .wr_data      ({samp_q, samp_i}),
+    .wr_mark      (samp_mark),
     .wr_index     (wr_index),
+    .mark         (mark),
+    .mark_index   (mark_index),
     .commit_index (commit_index),
     .prot_valid   (prot_valid),
     .prot_index   (prot_index),
@@ -377,7 +385,9 @@ module rdm_core (
     .save_g1           (save_g1),
     .save_g2           (save_g2),
     .loops_live        (loops_live),
-    .samp_count        (samp_count),
+    .mark              (mark),
+    .mark_index        (mark_index),
+    .mark_count        (mark_count),
     .hr_req            (hr_req),
     .hr_addr           (hr_addr),
     .hr_ack            (hr_ack),

@@ -2,8 +2,10 @@
 // and queues its record. On the synchronized strobe (edge 0) we freeze
 // tracking, close the coincidence window at edge 1, write the ended slot's
 // loop groups back, read the next slot from all four state SRAMs and hand
-// the registered words to the units as a restore pulse at edge 5. The slot
-// then searches a 575-sample window or goes straight to tracking.
+// the registered words to the units as a restore pulse at edge 5. Once the
+// slot strobe's mark has reached the ring, tracking starts at window sample
+// 0, and a search over the 575-sample window runs beside it. At its done the
+// tracking unit is restored again and starts over with the search result.
 module rdm_sequencer
   import rdm_pkg::*;
 (
@@ -57,7 +59,9 @@ module rdm_sequencer
   input  logic [63:0] save_g1,
   input  logic [63:0] save_g2,
   input  logic        loops_live,
-  input  logic [15:0] samp_count,
+  input  logic        mark,
+  input  logic [11:0] mark_index,
+  input  logic [15:0] mark_count,
   output logic        hr_req,
   output logic [7:0]  hr_addr,
   input  logic        hr_ack,
@@ -90,9 +94,11 @@ module rdm_sequencer
 
   typedef enum logic [2:0] {
     RUN_IDLE,
+    RUN_MARK,
+    RUN_TRACK_START,
     RUN_WINDOW,
     RUN_SEARCH,
-    RUN_TRACK_START,
+    RUN_RELOAD,
     RUN_TRACK
   } run_state_t;
 
@@ -148,6 +154,17 @@ module rdm_sequencer
   logic [11:0] window_used;
   logic        window_ready;
   logic [15:0] window_count;
+  logic        slot_search;
+  logic        swap_restore;
+  logic        reload_restore_next;
+
+  // Slot marks
+  logic [1:0]  marks_owed;
+  logic [7:0]  mark_age;
+  logic        mark_use;
+  logic        window_known;
+  logic [11:0] mark_base;
+  logic [15:0] mark_base_count;
 
   // Figures
   logic        swap_timing;
@@ -301,7 +318,9 @@ module rdm_sequencer
   // that rises in the restore cycle itself still restores, but the freeze
   // keeps the loops idle and the swap figure is dropped as for any stopped
   // swap.
-  assign track_restore_next = (swap_state == SW_CAPTURE) & ~stop_all;
+  // The search's done restores the loops once more from the same words.
+  assign reload_restore_next = (run_state == RUN_SEARCH) & search_done & ~stop_all & ~slot_accept;
+  assign track_restore_next = ((swap_state == SW_CAPTURE) & ~stop_all) | reload_restore_next;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -309,6 +328,14 @@ module rdm_sequencer
       track_restore <= 1'b0;
     end else begin
       track_restore <= track_restore_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_restore <= 1'b0;
+    end else begin
+      swap_restore <= (swap_state == SW_CAPTURE) & ~stop_all;
     end
   end
 
@@ -380,17 +407,13 @@ module rdm_sequencer
     end
   end
 
-  // Restore words, registered beside the units at edge 4. The tracking unit
-  // takes the loop groups only in the restore cycle, so their registers
-  // follow the SRAM outputs freely. The configuration group and the
-  // frequency estimate are used for the whole slot and load only here.
+  // Restore words, registered beside the units at edge 4. They hold for
+  // the whole slot, because the search's done restores the loops again.
   always_ff @(posedge clk) begin
-    restore_group[1] <= st_dout[GROUP_MACRO[2 +: 2]];
-    restore_group[2] <= st_dout[GROUP_MACRO[4 +: 2]];
-    restore_group[0][31:0] <= st_dout[GROUP_MACRO[0 +: 2]][31:0];
     if (swap_state == SW_CAPTURE) begin
-      restore_group[0][63:32] <= st_dout[GROUP_MACRO[0 +: 2]][63:32];
-      restore_group[3] <= st_dout[GROUP_MACRO[6 +: 2]];
+      for (int g = 0; g < 4; g++) begin
+        restore_group[g] <= st_dout[GROUP_MACRO[2 * g +: 2]];
+      end
     end
   end
 
@@ -405,6 +428,46 @@ module rdm_sequencer
   assign window_used = commit_index - window_base;
   assign window_ready = !window_used[11] && window_used >= 12'(WINDOW_SAMPLES);
 
+  // Marks owed to accepted slot strobes. The mark that settles the count is
+  // this slot's, and one that arrives with nothing owed came from a strobe
+  // that was ignored. A mark still owed 255 cycles after the last accepted
+  // strobe is taken as lost (front end reset, no ADC samples), so that it
+  // cannot shift every later window by one mark.
+  assign mark_use = mark & (marks_owed == 2'd1) & ~slot_accept & ~stop_all;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marks_owed <= '0;
+      mark_age <= '0;
+      window_known <= 1'b0;
+      mark_base <= '0;
+      mark_base_count <= '0;
+    end else if (stop_all) begin
+      marks_owed <= '0;
+      window_known <= 1'b0;
+    end else if (slot_accept) begin
+      mark_age <= '0;
+      window_known <= 1'b0;
+      if (marks_owed == 2'd0 || mark_age == 8'hFF) begin
+        marks_owed <= 2'd1;
+      end else if (marks_owed != 2'd3) begin
+        marks_owed <= marks_owed + 2'd1;
+      end
+    end else begin
+      if (mark_age != 8'hFF) begin
+        mark_age <= mark_age + 8'd1;
+      end
+      if (mark && marks_owed != 2'd0) begin
+        marks_owed <= marks_owed - 2'd1;
+        if (mark_use) begin
+          window_known <= 1'b1;
+          mark_base <= mark_index;
+          mark_base_count <= mark_count;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_state <= RUN_IDLE;
@@ -412,6 +475,7 @@ module rdm_sequencer
       window_count <= '0;
       search_start <= 1'b0;
       track_use_search <= 1'b0;
+      slot_search <= 1'b0;
       searched <= 1'b0;
       search_late <= 1'b0;
       slot_peak <= '0;
@@ -420,26 +484,48 @@ module rdm_sequencer
 
       if (stop_all || slot_accept) begin
         run_state <= RUN_IDLE;
-        search_late <= (run_state == RUN_WINDOW) || (run_state == RUN_SEARCH && !search_done);
+        search_late <= slot_search && !searched && !(run_state == RUN_SEARCH && search_done);
         if (run_state == RUN_SEARCH && search_done) begin
           searched <= 1'b1;
           slot_peak <= peak_hyp;
         end
-      end else if (track_restore) begin
-        window_base <= wr_index;
-        window_count <= samp_count;
+      end else if (swap_restore) begin
+        // The ring protects from here until the mark is in
+        if (mark_use) begin
+          window_base <= mark_index;
+          window_count <= mark_count;
+        end else if (window_known) begin
+          window_base <= mark_base;
+          window_count <= mark_base_count;
+        end else begin
+          window_base <= wr_index;
+        end
         searched <= 1'b0;
         search_late <= 1'b0;
-        track_use_search <= restore_g3[G3_SEARCH_ENABLE];
+        track_use_search <= 1'b0;
+        slot_search <= restore_g3[G3_SEARCH_ENABLE];
         if (!restore_g3[G3_SLOT_ENABLE]) begin
           run_state <= RUN_IDLE;
-        end else if (restore_g3[G3_SEARCH_ENABLE]) begin
-          run_state <= RUN_WINDOW;
         end else begin
-          run_state <= RUN_TRACK_START;
+          run_state <= RUN_MARK;
         end
       end else begin
+        if (mark_use) begin
+          window_base <= mark_index;
+          window_count <= mark_count;
+        end
+
         case (run_state)
+          RUN_MARK: begin
+            if (window_known) begin
+              run_state <= RUN_TRACK_START;
+            end
+          end
+
+          RUN_TRACK_START: begin
+            run_state <= (slot_search && !searched) ? RUN_WINDOW : RUN_TRACK;
+          end
+
           RUN_WINDOW: begin
             if (window_ready && !search_busy) begin
               search_start <= 1'b1;
@@ -451,12 +537,13 @@ module rdm_sequencer
             if (search_done) begin
               searched <= 1'b1;
               slot_peak <= peak_hyp;
-              run_state <= RUN_TRACK;
+              track_use_search <= 1'b1;
+              run_state <= RUN_RELOAD;
             end
           end
 
-          RUN_TRACK_START: begin
-            run_state <= RUN_TRACK;
+          RUN_RELOAD: begin
+            run_state <= RUN_TRACK_START;
           end
 
           default: ;
@@ -467,8 +554,7 @@ module rdm_sequencer
 
   // Tracking start, with its decode also sent a cycle ahead so that the
   // tracking unit can register its load selects
-  assign track_start_next = ~stop_all & ~slot_accept & ~track_restore &
-                            ((run_state == RUN_SEARCH && search_done) || run_state == RUN_TRACK_START);
+  assign track_start_next = ~stop_all & ~slot_accept & ~track_restore & (run_state == RUN_TRACK_START);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -491,7 +577,7 @@ module rdm_sequencer
     end else begin
       irq_overrun <= overrun;
       irq_fifo_overflow <= fe_overflow;
-      if (track_restore) begin
+      if (swap_restore) begin
         slot_overrun <= 1'b0;
         slot_fifo_overflow <= 1'b0;
       end else begin
@@ -546,7 +632,7 @@ module rdm_sequencer
           if (search_count > search_max) begin
             search_max <= search_count;
           end
-        end else if (stop_all || (track_restore && !(restore_g3[G3_SLOT_ENABLE] && restore_g3[G3_SEARCH_ENABLE]))) begin
+        end else if (stop_all || (swap_restore && !(restore_g3[G3_SLOT_ENABLE] && restore_g3[G3_SEARCH_ENABLE]))) begin
           search_timing <= 1'b0;
         end else if (search_count != 16'hFFFF) begin
           search_count <= search_count + 16'd1;
