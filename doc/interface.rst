@@ -429,10 +429,12 @@ taken as signed and f_s = 60 MHz / D, so f = 0x0080_0000 at D = 4 is
 
 Window sample 0 begins with the ADC sample taken at the second adc_clk
 rising edge after the slot strobe's rise at its pin, or at the third when the
-rise falls within the synchronizer's aperture. The delay from the strobe to
-the preamble is therefore the code delay above plus two adc_clk periods
-(33.3 ns), with an uncertainty of one adc_clk period. Equal delays give equal
-ranges whatever the phase of the decimator was before the strobe.
+rise falls within the synchronizer's aperture. If ``adc_valid`` is low at
+that edge, or the FIFO is full, it begins with the next sample that is kept.
+The delay from the strobe to the preamble is therefore the code delay above
+plus one to two adc_clk periods (16.7 to 33.3 ns), or up to three in the
+aperture case. Equal delays give equal ranges whatever the phase of the
+decimator was before the strobe.
 
 The host reads a record as RECORD0 to RECORD3 in that order, and only after
 STATUS shows a count of at least one. A push never changes the oldest
@@ -544,10 +546,12 @@ contents are never cleared by a reset.
    * - CTRL.fe_reset
      - The front end is held on both clocks: ADC samples are dropped
        without an overflow flag, the decimator and ``adc_count`` are
-       cleared, and the ring receives nothing. STATUS bit 10 is set.
+       cleared, and the ring receives nothing. A slot strobe in that time
+       makes no mark of its own. STATUS bit 10 is set.
      - The first sample taken is the one at the first adc_clk edge after
-       the adc_clk-domain reset releases. It starts the first decimated
-       sample, which has ``adc_count`` 0.
+       the adc_clk-domain reset releases. It carries a mark and starts the
+       first decimated sample, which has ``adc_count`` 0, so a slot whose
+       strobe came during the reset has its window sample 0 there.
    * - CTRL.dp_reset
      - The NCO, ring, search, lanes and tracking are held. The active slot
        is dropped without a write-back or record, strobes are ignored,

@@ -164,9 +164,9 @@ I and Q to 16 bits and adds them to two accumulators. After D popped entries
 it outputs one decimated sample (``samp_i``, ``samp_q`` = the accumulators)
 for one cycle and clears the accumulators. D is the DECIM register, and D = 0
 acts as 1. No saturation is needed, because 15 x 2,048 < 32,768. A new D takes
-effect at the next dump boundary. ``adc_count`` counts the popped entries
-since the front end's reset ended and wraps at 2^16, so entry number j is the
-j-th sample that reached the FIFO.
+effect at the next dump boundary or marked entry. ``adc_count`` counts the
+popped entries since the front end's reset ended and wraps at 2^16, so entry
+number j is the j-th sample that reached the FIFO.
 
 Slot marks
 ~~~~~~~~~~
@@ -176,19 +176,33 @@ or equal delays would give ranges that differ by up to one decimated sample
 (D ADC samples, 15 m at D = 6). The decimator is therefore restarted at the
 strobe. The adc_clk side synchronizes ``slot_strobe`` through its own
 ``sync_2ff`` and detects the rise. The sample taken at the adc_clk edge at
-which the synchronized strobe is first seen high carries a mark, which is the
-second adc_clk rising edge after the rise at the pin, or the third when the
-rise falls within the first flop's aperture. If no sample is taken at that
-edge, the next sample taken carries the mark. The mark travels through the
-FIFO as a 25th bit.
+which the synchronizer's output goes high carries a mark. That is the second
+adc_clk rising edge after the rise at the pin, or the third when the rise
+falls within the first flop's aperture. Referred to the pins, the aperture
+lies within a few nanoseconds of an adc_clk edge, because the strobe and
+adc_clk reach the flop through different pads and wires. If the sample of
+that edge is not written into the FIFO (``adc_valid`` low, or the FIFO full),
+the mark waits for the next sample that is written. The mark travels through
+the FIFO as a 25th bit.
 
 A marked entry restarts decimation when it is popped. The accumulators load
 that entry, a partial sum in progress is dropped, and the decimated sample
 that the entry begins carries the mark. The front end keeps ``mark_count``,
 the ``adc_count`` of the last marked entry. The ring reports the index that
 a marked sample takes on arrival (``mark_index``), whether it is written or
-dropped by an overrun. Every slot strobe makes a mark, including strobes that
-the sequencer ignores, because the adc_clk side cannot tell them apart.
+dropped by an overrun or the BIST hold. A dropped sample leaves ``wr_index``
+where it was, so the next sample written takes that index. Every slot strobe
+makes a mark, including strobes that the sequencer ignores, because the
+adc_clk side cannot tell them apart. A strobe that rises while the adc_clk
+side is in reset makes no mark, but the first sample written after the
+reset always carries one, so a slot that started during a front-end reset
+has its window sample 0 there.
+
+For example, at D = 4 with the decimator two entries into a group when the
+marked entry is popped, those two entries are dropped, and the marked
+decimated sample is the sum of the marked entry and the three after it. The
+previous sample in the ring is the last group completed before the marked
+entry.
 
 With a 60 MS/s ADC (``adc_valid`` always high) the decimated rate is 60/D MS/s,
 and it is two samples per chip, so one decimated sample arrives every 2D core
@@ -229,7 +243,8 @@ committed.
 The sequencer gives the ring the oldest index still needed (``prot_index``).
 A sample that arrives while (``wr_index`` - ``prot_index``) mod 4,096 >= 2,048
 is dropped, ``wr_index`` stays, and ``overrun`` pulses. While the BIST hold is
-up no bank is accessed and arriving samples are dropped without an overrun.
+up no bank is accessed and arriving samples are dropped without an overrun,
+although a marked sample still reports its mark.
 
 PN code
 -------

@@ -1,6 +1,6 @@
 // Asynchronous FIFO with Gray-coded pointers
 module rdm_async_fifo #(
-  parameter int WIDTH     = 24,
+  parameter int WIDTH     = 25,
   parameter int ADDR_BITS = 3
 ) (
   input  logic             wr_clk,

@@ -1,12 +1,14 @@
 // Sample front end: ADC capture, clock-domain FIFO and integrate-and-dump
-// decimation. The adc_clk side only registers the pads and writes the FIFO.
-// The clk side pops one ADC sample per cycle, sums D of them into a 16-bit
-// decimated sample and counts the decimated samples it has produced.
+// decimation. The adc_clk side registers the pads, synchronizes the slot
+// strobe and writes each sample into the FIFO with a mark bit that the
+// strobe's rise sets on one sample. The clk side sums D popped samples into a
+// decimated sample, and a marked entry restarts that sum.
 module rdm_frontend (
   input  logic        adc_clk,
   input  logic        rst_adc_n,
   input  logic        adc_valid,
   input  logic [23:0] adc_data,
+  input  logic        slot_strobe,
 
   input  logic        clk,
   input  logic        rst_n,
@@ -14,19 +16,27 @@ module rdm_frontend (
   output logic        samp_valid,
   output logic [15:0] samp_i,
   output logic [15:0] samp_q,
-  output logic [15:0] samp_count,
+  output logic        samp_mark,
+  output logic [15:0] mark_count,
   output logic        fe_overflow
 );
 
   logic        capture_valid;
   logic [23:0] capture_data;
   logic        fifo_full;
+  logic        fifo_write;
   logic        overflow_toggle;
+  logic        strobe_sync;
+  logic        strobe_seen;
+  logic        mark_pending;
+  logic        capture_mark;
 
   logic        fifo_empty;
-  logic [23:0] fifo_data;
+  logic [24:0] fifo_data;
   logic        pop_valid;
-  logic [23:0] pop_data;
+  logic [24:0] pop_data;
+  logic        pop_mark;
+  logic [15:0] adc_count;
   logic        overflow_sync;
   logic        overflow_seen;
 
@@ -34,12 +44,16 @@ module rdm_frontend (
   logic [3:0]  group_size;
   logic [3:0]  group_size_q;
   logic [3:0]  group_count;
+  logic [3:0]  group_position;
+  logic        group_last;
   logic [15:0] sample_i;
   logic [15:0] sample_q;
   logic [15:0] sum_i;
   logic [15:0] sum_q;
   logic [15:0] acc_i;
   logic [15:0] acc_q;
+  logic        group_mark;
+  logic        carry_mark;
 
   // ADC capture registers
   always_ff @(posedge adc_clk or negedge rst_adc_n) begin
@@ -61,11 +75,36 @@ module rdm_frontend (
       overflow_toggle <= ~overflow_toggle;
   end
 
-  rdm_async_fifo #(.WIDTH(24), .ADDR_BITS(3)) u_fifo (
+  // Slot mark
+  // The mark goes with the sample captured at the edge where the synchronized
+  // strobe goes high. It is held in mark_pending until a sample is written,
+  // so that a low valid or a full FIFO cannot lose it. The first sample
+  // after a reset is marked too, for a slot strobe that came during it.
+  sync_2ff #(.WIDTH(1)) u_mark_sync (
+    .clk   (adc_clk),
+    .rst_n (rst_adc_n),
+    .d     (slot_strobe),
+    .q     (strobe_sync)
+  );
+
+  assign fifo_write   = capture_valid && !fifo_full;
+  assign capture_mark = (strobe_sync && !strobe_seen) || mark_pending;
+
+  always_ff @(posedge adc_clk or negedge rst_adc_n) begin
+    if (!rst_adc_n) begin
+      strobe_seen  <= 1'b0;
+      mark_pending <= 1'b1;
+    end else begin
+      strobe_seen  <= strobe_sync;
+      mark_pending <= capture_mark && !fifo_write;
+    end
+  end
+
+  rdm_async_fifo #(.WIDTH(25), .ADDR_BITS(3)) u_fifo (
     .wr_clk   (adc_clk),
     .wr_rst_n (rst_adc_n),
     .wr_en    (capture_valid),
-    .wr_data  (capture_data),
+    .wr_data  ({capture_mark, capture_data}),
     .full     (fifo_full),
     .rd_clk   (clk),
     .rd_rst_n (rst_n),
@@ -106,29 +145,39 @@ module rdm_frontend (
 
   // Integrate and dump
   // D is taken when the first ADC sample of a decimated sample arrives, so a
-  // DECIM write changes the output rate only at a dump boundary.
+  // DECIM write changes the output rate only at a dump boundary. A marked
+  // entry always begins a decimated sample and drops the partial sum.
+  assign pop_mark = pop_data[24];
   assign decim_norm = (decim == 4'd0) ? 4'd1 : decim;
-  assign group_size = (group_count == 4'd0) ? decim_norm : group_size_q;
+  assign group_position = pop_mark ? 4'd0 : group_count;
+  assign group_size = (group_position == 4'd0) ? decim_norm : group_size_q;
+  assign group_last = (group_position == group_size - 4'd1);
+  assign carry_mark = pop_mark || (group_mark && group_count != 4'd0);
   assign sample_i = {{4{pop_data[11]}}, pop_data[11:0]};
   assign sample_q = {{4{pop_data[23]}}, pop_data[23:12]};
-  assign sum_i = acc_i + sample_i;
-  assign sum_q = acc_q + sample_q;
+  assign sum_i = pop_mark ? sample_i : acc_i + sample_i;
+  assign sum_q = pop_mark ? sample_q : acc_q + sample_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_size_q <= 4'd1;
       group_count  <= 4'd0;
+      group_mark   <= 1'b0;
       acc_i        <= '0;
       acc_q        <= '0;
       samp_valid   <= 1'b0;
+      samp_mark    <= 1'b0;
       samp_i       <= '0;
       samp_q       <= '0;
     end else begin
       samp_valid <= 1'b0;
+      samp_mark  <= 1'b0;
       if (pop_valid) begin
         group_size_q <= group_size;
-        if (group_count == group_size - 4'd1) begin
+        group_mark   <= carry_mark;
+        if (group_last) begin
           samp_valid  <= 1'b1;
+          samp_mark   <= carry_mark;
           samp_i      <= sum_i;
           samp_q      <= sum_q;
           acc_i       <= '0;
@@ -137,18 +186,23 @@ module rdm_frontend (
         end else begin
           acc_i       <= sum_i;
           acc_q       <= sum_q;
-          group_count <= group_count + 4'd1;
+          group_count <= group_position + 4'd1;
         end
       end
     end
   end
 
-  // Index of the sample on samp_i and samp_q, advanced after each output
+  // Entry count and the count of the last marked entry
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      samp_count <= '0;
-    else if (samp_valid)
-      samp_count <= samp_count + 16'd1;
+    if (!rst_n) begin
+      adc_count  <= '0;
+      mark_count <= '0;
+    end else if (pop_valid) begin
+      adc_count <= adc_count + 16'd1;
+      if (pop_mark) begin
+        mark_count <= adc_count;
+      end
+    end
   end
 
 endmodule

@@ -11,7 +11,10 @@ module rdm_ring (
 
   input  logic         wr_valid,
   input  logic [31:0]  wr_data,
+  input  logic         wr_mark,
   output logic [11:0]  wr_index,
+  output logic         mark,
+  output logic [11:0]  mark_index,
   output logic [11:0]  commit_index,
 
   input  logic         prot_valid,
@@ -122,6 +125,22 @@ module rdm_ring (
     end
     if (accept) begin
       buffer[free_slot] <= wr_data;
+    end
+  end
+
+  // Slot mark
+  // A marked sample is reported even when an overrun or the BIST hold drops
+  // it, with the index it would have taken, so that the sequencer can still
+  // place window sample 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark       <= 1'b0;
+      mark_index <= 12'd0;
+    end else begin
+      mark <= wr_valid && wr_mark;
+      if (wr_valid && wr_mark) begin
+        mark_index <= wr_index;
+      end
     end
   end
 
