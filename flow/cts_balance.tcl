@@ -35,9 +35,12 @@ proc load_count { net } {
   return $count
 }
 
+# The median, because the tree builder's dummy loads and the few sinks
+# near the root would pull the mean of the extremes well below the bulk of
+# the registers.
 proc middle { values } {
   set values [lsort -real $values]
-  return [expr { ([lindex $values 0] + [lindex $values end]) / 2.0 }]
+  return [lindex $values [expr { [llength $values] / 2 }]]
 }
 
 # Buffers, register clock pins and branch heads below a net. A buffer's entry
@@ -60,7 +63,7 @@ proc walk_tree { net } {
       set below [walk_tree [$output getNet]]
       lappend ::buffers [list $output $below]
       incr registers $below
-    } else {
+    } elseif { ![string match clkload* [$inst getName]] } {
       lappend ::registers $iterm
       incr registers
     }

@@ -60,6 +60,55 @@ set skew [expr { $latest - $earliest }]
 puts [format "clk sinks %d, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
   $count $latest $latest_pin $earliest $earliest_pin $skew]
 set failed 0
+
+# Local skew between each SRAM's clock pin and the registers that take its
+# read data, which the read path's 0.9 ns of slack must also cover
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+if { [llength $macros] != 9 } {
+  puts "FAIL [llength $macros] SRAM macros found, 9 expected"
+  exit 1
+}
+foreach macro $macros {
+  set name [get_full_name $macro]
+  set clock_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  # Follow repair buffers from A_DOUT to the first registers
+  set drivers [get_pins $name/A_DOUT*]
+  set cells {}
+  for { set depth 0 } { $depth < 6 && [llength $drivers] > 0 } { incr depth } {
+    set next {}
+    foreach driver $drivers {
+      foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if { [string match "sg13g2_buf*" [get_property $cell ref_name]] } {
+          lappend next [get_pins -of_objects $cell -filter "direction == output"]
+        } else {
+          lappend cells $cell
+        }
+      }
+    }
+    set drivers $next
+  }
+  set worst 0.0
+  set registers 0
+  foreach cell $cells {
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+    if { [llength $clock_pin] != 1 } { continue }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if { $arrival eq "" } {
+      puts "FAIL no arrival at [get_full_name $clock_pin]"
+      exit 1
+    }
+    set worst [expr { max($worst, abs($arrival - $clock_arrival)) }]
+    incr registers
+  }
+  if { $registers == 0 } {
+    puts "FAIL no read data register found behind $name"
+    exit 1
+  }
+  puts [format "%s: A_CLK %.3f ns, %d read registers, local skew %.3f ns" $name $clock_arrival $registers $worst]
+  if { $worst > 0.5 } { puts "FAIL local skew at $name over 0.5 ns"; set failed 1 }
+}
+
 if { $skew > 0.6 } { puts "FAIL skew over 0.6 ns"; set failed 1 }
 if { $latest > 3.5 } { puts "FAIL insertion over 3.5 ns"; set failed 1 }
 if { $failed } { exit 1 }

@@ -74,6 +74,12 @@ reason = "slot, frame and epoch strobes are asynchronous pins"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["slot_strobe"]
+to = ["u_core.u_frontend.u_mark_sync.meta"]
+reason = "the slot strobe also enters the adc_clk domain, where it marks window sample 0"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["scan_in[0]"]
 to = ["u_core.u_mbist.u_start_sync.meta"]
 reason = "the BIST start pin is asynchronous while test_mode is low"
