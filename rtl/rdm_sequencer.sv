@@ -157,6 +157,8 @@ module rdm_sequencer
   logic        slot_search;
   logic        swap_restore;
   logic        reload_restore_next;
+  logic        reload_freeze;
+  logic [2:0]  reload_count;
 
   // Slot marks
   logic [1:0]  marks_owed;
@@ -231,7 +233,7 @@ module rdm_sequencer
   assign frame_rise = strobe_sync[1] & ~strobe_last[1] & strobes_open;
   assign epoch_rise = strobe_sync[2] & ~strobe_last[2] & strobes_open;
 
-  assign track_freeze = slot_accept | hold_rise;
+  assign track_freeze = slot_accept | hold_rise | reload_freeze;
   assign search_abort = slot_accept | hold_rise;
 
   // Next slot, chosen when the coincidence window closes at edge 1
@@ -318,8 +320,11 @@ module rdm_sequencer
   // that rises in the restore cycle itself still restores, but the freeze
   // keeps the loops idle and the swap figure is dropped as for any stopped
   // swap.
-  // The search's done restores the loops once more from the same words.
-  assign reload_restore_next = (run_state == RUN_SEARCH) & search_done & ~stop_all & ~slot_accept;
+  // The search's done freezes the tracking and restores the loops once more
+  // from the same words, five cycles later as in a swap, because the
+  // tracking unit's feed relies on that spacing.
+  assign reload_freeze = (run_state == RUN_SEARCH) & search_done & ~stop_all & ~slot_accept;
+  assign reload_restore_next = (run_state == RUN_RELOAD) & (reload_count == 3'd3) & ~stop_all & ~slot_accept;
   assign track_restore_next = ((swap_state == SW_CAPTURE) & ~stop_all) | reload_restore_next;
 
   (* keep *)
@@ -479,6 +484,7 @@ module rdm_sequencer
       searched <= 1'b0;
       search_late <= 1'b0;
       slot_peak <= '0;
+      reload_count <= '0;
     end else begin
       search_start <= 1'b0;
 
@@ -538,12 +544,16 @@ module rdm_sequencer
               searched <= 1'b1;
               slot_peak <= peak_hyp;
               track_use_search <= 1'b1;
+              reload_count <= '0;
               run_state <= RUN_RELOAD;
             end
           end
 
           RUN_RELOAD: begin
-            run_state <= RUN_TRACK_START;
+            reload_count <= reload_count + 3'd1;
+            if (reload_count == 3'd4) begin
+              run_state <= RUN_TRACK_START;
+            end
           end
 
           default: ;
