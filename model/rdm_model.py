@@ -35,16 +35,31 @@ def magnitude(a, b):
 
 def decimate(adc_samples, factor):
     """Integrate-and-dump of (i, q) ADC pairs, D = 0 acting as 1."""
+    return front_end(adc_samples, factor)[0]
+
+
+def front_end(adc_samples, factor, marks=()):
+    """Decimated samples and the ring index that each marked ADC entry's sample takes.
+
+    A marked entry drops the partial sum in progress and begins a new decimated sample, so window
+    sample w of a slot is the sum of ADC entries mark + w * D .. mark + w * D + D - 1.
+    """
     factor = factor or 1
+    marks = set(marks)
     out = []
-    for start in range(0, len(adc_samples) - factor + 1, factor):
-        acc_i = 0
-        acc_q = 0
-        for i, q in adc_samples[start:start + factor]:
-            acc_i += sign_extend12(i)
-            acc_q += sign_extend12(q)
-        out.append((wrap(acc_i, 16), wrap(acc_q, 16)))
-    return out
+    mark_index = {}
+    acc_i = acc_q = count = 0
+    for entry, (i, q) in enumerate(adc_samples):
+        if entry in marks:
+            acc_i = acc_q = count = 0
+            mark_index[entry] = len(out)
+        acc_i += sign_extend12(i)
+        acc_q += sign_extend12(q)
+        count += 1
+        if count == factor:
+            out.append((wrap(acc_i, 16), wrap(acc_q, 16)))
+            acc_i = acc_q = count = 0
+    return out, mark_index
 
 
 def pack_adc(i, q):

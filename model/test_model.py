@@ -71,6 +71,14 @@ def test_decimate():
     assert m.decimate(adc, 0) == [(2047, -2048)] * 3 + [(1, -1)] * 3
 
 
+def test_mark_restarts_decimation():
+    adc = [(n, 0) for n in range(1, 12)]
+    samples, index = m.front_end(adc, 3, marks=[4])
+    assert samples == [(6, 0), (5 + 6 + 7, 0), (8 + 9 + 10, 0)]
+    assert index == {4: 1}
+    assert m.front_end(adc, 3, marks=[4])[0][1:] == m.decimate(adc[4:], 3)
+
+
 def test_search_finds_injected_offset_and_bin():
     freq_est = 0x0100_0000
     for offset, bin_index in ((0, 0), (29, 2), (63, 3)):
