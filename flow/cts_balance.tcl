@@ -194,5 +194,41 @@ foreach pass {1 2} {
   walk_core_tree
   utl::info FLW 805 "Correction $pass moved [move_heads 1] clock branch heads."
 }
+# A branch that still ends early, because no node of the right arrival was
+# within reach, gets clock buffers in front of its head, one per pass.
+set delay_master [[ord::get_db] findMaster sg13g2_buf_1]
+set delay_count 0
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  walk_core_tree
+  set added 0
+  foreach head $::heads {
+    lassign $head pin branch_net
+    if { $branch_net eq "" } {
+      set branch_end [arrival $pin]
+    } else {
+      set branch_end [middle [lmap sink [branch_registers $branch_net] { arrival $sink }]]
+    }
+    if { $::free_middle - $branch_end < 0.06 } { continue }
+
+    set driver_net [$pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master "clkdelay_$delay_count"]
+    set net [odb::dbNet_create $block "clkdelay_net_$delay_count"]
+    $net setSigType CLOCK
+    lassign [[$pin getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $pin disconnect
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    incr delay_count
+    incr added
+  }
+  utl::info FLW 806 "Delay pass $pass put buffers in front of $added early branch heads."
+  if { $added == 0 } { break }
+}
+global_connect
+
 unset_case_analysis $test_mode_pin
 estimate_parasitics -placement

@@ -56,9 +56,82 @@ if { $count == 0 } {
   puts "FAIL no clk sinks found"
   exit 1
 }
-set skew [expr { $latest - $earliest }]
-puts [format "clk sinks %d, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
-  $count $latest $latest_pin $earliest $earliest_pin $skew]
+set spread [expr { $latest - $earliest }]
+puts [format "clk sinks %d, insertion %.3f ns at %s, earliest %.3f ns at %s, spread %.3f ns" \
+  $count $latest $latest_pin $earliest $earliest_pin $spread]
+
+# Skew with common path pessimism removed. Two sinks share the tree down to
+# the net where their branches part, and that shared delay cannot be late
+# for one and early for the other, so the derates' difference there is
+# credited back, as in every path report with CRPR. The test clock muxes'
+# branches carry adc_clk and spi_sclk in this mode and are left out.
+proc pin_of { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_subtree { net } {
+  set children {}
+  set worst -1.0e9
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver $iterm; continue }
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_mux2* $master] || [string match clkload* [$inst getName]] } { continue }
+    set output ""
+    if { [string match sg13g2_buf* $master] } { set output X }
+    if { [string match sg13g2_slgcp* $master] } { set output GCLK }
+    if { $output ne "" } {
+      set output_net [[$inst findITerm $output] getNet]
+      if { $output_net eq "NULL" } { continue }
+      lassign [clock_subtree $output_net] late early below
+      if { $late eq "" } { continue }
+      set worst [expr { max($worst, $below) }]
+      lappend children [list $late $early]
+    } else {
+      set pin [pin_of $iterm]
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if { $late eq "" || $early eq "" } {
+        puts "FAIL no arrival at [get_full_name $pin]"
+        exit 1
+      }
+      lappend children [list $late $early]
+    }
+  }
+  if { [llength $children] == 0 } { return [list "" "" $worst] }
+  set credit 0.0
+  if { $driver ne "" } {
+    set pin [pin_of $driver]
+    set credit [expr { [get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise] }]
+  }
+  set index 0
+  set late_sorted [lsort -real -decreasing -index 0 [lmap child $children { list [lindex $child 0] [incr index] }]]
+  set index 0
+  set early_sorted [lsort -real -increasing -index 0 [lmap child $children { list [lindex $child 1] [incr index] }]]
+  set max_late [lindex $late_sorted 0 0]
+  set min_early [lindex $early_sorted 0 0]
+  if { [llength $children] > 1 } {
+    if { [lindex $late_sorted 0 1] != [lindex $early_sorted 0 1] } {
+      set pair [expr { $max_late - $min_early }]
+    } else {
+      set pair [expr { max([lindex $late_sorted 0 0] - [lindex $early_sorted 1 0], \
+                           [lindex $late_sorted 1 0] - [lindex $early_sorted 0 0]) }]
+    }
+    set worst [expr { max($worst, $pair - $credit) }]
+  }
+  return [list $max_late $min_early $worst]
+}
+
+set pad_net [[[ord::get_db_block] findBTerm clk] getNet]
+foreach iterm [$pad_net getITerms] {
+  if { [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
+    set core_net [[[$iterm getInst] findITerm p2c] getNet]
+  }
+}
+set skew [lindex [clock_subtree $core_net] 2]
+puts [format "skew with common path pessimism removed %.3f ns" $skew]
 set failed 0
 
 # Local skew between each SRAM's clock pin and the registers that take its
