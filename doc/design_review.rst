@@ -261,6 +261,73 @@ Later work found these, after the review:
        mode constraints keep the crossings' bounds for sign-off.
      - the clock tree step of run r06
 
+A further reading of the plan against the requirements raised five cases.
+Each now has a directed test in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The decimator ran free and the slot strobe reached only clk, so
+       window sample 0 sat anywhere within one decimated sample of the
+       strobe. With a fixed delay, one slot's range could differ from the
+       next by up to D ADC samples (15 m at D = 6), and the host could not
+       correct it.
+     - serious
+     - The slot strobe is also synchronized into adc_clk, marks the sample
+       taken there, travels through the FIFO with it and restarts
+       decimation. The sequencer takes the window base from the mark.
+     - the tracking run's slots with strobes at several decimator phases
+       and adc_clk fractions, which must give equal records and a window
+       at the stated adc_clk edge
+   * - P2
+     - The first strobe after ``rst_n``, BIST or a datapath reset could
+       write the working registers' reset values over the slot that the
+       host had just loaded.
+     - serious
+     - None needed. The specification already makes that swap write
+       nothing back and push no record.
+     - first swap after each of the three, with slot 0's state read back
+       and the record queue empty
+   * - P3
+     - A write whose ``spi_cs_n`` rises half an SCLK period after the last
+       edge might be lost, or stored as zeros, if chip select cleared the
+       request and the shift register before the core sampled them.
+     - minor
+     - None needed. The holding registers are not cleared by ``spi_cs_n``,
+       and a request of 20 ns is always seen by the core's synchronizer.
+       Writes still landed at 10 ns and were lost from 5 ns. The host rule
+       is now 20 ns (it was 40).
+     - writes with ``spi_cs_n`` up 20 ns and 10 ns after the last edge, at
+       12 phases against clk
+   * - P4
+     - A frame strobe that resolves one cycle before the slot strobe would
+       miss the one-cycle window, and the frame would run with every slot's
+       state shifted by one.
+     - serious
+     - None needed. A frame strobe seen before the slot strobe sets the
+       pending flag, which the next slot strobe uses.
+     - frame strobe 0 to 12 ns ahead of the slot strobe in 1 ns steps, and
+       one clk period ahead
+   * - P5
+     - Tracking waited for the search's peak, so search and tracking never
+       ran together, and the power workload could not overlap them as the
+       requirements ask. No rule said what tracking does during the search.
+     - serious
+     - Tracking runs from the restored state beside the search. At done the
+       tracking unit is frozen, restored again from the held restore words
+       with the search result, and restarts at window sample 0. The slot
+       timeline is in the specification.
+     - the workload run, which must see the search and tracking busy
+       together, and a slot ended during its search, whose record must be
+       the tracking from its restored state
+
 These cases were worked and hold:
 
 .. list-table::

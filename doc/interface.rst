@@ -170,7 +170,7 @@ Host timing
    * - ``spi_miso`` valid after its launching edge
      - 20 ns at most
    * - ``spi_cs_n`` low after the last rising edge of a write
-     - 40 ns at least
+     - 20 ns at least
    * - ``spi_cs_n`` high between frames
      - 50 ns at least
    * - ``spi_cs_n`` while ``rst_n`` is low
