@@ -27,20 +27,20 @@ function:
 sim-bist-enable:
 	scripts/sim_bist_enable.sh
 
-sim-bist-enable-bad:
+sim-bist-enable-bad: sim-bist-enable
 	@if BIST_ENABLE_QUIET_AFTER=2 BUILD=$(BUILD)/bad scripts/sim_bist_enable.sh; then \
 	  echo "the A_BIST_EN check passed a wrong expectation"; exit 1; \
 	else \
 	  echo "the A_BIST_EN check failed on a wrong expectation, as it must"; \
 	fi
 
-# Four-state reset check in Icarus; the second target must see it fail
-# when the reset is never asserted
-x-check:
-	scripts/x_check.sh
+# Four-state reset check in Icarus on the placed netlist; the second target
+# must see it fail when the reset is never asserted
+x-check: place
+	X_CHECK_ODB=$(PLACED_ODB) scripts/x_check.sh
 
-x-check-bad:
-	@if BUILD=$(BUILD)/bad scripts/x_check.sh +skip_reset; then \
+x-check-bad: x-check
+	@if BUILD=$(BUILD)/bad X_CHECK_ODB=$(PLACED_ODB) scripts/x_check.sh +skip_reset; then \
 	  echo "the four-state check passed without a reset"; exit 1; \
 	else \
 	  echo "the four-state check failed without a reset, as it must"; \
@@ -59,6 +59,49 @@ scan-shift-bad: scan-shift
 	else \
 	  echo "the scan shift check failed with scan_en low, as it must"; \
 	fi
+
+# The four-state and A_BIST_EN checks on the routed netlist. Each -bad target
+# must see its check fail.
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: x-check-final x-check-final-bad sim-bist-enable-final sim-bist-enable-final-bad
+
+x-check-final:
+	BUILD=$(BUILD) X_CHECK_ODB=$(FINAL_ODB) scripts/x_check.sh
+
+x-check-final-bad: x-check-final
+	@if BUILD=$(BUILD)/bad X_CHECK_ODB=$(FINAL_ODB) scripts/x_check.sh +skip_reset; then \
+	  echo "the four-state check on the netlist passed without a reset"; exit 1; \
+	else \
+	  echo "the four-state check on the netlist failed without a reset, as it must"; \
+	fi
+
+sim-bist-enable-final:
+	BUILD=$(BUILD) BIST_ENABLE_ODB=$(FINAL_ODB) scripts/sim_bist_enable.sh
+
+sim-bist-enable-final-bad: sim-bist-enable-final
+	@if REUSE_BUILD=1 BUILD=$(BUILD) BIST_ENABLE_QUIET_AFTER=2 BIST_ENABLE_ODB=$(FINAL_ODB) scripts/sim_bist_enable.sh; then \
+	  echo "the A_BIST_EN check on the netlist passed a wrong expectation"; exit 1; \
+	else \
+	  echo "the A_BIST_EN check on the netlist failed on a wrong expectation, as it must"; \
+	fi
+
+# Scan shift through the four chains of the routed netlist
+scan-shift-final:
+	SCAN_ODB=$(FINAL_ODB) scripts/scan_shift.sh
+
+scan-shift-final-bad: scan-shift-final
+	@if REUSE_BUILD=1 SCAN_ODB=$(FINAL_ODB) scripts/scan_shift.sh +no_scan_enable; then \
+	  echo "the scan shift check on the netlist passed with scan_en low"; exit 1; \
+	else \
+	  echo "the scan shift check on the netlist failed with scan_en low, as it must"; \
+	fi
+
+# Utilization over the whole core and the other floorplan targets, on the
+# routed database
+check-floorplan-final:
+	CHECK_ODB=$(FINAL_ODB) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # What CI runs on every landing
 ci: model function sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
