@@ -47,6 +47,7 @@ x-check-bad: x-check
 	fi
 
 include flow/Makefile.inc
+include flow/gds.mk
 
 # Scan shift through the four chains of the placed netlist; the second target
 # must see it fail with scan_en low

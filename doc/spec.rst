@@ -1027,6 +1027,39 @@ corner, skew must stay within 0.6 ns and insertion delay within 3.5 ns, and
 our own script measures both. The adc_clk tree covers only the southwest
 cluster, and the spi_sclk tree only the SPI shift logic.
 
+The tree builder puts the clock gates, the test clock muxes and the SRAM
+clock pins on a short tree of their own. After it has run, each of those
+branch heads is moved onto the register tree, at the node whose arrival lets
+the branch end at the median arrival of the free registers. A branch that
+still ends more than 60 ps early gets a clock buffer in front of its head.
+
+Skew is taken with the 5% derates, late on one sink and early on the other,
+and with common path pessimism removed. Two sinks share the pad and the
+tree down to the net where their branches part, and that shared delay
+cannot be late for one and early for the other. For example, two flops
+whose branches part 1.2 ns after the pad get 0.12 ns of the derates'
+difference back. The script also prints the plain spread (latest late
+arrival minus earliest early arrival over all sinks) and, for each SRAM, the
+largest difference between its clock pin and the registers that take its
+read data, which must stay within 0.5 ns.
+
+
+Routing and finishing
+=====================
+
+Signals are routed on Metal2 to Metal5 (Metal1 only inside the cells). The
+global router reserves 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
+Metal5, because Metal2 carries the pin access and a crowded Metal2 slows the
+detailed router most. The antenna repair follows the detailed route.
+
+The repairs before routing work on estimated wires, and sign-off reads the
+kit's extraction rules with 12% more capacitance at the slow corner. After
+detailed routing we therefore extract the layout, repair slew and
+capacitance with 20% margin, setup with 0.2 ns and hold with 0.1 ns, and
+route the whole design again from a new global route. The fill cells go in
+after that. The seal ring and the density fill are added to the GDS alone,
+in the top cell, and no fill enters the reserved square.
+
 
 Verification figures
 ====================

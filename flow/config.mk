@@ -74,7 +74,8 @@ export SETUP_SLACK_MARGIN     = 0.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
-# Fill without decap
+# Repair on extracted parasitics after detailed routing, then fill without decap
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/post_route_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export SKIP_REPORT_METRICS = 1

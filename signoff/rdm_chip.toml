@@ -9,7 +9,12 @@ stage = "6_final"
 [files]
 synth = "build/flow/results/ihp-sg13g2/rdm_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/rdm_chip/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/rdm_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/rdm_chip/base/6_final_filled.gds"
+
+# The kit's main DRC rules with density; the extra rules are left out as at
+# a release, since the chip has far more than 10,000 cells
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
