@@ -65,7 +65,7 @@ scan-shift-bad: scan-shift
 # must see its check fail.
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: x-check-final x-check-final-bad sim-bist-enable-final sim-bist-enable-final-bad
+.PHONY: x-check-final x-check-final-bad sim-bist-enable-final sim-bist-enable-final-bad check-floorplan-final check-floorplan-final-bad
 
 x-check-final:
 	BUILD=$(BUILD) X_CHECK_ODB=$(FINAL_ODB) scripts/x_check.sh
@@ -99,10 +99,21 @@ scan-shift-final-bad: scan-shift-final
 	fi
 
 # Utilization over the whole core and the other floorplan targets, on the
-# routed database
+# routed database, whose die must keep the area of the die_area_um2 goal.
+# The second target must see the check fail on another area.
+FREEZE_DIE_UM2 := $(shell sed -n '/figure = "die_area_um2"/,/max/s/^max *= *//p' $(SIGNOFF_CFG))
+
 check-floorplan-final:
-	CHECK_ODB=$(FINAL_ODB) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	CHECK_ODB=$(FINAL_ODB) FLOW_CONFIG=$(CURDIR)/flow/config.mk CHECK_FREEZE_DIE_UM2=$(FREEZE_DIE_UM2) \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+check-floorplan-final-bad:
+	@if CHECK_ODB=$(FINAL_ODB) FLOW_CONFIG=$(CURDIR)/flow/config.mk CHECK_FREEZE_DIE_UM2=6400000 \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a die of another area"; exit 1; \
+	else \
+	  echo "check_floorplan failed on a die of another area, as it must"; \
+	fi
 
 # What CI runs on every landing
 ci: model function sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad

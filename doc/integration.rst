@@ -243,29 +243,35 @@ hand-off. In functional use ``test_mode`` and ``scan_en`` are tied low, and
 Hand-off
 ========
 
+``make handoff`` writes the views into ``build/handoff`` from the final
+database and sign-off's extraction. The Liberty models are written one corner
+a session, because a model written with several corners loaded takes the
+slow corner's delays into the fast one.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``rdm_chip.gds``
      - full chip with pad ring, bond pads, seal ring and fill
-   * - LEF
+   * - ``rdm_chip.lef``
      - abstract of the chip
-   * - Liberty
-     - timing model of the chip
-   * - netlist
+   * - ``rdm_chip_slow_1p08V_125C.lib``, ``rdm_chip_typ_1p20V_25C.lib``, ``rdm_chip_fast_1p32V_m40C.lib``
+     - timing model of the chip at each sign-off corner, mode func
+   * - ``rdm_chip.v``
      - final Verilog netlist with scan chains, pads and SRAM macros
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - one constraint set per mode: func, bist and shift
-   * - pinout
-     - pad order per side
-   * - IR figures
-     - static IR drop per rail and at the clock buffers and gates, under the
-       virus workload
+   * - ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef``, ``fast_1p32V_m40C.spef``
+     - extracted parasitics of the final layout at each corner
+   * - ``rdm_chip_func.sdc``, ``rdm_chip_bist.sdc``, ``rdm_chip_shift.sdc``
+     - one constraint set per mode
+   * - ``rdm_chip_pinout.csv``
+     - each port with its direction, pad instance, pad cell and bond pad
+       centre in micrometres
+   * - ``ir_figures.txt``
+     - static IR drop per rail and at the worst clock buffer or gate, under
+       the virus workload scaled to 1.25 times its power
 
 The Makefile builds every view from a clean checkout with the installed
 tools. Measured figures (timing in each mode and corner, IR drop, clock skew

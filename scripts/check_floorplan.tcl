@@ -82,7 +82,20 @@ set utilization [expr { 100 * ($cell_area + $macro_area) / $core_area }]
 set placed_utilization [expr { 100 * ($cell_area + $repair_area + $macro_area) / $core_area }]
 set message [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.1f um square); %.2f%% with %.0f um2 of repair buffers" \
   $utilization $cell_area $macro_area [um [$core dx]] $placed_utilization $repair_area]
-if { abs($utilization - $target) <= 1.0 && abs([um [$core dx]] - [um [$core dy]]) <= 8.0 } {
+
+# The 53% holds at placement, where it fixed the outline at RTL freeze. After
+# the tree and the repairs, cells only grow, so a routed database is held to
+# the frozen die area (CHECK_FREEZE_DIE_UM2) instead.
+if { [info exists ::env(CHECK_FREEZE_DIE_UM2)] } {
+  set frozen $::env(CHECK_FREEZE_DIE_UM2)
+  set die_area [expr { [um [$die dx]] * [um [$die dy]] }]
+  set message [format "%s; die %.0f um2, frozen at %.0f um2" $message $die_area $frozen]
+  if { abs($die_area - $frozen) <= 1.0 && abs([um [$core dx]] - [um [$core dy]]) <= 8.0 } {
+    pass $message
+  } else {
+    fail "$message, on a square core"
+  }
+} elseif { abs($utilization - $target) <= 1.0 && abs([um [$core dx]] - [um [$core dy]]) <= 8.0 } {
   pass $message
 } else {
   fail "$message, planned $target% +- 1.0 on a square core"
