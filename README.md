@@ -9,70 +9,72 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Placed rdm_chip, cells coloured by unit](runs/images/r09_placed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r12_routed.png)
 
-Placed design of run r09 (lanes red, search pink, tracking dark green, NCO
-light green, sequencer purple, SPI lilac, front end magenta, ring olive, SRAMs
-blue). The reserved 300 um square at the core's northeast corner is empty.
+Routed chip of run r12 before fill (Metal2 blue, Metal3 green, Metal4
+orange, Metal5 purple, the top metals of the grid and pad ring red and grey).
+The reserved 300 um square at the core's northeast corner carries only the
+top-metal grid.
 
 ## Targets and results
 
-Figures come from the runs named (r05 to r09, at commits bdf7b43, 7141c1a and 4dd4539); the runs table is in
-[runs/README.rst](runs/README.rst). The design is **not signed off**: the flow
-has reached a balanced clock tree and global route (r09) but not detailed
-routing, so nothing that needs routed wires or a GDS has been measured yet.
+Figures come from run r12 at commit eb71f58: `make final`, `make gds` and one
+whole `signoff run signoff/rdm_chip.toml` on the filled GDS, then the
+project's own checks on the same database (record in
+[runs/r12_first_signoff.rst](runs/r12_first_signoff.rst), runs table in
+[runs/README.rst](runs/README.rst)). The design is **not signed off**: the
+run ended SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | at the last commit: after global route -0.08 ns (TNS -0.13 ns) in func and bist, +15.47 ns in shift; after the tree +0.02 ns; after placement with ideal clocks -1.03 ns (r05 reached -0.08 ns there); not routed | r09, r05 |
-| Hold met at slow and fast corners, 50 ps uncertainty | after global route +0.15 ns at the slow corner in all modes; fast corner measured only after r08's tree (+0.05 ns) | r09, r08 |
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power, 1.6% at 1 times | not measured (no routed database yet) | |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | not measured | |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | skew 1.08 ns, insertion 3.24 ns at the last commit; 0.68 and 3.09 on r05's placement; 2.15 and 3.58 with the stock tree (`scripts/clock_skew.tcl`, 5% derates both ways) | r09, r08, r06 |
-| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | testbench at bdf7b43 |
-| State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | testbench at bdf7b43 |
-| Utilization 53% at RTL freeze fixes the outline | 52.83%, core 1,809.6 um square (53.04% and 1,794.7 um at r05) | r09, r05 |
-| About 33,000 cells (estimate, `LANES` set nearest) | 44,147 cells with `LANES = 8` | r09, r01 |
-| BIST on all nine SRAMs passes | passes on RTL and on the synthesized and placed netlists (bench runs `bist`, `bist_collision` in gatesim); not yet on the final netlist | r07 |
-| Scan shift through four balanced chains | 4 chains of 1,640 to 1,641 flops; a random pattern shifts through each unchanged on the placed netlist (`make scan-shift`); not yet on the final netlist | r09 |
-| Full-chip GDS with seal ring and fill, DRC and LVS clean | not reached | |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | **missed**: -0.254 ns in func and bist, one endpoint (state write data to `u_state0`); shift +15.55 ns | r12 |
+| Hold met at every corner, 50 ps uncertainty | **missed**: -0.038 ns fast, -0.006 ns typical, three ring SRAM data inputs; slow +0.092 ns | r12 |
+| Slew, capacitance and fanout limits | **missed**: 79 slew and 75 capacitance violations at the slow corner; fanout met | r12 |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power, 1.6% at 1 times | VDD 0.57% (6.86 mV), VSS 0.46% at the virus power (56.78 mW, typical corner); 8.57 and 6.91 mV at 1.25 times | r12 |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 15.47 mV (1.29%) at the worst of 2,561 clock cells (`make ir-clock-pins`) | r12 |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **skew missed**: 0.776 ns with common path pessimism removed (`make clock-skew-final`, sign-off's slow SPEF); insertion 3.277 ns; SRAM local skew at most 0.429 ns against 0.5; sign-off's own clock skew 0.596 ns | r12 |
+| Clock pin slew at most 150 ps | **missed** on one of 6,649 sinks, 383.65 ps at the typical corner | r12 |
+| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | r12 bench |
+| State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | r12 bench |
+| Utilization 53% at RTL freeze fixes the outline | 52.93% at the floorplan: core 1,815.0 um, die 2,535.0 um (goal `die_area_um2` at most 6,426,225 um2, met); 57.5% on the final database after the tree and repairs | r12 |
+| About 33,000 cells (estimate, `LANES` set nearest) | 44,915 synthesized cells with `LANES = 8` | r12 |
+| Coverage 90% of lines and branches | 98.3% and 97.0% | r12 |
+| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30); control 100% | r12 |
+| BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | r12 |
+| Scan shift through four balanced chains | chains of 1,663, 1,662, 1,662 and 1,662 flops pass on the final netlist (`make scan-shift-final`) | r12 |
+| Full-chip GDS with seal ring and fill, DRC and LVS clean | LVS clean; density passes; **DRC missed** by 4 markers of M2.b; routing check: 11 Metal2 spacing and 9,503 Min_Area markers, 1 antenna net at ratio 232.9 | r12 |
 
 ## What is closed and what is open
 
-Closed (runs r05 to r08):
+Closed at r12:
 
 - the specification, interface, review table and integration notes in `doc/`,
-- the full RTL at 8 lanes, the reference model and the testbench, whose eleven
-  runs pass through `signoff --only lock,design,bench,coverage`,
-- the constraints for func, bist and shift, which `signoff --early` passes on
-  the placed database (sdc, constrained, exceptions),
-- the floorplan, pad ring, power grid, macro placement and scan chains, which
-  the project's floorplan check passes,
-- placed timing within 5% of the period at r05 (-0.08 ns); the last commit
-  trades it for timing after global route (r09),
-- sign-off's size, structure, crossings, gatesim and equiv checks on the
-  placed netlist (r07),
-- the four-state reset check (`make x-check`): no control output is unknown
-  after reset in Icarus, and the check fails without a reset,
-- the scan shift check (`make scan-shift`) on the placed netlist: four chains
-  of 1,641, 1,640, 1,640 and 1,640 flops pass a random pattern unchanged, and
-  the check fails with scan_en low.
+- the RTL at 8 lanes, frozen with the outline above, the reference model and
+  the testbench, whose runs pass on RTL and on both netlists,
+- sign-off's checks lock, design, bench, coverage, size, equiv, rtl,
+  structure, crossings, placement, macros, grid, power, IR, LVS, corners,
+  parasitics, gatesim, sdc, constrained, exceptions and goals,
+- the project's checks on the final database: IR at the clock cells, the
+  floorplan and utilization check, the four-state reset check, scan shift,
+  A_BIST_EN quiet cycles, fill density and the fill script's own check, each
+  seen to fail on a bad input.
 
-Open (each stands in `signoff/pending`):
+Open (each stands in `signoff/pending` with its figure and cause):
 
-- mutants: 23 of 30 caught in the all-modules draw, 26 needed,
-- the rtl check: 2,557 of 6,231 registers of the placed netlist differ from
-  the RTL as the check reads it, although the bench passes on that netlist
-  (r07),
-- timing: placed WNS -1.03 ns with ideal clocks at the last commit (outside
-  5%), setup -0.08 ns after global route, clock skew 1.08 ns against 0.6 (so
-  `scripts/clock_skew.tcl` fails),
-- detailed routing, fill, seal ring and GDS, and with them every layout,
-  timing, power, IR, DRC and LVS check of sign-off,
-- the project's own checks still to write or run on a final netlist: IR at
-  the clock buffers and gates, the scan shift and the A_BIST_EN checks,
-- the tracking unit (9,642 cells) and the NCO (5,241) are still about twice
-  their planned size.
+- setup (-0.254 ns) and hold (-0.038 ns), slew and capacitance, one clock
+  pin's slew, clock skew after routing (0.776 ns against 0.6),
+- the router's Min_Area and Metal2 spacing markers, four M2.b DRC markers and
+  one antenna net; these follow from the post-route repair, which ran
+  repair_design without wire parasitics and extracted before the database
+  was written, dropping the router's patches,
+- the routing check's top layer: it counts the 48 signal ports, whose pins
+  are the bond pads on TopMetal2, while no signal wire runs above Metal5;
+  this stays open as a fault of the check's reading,
+- mutants: 24 of 30 caught, 26 needed,
+- `runs/signoff.csv` for the record check, written by a whole run with
+  `--record`.
+
+The level is flat, so there is no separate flat-timing script.
 
 At 8 lanes the specification allows one decimation, D = 6 (10 MS/s from a
 60 MS/s ADC), because the search takes 32 passes; see the decimation bounds in
@@ -87,7 +89,7 @@ At 8 lanes the specification allows one decimation, D = 6 (10 MS/s from a
 | `model/` | bit-accurate Python reference model; `gen_cases.py` writes `tests/cases/` |
 | `constraints/` | SDC for the modes `func`, `bist`, `shift` and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts (pads, floorplan, macros, grid, scan, CTS) |
-| `scripts/` | own checks: floorplan and scan, placed timing, A_BIST_EN on RTL, layout picture |
+| `scripts/` | own checks (floorplan and scan, clock skew, IR at clock cells, four-state reset, scan shift, A_BIST_EN), fill and seal ring, hand-off views, layout pictures |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | runs table and run records |
@@ -111,5 +113,9 @@ KLayout. `build/` holds every result.
 | `make scan-shift` | scan shift through the four chains of the placed netlist |
 | `make cts`, `make global-route` | the clock tree with its branch balancing, and global routing |
 | `make clock-skew` | skew and insertion from the clk pad after the clock tree |
+| `make final` | detailed routing, the repair on extracted parasitics and the final database |
+| `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
+| `make signoff` | every result from a clean checkout, the whole `signoff run` and the project's own checks on the final database |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, SDC, pinout and IR figures into `build/handoff` |
 
 `.ci/run` installs what it needs and runs `make ci`.
