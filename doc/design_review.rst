@@ -141,6 +141,17 @@ Plan review
        east pad to the core centre.
      - the skew and insertion script on each routed run
 
+The first routed run (r12) settled five of these rows. For R5, sign-off's
+grid and macro checks passed, with every SRAM supply pin fed, and the
+floorplan check names all 27 SRAM supply pins. For R8, the floorplan step
+gave 52.93% over the whole core, a 1,815.0 um core and a 2,535.0 um die,
+which is the die-area goal. For R10, the ADC inputs met setup and hold at the
+slow, typical and fast corners, and none of the run's timing misses involves
+them. For R14, the skew script put every SRAM's local skew at 0.429 ns or
+less, and the SRAM read paths met setup; the only setup miss is a write data
+input. For R15, the insertion delay was 3.277 ns against 3.5, while the core
+skew read 0.776 ns against 0.6 and stays open.
+
 One point was raised and not taken. The port timing is quoted against the
 clock at the pad, and the limits use pin timing for those ports on purpose,
 because the ADC and the SPI host time against the package pins.
