@@ -71,8 +71,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
   are the bond pads on TopMetal2, while no signal wire runs above Metal5;
   this stays open as a fault of the check's reading,
 - mutants: 24 of 30 caught, 26 needed,
-- `runs/signoff.csv` for the record check, written by a whole run with
-  `--record`.
+
+`runs/signoff.csv` holds the main figures of r12 from a second whole run with
+`--record`, which ended SIGNOFF OPEN with every miss on the pending list.
 
 The level is flat, so there is no separate flat-timing script.
 
