@@ -101,7 +101,7 @@ scan-shift-final-bad: scan-shift-final
 # Utilization over the whole core and the other floorplan targets, on the
 # routed database, whose die must keep the area of the die_area_um2 goal.
 # The second target must see the check fail on another area.
-FREEZE_DIE_UM2 := $(shell sed -n '/figure = "die_area_um2"/,/max/s/^max *= *//p' $(SIGNOFF_CFG))
+FREEZE_DIE_UM2 := $(shell sed -n '/figure = "die_area_um2"/,/max/s/^max *= *//p' signoff/rdm_chip.limits.toml)
 
 check-floorplan-final:
 	CHECK_ODB=$(FINAL_ODB) FLOW_CONFIG=$(CURDIR)/flow/config.mk CHECK_FREEZE_DIE_UM2=$(FREEZE_DIE_UM2) \
@@ -113,6 +113,14 @@ check-floorplan-final-bad:
 	  echo "check_floorplan passed a die of another area"; exit 1; \
 	else \
 	  echo "check_floorplan failed on a die of another area, as it must"; \
+	fi
+	CHECK_ODB=$(FINAL_ODB) BAD_ODB=$(FLOW_WORK)/routing_layer_bad.odb \
+	  openroad -exit -no_splash tests/cases/routing_layer_bad.tcl
+	@if CHECK_ODB=$(FLOW_WORK)/routing_layer_bad.odb FLOW_CONFIG=$(CURDIR)/flow/config.mk CHECK_FREEZE_DIE_UM2=$(FREEZE_DIE_UM2) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a signal wire on TopMetal1"; exit 1; \
+	else \
+	  echo "check_floorplan failed on a signal wire on TopMetal1, as it must"; \
 	fi
 
 # What CI runs on every landing

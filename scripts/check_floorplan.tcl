@@ -46,6 +46,69 @@ if { [setting MAX_ROUTING_LAYER] eq "Metal5" && [setting MIN_ROUTING_LAYER] eq "
 } else {
   fail "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], planned Metal2 to Metal5"
 }
+
+# Routed signal and clock wires stay on Metal1 to Metal5. The ports' pins are
+# the bond pads on TopMetal2, which belong to the pad cells, not to any wire.
+set top_signal_level [[$tech findLayer Metal5] getRoutingLevel]
+array set layer_length {}
+set wired_nets 0
+set high_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } { continue }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } { continue }
+  incr wired_nets
+  set high 0
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $path_iterator begin $wire
+  while { [$path_iterator getNextPath $path] } {
+    while { [$path_iterator getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [[$shape getVia] getTechVia]
+        }
+        set layer [$via getTopLayer]
+        set name "[[$via getBottomLayer] getName]-[$layer getName] vias"
+        set amount 1
+      } else {
+        set layer [$shape getTechLayer]
+        set name [$layer getName]
+        set long [expr { max([$shape getDX], [$shape getDY]) }]
+        set short [expr { min([$shape getDX], [$shape getDY]) }]
+        set amount [um [expr { $long - $short }]]
+      }
+      if { ![info exists layer_length($name)] } {
+        set layer_length($name) 0
+      }
+      set layer_length($name) [expr { $layer_length($name) + $amount }]
+      if { [$layer getRoutingLevel] > $top_signal_level } {
+        set high 1
+      }
+    }
+  }
+  if { $high } {
+    lappend high_nets [$net getName]
+  }
+}
+if { $wired_nets > 0 } {
+  foreach name [lsort [array names layer_length]] {
+    if { [string match "* vias" $name] } {
+      puts [format "     %-22s %12.0f" $name $layer_length($name)]
+    } else {
+      puts [format "     %-22s %12.1f um" $name $layer_length($name)]
+    }
+  }
+  if { [llength $high_nets] == 0 } {
+    pass "routed wires of $wired_nets signal and clock nets on Metal1 to Metal5"
+  } else {
+    fail "[llength $high_nets] signal or clock nets routed above Metal5: [lrange $high_nets 0 4]"
+  }
+}
+
 foreach name {target reserved chains_planned} {
   if { ![string is double -strict [set $name]] } {
     puts "FAIL flow setting for $name is missing"

@@ -139,9 +139,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement and chain stitching happen in the flow; scan_in[0] is also the BIST start pin"
 
-# Outline fixed at RTL freeze: a 1,815 um core at 53% utilization (standard
-# cells after scan replacement plus the nine SRAMs, over the whole core) and
-# a 2,535 um die, from the floorplan step of run r12
-[[goal]]
-figure = "die_area_um2"
-max = 6426225
