@@ -365,3 +365,33 @@ These cases were worked and hold:
    * - SRAM read path, 512x64 at the slow corner
      - 1.14 ns left for wire and local skew at light load, about 0.9 ns at
        the macro's largest output load
+
+Changes after RTL freeze
+========================
+
+The RTL was frozen at run r12. One change was made since, for a timing
+miss that sign-off showed and no placement could remove. It went through
+the same bench, coverage, mutant and gate-level runs as the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - One write-back flop, ``writeback_q``, selected the write data and
+       bit mask of all four state SRAMs, which sit on the north edge, the
+       east edge and in the interior, hundreds of micrometres apart. Its
+       512 select loads could not be close to all of them, and the path to
+       ``u_state0`` ``A_DIN[36]`` missed setup by 0.254 ns at the slow
+       corner in run r12.
+     - serious
+     - One write-back flop for each state SRAM, each selecting only its own
+       macro's 128 data and mask bits. The four copies have equal inputs,
+       so synthesis is told to keep them.
+     - the bench, coverage, mutants and gate-level runs of the next
+       sign-off run, and setup at the slow corner in every mode

@@ -185,7 +185,7 @@ module rdm_sequencer
   logic        host_port_free;
   logic        request_writeback;
   logic        request_read;
-  logic        writeback_q;
+  logic [3:0]  writeback_q;
   logic        host_we_q;
   logic        host_half_q;
   logic [7:0]  host_read_select;
@@ -361,7 +361,6 @@ module rdm_sequencer
       st_wen <= '0;
       st_ren <= '0;
       st_addr <= '0;
-      writeback_q <= 1'b0;
       host_we_q <= 1'b0;
       host_half_q <= 1'b0;
       host_read_select <= '0;
@@ -370,7 +369,6 @@ module rdm_sequencer
       st_men <= '0;
       st_wen <= '0;
       st_ren <= '0;
-      writeback_q <= 1'b0;
       if (host_issue) begin
         st_men[host_macro] <= 1'b1;
         st_wen[host_macro] <= hp_we;
@@ -384,11 +382,26 @@ module rdm_sequencer
         st_men <= '1;
         st_wen <= '1;
         st_addr <= cur_slot;
-        writeback_q <= 1'b1;
       end else if (request_read) begin
         st_men <= '1;
         st_ren <= '1;
         st_addr <= (swap_state == SW_CHOOSE) ? next_slot : next_slot_q;
+      end
+    end
+  end
+
+  // Write-back flag, one copy for each state SRAM. Each copy steers the
+  // 128 data and mask selects of its own macro, so that it can sit by that
+  // macro's pins; the four SRAMs lie hundreds of micrometres apart, and one
+  // shared flop missed the cycle at the slow corner (run r12). keep stops
+  // synthesis from merging the equal copies.
+  for (genvar m = 0; m < 4; m++) begin : g_writeback
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        writeback_q[m] <= 1'b0;
+      end else begin
+        writeback_q[m] <= ~host_issue & request_writeback;
       end
     end
   end
@@ -402,7 +415,7 @@ module rdm_sequencer
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      if (writeback_q) begin
+      if (writeback_q[GROUP_MACRO[2 * g +: 2]]) begin
         st_din[GROUP_MACRO[2 * g +: 2]] = save_group[g];
         st_bm[GROUP_MACRO[2 * g +: 2]] = (g == 3) ? '0 : '1;
       end else begin
