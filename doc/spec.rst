@@ -667,6 +667,16 @@ recovery against the first SCLK edge. The host keeps ``spi_cs_n`` high while
 is harmless because both pointers restart at zero and the read side only
 sees entries whose pointer has crossed.
 
+A CTRL write takes effect at the clk edge that performs it. CTRL.enable acts
+from that edge, so a slot strobe seen at the same edge is already accepted.
+CTRL.dp_reset passes through ``u_dp_reset``, which releases ``rst_dp_n`` two
+edges after the write that clears the bit, and the sequencer reads the
+datapath's reset through a register of its own, one edge later still. A slot
+strobe or SUMS access seen up to the second edge after that write is
+therefore ignored or refused, and one seen at the third edge or later is
+served. For example, with the write at edge 40, a strobe seen at edge 42 is
+ignored and one seen at edge 43 starts a swap.
+
 What each reset does at the ports, and when the first access after it is
 accepted, is given in the interface specification. No port accepts a transfer
 while the logic behind it is in reset.
