@@ -1005,6 +1005,9 @@ TopMetal1 straps drop onto them through via stacks in a macro grid of their
 own. Metal5 straps stay out of the lane area, where the broadcast fan-out
 and the state buses need the tracks.
 
+Limits
+------
+
 The IR-drop limits are a percentage of the 1.2 V nominal core supply:
 
 .. list-table::
@@ -1022,8 +1025,346 @@ The IR-drop limits are a percentage of the 1.2 V nominal core supply:
 
 Static drop is linear in current, so sign-off checks the right-hand column at
 the virus power itself. The chip is one level, so the whole budget is its
-own, measured at the supply pins of the cells and macros. The clock-cell figure is read from sign-off's per-instance voltages by
-our own script.
+own, measured at the supply pins of the cells and macros. The clock-cell
+figure is the VDD drop plus the VSS rise at the same cell, because the cell
+sees the difference of its two rails. Our own scripts read it from
+sign-off's per-instance voltages.
+
+Grid dimensions
+---------------
+
+The figures below are those of ``flow/pdn.tcl`` and ``flow/pads.tcl``, with
+the sheet resistances of the kit's technology LEF (Metal1 0.135 ohm/sq,
+Metal2 to Metal5 0.103, TopMetal1 0.021, TopMetal2 0.0145; Via1 to Via4 20 ohm
+a cut, TopVia1 4 ohm, TopVia2 2.2 ohm). Each net has its own set of straps,
+and the VSS straps sit half a pitch from the VDD straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 18 36
+
+   * - Part (each net)
+     - Layer
+     - Width, pitch
+     - Resistance
+   * - core ring, 6 um from the core, 3 um between the nets
+     - TopMetal1 east and west sides, TopMetal2 north and south
+     - 10 um
+     - 2.1 and 1.45 mohm/um
+   * - mesh, north to south
+     - TopMetal1
+     - 2.2 um, 75.6 um (24 straps)
+     - 0.72 ohm/sq as a sheet
+   * - mesh, east to west
+     - TopMetal2
+     - 2.2 um, 75.6 um (24 straps)
+     - 0.50 ohm/sq as a sheet
+   * - lane columns (x 619 to 1,905 um), extra straps over the whole height
+     - TopMetal1
+     - 2.2 um, 75.6 um between the others (18 straps)
+     - 0.36 ohm/sq
+   * - lane rows (y 622 to 1,378 um), extra straps over the whole width
+     - TopMetal2
+     - 2.2 um, 75.6 um between the others (11 straps)
+     - 0.25 ohm/sq
+   * - follow-pin rails
+     - Metal1
+     - 0.44 um, 7.56 um
+     - 0.31 ohm/um
+   * - rail to TopMetal1 strap
+     - Via1 to Via4 (1 x 5 cuts each), TopVia1 (1 x 2)
+     - at every crossing
+     - 18 ohm a stack
+   * - TopMetal1 to TopMetal2 strap
+     - TopVia2, one cut
+     - at every crossing
+     - 2.2 ohm
+   * - upright SRAMs
+     - Metal5 over the Metal4 bars
+     - 2.0 um, 20 um
+     -
+   * - rotated SRAMs
+     - TopMetal1 onto the Metal4 bars
+     - 2.2 um, 25.2 um
+     -
+
+The lane columns and rows cross in the middle of the core, so the lanes and
+the band below the state SRAMs get a mesh of 37.8 um in both directions,
+about half the sheet resistance of the rest.
+
+The five VDD and five VSS pads are named for their side, and each pair sits
+side by side (centres of the pad cells, die coordinates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads
+     - Side
+     - VDD at
+     - VSS at
+   * - ``u_pad_vdd_w0``, ``u_pad_vss_w0``
+     - west
+     - (230, 1,261)
+     - (230, 1,370)
+   * - ``u_pad_vdd_s0``, ``u_pad_vss_s0``
+     - south
+     - (1,043, 230)
+     - (1,152, 230)
+   * - ``u_pad_vdd_s1``, ``u_pad_vss_s1``
+     - south
+     - (1,370, 230)
+     - (1,479, 230)
+   * - ``u_pad_vdd_e0``, ``u_pad_vss_e0``
+     - east
+     - (2,305, 607)
+     - (2,305, 716)
+   * - ``u_pad_vdd_n0``, ``u_pad_vss_n0``
+     - north
+     - (498, 2,305)
+     - (607, 2,305)
+
+The ring is joined to the supply bus of every pad cell, but only the five
+pads of each net bring current in. Sign-off feeds each net at the pin shapes
+of its five bond pads and does not model the pad cells' own bus.
+
+Load
+----
+
+The grid is sized for the virus workload at 1.25 times its power. On run
+r13a's routed database (before the post-route repair, ``5_2_route``) the virus
+draws 57.09 mW at the typical corner, so each rail carries 59.3 mA at 1.25
+times that. The clock tree takes 57% of it (40.8 mW at 1.25 times). The
+sequencer, the lanes, tracking and the rest of the search take 5.5, 5.3, 5.2
+and 4.1 mW. The nine SRAM wrappers take 3.3 mW with their output registers,
+of which 0.65 mW is the macros' own power (an estimate from their Liberty
+tables).
+
+``scripts/ir_map.py`` sums the instance power of sign-off's power map in 6 x
+6 tiles of about 302 um, with north at the top. These are the currents of
+each tile in mA at 1.25 times virus power (run r13a, ``5_2_route``)::
+
+    0.00  0.00  0.33  1.21  1.19  0.00
+    0.25  1.68  0.38  0.31  0.50  0.00
+    0.74  3.17  3.03  4.51  4.84  0.92
+    0.73  5.33  3.96  4.23  4.93  1.37
+    0.18  3.33  2.43  2.47  2.71  0.44
+    0.04  1.63  0.79  0.79  0.83  0.06
+
+The two middle rows (y 966 to 1,570 um, the north half of the lanes and the
+band below the state SRAMs) draw 64% of the current. The northeast tile is
+the reserved square and draws nothing. The band between the lanes and
+``u_state3`` (y 1,409 to 1,449 um, x 1,050 to 1,835 um) holds a row of
+sixteen-fold clock buffers and draws 3.1 mA, 5% of the current on about 1% of
+the core's area.
+
+Hand estimate
+-------------
+
+We take the mesh as a sheet of 0.6 ohm/sq (the geometric mean of 0.72 and
+0.50) outside the lane cross and 0.3 ohm/sq inside it, and the ring together
+with the three mesh straps nearest to it as a 16.6 um wide top-metal line of
+about 1.1 mohm/um. All figures below are at 1.25 times virus power.
+
+The reserved square is fed from ``u_pad_vdd_n0`` and ``u_pad_vdd_e0``. The
+pad slots keep the supplies away from the northeast corner, so the ring runs
+3,290 um between these two around it. That stretch feeds the northeast
+quarter of the core, whose nine tiles draw 13.5 mA. A line fed at both ends
+with its load spread evenly drops by I R L / 8 at its middle::
+
+    13.5 mA x 1.1 mohm/um x 3,290 um / 8 = 6.1 mV
+
+The square itself draws nothing, so this is also the drop at the cells and
+SRAM pins along its west and south edges.
+
+The band below the state SRAMs lies 1,150 to 1,290 um from every pad. Its
+drop adds three parts:
+
+- the ring between the south and west pads: the longest stretch (``w0`` to
+  ``s0``, 1,581 um) carries about its share of the current, 12.8 mA, so
+  12.8 mA x 1.1 mohm/um x 1,581 um / 8 = 2.8 mV,
+- the sag of the mesh from its edge to the middle: a square sheet fed at its
+  edge with an even load sags by 0.0737 I R at its centre, so
+  0.0737 x 59.3 mA x 0.45 ohm/sq = 2.0 mV, with 0.45 ohm/sq as the mean of
+  the two meshes on the way,
+- the local drop at the clock buffer row: about 2.5 mA of the band's 3.1 mA
+  flows into two rails, through about 40 via stacks of 18 ohm, so 1.1 mV,
+  and 0.1 mV along the rails.
+
+That adds up to 5.9 mV. The even load of the sag formula is the weakest
+assumption: the middle of the core draws two thirds of the current, which
+deepens the sag.
+
+Measured drop
+-------------
+
+Sign-off's ``ir`` item and ``scripts/ir_map.py`` give these figures at 1.25
+times virus power, against the estimate. The map of run r13a's routed database
+is in the run record (``runs/ir_record.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Where
+     - Estimate
+     - r13a routed, ``5_2_route``
+     - r13 final, ``6_final``
+   * - VDD, worst cell
+     - 5.9 mV
+     - 8.98 mV (0.75%) at ``clkbuf_leaf_238_clk_core_regs`` (1,359, 1,432)
+     - to be filled from run r13
+   * - VSS, worst cell
+     - 5.9 mV
+     - 7.09 mV (0.59%) at ``clkbuf_leaf_269_clk_core_regs`` (1,406, 1,428)
+     - to be filled from run r13
+   * - clock cells, VDD drop plus VSS rise
+     -
+     - 16.03 mV (1.34%) at ``clkbuf_7_58_0_clk_core_regs`` (1,376, 1,432),
+       the worst of 2,596 clock cells
+     - to be filled from run r13
+   * - VDD along the reserved square's west and south edges
+     - 6.1 mV
+     - 4.9 mV mean, 5.75 mV at most (``u_state0``'s pins, an estimate from
+       the SRAM's abstract)
+     - to be filled from run r13
+   * - VDD in the band below the state SRAMs
+     - 5.9 mV
+     - 7.26 mV mean, 8.98 mV at most
+     - to be filled from run r13
+   * - virus power (typical corner)
+     -
+     - 57.09 mW
+     - to be filled from run r13
+
+The worst cells of both rails and every one of the ten worst clock cells
+sit in the band below ``u_state3``, where the specification expected the peak.
+The estimate is a third low there and slightly high at the reserved square.
+The cells at the grid's edge read 4 to 4.5 mV already, and the lane cross
+holds the interior to 5.5 to 7 mV. SRAM pins read 4.3 to 6.4 mV on VDD, and
+those figures are estimates, because the macros' current comes from their
+Liberty power and the drop stops at the pins of their abstract views.
+
+Beside the sign-off figure
+--------------------------
+
+Three more runs of sign-off's ``power`` and ``ir`` items on the same database
+show how the figure moves with the load. Each added one ``[power]`` setting
+to the chip's configuration (``corner``, ``from_ns`` and ``to_ns``, or
+``workload``) in a copy outside the repository, and ``scripts/ir_map.py``
+read each one. All figures are at 1.25 times the run's power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Load
+     - Power
+     - VDD
+     - VSS
+     - Clock cells
+   * - virus, whole run, typical corner (the sign-off figure)
+     - 57.09 mW
+     - 8.98 mV
+     - 7.09 mV
+     - 16.03 mV
+   * - virus, whole run, fast corner (1.32 V)
+     - 70.69 mW
+     - 9.99 mV
+     - 7.92 mV
+     - 17.85 mV
+   * - virus, search only (120 to 240 us), typical
+     - 76.59 mW
+     - 10.77 mV
+     - 8.58 mV
+     - **19.31 mV, over 18**
+   * - test_mode run, its search (40 to 180 us), typical
+     - 93.46 mW
+     - 12.49 mV
+     - 10.03 mV
+     - **22.47 mV, over 18**
+
+Scaled linearly from the sign-off solution, the grid takes 1.12 times the
+current of 1.25 times virus power (1.40 times the virus current, 80 mW at the
+typical corner) before the clock cells reach 18 mV, and 2.67 times (3.34
+times the virus current) before a rail reaches 24 mV. The clock-cell limit
+therefore binds first, and at the fast corner only 0.15 mV remain.
+
+The virus's search draws 34% more than its whole-run average, more than the
+25% that the limits allow for, because sign-off averages the power over the
+whole run, bring-up and the tail after the search included. The drop rises by
+only a fifth, since most of the extra current is drawn by the lanes near the
+south pads, but over the search alone the clock cells miss their limit by
+1.3 mV. The specification's limit is at 1.25 times the virus power as
+sign-off measures it, so the sign-off figure stands, but this margin is thin.
+
+The virus workload
+------------------
+
+We counted toggles over the 37,326 nets that sign-off's activity simulation
+samples on the placed netlist of r13a, rerunning that build with each run's
+plusargs, in windows of 20 us. Sign-off's power item reports only the
+workload run, so these counts are our own comparison. The clock tree is not
+in the placed netlist, and the SRAMs' power is not in the counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Length (us)
+     - Toggles/ns, whole run
+     - Toggles/ns, busiest 20 us
+   * - ``virus_workload``
+     - 353
+     - 198
+     - 389
+   * - ``overrun``
+     - 251
+     - 244
+     - 381
+   * - ``resets``
+     - 363
+     - 178
+     - 368
+   * - ``search_slowest``
+     - 310
+     - 200
+     - 349
+   * - ``search_fastest``
+     - 333
+     - 185
+     - 340
+   * - ``track_slots``
+     - 356
+     - 68
+     - 169
+   * - ``bist``
+     - 266
+     - 29
+     - 52
+   * - ``strobes``, ``spi``, ``bist_collision``
+     - 223 to 349
+     - 4 to 15
+     -
+   * - ``test_mode``
+     - 206
+     - 292
+     - 456
+
+Among the functional runs the virus has the busiest stretch. Its search runs
+from about 100 to 270 us, overlapped with catch-up tracking, while SPI reads
+continue and the two state swaps follow. The search carries it: over the
+whole virus run the search unit makes 62% of the toggles (124 of 198 a ns),
+the front end 13%, the NCO 12% and tracking 9%. The swaps and SPI reads add
+little switching (the sequencer and SPI target 0.6%), but they add SRAM
+accesses, whose power comes from the macros' Liberty tables and is an
+estimate.
+
+The virus is not the busiest run on average. ``overrun`` and ``test_mode``
+spend less of their length in bring-up. ``test_mode`` clocks the front end
+from ``clk`` at 120 MHz instead of ``adc_clk`` and runs its search 17% busier
+than the virus. It is a test condition, outside the functional workload that
+the limits name, but on the tester it draws 93.46 mW over its search, and its
+clock cells read 22.47 mV at 1.25 times that.
 
 
 Clock tree
