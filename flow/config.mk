@@ -36,7 +36,10 @@ export ADDITIONAL_SLOW_LIBS = $(foreach c,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c)_slo
 export ADDITIONAL_FAST_LIBS = $(foreach c,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach c,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
-export CORNERS              = slow fast
+export CORNERS              = slow typ fast
+
+# Wire estimates scaled to sign-off's extraction at each corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Floorplan: the core edge follows from the synthesized area at this utilization
 export CORE_UTILIZATION_TARGET = 53
@@ -58,8 +61,11 @@ export DONT_BUFFER_PORTS       = 1
 # Placement
 export SCAN_CHAINS           = 4
 export PLACE_DENSITY         = 0.62
-export GPL_TIMING_DRIVEN     = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+# Timing- and routability-driven placement: at global route in run r13 they
+# left no setup miss for repair (49 endpoints without them), 99 hold
+# endpoints instead of 166, and 4.9% less wire, for 90 s more placement.
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
@@ -70,7 +76,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+export SETUP_SLACK_MARGIN     = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 

@@ -1,34 +1,65 @@
-# Repair after detailed routing, on extracted parasitics, ahead of the fill
+# Repair after detailed routing, on sign-off's parasitics, ahead of the fill
 
-# The repairs before routing see estimated wires. The routed state buses and
-# the write data fan-out come out longer, and sign-off reads the kit's
-# extraction rules with 12% more capacitance at the slow corner, so we
-# extract, repair slew, capacitance, setup and hold with margins for that,
-# and route the changed nets again.
+source $::env(FLOW_DIR)/signoff_parasitics.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_3_repair.spef
-write_spef $spef
-read_spef $spef
+proc report_repair_state { title } {
+  puts "$title"
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    puts [format "  %-5s setup %8.3f  hold %8.3f" $name \
+      [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::worst_slack_scene $scene min] }]]
+  }
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
-puts "Before the repair:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators
+# Nets that the repair creates or changes get placement estimates, and the
+# rest keep the extracted wires read after them.
+estimate_parasitics -placement
+read_signoff_parasitics $::env(RESULTS_DIR)/5_3_repair
+report_repair_state "Before the repair:"
 
+# Cells and masters before the repair
+array set placed_before {}
+foreach inst [$block getInsts] {
+  set placed_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair on the extracted wires
+source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/global_route.tcl
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+
+# Only new and resized cells move in legalization
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists placed_before($name)] &&
+       $placed_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed_insts $inst
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
 global_connect
+utl::info FLW 831 "[llength $changed_insts] cells added, resized or moved by the repair."
 
 # Every signal net is routed afresh. An incremental route of the changed
-# nets stopped the detailed router on diagonal wire segments (DRT-1010).
+# nets can't read back the router's own wires that end in an extension
+# point, mostly at SRAM pins (DRT-1010, non-orthogonal wire), and with those
+# nets cleared too it started from 390,000 violations in run r13.
 set cleared 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } { continue }
@@ -37,10 +68,10 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-utl::info FLW 830 "Routing $cleared nets again after the repair."
+utl::info FLW 832 "Routing $cleared nets again after the repair."
 
 pin_access
-global_route -congestion_iterations 30 -verbose
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_3_repair_congestion.rpt -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
@@ -49,10 +80,6 @@ while { [check_antennas] && $antenna_rounds < 3 } {
   incr antenna_rounds
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-puts "After the repair:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+# No extraction here: extract_parasitics drops the router's patches from the
+# database that the flow writes next. The final timing is read from
+# 6_final.odb by scripts/flow_timing.tcl.
