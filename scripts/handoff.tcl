@@ -1,52 +1,62 @@
-# Hand-off views of the final database: one corner's timing model, or the
-# abstract LEF and the netlist. A session loads one corner only, because a
-# view written with several corners loaded mixes their delays.
-# Usage: openroad -exit -no_splash scripts/handoff.tcl with HANDOFF_ODB,
-# HANDOFF_DIR and either HANDOFF_CORNER (and HANDOFF_SPEF) or HANDOFF_LEF=1
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# Hand-off views of the final database
+# Usage: openroad -exit -no_splash scripts/handoff.tcl, with HANDOFF_ODB and
+# HANDOFF_DIR set, and HANDOFF_VIEW either abstract (LEF and netlists) or a
+# corner name (Liberty, which then needs HANDOFF_SPEF)
 set out $::env(HANDOFF_DIR)
+set view $::env(HANDOFF_VIEW)
 file mkdir $out
 
-if { [info exists ::env(HANDOFF_LEF)] } {
+# Abstract and netlists
+if { $view eq "abstract" } {
   read_db $::env(HANDOFF_ODB)
   write_abstract_lef -bloat_occupied_layers $out/rdm_chip.lef
-  write_verilog $out/rdm_chip.v
+  write_verilog -include_pwr_gnd $out/rdm_chip_power.v
 
-  # Pinout: each port's pad and bond pad centre
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set pinout [open $out/rdm_chip_pinout.csv w]
-  puts $pinout "port,direction,pad,pad_cell,bond_x_um,bond_y_um"
-  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
-    set pad ""
-    set bond ""
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if { [[$inst getMaster] isPad] && ![string match bondpad* [[$inst getMaster] getName]] } { set pad $inst }
-      if { [string match bondpad* [[$inst getMaster] getName]] } { set bond $inst }
+  # Fill, pad fillers, corners and bond pads carry no logic and have no
+  # timing view, so the plain netlist leaves them out.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [$master getType] in {CORE_SPACER CORE_WELLTAP PAD_SPACER COVER} || [string match ENDCAP* [$master getType]] } {
+        lappend physical [$master getName]
+      }
     }
-    if { $pad eq "" || $bond eq "" } { continue }
-    set box [$bond getBBox]
-    puts $pinout [format "%s,%s,%s,%s,%.1f,%.1f" [$bterm getName] [$bterm getIoType] [$pad getName] \
-      [[$pad getMaster] getName] [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
   }
-  close $pinout
+  write_verilog -remove_cells $physical $out/rdm_chip.v
   exit
 }
 
-# Liberty of the corner, named as the sign-off corners are
-set corner $::env(HANDOFF_CORNER)
-set io [dict get {slow_1p08V_125C slow_1p08V_3p0V_125C typ_1p20V_25C typ_1p2V_3p3V_25C fast_1p32V_m40C fast_1p32V_3p6V_m40C} $corner]
-set sram [dict get {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io.lib
+# Timing model of one corner. The session loads that corner's libraries
+# alone, because a model written with several corners loaded takes the slow
+# corner's delays into the fast one.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set io_corner [dict get {
+  slow_1p08V_125C slow_1p08V_3p0V_125C
+  typ_1p20V_25C   typ_1p2V_3p3V_25C
+  fast_1p32V_m40C fast_1p32V_3p6V_m40C
+} $view]
+# The kit's fast SRAM view is at -55 C, the nearest to the -40 C corner.
+set sram_corner [dict get {
+  slow_1p08V_125C slow_1p08V_125C
+  typ_1p20V_25C   typ_1p20V_25C
+  fast_1p32V_m40C fast_1p32V_m55C
+} $view]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$view.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io_corner.lib
 foreach macro {512x64 512x32 256x32} {
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$sram.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$sram_corner.lib
 }
 read_db $::env(HANDOFF_ODB)
+
+# The board's driving cell stays out of the session, because
+# write_timing_model would count its delay into every input arc, and the
+# integrator's own driver takes its place.
+rename ::set_driving_cell {}
+rename ::sta::set_driving_cell {}
+proc ::sta::set_driving_cell { args } {}
+proc ::set_driving_cell { args } {}
+
 set ::clock_tree_built 1
 read_sdc constraints/rdm_chip_func.sdc
 read_spef $::env(HANDOFF_SPEF)
-set_propagated_clock [all_clocks]
-write_timing_model -library_name rdm_chip_$corner $out/rdm_chip_$corner.lib
+write_timing_model -library_name rdm_chip_$view $out/rdm_chip_$view.lib

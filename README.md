@@ -117,6 +117,7 @@ KLayout. `build/` holds every result.
 | `make final` | detailed routing, the repair on extracted parasitics and the final database |
 | `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
 | `make signoff` | every result from a clean checkout, the whole `signoff run` and the project's own checks on the final database |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, SDC, pinout and IR figures into `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, pinout and IR figures into `build/handoff` with a manifest, each view then read back in OpenROAD, OpenSTA or KLayout; `make handoff-bad` shows the reading check failing on a truncated Liberty |
+| `make pinout-doc` | the pinout tables of `doc/integration.rst`, from the database's pad ring |
 
 `.ci/run` installs what it needs and runs `make ci`.
