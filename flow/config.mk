@@ -77,6 +77,11 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.1
+# Slew and capacitance repair aims 30% inside the limits, because the final
+# route lengthens some long nets beyond the global route's estimate (run r13:
+# 58 slew and 56 capacitance misses at the slow corner after repair at 15%)
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 source $::env(FLOW_DIR)/cts_balance.tcl
+source $::env(FLOW_DIR)/clock_reach.tcl
 detailed_placement
 
 repair_timing_helper

@@ -30,9 +30,13 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/global_route.tcl
-repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+# Margins: every net is routed again below, and in run r13 that moved the
+# worst setup slack by 0.8 ns and left slew and capacitance misses that the
+# repair had cleared at 15%. Cells may change footprint, since nothing of the
+# old routing is kept.
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
 
 # Only new and resized cells move in legalization
 set changed_insts {}

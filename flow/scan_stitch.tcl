@@ -53,6 +53,36 @@ proc first_stage { inst } {
   return 0
 }
 
+# Nor on a flop of the adc_clk or spi_sclk domain, because the functional
+# and BIST constraints time scan_out against clk. The clock is traced back
+# through the clock gates to its mux.
+proc other_domain { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 8 } { incr depth } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    if { [regexp {u_sclk_mux|u_adc_clk_mux} [$driver getName]] } {
+      return 1
+    }
+    set clock_input [$driver findITerm CLK]
+    if { $clock_input eq "NULL" } {
+      set clock_input [$driver findITerm A]
+    }
+    if { $clock_input eq "NULL" } {
+      return 0
+    }
+    set net [$clock_input getNet]
+  }
+  return 0
+}
+
 set first 0
 set lengths {}
 for { set chain 0 } { $chain < $chains } { incr chain } {
@@ -61,7 +91,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   incr first $length
 
   set last [expr { $length - 1 }]
-  while { [first_stage [lindex $members $last 2]] } {
+  while { [first_stage [lindex $members $last 2]] || [other_domain [lindex $members $last 2]] } {
     incr last -1
   }
   if { $last != $length - 1 } {

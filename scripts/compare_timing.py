@@ -32,7 +32,7 @@ def signoff_slacks(folder, mode, corner):
         sys.exit(f"FAIL no sign-off session in {folder / 'timing' / mode / corner}")
     for path in files:
         for row in csv.reader(path.open(), delimiter="\t"):
-            if row and row[0] == "slack" and row[2] in ("setup", "hold"):
+            if row and row[0] == "slack" and row[2] in ("setup", "hold", "output setup", "output hold"):
                 check = "setup" if row[1] == "max" else "hold"
                 endpoint = clean(row[5])
                 slack = float(row[4])
