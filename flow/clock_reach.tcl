@@ -16,14 +16,14 @@ foreach net [$block getNets] {
       set driver $iterm
     }
   }
-  if { $driver eq "NULL" } { continue }
+  if { $driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" } { continue }
   lassign [[$driver getInst] getLocation] driver_x driver_y
 
   set far {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
-    if { [regexp {^sg13g2_(buf|inv|IOPad)} [[$inst getMaster] getName]] } { continue }
+    if { [regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]] || [[$inst getMaster] getType] ni {CORE BLOCK} } { continue }
     lassign [$inst getLocation] x y
     if { abs($x - $driver_x) + abs($y - $driver_y) > $reach_limit } {
       lappend far $iterm
