@@ -788,13 +788,13 @@ the handed-over database:
    * - Chain
      - Flops
    * - 0
-     - from run rNN
+     - 1,663 (run r14)
    * - 1
-     - from run rNN
+     - 1,663 (run r14)
    * - 2
-     - from run rNN
+     - 1,663 (run r14)
    * - 3
-     - from run rNN
+     - 1,663 (run r14)
 
 To shift them:
 
@@ -837,23 +837,23 @@ the only sources. Static drop is linear in the current, so the figures at
      - Measured
      - Limit
    * - virus power, typical corner
-     - from run rNN
+     - 55.87 mW (run r14)
      -
    * - VDD drop at virus power
-     - from run rNN
+     - 6.46 mV (0.54%) (run r14)
      - 19.2 mV (1.6%)
    * - VSS rise at virus power
-     - from run rNN
+     - 5.36 mV (0.45%) (run r14)
      - 19.2 mV (1.6%)
    * - VDD drop at 1.25 times virus power
-     - from run rNN
+     - 8.08 mV (0.67%) (run r14)
      - 24 mV (2%)
    * - VSS rise at 1.25 times virus power
-     - from run rNN
+     - 6.70 mV (0.56%) (run r14)
      - 24 mV (2%)
    * - worst clock buffer or clock gate at 1.25 times virus power, drop and
        rise together
-     - from run rNN
+     - 14.70 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (run r14)
      - 18 mV (1.5%)
 
 The hand-off's ``ir_figures.txt`` holds the last three rows with the ten

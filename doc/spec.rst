@@ -1208,33 +1208,34 @@ is in the run record (``runs/ir_record.rst``).
    * - Where
      - Estimate
      - r13a routed, ``5_2_route``
-     - r13 final, ``6_final``
+     - r14 final, ``6_final``
    * - VDD, worst cell
      - 5.9 mV
      - 8.98 mV (0.75%) at ``clkbuf_leaf_238_clk_core_regs`` (1,359, 1,432)
-     - to be filled from run r13
+     - 8.08 mV (0.67%) at ``clkbuf_5_24_0_clk_core_regs`` (1,516, 1,433)
    * - VSS, worst cell
      - 5.9 mV
      - 7.09 mV (0.59%) at ``clkbuf_leaf_269_clk_core_regs`` (1,406, 1,428)
-     - to be filled from run r13
+     - 6.70 mV (0.56%) at ``clkbuf_7_99_0_clk_core_regs`` (1,548, 1,429)
    * - clock cells, VDD drop plus VSS rise
      -
      - 16.03 mV (1.34%) at ``clkbuf_7_58_0_clk_core_regs`` (1,376, 1,432),
        the worst of 2,596 clock cells
-     - to be filled from run r13
+     - 14.70 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (1,548, 1,432),
+       the worst of 2,499 clock cells
    * - VDD along the reserved square's west and south edges
      - 6.1 mV
      - 4.9 mV mean, 5.75 mV at most (``u_state0``'s pins, an estimate from
        the SRAM's abstract)
-     - to be filled from run r13
+     - not read on r14
    * - VDD in the band below the state SRAMs
      - 5.9 mV
      - 7.26 mV mean, 8.98 mV at most
-     - to be filled from run r13
+     - not read on r14
    * - virus power (typical corner)
      -
      - 57.09 mW
-     - to be filled from run r13
+     - 55.87 mW
 
 The worst cells of both rails and every one of the ten worst clock cells
 sit in the band below ``u_state3``, where the specification expected the peak.

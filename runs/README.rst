@@ -151,13 +151,26 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 45,289
      - 1,815.0 um, 52.98% (57.5% final)
 
+   * - r14
+     - 96ac0a7
+     - 8
+     - filled GDS, whole sign-off
+     - -0.590 (sign-off)
+     - -1.934
+     - -0.028 (fast)
+     - 0
+     - 0
+     - 45,289
+     - 1,815.0 um, 52.98% (57.6% final)
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
 ``r05_one_hot_selects.rst``, ``r06_first_clock_tree.rst``,
 ``r07_netlist_checks.rst``, ``r08_balanced_tree.rst``,
 ``r09_host_read_path.rst``, ``r10_branch_balance_median.rst`` (clock tree
 only, on r09's placement), ``r11_first_detailed_route.rst``,
-``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, and the IR record
+``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
+and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.

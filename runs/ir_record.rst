@@ -12,8 +12,9 @@ orthogonal::
 Before that we ran sign-off's ``power`` and ``ir`` items on the first routed
 database (``5_2_route``, kept as ``r13a_5_2_route.odb``) and read the result
 with ``scripts/ir_map.py``. The figures of this record are those of that
-database, before repair and fill. The final ones come from the attempt of
-r13 that reaches the final database, and are left open below.
+database, before repair and fill. The last table adds the final database of
+run r14, measured with sign-off's ``ir`` item and ``make ir-map``
+(``runs/images/ir_r14_virus.png``).
 
 The placed database came first, and sign-off cannot measure power on it::
 
@@ -279,23 +280,23 @@ differ in stage, so part of the difference is the post-route repair's.
    * - Figure
      - r12 final
      - r13a routed (``5_2_route``)
-     - r13 final
+     - r14 final
    * - virus power
      - 56.78 mW
      - 57.09 mW
-     - to be filled from run r13
+     - 55.87 mW
    * - VDD
      - 8.57 mV
      - 8.98 mV
-     - to be filled from run r13
+     - 8.08 mV
    * - VSS
      - 6.91 mV
      - 7.09 mV
-     - to be filled from run r13
+     - 6.70 mV
    * - clock cells
      - 15.47 mV
      - 16.03 mV
-     - to be filled from run r13
+     - 14.70 mV
 
 ``make ir-map-bad`` cuts the VDD voltage file in half, inside a line, and
 the script must fail on it, which it does::

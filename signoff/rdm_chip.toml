@@ -54,6 +54,14 @@ sdc = ["constraints/rdm_chip_shift.sdc"]
 # Port budgets that the specification leaves to the implementation: scan
 # inputs at the tester, and the functional pins held during shift. Outside
 # shift scan_out is timed like the static status outputs.
+# The SPI data output drives the board's load. The 4 mA tristate pad's
+# Liberty limits (1.2 ns of slew and 661 fF at the slow corner) lie below
+# the 0.5 pF that the board constraints put on it, while its delay tables
+# reach well beyond, so the pin is held to the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad"]
+reason = "board load beyond the tristate pad's Liberty limits, inside its delay tables"
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "bist"]

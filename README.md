@@ -9,71 +9,98 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r12_routed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r14_routed.png)
 
-Routed chip of run r12 before fill (Metal2 blue, Metal3 green, Metal4
+Routed chip of run r14 before fill (Metal2 blue, Metal3 green, Metal4
 orange, Metal5 purple, the top metals of the grid and pad ring red and grey).
 The reserved 300 um square at the core's northeast corner carries only the
 top-metal grid.
 
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) hands over the routed, filled chip of run r14 with
+its views: `make handoff` writes the GDS with seal ring, an abstract LEF,
+Liberty at the slow, typical and fast corners, the netlist with and without
+supply pins, SPEF at each corner, the SDC of `func`, `bist` and `shift`, the
+pinout and the IR figures, with a manifest, and reads every view back (see
+`doc/integration.rst`). **The release is not signed off.** Run r14's whole
+`signoff run` ended SIGNOFF FAIL with 25 checks passed: setup (-0.590 ns),
+hold (-0.028 ns), slew and capacitance, and mutants are open, and the clock
+skew script misses its limit. Each stands in `signoff/pending` with its
+figure, cause and the attempts made, and the IR-drop targets, the chip's
+main job, are met with margin.
+
 ## Targets and results
 
-Figures come from run r12 at commit eb71f58: `make final`, `make gds` and one
-whole `signoff run signoff/rdm_chip.toml` on the filled GDS, then the
-project's own checks on the same database (record in
-[runs/r12_first_signoff.rst](runs/r12_first_signoff.rst), runs table in
-[runs/README.rst](runs/README.rst)). The design is **not signed off**: the
-run ended SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+Figures come from run r14: `make final`, `make gds` and one whole
+`signoff run signoff/rdm_chip.toml` on the filled GDS of commit 96ac0a7, in
+the build folder of earlier stages, then the project's own checks on the
+same database (records in [runs/r13_flow_agreement.rst](runs/r13_flow_agreement.rst),
+[runs/r14_margins.rst](runs/r14_margins.rst) and
+[runs/ir_record.rst](runs/ir_record.rst), runs table in
+[runs/README.rst](runs/README.rst)).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | **missed**: -0.254 ns in func and bist, one endpoint (state write data to `u_state0`); shift +15.55 ns | r12 |
-| Hold met at every corner, 50 ps uncertainty | **missed**: -0.038 ns fast, -0.006 ns typical, three ring SRAM data inputs; slow +0.092 ns | r12 |
-| Slew, capacitance and fanout limits | **missed**: 79 slew and 75 capacitance violations at the slow corner; fanout met | r12 |
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power, 1.6% at 1 times | VDD 0.57% (6.86 mV), VSS 0.46% at the virus power (56.78 mW, typical corner); 8.57 and 6.91 mV at 1.25 times | r12 |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 15.47 mV (1.29%) at the worst of 2,561 clock cells (`make ir-clock-pins`) | r12 |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **skew missed**: 0.776 ns with common path pessimism removed (`make clock-skew-final`, sign-off's slow SPEF); insertion 3.277 ns; SRAM local skew at most 0.429 ns against 0.5; sign-off's own clock skew 0.596 ns | r12 |
-| Clock pin slew at most 150 ps | **missed** on one of 6,649 sinks, 383.65 ps at the typical corner | r12 |
-| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | r12 bench |
-| State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | r12 bench |
-| Utilization 53% at RTL freeze fixes the outline | 52.93% at the floorplan: core 1,815.0 um, die 2,535.0 um (goal `die_area_um2` at most 6,426,225 um2, met); 57.5% on the final database after the tree and repairs | r12 |
-| About 33,000 cells (estimate, `LANES` set nearest) | 44,915 synthesized cells with `LANES = 8` | r12 |
-| Coverage 90% of lines and branches | 98.3% and 97.0% | r12 |
-| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30); control 100% | r12 |
-| BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | r12 |
-| Scan shift through four balanced chains | chains of 1,663, 1,662, 1,662 and 1,662 flops pass on the final netlist (`make scan-shift-final`) | r12 |
-| Full-chip GDS with seal ring and fill, DRC and LVS clean | LVS clean; density passes; **DRC missed** by 4 markers of M2.b; routing check: 11 Metal2 spacing and 9,503 Min_Area markers, 1 antenna net at ratio 232.9 | r12 |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 8.08 mV (0.67%), VSS 6.70 mV (0.56%) at 1.25 times 55.87 mW (typical corner); sign-off's `ir` passes | r14 |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 14.70 mV (1.22%) at the worst of 2,499 clock cells, VDD drop plus VSS rise (`make ir-map`, `make ir-clock-pins`) | r14 |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | **missed**: -0.590 ns in func and bist, 5 NCO phase bits; shift +15.56 ns | r14 |
+| Hold met at every corner, 50 ps uncertainty | **missed**: -0.028 ns at the fast corner, 2 state SRAM data inputs; typical and slow met | r14 |
+| Slew, capacitance and fanout limits | **missed**: 32 slew and 17 capacitance violations at the slow corner, one SRAM address pin at the typical and fast corners; fanout met | r14 |
+| Clock pin slew at most 150 ps at the typical corner | met on every one of 6,652 clock pins | r14 |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **skew missed**: 0.859 ns with common path pessimism removed (`make clock-skew-final`); insertion 3.245 ns; SRAM local skew 0.516 ns at `u_ring3` against 0.5, the other eight within 0.43 ns | r14 |
+| Flow timing within 30 ps of sign-off on one database | 0 ps in every mode and corner (`make timing-compare`) | r13, r14 |
+| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | r14 bench |
+| State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | r14 bench |
+| Utilization 53% at RTL freeze fixes the outline | 52.98% at the floorplan: core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2, within the limits); 57.6% on the final database | r14 |
+| About 33,000 cells (estimate, `LANES` set nearest) | 45,289 synthesized cells with `LANES = 8` | r14 |
+| Coverage 90% of lines and branches | 98.5% and 97.1% | r14 |
+| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30); control 100% | r14 |
+| BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | r14 |
+| Scan shift through four balanced chains | chains of 1,663 flops each pass on the final netlist (`make scan-shift-final`) | r14 |
+| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean; signal wires on Metal2 to Metal5 only | r14 |
 
 ## What is closed and what is open
 
-Closed at r12:
+Closed at r14:
 
-- the specification, interface, review table and integration notes in `doc/`,
-- the RTL at 8 lanes, frozen with the outline above, the reference model and
-  the testbench, whose runs pass on RTL and on both netlists,
-- sign-off's checks lock, design, bench, coverage, size, equiv, rtl,
-  structure, crossings, placement, macros, grid, power, IR, LVS, corners,
-  parasitics, gatesim, sdc, constrained, exceptions and goals,
-- the project's checks on the final database: IR at the clock cells, the
-  floorplan and utilization check, the four-state reset check, scan shift,
-  A_BIST_EN quiet cycles, fill density and the fill script's own check, each
-  seen to fail on a bad input.
+- the specification, interface, review table, IR record and integration notes
+  in `doc/` and `runs/`,
+- the RTL at 8 lanes, frozen with the outline above, with one change after
+  freeze (design review F1), the reference model and the testbench, whose
+  runs pass on RTL and on both netlists,
+- sign-off's checks lock, design, size, bench, structure, equiv, crossings,
+  placement, coverage, antenna, parasitics, corners, grid, constrained, sdc,
+  exceptions, power, macros, gatesim, routing, IR, rtl, DRC, LVS and goals,
+  and the clock pin slew,
+- the project's checks on the final database: IR map and IR at the clock
+  cells, the floorplan, utilization and routing-layer check, the four-state
+  reset check, scan shift, A_BIST_EN quiet cycles, the fill script's own
+  check, and the comparison of the flow's timing with sign-off's, each seen
+  to fail on a bad input,
+- the hand-off views, built and read back by `make handoff`.
 
-Open (each stands in `signoff/pending` with its figure and cause):
+Open (each stands in `signoff/pending` with its figure, cause and attempts):
 
-- setup (-0.254 ns) and hold (-0.038 ns), slew and capacitance, one clock
-  pin's slew, clock skew after routing (0.776 ns against 0.6),
-- the router's Min_Area and Metal2 spacing markers, four M2.b DRC markers and
-  one antenna net; these follow from the post-route repair, which ran
-  repair_design without wire parasitics and extracted before the database
-  was written, dropping the router's patches,
-- the routing check's top layer: it counts the 48 signal ports, whose pins
-  are the bond pads on TopMetal2, while no signal wire runs above Metal5;
-  this stays open as a fault of the check's reading,
-- mutants: 24 of 30 caught, 26 needed,
+- setup -0.590 ns on the NCO phase accumulator, whose frequency word comes
+  from a flop in the tracking unit that drives 346 fF across the core, and
+  hold -0.028 ns on two state SRAM data inputs at the fast corner,
+- 32 slew and 17 capacitance violations at the slow corner on long nets that
+  the second detailed route lengthened after the repair,
+- clock skew 0.859 ns against 0.6 (own script),
+- mutants: 24 of 30 caught, 26 needed; the six survivors change nothing at
+  the ports.
 
-`runs/signoff.csv` holds the main figures of r12 from a second whole run with
-`--record`, which ended SIGNOFF OPEN with every miss on the pending list.
+The repair after routing reads the same extraction as sign-off, but the
+router can't route only the changed nets (DRT-1010 on its own wires), so
+every net is routed again after the repair and long nets move. The IR record
+also notes a thin margin: over the virus's search window alone the clock
+cells read 19.31 mV (run r13a), above 18, because sign-off averages the
+power over the whole run.
+
+`runs/signoff.csv` holds the figures of r12's recorded run; sign-off's
+`record` check fails against it for the setup slack and the excepted
+endpoints until the next recorded run.
 
 The level is flat, so there is no separate flat-timing script.
 
