@@ -16,19 +16,21 @@ orange, Metal5 purple, the top metals of the grid and pad ring red and grey).
 The reserved 300 um square at the core's northeast corner carries only the
 top-metal grid.
 
-## Release 1.0
+## Hand-off
 
-Release 1.0 (tag `v1.0`) hands over the routed, filled chip of run r14 with
-its views: `make handoff` writes the GDS with seal ring, an abstract LEF,
-Liberty at the slow, typical and fast corners, the netlist with and without
-supply pins, SPEF at each corner, the SDC of `func`, `bist` and `shift`, the
-pinout and the IR figures, with a manifest, and reads every view back (see
-`doc/integration.rst`). **The release is not signed off.** Run r14's whole
+The routed, filled chip of run r14 is handed over with its views:
+`make handoff` writes the GDS with seal ring, an abstract LEF, Liberty at the
+slow, typical and fast corners, the netlist with and without supply pins,
+SPEF at each corner, the SDC of `func`, `bist` and `shift`, the pinout and the
+IR figures, with a manifest, and reads every view back (see
+`doc/integration.rst`). **The design is not signed off.** Run r14's whole
 `signoff run` ended SIGNOFF FAIL with 25 checks passed: setup (-0.590 ns),
 hold (-0.028 ns), slew and capacitance, and mutants are open, and the clock
 skew script misses its limit. Each stands in `signoff/pending` with its
-figure, cause and the attempts made, and the IR-drop targets, the chip's
-main job, are met with margin.
+figure, cause and the attempts made. The IR-drop targets, the chip's main
+job, are met with margin. Release 1.0 is not declared yet: it waits for a
+`make signoff` from a clean checkout at the release commit and sign-off's
+`--release` run on its results.
 
 ## Targets and results
 
