@@ -91,7 +91,8 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   the second detailed route lengthened after the repair,
 - clock skew 0.859 ns against 0.6 (own script),
 - mutants: 24 of 30 caught, 26 needed; the six survivors change nothing at
-  the ports.
+  the ports,
+- the `record` check, against r12's recorded figures.
 
 The repair after routing reads the same extraction as sign-off, but the
 router can't route only the changed nets (DRT-1010 on its own wires), so
@@ -101,8 +102,8 @@ cells read 19.31 mV (run r13a), above 18, because sign-off averages the
 power over the whole run.
 
 `runs/signoff.csv` holds the figures of r12's recorded run; sign-off's
-`record` check fails against it for the setup slack and the excepted
-endpoints until the next recorded run.
+`record` check misses against it on the setup slack and the excepted
+endpoints, and stands in `signoff/pending` until the next recorded run.
 
 The level is flat, so there is no separate flat-timing script.
 
