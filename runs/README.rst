@@ -163,6 +163,18 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 45,289
      - 1,815.0 um, 52.98% (57.6% final)
 
+   * - r15
+     - 96ac0a7
+     - 8
+     - ``make signoff`` from a clean checkout
+     - -0.590 (sign-off)
+     - -1.934
+     - -0.028 (fast)
+     - 0
+     - 0
+     - 45,289
+     - as r14, every figure equal
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
 ``r05_one_hot_selects.rst``, ``r06_first_clock_tree.rst``,

@@ -28,9 +28,17 @@ IR figures, with a manifest, and reads every view back (see
 hold (-0.028 ns), slew and capacitance, and mutants are open, and the clock
 skew script misses its limit. Each stands in `signoff/pending` with its
 figure, cause and the attempts made. The IR-drop targets, the chip's main
-job, are met with margin. Release 1.0 is not declared yet: it waits for a
-`make signoff` from a clean checkout at the release commit and sign-off's
-`--release` run on its results.
+job, are met with margin.
+
+`make signoff` from a clean checkout of commit 96ac0a7 (run r15, build folder
+empty, 6 flow threads) rebuilt synthesis to the filled GDS and gave the same
+figures as r14, as far as sign-off prints them (setup -0.58981 ns, hold
+-0.027754 ns, 55.868 mW, wire length 2.9706e6 um), so r14's database is reproducible from the
+repository. Its verdict was SIGNOFF FAIL with 24 checks passed (the lock
+check does not apply outside the project's own folder, and the pending row
+for the clock pin slew, closed in that run, was still listed). Release 1.0 is
+not declared: sign-off's `--release` run has not been made, and it would
+fail on the open rows below.
 
 ## Targets and results
 
