@@ -36,7 +36,13 @@ figures as r14, as far as sign-off prints them (setup -0.58981 ns, hold
 -0.027754 ns, 55.868 mW, wire length 2.9706e6 um), so r14's database is reproducible from the
 repository. Its verdict was SIGNOFF FAIL with 24 checks passed (the lock
 check does not apply outside the project's own folder, and the pending row
-for the clock pin slew, closed in that run, was still listed). Release 1.0 is
+for the clock pin slew, closed in that run, was still listed). Its own
+scripts matched r14's: the IR map and clock pins, the timing comparison, the
+floorplan, four-state and scan shift checks passed with their failing cases,
+the clock skew script failed, and the A_BIST_EN check on the netlist saw no
+change, because at 96ac0a7 it read a reset net that repair had renamed (it
+reads the chip's reset pin since 2cd625f, and passes on the same database).
+`make signoff` therefore exited with an error, as it must. Release 1.0 is
 not declared: sign-off's `--release` run has not been made, and it would
 fail on the open rows below.
 
