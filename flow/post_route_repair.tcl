@@ -15,9 +15,43 @@ proc report_repair_state { title } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Nets that the repair creates or changes get placement estimates, and the
-# rest keep the extracted wires read after them.
-estimate_parasitics -placement
+# Nets that the repair creates or changes get global-route estimates, and
+# the rest keep the extracted wires read after them. A placement estimate
+# runs straight through the SRAMs, where the routed net goes round them: in
+# run r14 the NCO frequency bus came out at 300 fF against about 100 fF
+# estimated, once a resized flop on it had dropped its extracted load.
+#
+# Their capacitance per layer is fitted by scripts/layer_fit.py to run r14's
+# extraction of its first detailed route against the global route's guides
+# (6,674 nets of 100 um or more, least squares on relative error, centred
+# on the median). The flow's single factor (0.77, the median over all nets)
+# left the longest nets 1.6 times under their extracted load, and Metal5
+# most (0.066 against 0.148 fF/um). The values stay out of the global-route
+# stage, where the clock nets take them too: with them the tree's branches
+# to u_state2's output registers and to the sequencer's host read words
+# came out 0.5 ns apart (0.03 ns extracted), and hold repair chased that.
+# Here the clock nets keep their extracted wires, except a leaf whose
+# register the repair resizes.
+foreach scene [sta::scenes] {
+  switch -glob $scene {
+    slow* { set spread 1.12 }
+    fast* { set spread 0.88 }
+    default { set spread 1.0 }
+  }
+  foreach {layer resistance capacitance} {
+    Metal2 3.6253E-03 1.529E-04
+    Metal3 2.2069E-03 1.695E-04
+    Metal4 9.0294E-04 1.504E-04
+    Metal5 9.7819E-04 1.575E-04
+  } {
+    set_layer_rc -corner $scene -layer $layer -resistance $resistance \
+      -capacitance [expr { $capacitance * $spread }]
+  }
+}
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/global_route.tcl
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 read_signoff_parasitics $::env(RESULTS_DIR)/5_3_repair
 report_repair_state "Before the repair:"
 
@@ -28,8 +62,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted wires
-source $::env(FASTROUTE_TCL)
-source $::env(FLOW_DIR)/global_route.tcl
 # Margins: every net is routed again below, and in run r13 that moved the
 # worst setup slack by 0.8 ns and left slew and capacitance misses that the
 # repair had cleared at 15%. Cells may change footprint, since nothing of the
