@@ -788,13 +788,13 @@ the handed-over database:
    * - Chain
      - Flops
    * - 0
-     - 1,663 (run r14)
+     - 1,663 (run r17)
    * - 1
-     - 1,663 (run r14)
+     - 1,663 (run r17)
    * - 2
-     - 1,663 (run r14)
+     - 1,663 (run r17)
    * - 3
-     - 1,663 (run r14)
+     - 1,663 (run r17)
 
 To shift them:
 
@@ -837,23 +837,23 @@ the only sources. Static drop is linear in the current, so the figures at
      - Measured
      - Limit
    * - virus power, typical corner
-     - 55.87 mW (run r14)
+     - 55.82 mW (run r17)
      -
    * - VDD drop at virus power
-     - 6.46 mV (0.54%) (run r14)
+     - 6.47 mV (0.54%) (run r17)
      - 19.2 mV (1.6%)
    * - VSS rise at virus power
-     - 5.36 mV (0.45%) (run r14)
+     - 5.31 mV (0.44%) (run r17)
      - 19.2 mV (1.6%)
    * - VDD drop at 1.25 times virus power
-     - 8.08 mV (0.67%) (run r14)
+     - 8.09 mV (0.67%) (run r17)
      - 24 mV (2%)
    * - VSS rise at 1.25 times virus power
-     - 6.70 mV (0.56%) (run r14)
+     - 6.64 mV (0.55%) (run r17)
      - 24 mV (2%)
    * - worst clock buffer or clock gate at 1.25 times virus power, drop and
        rise together
-     - 14.70 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (run r14)
+     - 14.60 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (run r17)
      - 18 mV (1.5%)
 
 The hand-off's ``ir_figures.txt`` holds the last three rows with the ten
@@ -883,7 +883,7 @@ the square and ``u_state0`` on the north edge to its west.
 Known limits
 ============
 
-The chip is not signed off. What stands open is listed in
+Release 1.0 is not signed off. What stands open is listed in
 ``signoff/pending``, and the README gives the figures against the targets.
 
 At 8 lanes the specification allows one decimation, D = 6, which gives
@@ -905,21 +905,10 @@ Each row of ``signoff/pending`` means the following for integration.
 
    * - Key
      - Meaning
-   * - ``rdm_chip:slack``
-     - setup and hold are not met in every mode and corner; the Liberty
-       models carry the slack as measured
    * - ``rdm_chip:electrical``
-     - some nets exceed the slew or capacitance limits at sign-off
-   * - ``rdm_chip:clocks``
-     - a clock pin exceeds the clock slew limit
-   * - ``rdm_chip:routing``
-     - the router's own check has spacing and minimum-area markers, and the
-       routing check counts the TopMetal2 bond pads against the Metal5 top
-       layer
-   * - ``rdm_chip:antenna``
-     - a net exceeds the antenna ratio
-   * - ``rdm_chip:drc``
-     - the GDS has DRC markers, so it is not yet ready for tape-out
+     - some long nets between the sequencer band and the logic south of the
+       state SRAM pair exceed the slew or capacitance limits at sign-off.
+       Timing is met with their loads, and the Liberty models include them
    * - ``rdm_chip:mutants``
      - the testbench misses mutants that change no port behaviour the
        specification fixes; it does not affect the views

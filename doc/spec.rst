@@ -1208,34 +1208,34 @@ is in the run record (``runs/ir_record.rst``).
    * - Where
      - Estimate
      - r13a routed, ``5_2_route``
-     - r14 final, ``6_final``
+     - r17 final, ``6_final``
    * - VDD, worst cell
      - 5.9 mV
      - 8.98 mV (0.75%) at ``clkbuf_leaf_238_clk_core_regs`` (1,359, 1,432)
-     - 8.08 mV (0.67%) at ``clkbuf_5_24_0_clk_core_regs`` (1,516, 1,433)
+     - 8.09 mV (0.67%) at ``clkbuf_5_24_0_clk_core_regs`` (1,516, 1,433)
    * - VSS, worst cell
      - 5.9 mV
      - 7.09 mV (0.59%) at ``clkbuf_leaf_269_clk_core_regs`` (1,406, 1,428)
-     - 6.70 mV (0.56%) at ``clkbuf_7_99_0_clk_core_regs`` (1,548, 1,429)
+     - 6.64 mV (0.55%) at ``clkbuf_7_103_0_clk_core_regs`` (1,560, 1,429)
    * - clock cells, VDD drop plus VSS rise
      -
      - 16.03 mV (1.34%) at ``clkbuf_7_58_0_clk_core_regs`` (1,376, 1,432),
        the worst of 2,596 clock cells
-     - 14.70 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (1,548, 1,432),
+     - 14.60 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (1,548, 1,432),
        the worst of 2,499 clock cells
    * - VDD along the reserved square's west and south edges
      - 6.1 mV
      - 4.9 mV mean, 5.75 mV at most (``u_state0``'s pins, an estimate from
        the SRAM's abstract)
-     - not read on r14
+     - not read on r17
    * - VDD in the band below the state SRAMs
      - 5.9 mV
      - 7.26 mV mean, 8.98 mV at most
-     - not read on r14
+     - not read on r17
    * - virus power (typical corner)
      -
      - 57.09 mW
-     - 55.87 mW
+     - 55.82 mW
 
 The worst cells of both rails and every one of the ten worst clock cells
 sit in the band below ``u_state3``, where the specification expected the peak.

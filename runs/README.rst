@@ -187,6 +187,18 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 45,289
      - 1,815.0 um, 52.98% (57.6% final)
 
+   * - r17
+     - ca96820
+     - 8
+     - ``make signoff`` from a clean checkout, release 1.0
+     - +0.106 (sign-off)
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 45,289
+     - as r16, the same final database
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
 ``r05_one_hot_selects.rst``, ``r06_first_clock_tree.rst``,
@@ -194,7 +206,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r09_host_read_path.rst``, ``r10_branch_balance_median.rst`` (clock tree
 only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
-``r16_routed_estimates.rst``,
+``r16_routed_estimates.rst``, ``r17_release.rst``,
 and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route

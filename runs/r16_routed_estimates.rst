@@ -147,7 +147,10 @@ The hold repair worked to a margin of 0.1 ns. The three inputs miss after
 the route, most likely because the short new nets are faster routed than
 estimated: the fitted capacitance per layer is for long nets, and nets under
 10 fF extract at 0.6 times their estimate.
+A second trial with 0.2 ns of hold margin changed 4,119 cells and 8,169
+nets, no longer a small ECO, and was stopped during its route.
 ``make signoff`` therefore leaves the ECO out; the next step is a hold
-margin that covers the short nets, or a hold repair on a second extraction.
+repair on a second extraction of the ECO's own route, or estimates for
+short nets that follow their extraction.
 The routed layout is ``runs/images/r16_routed.png`` and the congestion of the
 final global route ``runs/images/r16_congestion.png``.
