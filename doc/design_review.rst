@@ -366,6 +366,87 @@ These cases were worked and hold:
      - 1.14 ns left for wire and local skew at light load, about 0.9 ns at
        the macro's largest output load
 
+Review of the revised floorplan
+===============================
+
+The sequencer band between ``u_state0`` and the ``u_state2``/``u_state3``
+pair is closed by macros to the north and south, and routing round the pair
+left the electrical misses and the latest clock leaves of runs r12 to r17.
+A revised floorplan put ``u_state2`` on the west edge in the northwest
+corner, ``u_ring3`` on the south edge, ``u_sums`` on the east edge and
+``u_state3`` alone in the core. Before its first run it was reviewed against
+the requirements in the same way, by working cases through the revised
+floorplan section of the specification and the SRAM LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP1
+     - ``u_state3`` alone with pins south sends its 348 pins into the open
+       area below it, away from the band that ``u_state0``'s pins face, so
+       the sequencer can't face both 512x64 pin edges, and the middle pins
+       detour about 580 um round the macro's ends.
+     - medium
+     - A variant with ``u_state3`` flipped to MX, pins north, 540 um below
+       ``u_state0`` (``north``), compared beside the planned one
+       (``south``) and one shifted west (``staggered``).
+     - run r18, state bus routed length over half perimeter
+   * - FP2
+     - The hand estimate of the drop in the clock-buffer band counts about
+       40 via stacks where each net has about 21 over the 785 um band, so
+       it reads about 1 mV per rail low.
+     - medium
+     - None to the grid: the estimate is a cross-check, and sign-off's
+       drop analysis, which meshes the real stacks, gives the figures.
+     - the IR record of the sign-off run
+   * - FP3
+     - The tighter lane mesh ends 31 um short of the band where the worst
+       clock cells sit.
+     - low
+     - None: the band's TopMetal1 segments carry about 0.12 mA, about
+       0.04 mV.
+     - the IR record of the sign-off run
+   * - FP4
+     - The 40 um channels between the ring banks and between ``u_state0``
+       and the reserved square are closed on three sides.
+     - low
+     - Placement blockages over them in the revised floorplan. The kept
+       floorplan has the same channels and routed clean since run r12, so
+       they stay open there.
+     - run r18 (revised), runs r12 to r19 (kept)
+   * - FP5
+     - With ``u_sums`` and ``u_state1`` on the east edge, 11 of the 14 east
+       signal pads face a macro or the reserved square, so their wires run
+       up to about 1,050 um in the pad channel.
+     - low
+     - None: about 0.05 ns, and the east pads carry the test and clock
+       inputs with large margins.
+     - run r18 placed timing
+   * - FP6
+     - The outline and pad sections gave a 2.52 mm die, where the 1,815 um
+       core makes it 2,535 um, with 1,895 um between the corner cells.
+     - low
+     - Corrected in the specification.
+     - the floorplan check (die area)
+   * - FP7
+     - The macro table of the revised section is in core coordinates and
+       the grid figures in die coordinates, without saying so.
+     - low
+     - The revised floorplan was not taken, and the kept section gives no
+       macro table.
+     - none needed
+
+Run r18 ran the three variants to global route beside the kept floorplan.
+None came near it (more wire, 1.7 to 2.6 ns of skew after the tree, setup
+missed on the global-route estimate), so the revised floorplan was not
+taken and FP1, FP4 and FP5 apply only to its record.
+
 Changes after RTL freeze
 ========================
 

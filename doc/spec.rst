@@ -912,7 +912,8 @@ it at every run, rounded to 5 um.
 
 Each side of the die adds a 70 um seal ring offset, a 70 um bond pad, the
 180 um pad cell and a 40 um channel for the core ring and the Q-data wires,
-360 um in all, so the die is about 1.80 + 0.72 = 2.52 mm square.
+360 um in all, so the die is about 1.80 + 0.72 = 2.52 mm square. The
+synthesized netlist gives a core edge of 1,815 um and a die of 2,535 um.
 
 Pads
 ----
@@ -948,7 +949,7 @@ There are 48 signal pads and 20 supply pads, 17 on each side:
      - 7
      - 17
 
-A side of a 2.52 mm die has 2,520 - 2 x 140 - 2 x 180 = 1,880 um between the
+A side of the 2,535 um die has 2,535 - 2 x 140 - 2 x 180 = 1,895 um between the
 corner cells, and 17 pads of 80 um take 1,360 um of it. The rest is pad
 filler.
 
@@ -986,6 +987,16 @@ The placement follows the data flow from the southwest corner:
 Every SRAM pin edge faces logic, with at least 40 um to the next macro, and
 macros sit flush with the core edge where they touch it. Long state buses get
 one register stage, which edge 4 of the swap allows for.
+
+Two 512x64 macros (784 um) don't fit on one core edge beside the ring banks
+or the reserved square, so at least one state SRAM stands in the core. An
+arrangement with ``u_state2`` in the northwest corner on the west edge,
+``u_ring3`` on the south edge, ``u_sums`` on the east edge and ``u_state3``
+alone in the core was compared with this one at global route (run r18), in
+three variants. Each routed 11 to 22% more wire, gave a clock tree with 1.7
+to 2.6 ns of skew against 0.70 ns here, and missed setup on the global-route
+estimate by 0.65 to 1.74 ns, so the pair stays. The band's nets and clock
+leaves are taken up by the ECO stage after routing.
 
 
 Power grid

@@ -10,19 +10,24 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Lane area: between the south SRAM row and the state pair, from the west
-# end of u_ring0 to the east end of u_sums
+# Lane area: between the south SRAM row and u_state3, from the west end of
+# u_ring0 to the east end of the south row
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set south_x1 [$core xMin]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] && [regexp {(u_ring0|u_sums|u_state3)[./]u_macro$} [$inst getName] -> unit] } {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  if { [regexp {(u_ring0|u_state3)[./]u_macro$} [$inst getName] -> unit] } {
     set box($unit) [$inst getBBox]
+  }
+  if { [[$inst getBBox] yMin] == [$core yMin] } {
+    set south_x1 [expr { max($south_x1, [[$inst getBBox] xMax]) }]
   }
 }
 set channel 40.0
 set lanes_x0 [expr { ([$box(u_ring0) xMin] - [$core xMin]) / double($dbu) }]
-set lanes_x1 [expr { ([$box(u_sums) xMax] - [$core xMin]) / double($dbu) }]
+set lanes_x1 [expr { ($south_x1 - [$core xMin]) / double($dbu) }]
 set lanes_y0 [expr { ([$box(u_ring0) yMax] - [$core yMin]) / double($dbu) + $channel }]
 set lanes_y1 [expr { ([$box(u_state3) yMin] - [$core yMin]) / double($dbu) - $channel }]
 

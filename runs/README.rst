@@ -198,6 +198,18 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - 45,289
      - as r16, the same final database
+   * - r18
+     - (this record's commit)
+     - 8
+     - global route, three floorplan variants with the state SRAMs on the
+       edges, not taken
+     - -0.651 to -1.735 (global-route estimate)
+     - 
+     - -0.043 to -0.579 (fast)
+     - 0
+     - 
+     - 45,289
+     - as r16
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -206,7 +218,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r09_host_read_path.rst``, ``r10_branch_balance_median.rst`` (clock tree
 only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
-``r16_routed_estimates.rst``, ``r17_release.rst``,
+``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``,
 and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
