@@ -1,12 +1,14 @@
-# ECO on the routed and filled database: repair on its own extraction, then
-# route only the nets that the repair changed.
-# Usage: openroad -exit -no_splash flow/eco.tcl, with ECO_STEP (extract or
-# repair), ECO_ODB (the database), ECO_SDC, ECO_SPEF (a base name) and, for
-# the repair, ECO_OUT (the database written)
+# One ECO pass on the routed and filled database: repair on its own
+# extraction, then route only the nets that the repair changed.
+# Usage: openroad -exit -no_splash flow/eco.tcl, with ECO_STEP (extract,
+# repair or check), ECO_ODB (the database), ECO_SDC, ECO_SPEF (a base name)
+# and, for the repair, ECO_OUT (the database written)
 #
 # The extraction runs in a session of its own, because extract_parasitics
 # drops the router's patches from the database in memory, and the repair
-# session writes that database.
+# session writes that database. The repair step writes nothing when the
+# extraction shows no violation, and fails when it finds violations that it
+# can't change. The check step fails on any violation.
 
 foreach name {ECO_STEP ECO_ODB ECO_SDC ECO_SPEF} {
   if { ![info exists ::env($name)] } {
@@ -46,8 +48,8 @@ if { $::env(ECO_STEP) eq "extract" } {
   read_signoff_parasitics $::env(ECO_SPEF)
   exit 0
 }
-if { $::env(ECO_STEP) ne "repair" || ![info exists ::env(ECO_OUT)] } {
-  puts "FAIL ECO_STEP must be extract, or repair with ECO_OUT set"
+if { $::env(ECO_STEP) ni {repair check} || ($::env(ECO_STEP) eq "repair" && ![info exists ::env(ECO_OUT)]) } {
+  puts "FAIL ECO_STEP must be extract, check, or repair with ECO_OUT set"
   exit 1
 }
 
@@ -71,10 +73,136 @@ proc report_eco_state { title } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Violations at every corner: setup, hold, slew, capacitance and fanout.
+# The pads are left out: their Liberty limits lie below any board load, and
+# sign-off judges them as macro pins. Clock pins over the slew limit are
+# kept apart, since repair_design leaves clock nets alone.
+proc count_violations { } {
+  set counts [dict create setup 0 hold 0 slew 0 capacitance 0 fanout 0 clock_slew 0]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    if { [sta::worst_slack_scene $scene max] < 0 } { dict incr counts setup }
+    if { [sta::worst_slack_scene $scene min] < 0 } { dict incr counts hold }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set ::clock_slew_pins {}
+  set check ""
+  foreach line [split $text "\n"] {
+    switch -regexp -- $line {
+      {^max slew} { set check slew }
+      {^max capacitance} { set check capacitance }
+      {^max fanout} { set check fanout }
+      {\(VIOLATED\)} {
+        set pin [lindex $line 0]
+        if { [string match u_pad_* $pin] } { continue }
+        if { $check eq "slew" && [llength [get_pins $pin -filter "is_clock"]] } {
+          dict incr counts clock_slew
+          lappend ::clock_slew_pins $pin
+        } else {
+          dict incr counts $check
+        }
+      }
+    }
+  }
+  return $counts
+}
+proc total { counts } {
+  return [tcl::mathop::+ {*}[dict values $counts]]
+}
+
 set block [ord::get_db_block]
 read_extraction
 report_eco_state "Before the ECO:"
+set found [count_violations]
+puts "ECO violations: $found"
+if { $::env(ECO_STEP) eq "check" } {
+  if { [total $found] > 0 } {
+    puts "FAIL violations remain after the last ECO pass: $found"
+    exit 1
+  }
+  puts "ECO check: no setup, hold, slew, capacitance or fanout violation"
+  exit 0
+}
+if { [total $found] == 0 } {
+  puts "ECO pass: no violation, nothing changed"
+  exit 0
+}
 remove_fillers
+
+# Cells before the repair
+array set placed_before {}
+foreach inst [$block getInsts] {
+  set placed_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc unchanged { inst } {
+  set name [$inst getName]
+  return [expr { [info exists ::placed_before($name)] &&
+    $::placed_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] }]
+}
+
+# Clock buffers one size up: those that drive a clock pin over the slew
+# limit, and those that drive the latest 0.15 ns of core clock sinks at the
+# slow corner. The latest sinks sit in the sequencer band, whose tree wires
+# run round the state SRAM pair (run r16: state0's A_CLK at 3.289 ns behind
+# an eight-fold buffer that a 2.2 mm wire feeds), so the delay saved there
+# narrows the skew. The earliest sinks are left alone: the skew limit would
+# need about 4,700 of them delayed.
+# Core clock sinks: the tree below the clk pad, through buffers and clock
+# gates, without the test clock muxes' branches
+proc tree_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_mux2* $master] || [string match clkload* [$inst getName]] } { continue }
+    set output ""
+    if { [string match sg13g2_buf* $master] } { set output X }
+    if { [string match sg13g2_slgcp* $master] } { set output GCLK }
+    if { $output ne "" } {
+      set next [[$inst findITerm $output] getNet]
+      if { $next ne "NULL" } { lappend sinks {*}[tree_sinks $next] }
+    } else {
+      lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if { [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
+    set clock_sinks [tree_sinks [[[$iterm getInst] findITerm p2c] getNet]]
+  }
+}
+puts "ECO clock: [llength $clock_sinks] core clock sinks"
+set sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set late_pins [lmap name $::clock_slew_pins { get_pins [string map {[ \\[ ] \\]} $name] }]
+for { set round 0 } { $round < 4 } { incr round } {
+  set latest 0.0
+  foreach pin $clock_sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" } { set latest [expr { max($latest, $arrival) }] }
+  }
+  foreach pin $clock_sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" && $arrival > $latest - 0.15 } { lappend late_pins $pin }
+  }
+  set resized {}
+  foreach pin $late_pins {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [dict exists $sizes $master] && [get_full_name $cell] ni $resized } {
+      replace_cell $cell [dict get $sizes $master]
+      lappend resized [get_full_name $cell]
+      puts [format "ECO clock: %s to %s for %s (latest sink %.3f ns)" [get_full_name $cell] \
+        [dict get $sizes $master] [get_full_name $pin] $latest]
+    }
+  }
+  if { [llength $resized] == 0 } { break }
+  set late_pins {}
+}
 
 # Estimates for the nets that the repair changes, as in the post-route repair
 foreach scene [sta::scenes] {
@@ -99,26 +227,37 @@ global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 read_extraction
 
-# Cells before the repair
-array set placed_before {}
-foreach inst [$block getInsts] {
-  set placed_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc unchanged { inst } {
-  set name [$inst getName]
-  return [expr { [info exists ::placed_before($name)] &&
-    $::placed_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] }]
-}
-
-# Repair, with the incremental global route following every change. The
-# hold margin allows for the estimates of short new nets, which read slower
-# than they route (run r16: -0.061 ns after an ECO repaired at 0.03). The
-# last pass of repair_design catches a fanout that the timing repair left.
+# Repair what the extraction shows, with the incremental global route
+# following every change: slew and capacitance, then setup, then hold. The
+# hold margin of 0.02 ns takes in only the violating endpoints (run r16 had
+# none between 0 and 0.027 ns). The rerouted nets come out within about
+# 0.05 ns of their estimate (run r16: three short new nets 0.045 ns faster),
+# and the next pass repairs what that leaves. Setup is checked again after
+# the hold repair, and the last repair_design catches a fanout that the
+# timing repair left.
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30
+
+# repair_design can stop with RSZ-0074 on a net whose global route misses a
+# pin of a cell that an earlier pass placed. It then repeats on placement
+# estimates for the changed nets.
+proc repair_electrical { args } {
+  if { [catch { repair_design {*}$args } message] } {
+    puts "ECO repair_design on global-route estimates stopped: $message"
+    estimate_parasitics -placement
+    read_extraction
+    repair_design {*}$args
+  }
+}
+if { [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0 } {
+  repair_electrical -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
-repair_design -slew_margin 30 -cap_margin 30
+repair_timing -hold -hold_margin 0.02
+set after_hold [count_violations]
+if { [dict get $after_hold setup] > 0 } {
+  repair_timing -setup -setup_margin 0.05
+}
+repair_electrical
 
 # Only new and resized cells move in legalization
 foreach inst [$block getInsts] {
@@ -153,6 +292,11 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 851 "$changed cells added, resized or moved; [dict size $touched] nets touched, $cleared still had wires."
+puts "ECO pass: $changed cells changed"
+if { $changed == 0 } {
+  puts "FAIL violations found that the repair did not change: $found"
+  exit 1
+}
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1

@@ -199,7 +199,7 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 45,289
      - as r16, the same final database
    * - r18
-     - (this record's commit)
+     - 415c2c6
      - 8
      - global route, three floorplan variants with the state SRAMs on the
        edges, not taken
