@@ -88,6 +88,7 @@ proc count_violations { } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
   set ::clock_slew_pins {}
+  set ::electrical_pins {}
   set check ""
   foreach line [split $text "\n"] {
     switch -regexp -- $line {
@@ -97,16 +98,26 @@ proc count_violations { } {
       {\(VIOLATED\)} {
         set pin [lindex $line 0]
         if { [string match u_pad_* $pin] } { continue }
-        if { $check eq "slew" && [llength [get_pins $pin -filter "is_clock"]] } {
+        if { $check eq "slew" && [llength [pin_by_name $pin]] && [get_property [pin_by_name $pin] is_clock] } {
           dict incr counts clock_slew
           lappend ::clock_slew_pins $pin
         } else {
           dict incr counts $check
+          lappend ::electrical_pins $pin
         }
       }
     }
   }
   return $counts
+}
+# A pin by the name a report prints: bus bits match as printed, escaped
+# brackets of instance names need their backslashes back
+proc pin_by_name { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 0 } {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
 }
 proc total { counts } {
   return [tcl::mathop::+ {*}[dict values $counts]]
@@ -177,7 +188,7 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 }
 puts "ECO clock: [llength $clock_sinks] core clock sinks"
 set sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set late_pins [lmap name $::clock_slew_pins { get_pins [string map {[ \\[ ] \\]} $name] }]
+set late_pins [lmap name $::clock_slew_pins { pin_by_name $name }]
 for { set round 0 } { $round < 4 } { incr round } {
   set latest 0.0
   foreach pin $clock_sinks {
@@ -258,6 +269,28 @@ if { [dict get $after_hold setup] > 0 } {
   repair_timing -setup -setup_margin 0.05
 }
 repair_electrical
+
+# A slew or capacitance violator whose driver the repair left alone, because
+# the estimate of its net read within the limit where the extraction did
+# not, gets a buffer at its driver (run r16's database: an o21ai_1 of the
+# sequencer driving u_state0's A_DIN[37] at 0.63 ns against 0.6, three
+# passes running)
+set forced 0
+foreach name $::electrical_pins {
+  set pin [pin_by_name $name]
+  if { [llength $pin] != 1 } { continue }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } { continue }
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if { ![unchanged $driver_inst] || [[$driver_inst getMaster] getType] ne "CORE" } { continue }
+  lassign [$driver_inst getLocation] x y
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_drive_$forced -net_name eco_drive_net_$forced
+  puts "ECO drive: sg13g2_buf_4 after [get_full_name $driver] for $name"
+  incr forced
+}
 
 # Only new and resized cells move in legalization
 foreach inst [$block getInsts] {
