@@ -22,6 +22,17 @@ bench:
 function:
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# Equivalence proofs of the mutants that the bench cannot catch, outside CI.
+# The second target passes only when the proof of a mutant that the bench
+# catches fails with a counterexample, which it prints.
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs:
+	python3 formal/mutant_proofs.py
+
+mutant-proofs-bad:
+	python3 formal/mutant_proofs.py --bad
+
 # A_BIST_EN quiet cycles (review item R7) on RTL, with a checker bound into
 # rdm_core; the second target must see the check fail on a wrong expectation
 sim-bist-enable:
