@@ -788,13 +788,13 @@ the handed-over database:
    * - Chain
      - Flops
    * - 0
-     - 1,663 (run r17)
+     - 1,663 (run r19)
    * - 1
-     - 1,663 (run r17)
+     - 1,663 (run r19)
    * - 2
-     - 1,663 (run r17)
+     - 1,663 (run r19)
    * - 3
-     - 1,663 (run r17)
+     - 1,663 (run r19)
 
 To shift them:
 
@@ -837,23 +837,23 @@ the only sources. Static drop is linear in the current, so the figures at
      - Measured
      - Limit
    * - virus power, typical corner
-     - 55.82 mW (run r17)
+     - 55.84 mW (run r19)
      -
    * - VDD drop at virus power
-     - 6.47 mV (0.54%) (run r17)
+     - 6.48 mV (0.54%) (run r19)
      - 19.2 mV (1.6%)
    * - VSS rise at virus power
-     - 5.31 mV (0.44%) (run r17)
+     - 5.32 mV (0.44%) (run r19)
      - 19.2 mV (1.6%)
    * - VDD drop at 1.25 times virus power
-     - 8.09 mV (0.67%) (run r17)
+     - 8.10 mV (0.67%) (run r19)
      - 24 mV (2%)
    * - VSS rise at 1.25 times virus power
-     - 6.64 mV (0.55%) (run r17)
+     - 6.65 mV (0.55%) (run r19)
      - 24 mV (2%)
    * - worst clock buffer or clock gate at 1.25 times virus power, drop and
        rise together
-     - 14.60 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (run r17)
+     - 14.62 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (run r19)
      - 18 mV (1.5%)
 
 The hand-off's ``ir_figures.txt`` holds the last three rows with the ten
@@ -883,7 +883,7 @@ the square and ``u_state0`` on the north edge to its west.
 Known limits
 ============
 
-Release 1.0 is not signed off. What stands open is listed in
+Release 1.1 is not signed off. What stands open is listed in
 ``signoff/pending``, and the README gives the figures against the targets.
 
 At 8 lanes the specification allows one decimation, D = 6, which gives
@@ -905,16 +905,26 @@ Each row of ``signoff/pending`` means the following for integration.
 
    * - Key
      - Meaning
-   * - ``rdm_chip:electrical``
-     - some long nets between the sequencer band and the logic south of the
-       state SRAM pair exceed the slew or capacitance limits at sign-off.
-       Timing is met with their loads, and the Liberty models include them
    * - ``rdm_chip:mutants``
      - the testbench misses mutants that change no port behaviour the
-       specification fixes; it does not affect the views
+       specification fixes; five of the six are proved equivalent by the
+       project's own proof, and none affects the views
    * - ``clock_skew_insertion``
      - the core clock skew exceeds 0.6 ns, measured by the project's own
-       script
+       script. Setup and hold are met with the skew as built, and the
+       Liberty models include it
+
+A search start and a search abort that reach the search in the same cycle
+start the search. The sequencer raises ``search_start`` one cycle after the
+capture window is ready, and aborts with every accepted slot strobe and
+with the rise of the BIST hold. Slots of the specified length can't put a
+strobe in that cycle, but a BIST start can. The search then runs on while
+the sequencer has gone idle, and the next slot's search waits for it, up to
+a whole search (about 17,400 cycles at 8 lanes), so that slot's search can
+end late. This was found by reading the RTL after freeze. It has not been
+simulated, and the RTL is unchanged. With ``slot_enable`` clear in every
+slot's configuration the sequencer starts no search, so a BIST started then
+can't meet one.
 
 
 Hand-off

@@ -1219,34 +1219,34 @@ is in the run record (``runs/ir_record.rst``).
    * - Where
      - Estimate
      - r13a routed, ``5_2_route``
-     - r17 final, ``6_final``
+     - r19 final, ``6_final``
    * - VDD, worst cell
      - 5.9 mV
      - 8.98 mV (0.75%) at ``clkbuf_leaf_238_clk_core_regs`` (1,359, 1,432)
-     - 8.09 mV (0.67%) at ``clkbuf_5_24_0_clk_core_regs`` (1,516, 1,433)
+     - 8.10 mV (0.67%) at ``clkbuf_5_24_0_clk_core_regs`` (1,516, 1,433)
    * - VSS, worst cell
      - 5.9 mV
      - 7.09 mV (0.59%) at ``clkbuf_leaf_269_clk_core_regs`` (1,406, 1,428)
-     - 6.64 mV (0.55%) at ``clkbuf_7_103_0_clk_core_regs`` (1,560, 1,429)
+     - 6.65 mV (0.55%) at ``clkbuf_7_99_0_clk_core_regs`` (1,548, 1,429)
    * - clock cells, VDD drop plus VSS rise
      -
      - 16.03 mV (1.34%) at ``clkbuf_7_58_0_clk_core_regs`` (1,376, 1,432),
        the worst of 2,596 clock cells
-     - 14.60 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (1,548, 1,432),
+     - 14.62 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (1,548, 1,432),
        the worst of 2,499 clock cells
    * - VDD along the reserved square's west and south edges
      - 6.1 mV
      - 4.9 mV mean, 5.75 mV at most (``u_state0``'s pins, an estimate from
        the SRAM's abstract)
-     - not read on r17
+     - not read on r19
    * - VDD in the band below the state SRAMs
      - 5.9 mV
      - 7.26 mV mean, 8.98 mV at most
-     - not read on r17
+     - not read on r19
    * - virus power (typical corner)
      -
      - 57.09 mW
-     - 55.82 mW
+     - 55.84 mW
 
 The worst cells of both rails and every one of the ten worst clock cells
 sit in the band below ``u_state3``, where the specification expected the peak.
@@ -1418,10 +1418,19 @@ detailed router most. The antenna repair follows the detailed route.
 The repairs before routing work on estimated wires, and sign-off reads the
 kit's extraction rules with 12% more capacitance at the slow corner. After
 detailed routing we therefore extract the layout, repair slew and
-capacitance with 20% margin, setup with 0.2 ns and hold with 0.1 ns, and
+capacitance with 30% margin, setup with 0.15 ns and hold with 0.08 ns, and
 route the whole design again from a new global route. The fill cells go in
-after that. The seal ring and the density fill are added to the GDS alone,
-in the top cell, and no fill enters the reserved square.
+after that.
+
+A net routed again can come back longer than before, round the state SRAM
+pair, so an ECO stage follows on the filled database. Each pass extracts
+it, repairs what that extraction shows (slew and capacitance, then setup,
+then hold at the violating endpoints, with setup checked again), sizes the
+clock buffers of the latest core clock sinks, and routes only the nets that
+it changed. The passes stop when one finds nothing to repair, or after
+three, and the stage fails if anything is left. The seal ring and the
+density fill are then added to the GDS alone, in the top cell, and no fill
+enters the reserved square.
 
 
 Verification figures

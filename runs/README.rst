@@ -210,6 +210,18 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 
      - 45,289
      - as r16
+   * - r19
+     - 3ea26cf, 38113a4 from the ECO stage on
+     - 8
+     - ``make signoff`` from a clean checkout with the ECO stage (three
+       passes, 50, 1 and 0 cells changed), release 1.1
+     - +0.194 (sign-off)
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0
+     - 45,289
+     - as r16
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -218,7 +230,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r09_host_read_path.rst``, ``r10_branch_balance_median.rst`` (clock tree
 only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
-``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``,
+``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route

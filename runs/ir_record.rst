@@ -13,8 +13,9 @@ Before that we ran sign-off's ``power`` and ``ir`` items on the first routed
 database (``5_2_route``, kept as ``r13a_5_2_route.odb``) and read the result
 with ``scripts/ir_map.py``. The figures of this record are those of that
 database, before repair and fill. The last table adds the final databases of
-runs r14 and r17 (release 1.0), measured with sign-off's ``ir`` item and
-``make ir-map`` (``runs/images/ir_r14_virus.png``, ``runs/images/ir_r17_virus.png``).
+runs r14, r17 (release 1.0) and r19 (release 1.1), measured with sign-off's
+``ir`` item and ``make ir-map`` (``runs/images/ir_r14_virus.png``,
+``runs/images/ir_r17_virus.png``, ``runs/images/ir_r19_virus.png``).
 
 The placed database came first, and sign-off cannot measure power on it::
 
@@ -282,26 +283,31 @@ differ in stage, so part of the difference is the post-route repair's.
      - r13a routed (``5_2_route``)
      - r14 final
      - r17 final
+     - r19 final
    * - virus power
      - 56.78 mW
      - 57.09 mW
      - 55.87 mW
      - 55.82 mW
+     - 55.84 mW
    * - VDD
      - 8.57 mV
      - 8.98 mV
      - 8.08 mV
      - 8.09 mV
+     - 8.10 mV
    * - VSS
      - 6.91 mV
      - 7.09 mV
      - 6.70 mV
      - 6.64 mV
+     - 6.65 mV
    * - clock cells
      - 15.47 mV
      - 16.03 mV
      - 14.70 mV
      - 14.60 mV
+     - 14.62 mV
 
 ``make ir-map-bad`` cuts the VDD voltage file in half, inside a line, and
 the script must fail on it, which it does::
