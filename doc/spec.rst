@@ -1309,6 +1309,11 @@ south pads, but over the search alone the clock cells miss their limit by
 1.3 mV. The specification's limit is at 1.25 times the virus power as
 sign-off measures it, so the sign-off figure stands, but this margin is thin.
 
+On run r19's final database, after the post-route repair and the ECO, the
+same search window draws 75.34 mW. At 1.25 times that the rails read
+9.84 mV (VDD) and 8.08 mV (VSS), and the worst clock cell
+(``clkbuf_7_99_0_clk_core_regs``) 17.78 mV, within 18 mV by 0.22 mV.
+
 The virus workload
 ------------------
 

@@ -309,6 +309,14 @@ differ in stage, so part of the difference is the post-route repair's.
      - 14.60 mV
      - 14.62 mV
 
+The search window was measured again on r19's final database, with the
+same ``[power]`` setting (``from_ns = 120000``, ``to_ns = 240000``) in a
+scratch copy of the configuration, ``--only power,ir``, and read by ``make
+ir-clock-pins`` on that run's output. At 1.25 times the window's 75.34 mW:
+VDD 9.84 mV, VSS 8.08 mV and 17.78 mV at ``clkbuf_7_99_0_clk_core_regs``,
+within the 18 mV limit, against 19.31 mV on r13a's routed database before
+repair.
+
 ``make ir-map-bad`` cuts the VDD voltage file in half, inside a line, and
 the script must fail on it, which it does::
 

@@ -121,8 +121,9 @@ slot's search waits up to a whole search for it (see the known limits in
 `doc/integration.rst`).
 
 The IR record also notes a thin margin: over the virus's search window alone
-the clock cells read 19.31 mV (run r13a, the same floorplan), above 18,
-because sign-off averages the power over the whole run.
+(75.34 mW, against 55.84 mW over the whole run) the clock cells of r19 read
+17.78 mV at 1.25 times the window's power, within 18 by 0.22 mV (run r13a,
+before repair: 19.31 mV).
 
 `runs/signoff.csv` holds the figures of r19's recorded run.
 
