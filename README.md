@@ -29,7 +29,9 @@ database at commit 6f18027, which removed the pending row that the ECO had
 cleared, and once more with `--release`. The figures below are r19's; the
 commits after 6f18027 change only documents and run records.
 
-**Release 1.1 is not signed off.** Sign-off's verdict on r19 is SIGNOFF OPEN
+**Release 1.1 is not signed off.** Within `make signoff` the sign-off run
+ended SIGNOFF FAIL only on the stale `electrical` row, every electrical item
+passing. Run again on the same database at 6f18027, it gives SIGNOFF OPEN
 (27 checks pass, `mutants` open), and the `--release` run ends SIGNOFF FAIL
 on `mutants`:
 
