@@ -1,8 +1,9 @@
 # One ECO pass on the routed and filled database: repair on its own
 # extraction, then route only the nets that the repair changed.
 # Usage: openroad -exit -no_splash flow/eco.tcl, with ECO_STEP (extract,
-# repair or check), ECO_ODB (the database), ECO_SDC, ECO_SPEF (a base name)
-# and, for the repair, ECO_OUT (the database written)
+# clock, repair or check), ECO_ODB (the database), ECO_SDC, ECO_SPEF (a base
+# name), for clock and repair ECO_OUT (the database written), and for clock
+# ECO_PLAN (the plan of scripts/clock_plan.py)
 #
 # The extraction runs in a session of its own, because extract_parasitics
 # drops the router's patches from the database in memory, and the repair
@@ -48,8 +49,9 @@ if { $::env(ECO_STEP) eq "extract" } {
   read_signoff_parasitics $::env(ECO_SPEF)
   exit 0
 }
-if { $::env(ECO_STEP) ni {repair check} || ($::env(ECO_STEP) eq "repair" && ![info exists ::env(ECO_OUT)]) } {
-  puts "FAIL ECO_STEP must be extract, check, or repair with ECO_OUT set"
+if { $::env(ECO_STEP) ni {clock repair check} || ($::env(ECO_STEP) ne "check" && ![info exists ::env(ECO_OUT)])
+     || ($::env(ECO_STEP) eq "clock" && ![info exists ::env(ECO_PLAN)]) } {
+  puts "FAIL ECO_STEP must be extract, check, repair with ECO_OUT set, or clock with ECO_OUT and ECO_PLAN set"
   exit 1
 }
 
@@ -136,7 +138,7 @@ if { $::env(ECO_STEP) eq "check" } {
   puts "ECO check: no setup, hold, slew, capacitance or fanout violation"
   exit 0
 }
-if { [total $found] == 0 } {
+if { $::env(ECO_STEP) eq "repair" && [total $found] == 0 } {
   puts "ECO pass: no violation, nothing changed"
   exit 0
 }
@@ -153,13 +155,6 @@ proc unchanged { inst } {
     $::placed_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] }]
 }
 
-# Clock buffers one size up: those that drive a clock pin over the slew
-# limit, and those that drive the latest 0.15 ns of core clock sinks at the
-# slow corner. The latest sinks sit in the sequencer band, whose tree wires
-# run round the state SRAM pair (run r16: state0's A_CLK at 3.289 ns behind
-# an eight-fold buffer that a 2.2 mm wire feeds), so the delay saved there
-# narrows the skew. The earliest sinks are left alone: the skew limit would
-# need about 4,700 of them delayed.
 # Core clock sinks: the tree below the clk pad, through buffers and clock
 # gates, without the test clock muxes' branches
 proc tree_sinks { net } {
@@ -187,35 +182,130 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
 }
 puts "ECO clock: [llength $clock_sinks] core clock sinks"
-set sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set late_pins [lmap name $::clock_slew_pins { pin_by_name $name }]
-for { set round 0 } { $round < 4 } { incr round } {
-  set latest 0.0
-  foreach pin $clock_sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival ne "" } { set latest [expr { max($latest, $arrival) }] }
-  }
-  foreach pin $clock_sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival ne "" && $arrival > $latest - 0.15 } { lappend late_pins $pin }
-  }
-  set resized {}
-  foreach pin $late_pins {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if { [dict exists $sizes $master] && [get_full_name $cell] ni $resized } {
-      replace_cell $cell [dict get $sizes $master]
-      lappend resized [get_full_name $cell]
-      puts [format "ECO clock: %s to %s for %s (latest sink %.3f ns)" [get_full_name $cell] \
-        [dict get $sizes $master] [get_full_name $pin] $latest]
-    }
-  }
-  if { [llength $resized] == 0 } { break }
-  set late_pins {}
+set extra_touched {}
+
+# Clock ECO from the latency map's plan. A head buffer moves onto an earlier
+# net, a weak head driver goes up a size, and early sinks get a buffer of
+# their own. Each change shifts the clock of the registers below it, so it
+# is kept only if the worst paths into and out of them keep their margins.
+# A path between two of those registers keeps its slack, since both ends
+# move. The shift at the fast corner is taken as 0.45 of the slow one (0.42
+# to 0.43 in the maps of run r19's database). A hold miss of up to 0.05 ns
+# is allowed, because the repair passes that follow fix those with a delay
+# cell at the endpoint, while a clock change refused leaves the skew open.
+proc inside_group { pin group } {
+  if { [catch { set cell [get_full_name [get_cells -of_objects $pin]] }] } { return 0 }
+  return [dict exists $group $cell]
 }
 
-# Estimates for the nets that the repair changes, as in the post-route repair
+proc shift_allowed { pins shift } {
+  set group [dict create]
+  set data_pins {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    dict set group [get_full_name $cell] 1
+    foreach other [get_pins -of_objects $cell -filter "direction == input"] {
+      if { ![get_property $other is_clock] } { lappend data_pins $other }
+    }
+  }
+  set fast [expr { 0.45 * $shift }]
+  set missed 0
+  set worst [dict create capture_setup 1.0e9 capture_hold 1.0e9 launch_setup 1.0e9 launch_hold 1.0e9]
+  foreach {side delay change} [list capture_setup max $shift capture_hold min [expr { -$fast }] \
+                                    launch_setup max [expr { -$shift }] launch_hold min $fast] {
+    if { [string match capture* $side] } {
+      set paths [find_timing_paths -to $data_pins -path_delay $delay -group_path_count 100 -endpoint_path_count 4]
+      set other_end startpoint
+    } else {
+      set paths [find_timing_paths -from $pins -path_delay $delay -group_path_count 100 -endpoint_path_count 4]
+      set other_end endpoint
+    }
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if { $slack eq "" || $slack > 1.0e5 } { continue }
+      if { ![inside_group [get_property $path $other_end] $group] } {
+        set slack [expr { $slack + $change }]
+      }
+      if { $slack < 0 } { incr missed }
+      dict set worst $side [expr { min([dict get $worst $side], $slack) }]
+    }
+  }
+  set ::last_check [format "capture setup %.3f hold %.3f, launch setup %.3f hold %.3f, %d paths below 0" \
+    [dict get $worst capture_setup] [dict get $worst capture_hold] [dict get $worst launch_setup] [dict get $worst launch_hold] $missed]
+  return [expr { min([dict get $worst capture_setup], [dict get $worst launch_setup]) >= $::setup_margin &&
+                 min([dict get $worst capture_hold], [dict get $worst launch_hold]) >= $::hold_margin }]
+}
+
+proc clock_step { } {
+  set block [ord::get_db_block]
+  set ::setup_margin 0.05
+  set ::hold_margin -0.05
+  set kept 0
+  set refused 0
+  set own 0
+  set plan [open $::env(ECO_PLAN)]
+  while { [gets $plan line] >= 0 } {
+    set fields [split $line "\t"]
+    switch [lindex $fields 0] {
+      move - size {
+        lassign $fields kind driver old new shift head count
+        set inst [$block findInst $driver]
+        if { $inst eq "NULL" } {
+          puts "FAIL plan names $driver, which is not in the database"
+          exit 1
+        }
+        set pins [tree_sinks [[$inst findITerm X] getNet]]
+        if { ![shift_allowed $pins $shift] } {
+          puts [format "ECO clock: refused %s %s (%.3f ns on %d sinks): %s" $kind $driver $shift [llength $pins] $::last_check]
+          incr refused
+          continue
+        }
+        if { $kind eq "move" } {
+          set input [$inst findITerm A]
+          set old_net [$input getNet]
+          set new_net [$block findNet $new]
+          if { $new_net eq "NULL" || [$old_net getName] ne $old } {
+            puts "FAIL plan moves $driver from $old to $new, but the database has it on [$old_net getName]"
+            exit 1
+          }
+          $input disconnect
+          $input connect $new_net
+          lappend ::extra_touched $old_net $new_net
+        } else {
+          replace_cell [get_cells $driver] $new
+        }
+        puts [format "ECO clock: %s %s %s to %s, %.3f ns on %d sinks: %s" $kind $driver $old $new $shift [llength $pins] $::last_check]
+        incr kept
+      }
+      own {
+        lassign $fields kind net cell delay names
+        set pins [lmap name [split $names " "] { pin_by_name $name }]
+        if { ![shift_allowed $pins $delay] } {
+          puts [format "ECO clock: refused own %s on %s (%d sinks): %s" $cell $net [llength $pins] $::last_check]
+          incr refused
+          continue
+        }
+        set first [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+        lassign [$first getLocation] x y
+        insert_buffer -load_pins $pins -buffer_cell $cell \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_clock_own_$own -net_name eco_clock_own_net_$own
+        puts [format "ECO clock: own %s on %s for %d sinks, %.3f ns: %s" $cell $net [llength $pins] $delay $::last_check]
+        incr own
+        incr kept
+      }
+      default {
+        puts "FAIL unreadable plan line: $line"
+        exit 1
+      }
+    }
+  }
+  close $plan
+  puts "ECO clock: $kept changes kept, $refused refused"
+  return $kept
+}
+
+# Estimates for the nets that the ECO changes, as in the post-route repair
 foreach scene [sta::scenes] {
   switch -glob $scene {
     slow* { set spread 1.12 }
@@ -237,59 +327,81 @@ source $flow_dir/global_route.tcl
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 read_extraction
-
-# Repair what the extraction shows, with the incremental global route
-# following every change: slew and capacitance, then setup, then hold. The
-# hold margin of 0.02 ns takes in only the violating endpoints (run r16 had
-# none between 0 and 0.027 ns). The rerouted nets come out within about
-# 0.05 ns of their estimate (run r16: three short new nets 0.045 ns faster),
-# and the next pass repairs what that leaves. Setup is checked again after
-# the hold repair, and the last repair_design catches a fanout that the
-# timing repair left.
 global_route -start_incremental
 
-# repair_design can stop with RSZ-0074 on a net whose global route misses a
-# pin of a cell that an earlier pass placed. It then repeats on placement
-# estimates for the changed nets.
-proc repair_electrical { args } {
-  if { [catch { repair_design {*}$args } message] } {
-    puts "ECO repair_design on global-route estimates stopped: $message"
-    estimate_parasitics -placement
-    read_extraction
-    repair_design {*}$args
+if { $::env(ECO_STEP) eq "clock" } {
+  if { [clock_step] == 0 } {
+    puts "ECO clock: the plan kept nothing, database unchanged"
+    exit 0
   }
-}
-if { [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0 } {
-  repair_electrical -slew_margin 20 -cap_margin 20
-}
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.02
-set after_hold [count_violations]
-if { [dict get $after_hold setup] > 0 } {
-  repair_timing -setup -setup_margin 0.05
-}
-repair_electrical
+} else {
+  # Clock buffers that drive a clock pin over the slew limit go one size up
+  set sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set resized {}
+  foreach name $::clock_slew_pins {
+    set pin [pin_by_name $name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [dict exists $sizes $master] && [get_full_name $cell] ni $resized } {
+      replace_cell $cell [dict get $sizes $master]
+      lappend resized [get_full_name $cell]
+      puts "ECO clock: [get_full_name $cell] to [dict get $sizes $master] for $name"
+    }
+  }
 
-# A slew or capacitance violator whose driver the repair left alone, because
-# the estimate of its net read within the limit where the extraction did
-# not, gets a buffer at its driver (run r16's database: an o21ai_1 of the
-# sequencer driving u_state0's A_DIN[37] at 0.63 ns against 0.6, three
-# passes running)
-set forced 0
-foreach name $::electrical_pins {
-  set pin [pin_by_name $name]
-  if { [llength $pin] != 1 } { continue }
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if { [llength $driver] != 1 } { continue }
-  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if { ![unchanged $driver_inst] || [[$driver_inst getMaster] getType] ne "CORE" } { continue }
-  lassign [$driver_inst getLocation] x y
-  insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_drive_$forced -net_name eco_drive_net_$forced
-  puts "ECO drive: sg13g2_buf_4 after [get_full_name $driver] for $name"
-  incr forced
+  # Repair what the extraction shows, with the incremental global route
+  # following every change: slew and capacitance, then setup, then hold. The
+  # hold margin of 0.02 ns takes in only the violating endpoints (run r16 had
+  # none between 0 and 0.027 ns). The rerouted nets come out within about
+  # 0.05 ns of their estimate (run r16: three short new nets 0.045 ns faster),
+  # and the next pass repairs what that leaves. Setup is checked again after
+  # the hold repair, and the last repair_design catches a fanout that the
+  # timing repair left.
+
+  # repair_design can stop with RSZ-0074 on a net whose global route misses a
+  # pin of a cell that an earlier pass placed. It then repeats on placement
+  # estimates for the changed nets.
+  proc repair_electrical { args } {
+    if { [catch { repair_design {*}$args } message] } {
+      puts "ECO repair_design on global-route estimates stopped: $message"
+      estimate_parasitics -placement
+      read_extraction
+      repair_design {*}$args
+    }
+  }
+  if { [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0 } {
+    repair_electrical -slew_margin 20 -cap_margin 20
+  }
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.02
+  set after_hold [count_violations]
+  if { [dict get $after_hold setup] > 0 } {
+    repair_timing -setup -setup_margin 0.05
+  }
+  repair_electrical
+
+  # A slew or capacitance violator whose driver the repair left alone, because
+  # the estimate of its net read within the limit where the extraction did
+  # not, gets a buffer at its driver (run r16's database: an o21ai_1 of the
+  # sequencer driving u_state0's A_DIN[37] at 0.63 ns against 0.6, three
+  # passes running)
+  set forced 0
+  foreach name $::electrical_pins {
+    set pin [pin_by_name $name]
+    if { [llength $pin] != 1 } { continue }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } { continue }
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if { ![unchanged $driver_inst] || [[$driver_inst getMaster] getType] ne "CORE" } { continue }
+    lassign [$driver_inst getLocation] x y
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$forced -net_name eco_drive_net_$forced
+    puts "ECO drive: sg13g2_buf_4 after [get_full_name $driver] for $name"
+    incr forced
+  }
 }
 
 # Only new and resized cells move in legalization
@@ -317,6 +429,9 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+foreach net $extra_touched {
+  dict set touched [$net getName] $net
+}
 set cleared 0
 dict for {name net} $touched {
   if { [$net getWire] ne "NULL" } {
@@ -326,7 +441,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 851 "$changed cells added, resized or moved; [dict size $touched] nets touched, $cleared still had wires."
 puts "ECO pass: $changed cells changed"
-if { $changed == 0 } {
+if { $changed == 0 && [llength $extra_touched] == 0 } {
   puts "FAIL violations found that the repair did not change: $found"
   exit 1
 }
