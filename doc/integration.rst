@@ -915,16 +915,37 @@ Each row of ``signoff/pending`` means the following for integration.
        Liberty models include it
 
 A search start and a search abort that reach the search in the same cycle
-start the search. The sequencer raises ``search_start`` one cycle after the
-capture window is ready, and aborts with every accepted slot strobe and
-with the rise of the BIST hold. Slots of the specified length can't put a
-strobe in that cycle, but a BIST start can. The search then runs on while
-the sequencer has gone idle, and the next slot's search waits for it, up to
-a whole search (about 17,400 cycles at 8 lanes), so that slot's search can
-end late. This was found by reading the RTL after freeze. It has not been
-simulated, and the RTL is unchanged. With ``slot_enable`` clear in every
-slot's configuration the sequencer starts no search, so a BIST started then
-can't meet one.
+start the search. The sequencer raises ``search_start`` from a register one
+cycle after the capture window is complete, and it aborts in the cycle in
+which it sees an accepted slot strobe or the rise of the BIST hold. By then
+it has left the slot, so the search runs on with no slot to own it. Two
+cases differ at the pins.
+
+A slot strobe seen at the start edge delays the next slot's search. The
+unowned search runs for about 16,500 cycles, and the next slot's search
+waits for it, so it ends about 33,000 cycles after that slot's strobe in
+place of about 23,400, past the 24,000 cycles (200 us) that the
+specification allows. The ring holds that slot's window through both
+searches, so it also overruns (IRQ bit 2, record bit 11), and if that slot
+ends first, its record has bit 9 set and its search is lost. STATUS bit 3
+reads 1 while the unowned search runs, and its sums overwrite SUMS, but it
+sets no IRQ bit 3 and changes neither PEAK nor SEARCH_CYCLES. For the strobe to meet the start,
+the window must complete late. With a continuous ADC at D = 6 the start
+comes about 6,900 cycles after the slot's strobe, while the next strobe
+comes 24,000 cycles or more after it. The window is late only when
+``adc_valid`` stays low for a long time within a slot, or when CTRL.fe_reset
+is set during a slot, so a host that keeps ``adc_valid`` high and leaves the
+front end out of reset while slots run does not see this case.
+
+A BIST start, over SPI or from the pin, whose hold rises at the start edge
+delays no search. The search is started and waits through the BIST with no
+ring access, and the lanes' clock gate stays enabled for the whole hold.
+STATUS bit 3 is set during the BIST and stays set after ``bist_done`` until
+the first accepted slot strobe stops the search, and after the hold drops
+the search writes SUMS from the ring as the BIST left it. A host that starts
+a BIST should therefore ignore STATUS bit 3 and SUMS until the next slot
+strobe. With ``slot_enable`` clear in every slot's configuration the
+sequencer starts no search, so a BIST started then can't meet one.
 
 
 Hand-off

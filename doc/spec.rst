@@ -1401,6 +1401,27 @@ branch heads is moved onto the register tree, at the node whose arrival lets
 the branch end at the median arrival of the free registers. A branch that
 still ends more than 60 ps early gets a clock buffer in front of its head.
 
+Placement estimates can't see the detours of the routed tree, so the tree is
+corrected once more on the routed database, in clock passes ahead of the
+ECO's repair passes (see Routing and finishing). Each pass extracts the
+layout and maps the latency of every sink at the slow corner together with
+its path of tree nets (``scripts/clock_map.tcl``). The latest sinks sit in
+the sequencer band, behind tree nets that run round the state SRAM pair
+(1.5 to 2.2 mm, with up to 0.25 ns of wire delay and a slow edge at the next
+buffer). ``scripts/clock_plan.py`` then works through the subtrees whose
+whole arrival lies within 0.2 ns of the latest. Each one's head buffer moves
+onto an earlier net of the same gated domain that has a pin or driver within
+200 um, so the branch skips tree levels while its new wire stays short, and
+no net goes past 8 loads. A head that can't move and has a slow one-, two-,
+four- or eight-fold driver goes up a size. Sinks that still end early get a
+buffer of their own. The plan stops when the predicted skew is within
+0.55 ns. Each change is then kept only if the worst paths into and out of the
+registers below it keep 0.05 ns of setup slack and no hold miss beyond
+0.05 ns at the fast corner, where the shift is taken as 0.45 of the slow
+one. Paths between two registers of the moved branch keep their slack,
+since both ends move, and the repair passes fix the small hold misses that
+are allowed.
+
 Skew is taken with the 5% derates, late on one sink and early on the other,
 and with common path pessimism removed. Two sinks share the pad and the
 tree down to the net where their branches part, and that shared delay
@@ -1428,10 +1449,11 @@ route the whole design again from a new global route. The fill cells go in
 after that.
 
 A net routed again can come back longer than before, round the state SRAM
-pair, so an ECO stage follows on the filled database. Each pass extracts
-it, repairs what that extraction shows (slew and capacitance, then setup,
-then hold at the violating endpoints, with setup checked again), sizes the
-clock buffers of the latest core clock sinks, and routes only the nets that
+pair, so an ECO stage follows on the filled database. Two clock passes come
+first (see Clock tree). Each repair pass then extracts the database, repairs
+what that extraction shows (slew and capacitance, then setup, then hold at
+the violating endpoints, with setup checked again), sizes the clock buffers
+that drive a clock pin over the slew limit, and routes only the nets that
 it changed. The passes stop when one finds nothing to repair, or after
 three, and the stage fails if anything is left. The seal ring and the
 density fill are then added to the GDS alone, in the top cell, and no fill

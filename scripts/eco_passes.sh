@@ -1,0 +1,71 @@
+#!/bin/bash
+# ECO passes on a routed database: clock passes, then repair passes and a
+# last check, each step of flow/eco.tcl in a session of its own.
+# Usage: scripts/eco_passes.sh WORK START_ODB CLOCK_PASSES REPAIR_PASSES
+# with ECO_SDC and FLOW_THREADS set. The last database's path goes to
+# WORK/final.odb.path and the verdict (clean or violations) to WORK/status.
+set -u
+work=$1
+odb=$2
+clock_passes=$3
+repair_passes=$4
+threads=${FLOW_THREADS:-8}
+
+eco_step() {
+  openroad -exit -no_splash -threads "$threads" flow/eco.tcl
+}
+
+fail_with_log() {
+  tail -5 "$1"
+  exit 1
+}
+
+# Clock passes: map, plan and apply, until a plan is empty
+for pass in $(seq 1 "$clock_passes"); do
+  map=$work/clock_map$pass
+  mkdir -p "$map"
+  echo "eco: clock pass $pass extraction and latency map"
+  ECO_STEP=extract ECO_ODB=$odb ECO_SPEF=$work/clock$pass eco_step > "$work/clock_extract$pass.log" 2>&1 \
+    || fail_with_log "$work/clock_extract$pass.log"
+  openroad -python -exit -no_splash scripts/wire_lengths.py "$odb" "$map/lengths.tsv" > "$map/lengths.log" 2>&1 \
+    || fail_with_log "$map/lengths.log"
+  CLOCK_ODB=$odb CLOCK_SPEF=$work/clock${pass}_slow.spef CLOCK_MAP=$map \
+    openroad -exit -no_splash scripts/clock_map.tcl > "$map/map.log" 2>&1 || fail_with_log "$map/map.log"
+  python3 scripts/clock_plan.py "$map" > "$map/plan.log" || fail_with_log "$map/plan.log"
+  grep -h '^map: skew\|^plan: [0-9]' "$map/plan.log" | sed "s/^/eco: clock pass $pass: /"
+  if [ ! -s "$map/plan.tsv" ]; then break; fi
+  ECO_STEP=clock ECO_ODB=$odb ECO_SPEF=$work/clock$pass ECO_PLAN=$map/plan.tsv ECO_OUT=$work/clock$pass.odb \
+    eco_step > "$work/clock$pass.log" 2>&1 || fail_with_log "$work/clock$pass.log"
+  grep -h '^ECO clock: [0-9]' "$work/clock$pass.log" | sed "s/^/eco: clock pass $pass: /"
+  if [ -s "$work/clock$pass.odb" ]; then odb=$work/clock$pass.odb; else break; fi
+done
+
+# Repair passes, until one finds nothing to change, and a last check
+status=open
+for pass in $(seq 1 $((repair_passes + 1))); do
+  echo "eco: pass $pass extraction"
+  ECO_STEP=extract ECO_ODB=$odb ECO_SPEF=$work/pass$pass eco_step > "$work/extract$pass.log" 2>&1 \
+    || fail_with_log "$work/extract$pass.log"
+  if [ "$pass" -gt "$repair_passes" ]; then
+    if ECO_STEP=check ECO_ODB=$odb ECO_SPEF=$work/pass$pass eco_step > "$work/check.log" 2>&1; then
+      status=clean
+    else
+      status=violations
+    fi
+    break
+  fi
+  echo "eco: pass $pass repair"
+  ECO_STEP=repair ECO_ODB=$odb ECO_SPEF=$work/pass$pass ECO_OUT=$work/pass$pass.odb \
+    eco_step > "$work/repair$pass.log" 2>&1
+  code=$?
+  grep -h '^ECO ' "$work/repair$pass.log" | sed "s/^/eco: pass $pass: /"
+  if [ -s "$work/pass$pass.odb" ] && [ $code = 0 ]; then
+    odb=$work/pass$pass.odb
+    continue
+  fi
+  if [ $code = 0 ]; then status=clean; else status=violations; fi
+  break
+done
+echo "eco: $status, database $odb"
+echo "$odb" > "$work/final.odb.path"
+echo "$status" > "$work/status"
