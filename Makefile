@@ -58,6 +58,7 @@ x-check-bad: x-check
 	fi
 
 include flow/Makefile.inc
+include flow/eco_function.mk
 include flow/gds.mk
 
 # Scan shift through the four chains of the placed netlist; the second target
@@ -135,7 +136,7 @@ check-floorplan-final-bad:
 	fi
 
 # What CI runs on every landing
-ci: model function sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
+ci: model function eco-bench eco-bench-frozen sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
 
 clean:
 	rm -rf $(BUILD)/*

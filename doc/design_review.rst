@@ -476,3 +476,352 @@ the same bench, coverage, mutant and gate-level runs as the frozen RTL.
        so synthesis is told to keep them.
      - the bench, coverage, mutants and gate-level runs of the next
        sign-off run, and setup at the slow corner in every mode
+
+Review of the search abort change
+=================================
+
+A late change to ``rdm_search`` was proposed for a search start and an abort
+that reach the search in the same cycle. The sequencer raises
+``search_start`` from a register and aborts combinationally with every
+accepted slot strobe and with the rise of the BIST hold. In that cycle it has
+already left the slot, but the frozen search gives the start priority and
+runs a search that no slot owns. The change loads ``!abort`` in place of 1
+into ``busy``, ``fetch_active`` and ``stream_active`` in the start branch. On
+the routed database it puts an ``sg13g2_nor2b_1`` in front of the D pin of
+each of the three flops. The interface specification gets a subsection on the
+search against slot strobes and the BIST hold, and a sentence on
+SEARCH_CYCLES.
+
+Each case was first worked cycle by cycle on the changed RTL and then
+simulated on the whole chip in Verilator. The changed RTL, the frozen RTL and
+the alternative (``search_start & ~search_abort`` at the ``u_search``
+instance in ``rdm_core``) ran the same scratch run, built on the testbench's
+tasks but kept outside the repository. It used one slot with a search at
+D = 6 and placed the stopping event by cycle against the search's start
+(6,907 cycles after edge 0) or its done (23,439). Every later search was
+checked bit for bit against the testbench's model. Run r19's final database
+was read in OpenSTA with the flow's extraction, at the slow corner in the
+functional mode. Gate-level simulation, equivalence and the change's own
+bench were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 21 21
+
+   * - Event at the start edge
+     - Frozen RTL
+     - Changed RTL
+     - Alternative
+   * - slot strobe
+     - the next slot's search ends 33,071 cycles after its strobe, and its
+       ring overruns (IRQ bit 2, record bit 11)
+     - 23,442 cycles, no overrun
+     - same as the changed RTL
+   * - BIST hold, from SPI or the pin
+     - STATUS bit 3 set during and after the BIST, lane clock enabled in all
+       5,128 hold cycles, 56 SUMS writes after the hold
+     - STATUS bit 3 clear, lanes not clocked
+     - same as the changed RTL
+
+The frozen and the changed RTL differ only in these three runs of 51. The
+changed RTL and the alternative gave the same port results in all 51.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 24 22
+
+   * - ID
+     - Case and finding
+     - Severity
+     - Action
+     - Covered by
+   * - SA1
+     - Slot strobe at offsets -4 to +4 around the start edge. With the change
+       no search runs and STATUS bit 3 stays clear. The ended slot's record
+       has bit 8 clear and bit 9 set. The next slot's search ends 23,442
+       cycles after its strobe and matches the model. On the frozen RTL the
+       next slot's search waits for the unowned one. The protection then
+       holds that slot's window through both searches, so the ring
+       overruns as well. The proposal's table leaves the overrun out.
+     - serious
+     - None to the change.
+     - a new run, ``strobe_search_abort``: the slot strobe at -4 to +4
+       around the start (a slot of about 7,000 cycles, or ``adc_valid`` low
+       for a time after the strobe). It checks STATUS bit 3, the ended
+       slot's record, IRQ bit 3 within 24,000 cycles of the next strobe,
+       and IRQ bit 2 and record bit 11 clear. It must fail at offset 0 on
+       the frozen RTL.
+   * - SA2
+     - BIST hold rising at -4 to +4 around the start, started over SPI and
+       from the pin. The changed RTL is right. On the frozen RTL the
+       following slot's search end (23,443 cycles) and record are right as
+       well. The only port evidence of the defect is STATUS bit 3, which
+       stays set through the BIST and until the next strobe. A run that
+       checks only the following slot passes on the frozen RTL.
+     - medium
+     - ``bist_search_abort`` must read STATUS bit 3 during the March and
+       again after ``bist_done``, before the next strobe. It must be seen
+       to fail at exactly one offset on the frozen RTL for each start path.
+       The March overwrites the state SRAMs, so the slot is configured
+       again after it. The following slot's record is pushed by the second
+       strobe after the BIST.
+     - ``bist_search_abort``
+   * - SA3
+     - Slot strobe and hold rise in the same cycle, at -2 to +2. The hold
+       wins, the strobe's edge is consumed and at offset 0 no search runs,
+       as the new table says.
+     - none
+     - None.
+     - a step of ``bist_search_abort`` with the slot strobe at the pin
+       start's offset 0, checking that no swap follows the hold (SLOT and
+       the queue count)
+   * - SA4
+     - A stop one edge before done, as the last sum is written. The change
+       can't meet this case, because the sequencer starts a search only
+       while ``search_busy`` is low, so a start never meets a finish. After
+       a strobe there is no done. SUMS word 255 holds this search's sum,
+       IRQ bit 3, PEAK and SEARCH_CYCLES are unchanged, and the record has
+       bit 8 clear and bit 9 set. After the hold there is no done and the
+       last sum is not written. Both rows of the new table hold.
+     - none
+     - None.
+     - a new run, ``search_done_strobes``: the slot strobe from done -2 to
+       done +8 and the hold from done -1 to done +1, against every row of
+       the table
+   * - SA5
+     - Slot strobe 5 or 6 edges after done. The second restore reloads the
+       checkpoint from the restore words at edge done +6, and tracking with
+       the result starts at done +7. A strobe 1 to 4 edges after done
+       saves the tracking checkpoint (15 blocks in the simulation). A strobe
+       5 or 6 edges after done saves the slot's restored state (0 blocks,
+       code_start and f as restored), both in the record and in the state
+       written back. A strobe at done +7 saves the state with the result.
+       The row "1 to 6 edges after done, as at done" is wrong for 5 and 6.
+       The sentence "only a slot that ends after that edge" reads as if a
+       strobe at done +7 were left out. The change does not touch this.
+     - minor
+     - Split the row into 1 to 4 and 5 or 6 edges after done. State that a
+       strobe seen 7 or more edges after done writes back the state with
+       the result. The proposal's case 6 needs the same correction.
+     - ``search_done_strobes``, with record words 1 to 3 and the groups 0
+       to 2 read back
+   * - SA6
+     - The first cycle after ``rst_n``, after CTRL.dp_reset and after the
+       hold falls, and CTRL.dp_reset set at -3 to +3 around the start. A
+       start needs a strobe, a swap and a window, so no first cycle can
+       meet one. After ``rst_n`` the sequencer is held by
+       ``dp_in_reset``, CTRL.enable is 0 and the start pin arms 4 cycles
+       later at the earliest. A strobe in the first cycle after the hold
+       was accepted and aborted an idle search. CTRL.dp_reset resets the
+       search at once. The sequencer can still register one start in the
+       next cycle, which reaches a search in reset and is lost, and it
+       drops the slot an edge later. STATUS bit 3 stayed clear and the next
+       slot's search was on time and matched the model, with and without
+       the change.
+     - none
+     - None.
+     - the resets run, and a CTRL.dp_reset write swept over the start in
+       ``strobe_search_abort``
+   * - SA7
+     - Registers loaded by the start branch while the three flops stay 0.
+       They are harmless. With ``busy`` low the lane clock gate stays
+       closed. With ``fetch_active`` low there is no ring request, and with
+       ``stream_active`` low there is no emit, collection or SUMS write.
+       The walk stays at pass 0, and the next start reloads them all. The
+       ``fetch_active`` and ``stream_active`` edits can't be seen at the
+       ports. With ``busy`` gated alone the ports behaved the same, but the
+       fetch and the stream ran with ``busy`` low (3,452 cycles of ring
+       requests after a strobe, 7,029 after a BIST). The frozen design never
+       reaches that state.
+     - minor
+     - Keep all three edits. The bench may not look inside the design, so
+       it can't catch a mutant of either line. If sign-off's draw picks
+       one, ``make mutant-proofs`` must prove it.
+     - ``make mutant-proofs``, if drawn
+   * - SA8
+     - Timing of the three cells. On r19's final database the D pins have
+       +4.820 ns (``busy``), +4.190 ns (``fetch_active``) and +4.679 ns
+       (``stream_active``) of setup slack. The worst path through the abort
+       has +2.857 ns (``collect_index[4]``). The chip's worst path
+       (+0.194 ns) is in the SPI target. The abort is not near-critical on
+       this database, so a cell of about 0.2 ns costs nothing there. The
+       fallback of tying the abort input of the old cone to 0 is not a
+       local edit. The abort enters the ``busy`` and ``stream_active``
+       cones through one nor2 (``u_search/_4044_``, start or abort), which
+       also feeds the collection and fetch cones.
+     - low
+     - Drop the fallback and the near-critical reason. The cells add delay
+       only to the old paths, and the new path from the abort through pin
+       A is a few gates long.
+     - the change's timing report, with the three D pins at the slow corner
+       (setup) and the fast corner (hold)
+   * - SA9
+     - The rejected alternative uses one ``sg13g2_nor2b_1`` (9.07 um2)
+       where the change uses three (27.2 um2), and its port results were
+       the same. It puts the abort decode in front of all 195 endpoints
+       timed through ``search_start``. The abort is valid 4.585 ns after
+       the clock edge and the start flop's output 3.287 ns after it, so
+       those paths lose about 1.5 ns. The worst of them (``fetch_base[6]``,
+       +2.983 ns) keeps about +1.4 ns. Both forms meet timing, but the
+       change moves only three endpoints, each with more than 4 ns of
+       slack. The register-name argument holds only if the flop is renamed
+       inside the sequencer. Gated at the ``u_search`` instance in
+       ``rdm_core``, no register or port changes its name, and equivalence
+       is as easy as for the change. The alternative has two advantages.
+       The search sees an ordinary abort, and a mutant of its gate is seen
+       at the ports.
+     - low
+     - Keep the proposed change, for its smaller timing exposure and a
+       start that stays registered. Correct its stated reasons.
+     - the change's equivalence check
+   * - SA10
+     - The specification text around the change. The new subsection says
+       that done updates SEARCH_CYCLES, which the row for a strobe at done
+       contradicts. Its sentence on CTRL.dp_reset covers a search that
+       runs, but not one that starts in that cycle (SA6). The Search section
+       of the ilmenau-rdm specification names only the slot strobe as
+       aborting a search, and its memory BIST section says that the hold
+       stalls the search. The register map says that SUMS holds the last
+       search's sums, but after a stopped search it holds the words that
+       search wrote and the earlier search's other words.
+     - minor
+     - Add "except as in the table below" to the done sentence. Say that
+       CTRL.dp_reset set while a search runs or starts stops it. In the
+       ilmenau-rdm specification, name the hold's rise as a stop and
+       refer to the interface specification's subsection for the start
+       cycle. Say what SUMS holds after a stopped search.
+     - review of the specification with the change
+   * - SA11
+     - The Known limits section of the integration notes and the README
+       say that the next slot's search waits after a BIST start. On the
+       frozen RTL that happens after a slot strobe, not after a BIST start,
+       and neither text mentions the ring overrun. With the change the
+       limit is gone.
+     - minor
+     - Replace both paragraphs when the change lands.
+     - review of the documents with the change
+   * - SA12
+     - Found while working SA1, outside the change. Two slot strobes 40 ns
+       apart, the pins' shortest high and low time. The Colliding requests
+       table says that a slot strobe during a swap is held and served once
+       the slot is restored. The sequencer accepts a strobe only in
+       ``SW_IDLE``, and its edge detector follows the synchronizer in every
+       cycle, so the second strobe is lost. The simulation saw one swap, and
+       the strobes run has no such step.
+     - minor
+     - The RTL is frozen, so the row should say that the strobe is lost,
+       unless the sequencer gets a change of its own.
+     - a step in the strobes run with two strobes 40 ns apart, checking
+       that exactly one swap takes place
+
+The change does what the new subsection says in every case that was worked,
+and no case was found in which a start meets a stop or a finish and the
+changed RTL goes wrong. Before it lands, the bench must add the runs and
+checks of SA1 and SA2, the documents must be corrected as SA5, SA10 and SA11
+ask, and the change's stated reasons as SA8 and SA9 ask.
+
+We took the alternative in place of the proposed change. The search's start
+input at the ``u_search`` instance in ``rdm_core`` is now
+``search_start & ~search_abort``, so that an abort in the start's own cycle
+wins and the search sees an ordinary abort. The change is a patch in
+``eco/`` that make applies to a copy of the frozen RTL, and ``rdm_search``
+itself is not touched. We chose it for four reasons. It is one
+``sg13g2_nor2b_1`` on the routed database where the proposal needs three.
+The search sees only an abort, whose behaviour the bench has long tested.
+No register is renamed. A mutant of the gate changes STATUS
+bit 3 and the following slot's search end, so the bench can catch it at the
+ports. The price is about 1.5 ns on the 195 endpoints timed through
+``search_start``, whose worst (``fetch_base[6]``, +2.983 ns on r19) keeps
+about +1.4 ns at the slow corner. The chip's worst path (+0.194 ns) is in
+the SPI target, away from the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - ID
+     - Resolution
+     - Covered by
+   * - SA1
+     - None needed in the RTL beyond the gate. The slot strobe sweep is a
+       part of ``bist_search_abort`` rather than a run of its own. It must
+       be seen to fail at offset 0 on the frozen RTL.
+     - ``bist_search_abort``: a slot strobe swept over the offsets around
+       the search's start edge, with STATUS bit 3, the following slot's
+       search end and its record checked
+   * - SA2
+     - None needed in the RTL beyond the gate. The run reads STATUS bit 3
+       during the March and after ``bist_done``, before the next strobe,
+       and configures the slot again after the March. It must be seen to
+       fail at exactly one offset on the frozen RTL for each start path.
+     - ``bist_search_abort``: BIST started over SPI and from the pin at
+       each offset, with STATUS bit 3, the following slot's search end and
+       its record checked
+   * - SA3
+     - None needed. The interface specification gives the outcome (the
+       hold wins and the strobe is not served).
+     - the review's simulation only, no bench step yet
+   * - SA4
+     - None needed. With the gate the search's finish logic is as frozen,
+       and a start still can't meet a finish.
+     - the review's simulation only, ``search_done_strobes`` not yet
+       written
+   * - SA5
+     - The interface specification's table splits a strobe after done into
+       1 to 4, 5 or 6, and 7 or more edges, and the text above it says
+       that a strobe seen 7 or more edges after done writes back the
+       result. The ilmenau-rdm specification refers to that table for a
+       slot that ends in the seven cycles after done.
+     - the review's simulation only, ``search_done_strobes`` not yet
+       written
+   * - SA6
+     - None needed in the RTL. The interface specification's sentence on
+       CTRL.dp_reset now covers a search that starts in that cycle.
+     - the resets run, a CTRL.dp_reset sweep over the start not yet
+       written
+   * - SA7
+     - Does not arise with the gate. ``rdm_search`` is unchanged, so its
+       start branch never loads while the three flops stay low. The search
+       sees the start low and the abort high, the ordinary abort of an
+       idle search, and no mutant proof is needed for it.
+     - none needed
+   * - SA8
+     - Does not arise with the gate. The fallback and the near-critical
+       argument went with the proposal. The paths that the gate lengthens
+       are those of SA9.
+     - the change's timing report, setup at the slow corner on the
+       endpoints through ``search_start`` and hold at the fast corner
+       through the new cell
+   * - SA9
+     - Decided the other way. The one-gate form is taken for the reasons
+       given above, and its timing cost is accepted.
+     - the change's timing report and equivalence check, and
+       ``bist_search_abort`` for a mutant of the gate
+   * - SA10
+     - The done sentence says "except as in the table below". The
+       CTRL.dp_reset sentence covers a search that starts in that cycle.
+       The ilmenau-rdm specification names the hold's rise as a stop in
+       its Search and Memory BIST sections, no longer says that the hold
+       stalls the search, and refers to the interface specification for
+       the start cycle. The register notes say what SUMS holds after a
+       stopped search.
+     - review of the specification with the change
+   * - SA11
+     - Open until the change lands. Then the Known limits paragraph of the
+       integration notes and the README's paragraph are replaced by a note
+       that the release with the change fixes the limit. A release without
+       it describes the limit as it is, a delayed next search after a slot
+       strobe at the start edge, and STATUS bit 3 left set with the lane
+       clock running after a BIST start.
+     - review of the documents with the change
+   * - SA12
+     - The RTL stays as frozen. The Colliding requests row now says that a
+       slot strobe during a swap is lost.
+     - a step in the strobes run with two strobes 40 ns apart, not yet
+       written
+
+The bench run ``bist_search_abort``, the change's timing report and its
+equivalence check are still to be run, and their records will give the
+figures. ``search_done_strobes`` and the two further steps (the dp_reset
+sweep and the two close strobes) are not part of the change, so SA3 to SA6
+and SA12 rest on the review's simulation until they are written.

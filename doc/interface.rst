@@ -282,18 +282,22 @@ Unused bits read 0.
      - SUMS
      - RO
      -
-     - sum of hypothesis h at 0x2000 + h, from the last search
+     - sum of hypothesis h at 0x2000 + h, as last written by a search
 
 A CTRL write sets all four bits at once, so the host writes back the bits it
 wants to keep. SWAP_CYCLES counts from the edge at which the synchronized
 slot strobe is seen to the first restored loop update (6, or 7 when an SPI
 access pushed the swap). SEARCH_CYCLES counts from the same edge to the
-search's done and is updated only by searches that finish.
+search's done. A search that is stopped, or whose done falls on the edge at
+which the next slot strobe is seen, leaves it unchanged.
 
 A STATE write changes only its 32-bit half of the 64-bit word. A STATE read
 returns the SRAM copy, which for the active slot is the state saved when it
 last ended (groups 0 to 2) and the configuration as the host wrote it
-(group 3). SUMS words hold the 23-bit sums zero-extended.
+(group 3). SUMS words hold the 23-bit sums zero-extended. A search writes
+word h at the end of the pass that holds hypothesis h, so after a stopped
+search SUMS holds the words that search wrote and the earlier contents
+elsewhere. A search that does not run writes none.
 
 STATE and SUMS accesses while the BIST hold is up, and SUMS accesses while
 the datapath is in reset, are refused. A read returns 0, a write is dropped,
@@ -500,10 +504,8 @@ Colliding requests
      - Sets a pending flag, which the next slot strobe uses and clears.
        Several frame strobes count as one.
    * - Slot strobe during a swap
-     - Held, and served as a new swap as soon as the current one has
-       restored its slot. The restored slot then ends at once with its
-       restored state and a record if it is enabled. A further slot strobe
-       in that time is lost.
+     - Lost. A slot strobe is accepted only between swaps, so one seen
+       during a swap starts no swap and does not advance the slot counter.
    * - Epoch and slot strobes together
      - An epoch strobe counts for the slot started by the next slot strobe
        to arrive, or by the last one if that arrived at most 8 ns
@@ -521,6 +523,79 @@ Colliding requests
        is set again. The slot counter does not advance meanwhile.
    * - BIST start while BIST is busy
      - Ignored.
+
+Search against slot strobes and the BIST hold
+---------------------------------------------
+
+A search belongs to the slot that started it. The sequencer starts it from
+a register one cycle after the last of the window's 575 samples is
+committed, and it runs until its done. An accepted slot strobe and the rise
+of the BIST hold end the slot and stop the search at the edge at which they
+are seen. Such a stop, seen in the cycle in which the start reaches the
+search, masks the start, so the search does not run and sees only the stop.
+A search therefore never outlives its slot, STATUS bit 3 is set only while
+the active slot's own search runs, and the next slot's search starts as
+soon as its own window is complete.
+
+Done sets IRQ bit 3 and updates PEAK and SEARCH_CYCLES, except as in the
+table below. Seven edges after done, tracking restarts from window sample 0
+with the search result applied, and a slot strobe seen at that edge or later
+writes back a state and a record that include the result. In the table, an
+event at done is seen at the edge that raises done, and later edges are
+counted from that one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Slot strobe at the search's start
+     - The search does not run. STATUS bit 3 stays 0, no SUMS word is
+       written, and IRQ bit 3, PEAK and SEARCH_CYCLES keep their values.
+       The ended slot's record has bit 8 clear and bit 9 set, as for a
+       strobe during the search, and the next slot's search is not delayed.
+   * - BIST hold rising at the search's start
+     - The search does not run, and the slot is dropped without a record as
+       for any BIST start. STATUS bit 3 stays 0 during and after the BIST,
+       and IRQ bit 3, PEAK and SEARCH_CYCLES keep their values.
+   * - Slot strobe and BIST hold rising at the same edge
+     - The hold wins. The strobe is ignored and is not served after the
+       hold drops, and the slot is dropped without a record.
+   * - Slot strobe one edge before done, as the last sum is written
+     - The search stops without done. All 256 SUMS words hold this search's
+       sums, IRQ bit 3, PEAK and SEARCH_CYCLES are unchanged, and the
+       record has bit 8 clear and bit 9 set.
+   * - BIST hold rising one edge before done
+     - The search stops without done, its last sum is not written, and the
+       slot is dropped without a record.
+   * - Slot strobe at done
+     - The search counts as finished. IRQ bit 3 is set and PEAK is
+       updated, but SEARCH_CYCLES keeps its values. The record has bit 8
+       set, bit 9 clear and the search's peak_hyp. Its loop fields, and
+       the state written back, are the tracking checkpoint without the
+       search result.
+   * - Slot strobe 1 to 4 edges after done
+     - As at done, except that SEARCH_CYCLES is updated.
+   * - Slot strobe 5 or 6 edges after done
+     - As 1 to 4 edges after done, except that the loop fields in the
+       record and in the state written back are those restored at the
+       slot's start. The loops are being loaded again for the restart, so
+       the tracking done during the search is lost.
+   * - Slot strobe 7 or more edges after done
+     - The search counts as finished and SEARCH_CYCLES is updated. The
+       record and the state written back include the search result.
+   * - BIST hold rising at done or later
+     - IRQ bit 3, PEAK and SEARCH_CYCLES are updated, and the slot is
+       dropped without a record.
+
+A search can't start in the first cycle after ``rst_n``, CTRL.dp_reset or
+the BIST hold ends, because it needs an accepted slot strobe, a swap and a
+complete window first. A strobe or a hold rising there meets an idle search
+and changes nothing in it. CTRL.dp_reset set while a search runs, or in the
+cycle in which one starts, stops it at once without done. A start that
+reaches the search while the datapath is in reset is lost, STATUS bit 3
+stays 0, and the slot is dropped as given under Resets.
 
 
 Resets

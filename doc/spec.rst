@@ -330,7 +330,12 @@ its own (pipeline fill, restart and result writes that do not overlap the next
 pass). Result h is written into ``u_sums`` word h, zero-extended to 32 bits.
 The peak is the largest sum, the lowest h on ties, and it is reported as
 ``peak_hyp`` and ``peak_val``. Done is signalled when every result is written.
-A slot strobe aborts a running search, with no done.
+An accepted slot strobe or the rise of the BIST hold stops a running search,
+with no done. The sequencer registers the start but decodes a stop in the
+cycle in which it is seen, so the two can reach the search in the same cycle.
+The stop then masks the start and the search does not run. The outcomes
+around a search's start and done are given in the interface specification
+(section Search against slot strobes and the BIST hold).
 
 A host read of the sums waits for at most one result write. The lanes keep
 their sums until they are written, so a pending result write can yield to the
@@ -515,6 +520,8 @@ of ``window_base`` (while a search needs the window) and ``track_index``.
 
 Tracking continues until the next slot strobe. A slot that ends before its
 search is done saves the checkpoint of its tracking from the restored state.
+The state saved by a slot that ends in the seven cycles after done is given
+in the interface specification.
 The record of the ended slot is built from its checkpoint and the flags
 gathered during the slot, in the format given in the interface
 specification.
@@ -728,8 +735,9 @@ The kit's SRAM datasheet (section Operation Tables) forbids any access in
 the cycle before and after A_BIST_EN changes. The run therefore goes as
 follows:
 
-1. raise the hold, which forces A_MEN low in all nine wrappers and stalls
-   the ring schedule, search, tracking, swaps and host SRAM accesses,
+1. raise the hold, which forces A_MEN low in all nine wrappers, stops a
+   running search and stalls the ring schedule, tracking, swaps and host
+   SRAM accesses,
 2. wait one idle cycle and set A_BIST_EN (one register for all nine),
 3. wait one idle cycle and run March C- on all nine macros in parallel from
    one address counter, ``u_sums`` sitting out addresses 256 and above,
@@ -740,8 +748,9 @@ and all-one words and all mask bits set, 10 operations per address. Reads
 are compared at the wrapper output and set one fail bit per SRAM. Done is
 sticky until the next start or reset, and fail is the OR of the fail bits.
 When the hold rises, the sequencer drops its active slot without a
-write-back or record. Afterwards the SRAM contents are lost and there is no
-active slot.
+write-back or record and stops its search, as a slot strobe does. A search
+whose start meets the rise does not run. Afterwards the SRAM contents are
+lost and there is no active slot.
 
 Scan
 ----
