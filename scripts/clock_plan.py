@@ -25,6 +25,13 @@ WIRE_NS_PER_UM = 5.0e-5
 NEAR_UM = 200.0
 # Liberty's fanout limit, which binds the tree too
 MAX_FANOUT = 8
+# A head moves only onto a net driven by a strong buffer, since the load of a
+# new branch slows a weak driver for every sink below it (run r20's second
+# clock pass: a branch moved onto the output of a clock gate made the gate
+# 0.1 ns slower, and with it 400 registers)
+STRONG_DRIVERS = ("sg13g2_buf_8", "sg13g2_buf_16")
+# Smallest saving that a move must promise
+MIN_SAVING_NS = 0.05
 # A weak head driver that can't move goes up a size, and saves about half its
 # cell delay (run r19: u_ring3's buf_1 at 0.46 ns before the ECO's sizing)
 UPSIZE = {"sg13g2_buf_1": "sg13g2_buf_4", "sg13g2_buf_2": "sg13g2_buf_4", "sg13g2_buf_4": "sg13g2_buf_8",
@@ -236,8 +243,10 @@ def plan_late(tree, band, moved):
             stack.extend(child for child in tree.children[node] if tree.is_net(child))
         best = None
         for net in tree.nets:
+            # Nets whose driver moved in this plan have predicted arrivals only
             if net in inside or net == tree.parent[head] or tree.domain.get(net) != tree.domain[head] \
-                    or tree.fanout[net] >= MAX_FANOUT:
+                    or tree.fanout[net] >= MAX_FANOUT or tree.nets[net]["master"] not in STRONG_DRIVERS \
+                    or tree.nets[net]["driver"] in moved:
                 continue
             for x, y, late, early in near_points(tree, net):
                 gap = abs(x - row["x_um"]) + abs(y - row["y_um"])
@@ -245,7 +254,7 @@ def plan_late(tree, band, moved):
                     continue
                 saving = input_late - (late + WIRE_NS_PER_UM * gap)
                 new_late = head_late - saving
-                if saving <= 0.03 or new_late < goal - 0.05 or head_early - saving * EARLY_PER_LATE < earliest:
+                if saving < MIN_SAVING_NS or new_late < goal - 0.05 or head_early - saving * EARLY_PER_LATE < earliest:
                     continue
                 if best is None or (new_late, gap) < (best[2], best[3]):
                     best = (net, saving, new_late, gap)

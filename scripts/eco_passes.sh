@@ -20,8 +20,14 @@ fail_with_log() {
   exit 1
 }
 
-# Clock passes: map, plan and apply, until a plan is empty
-for pass in $(seq 1 "$clock_passes"); do
+# Clock passes: map, plan and apply, until a plan is empty. Each map also
+# measures the database that its pass starts from, and one more map measures
+# the last pass's. The plan's estimates can miss (a new branch slows its
+# driver), so the database with the smallest measured skew goes on.
+best_odb=$odb
+best_skew=
+for pass in $(seq 1 $((clock_passes + 1))); do
+  if [ "$clock_passes" -eq 0 ]; then break; fi
   map=$work/clock_map$pass
   mkdir -p "$map"
   echo "eco: clock pass $pass extraction and latency map"
@@ -33,12 +39,25 @@ for pass in $(seq 1 "$clock_passes"); do
     openroad -exit -no_splash scripts/clock_map.tcl > "$map/map.log" 2>&1 || fail_with_log "$map/map.log"
   python3 scripts/clock_plan.py "$map" > "$map/plan.log" || fail_with_log "$map/plan.log"
   grep -h '^map: skew\|^plan: [0-9]' "$map/plan.log" | sed "s/^/eco: clock pass $pass: /"
-  if [ ! -s "$map/plan.tsv" ]; then break; fi
+  skew=$(sed -n 's/^map: skew \([0-9.]*\) ns.*/\1/p' "$map/plan.log")
+  if [ -z "$skew" ]; then
+    echo "eco: clock pass $pass: no skew in $map/plan.log"
+    exit 1
+  fi
+  if [ -z "$best_skew" ] || awk "BEGIN { exit !($skew < $best_skew) }"; then
+    best_skew=$skew
+    best_odb=$odb
+  fi
+  if [ "$pass" -gt "$clock_passes" ] || [ ! -s "$map/plan.tsv" ]; then break; fi
   ECO_STEP=clock ECO_ODB=$odb ECO_SPEF=$work/clock$pass ECO_PLAN=$map/plan.tsv ECO_OUT=$work/clock$pass.odb \
     eco_step > "$work/clock$pass.log" 2>&1 || fail_with_log "$work/clock$pass.log"
   grep -h '^ECO clock: [0-9]' "$work/clock$pass.log" | sed "s/^/eco: clock pass $pass: /"
   if [ -s "$work/clock$pass.odb" ]; then odb=$work/clock$pass.odb; else break; fi
 done
+if [ -n "$best_skew" ]; then
+  echo "eco: clock passes keep $best_odb, skew $best_skew ns"
+  odb=$best_odb
+fi
 
 # Repair passes, until one finds nothing to change, and a last check
 status=open
