@@ -820,8 +820,10 @@ the SPI target, away from the gate.
      - a step in the strobes run with two strobes 40 ns apart, not yet
        written
 
-The bench run ``bist_search_abort``, the change's timing report and its
-equivalence check are still to be run, and their records will give the
-figures. ``search_done_strobes`` and the two further steps (the dp_reset
+Run r22 ran the bench with ``bist_search_abort``, the change's timing and
+its equivalence check on the ECO's database: all passed (setup +0.189 ns,
+hold +0.039 ns), and ``make eco-bench-frozen`` saw ``bist_search_abort``
+fail on the frozen RTL at offset 0 for each of the three sources
+(``runs/r22_signoff.rst``). ``search_done_strobes`` and the two further steps (the dp_reset
 sweep and the two close strobes) are not part of the change, so SA3 to SA6
 and SA12 rest on the review's simulation until they are written.

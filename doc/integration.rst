@@ -909,43 +909,23 @@ Each row of ``signoff/pending`` means the following for integration.
      - the testbench misses mutants that change no port behaviour the
        specification fixes; five of the six are proved equivalent by the
        project's own proof, and none affects the views
-   * - ``clock_skew_insertion``
-     - the core clock skew exceeds 0.6 ns, measured by the project's own
-       script. Setup and hold are met with the skew as built, and the
-       Liberty models include it
+   * - ``rdm_chip-eco:mutants``
+     - the same for the release with the search abort change (1.3), whose
+       patched RTL keeps the same six survivors
 
-A search start and a search abort that reach the search in the same cycle
-start the search. The sequencer raises ``search_start`` from a register one
-cycle after the capture window is complete, and it aborts in the cycle in
-which it sees an accepted slot strobe or the rise of the BIST hold. By then
-it has left the slot, so the search runs on with no slot to own it. Two
-cases differ at the pins.
-
-A slot strobe seen at the start edge delays the next slot's search. The
-unowned search runs for about 16,500 cycles, and the next slot's search
-waits for it, so it ends about 33,000 cycles after that slot's strobe in
-place of about 23,400, past the 24,000 cycles (200 us) that the
-specification allows. The ring holds that slot's window through both
-searches, so it also overruns (IRQ bit 2, record bit 11), and if that slot
-ends first, its record has bit 9 set and its search is lost. STATUS bit 3
-reads 1 while the unowned search runs, and its sums overwrite SUMS, but it
-sets no IRQ bit 3 and changes neither PEAK nor SEARCH_CYCLES. For the strobe to meet the start,
-the window must complete late. With a continuous ADC at D = 6 the start
-comes about 6,900 cycles after the slot's strobe, while the next strobe
-comes 24,000 cycles or more after it. The window is late only when
-``adc_valid`` stays low for a long time within a slot, or when CTRL.fe_reset
-is set during a slot, so a host that keeps ``adc_valid`` high and leaves the
-front end out of reset while slots run does not see this case.
-
-A BIST start, over SPI or from the pin, whose hold rises at the start edge
-delays no search. The search is started and waits through the BIST with no
-ring access, and the lanes' clock gate stays enabled for the whole hold.
-STATUS bit 3 is set during the BIST and stays set after ``bist_done`` until
-the first accepted slot strobe stops the search, and after the hold drops
-the search writes SUMS from the ring as the BIST left it. A host that starts
-a BIST should therefore ignore STATUS bit 3 and SUMS until the next slot
-strobe. With ``slot_enable`` clear in every slot's configuration the
-sequencer starts no search, so a BIST started then can't meet one.
+Up to release 1.2, a search start and a search abort that reached the
+search in the same cycle started a search that no slot owned. After a slot
+strobe at the start edge the next slot's search then ended late and its
+ring overran, and after a BIST start STATUS bit 3 stayed set with the lane
+clock running. Release 1.3 masks the start with the abort at the search's
+input (one ``sg13g2_nor2b_1`` on the routed database), so the abort wins and
+the search does not run. STATUS bit 3 stays 0, no search writes SUMS, PEAK
+and SEARCH_CYCLES keep their values, and the next slot's search starts as soon as its own
+window is complete. The interface specification gives every outcome around
+a search's start and done (section Search against slot strobes and the
+BIST hold), and the testbench's run ``bist_search_abort`` sweeps a slot
+strobe and a BIST start, over SPI and from the pin, across the start edge.
+The host precautions given for release 1.2 are no longer needed.
 
 
 Hand-off

@@ -222,6 +222,30 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - 45,289
      - as r16
+   * - r20
+     - ba144f1
+     - 8
+     - ``make signoff`` with the first clock passes; skew 0.648 ns after a
+       move onto a clock gate's output, not released
+     - +0.189 (sign-off)
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0
+     - 45,289
+     - as r16
+   * - r22
+     - 602e942
+     - 8
+     - ``make signoff`` with the clock passes (skew 0.781 to 0.517 ns) and
+       the search abort ECO on the released database, releases 1.2 and 1.3
+     - +0.189 (sign-off)
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 45,289
+     - as r16
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -231,6 +255,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
+``r20_clock_eco.rst``, ``r22_signoff.rst``,
 and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route

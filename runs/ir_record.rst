@@ -334,3 +334,12 @@ figures are estimates, because the macros' current comes from their Liberty
 power and the drop stops at the pins of their abstract views. The clock-cell
 limit at the virus's search is missed by 1.3 mV, and the fast corner leaves
 0.15 mV of it.
+
+Run r22's released database, after the clock passes moved the sequencer
+band's clock branches onto earlier nets, read VDD 7.88 mV, VSS 6.42 mV and
+14.26 mV at ``clkbuf_3_6_0_clk_core_regs`` at 1.25 times 55.77 mW. Over the
+search window (``make ir-window``, ``signoff/rdm_chip_window.toml``) it read
+VDD 9.62 mV, VSS 8.05 mV and 17.45 mV at ``clkbuf_4_13_1_clk_core_regs`` at
+1.25 times 75.27 mW, within the 18 mV limit and 0.33 mV below r19. Release
+1.3's database, with its one added gate, read the same rail drop in its own
+sign-off run.

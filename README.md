@@ -9,125 +9,110 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r19_routed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r22_routed.png)
 
-Routed chip of run r19 (release 1.1), drawn without the fill shapes (Metal2
-blue, Metal3 green, Metal4 orange, Metal5 purple, the top metals of the grid
-and pad ring red and grey). The reserved 300 um square at the core's
-northeast corner carries only the top-metal grid.
+Routed chip of run r22 (releases 1.2 and 1.3), drawn without the fill shapes
+(Metal2 blue, Metal3 green, Metal4 orange, Metal5 purple, the top metals of
+the grid and pad ring red and grey). The reserved 300 um square at the
+core's northeast corner carries only the top-metal grid. The routing
+congestion of the same database is in `runs/images/r22_congestion.png`.
 
-## Release 1.1
+## Releases 1.2 and 1.3
 
-Release 1.1 (tag `v1.1`) is the chip of run r19
-([runs/r19_signoff.rst](runs/r19_signoff.rst)): `make signoff` from a clean
-checkout in an empty build folder at 8 flow threads, which rebuilt
-synthesis to the filled GDS with the ECO stage in passes, ran the whole
-`signoff run` and the project's own checks. The checkout was at commit
-3ea26cf and moved to 38113a4, which changes only the ECO script, before the
-ECO stage began. The sign-off command was then run again on the same
-database at commit 6f18027, which removed the pending row that the ECO had
-cleared, and once more with `--release`. The figures below are r19's; the
-commits after 6f18027 change only documents and run records.
+Both come from run r22 ([runs/r22_signoff.rst](runs/r22_signoff.rst)):
+`make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit
+602e942 in an empty build folder at 8 flow threads. Main holds the same tree
+as d76b649. The run rebuilt the released design from synthesis to the filled
+GDS, ran the whole `signoff run` and the project's own checks, then built
+the functional ECO on that database and signed it off with
+`signoff/rdm_chip_eco.toml`. Every step of `make signoff` passed.
 
-**Release 1.1 is not signed off.** Within `make signoff` the sign-off run
-ended SIGNOFF FAIL only on the stale `electrical` row, every electrical item
-passing. Run again on the same database at 6f18027, it gives SIGNOFF OPEN
-(27 checks pass, `mutants` open), and the `--release` run ends SIGNOFF FAIL
-on `mutants`:
+- Release 1.2 (tag `v1.2`) is the released design (flow variant base). Its
+  ECO stage now corrects the clock tree on the routed database, from an
+  extracted latency map, before the repair passes: the core clock skew
+  went from 0.781 to 0.517 ns. Its RTL is the frozen RTL of release 1.1.
+- Release 1.3 (tag `v1.3`) is release 1.2's database with the functional
+  ECO (flow variant eco, `build/flow/results/ihp-sg13g2/rdm_chip/eco`).
+  Release 1.3 fixes a defect of release 1.2: a search start and a
+  search abort in the same cycle started a search that no slot owned, which
+  could delay the next slot's search past the 200 us limit after a slot
+  strobe, or leave STATUS bit 3 set after a BIST. The abort now masks the
+  start at the search's input, one gate on the routed database. The change is
+  a patch in `eco/` that `make` applies to a copy of the frozen RTL.
+
+**Neither release is signed off.** The sign-off command ends SIGNOFF OPEN on
+both, open only on `mutants`:
 
 - `mutants`: the testbench catches 24 of 30 mutants, 26 are needed.
   Sign-off's own proofs of the six survivors stay undecided after their
   budget. `make mutant-proofs` proves five of them (2, 3, 19, 29, 31)
   equivalent to the RTL by k-induction, with the SRAMs cut out, and stands
-  in for them (the row in `signoff/pending` starts with `tool:`). Survivor
-  26 is neither caught nor proved.
+  in for them (the rows in `signoff/pending` start with `tool:`). Survivor
+  26 is neither caught nor proved. The proofs were not run again on the
+  patched copy of release 1.3.
 
-The project's clock skew script also misses its limit: 0.761 ns with common
-path pessimism removed against 0.6. Everything else passes: setup and hold
-in every mode and corner (+0.194 ns and +0.046 ns), slew, capacitance and
-fanout, static IR drop (VDD 8.10 mV and VSS 6.65 mV at 1.25 times the virus
-power, 14.62 mV at the worst clock cell), DRC, LVS, antennas, crossings,
-equivalence and the testbench on RTL and both netlists.
+Everything else passes on both: setup and hold in every mode and corner
+(+0.189 ns and +0.039 ns), slew, capacitance and fanout, static IR drop,
+DRC, LVS, antennas, crossings, equivalence (for 1.3 against the
+resynthesised patched RTL), the frozen placement, pins, outline and clock
+tree of 1.3 against 1.2, and the testbench on RTL and both netlists. The
+project's own checks pass as well, the clock skew script among them.
 
-The release contains the RTL at 8 lanes, the testbench and reference model,
+The releases contain the RTL at 8 lanes, the testbench and reference model,
 the constraints of the modes func, bist and shift, the flow with its ECO
-stage, and the hand-off views that `make handoff` builds from r19's database
-and reads back: GDS with seal ring and fill, abstract LEF, Liberty at the
-slow, typical and fast corners, the netlist with and without supply pins,
-SPEF at each corner, the SDC of each mode, the pinout and the IR figures
-(see `doc/integration.rst`).
+stage, the ECO's patches and netlist edit in `eco/`, and the hand-off views
+that `make handoff` builds from r22's released database and reads back: GDS
+with seal ring and fill, abstract LEF, Liberty at the slow, typical and fast
+corners, the netlist with and without supply pins, SPEF at each corner, the
+SDC of each mode, the pinout and the IR figures (see `doc/integration.rst`).
+The hand-off views of release 1.3's database were not built separately.
 
 ## Targets and results
 
-Figures come from run r19 (records in
-[runs/r19_signoff.rst](runs/r19_signoff.rst) and
+Figures come from run r22 (records in
+[runs/r22_signoff.rst](runs/r22_signoff.rst) and
 [runs/ir_record.rst](runs/ir_record.rst), runs table in
-[runs/README.rst](runs/README.rst)).
+[runs/README.rst](runs/README.rst)); release 1.3 reads the same figures
+unless its column says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 8.10 mV (0.67%), VSS 6.65 mV (0.55%) at 1.25 times 55.84 mW (typical corner); sign-off's `ir` passes | r19 |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 14.62 mV (1.22%) at the worst of 2,499 clock cells, VDD drop plus VSS rise (`make ir-map`, `make ir-clock-pins`) | r19 |
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.194 ns in func and bist (a test input's maximum delay), +15.56 ns in shift | r19 |
-| Hold met at every corner, 50 ps uncertainty | +0.046 ns at the fast corner, +0.130 ns typical, +0.225 ns slow | r19 |
-| Slew, capacitance and fanout limits | met at every corner; the SPI data pad is judged as a macro pin | r19 |
-| Clock pin slew at most 150 ps at the typical corner | 61 ps at the worst of 6,652 clock pins | r19 |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **skew missed**: 0.761 ns with common path pessimism removed (`make clock-skew-final`); insertion 3.264 ns; SRAM local skew at most 0.429 ns against 0.5 | r19 |
-| Flow timing within 30 ps of sign-off on one database | 0 ps in every mode and corner (`make timing-compare`) | r19 |
-| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6, the slowest decimation allowed at 8 lanes | r19 bench |
-| State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | r19 bench |
-| Utilization 53% at RTL freeze fixes the outline | 52.98% at the floorplan: core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2, within the limits) | r19 |
-| About 33,000 cells (estimate, `LANES` set nearest) | 45,289 synthesized cells with `LANES = 8` | r19 |
-| Coverage 90% of lines and branches | 98.5% and 97.1% | r19 |
-| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30); control 100%; five of the six survivors proved equivalent by `make mutant-proofs` | r19 |
-| BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | r19 |
-| Scan shift through four balanced chains | chains of 1,663 flops each pass on the final netlist (`make scan-shift-final`) | r19 |
-| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean; signal wires on Metal2 to Metal5 only | r19 |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 7.88 mV (0.66%), VSS 6.42 mV (0.53%) at 1.25 times 55.77 mW (typical corner); sign-off's `ir` passes | r22 |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 14.26 mV (1.19%) at the worst of 2,499 clock cells (`make ir-clock-pins`); over the virus's search window 17.45 mV at 1.25 times 75.27 mW (`make ir-window`) | r22 |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.189 ns in func and bist (a test input's maximum delay), +15.56 ns in shift | r22 |
+| Hold met at every corner, 50 ps uncertainty | +0.039 ns at the fast corner, +0.108 ns typical, +0.217 ns slow | r22 |
+| Slew, capacitance and fanout limits | met at every corner; the SPI data pad is judged as a macro pin | r22 |
+| Clock pin slew at most 150 ps at the typical corner | 60 ps at the worst clock pin | r22 |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.517 ns with common path pessimism removed (`make clock-skew-final`); insertion 3.047 ns; SRAM local skew at most 0.335 ns against 0.5 | r22 |
+| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6; in release 1.3 also after a slot strobe or a BIST start at the search's start edge (`bist_search_abort`) | r22 bench |
+| State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | r22 bench |
+| Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2, within the limits) | r22 |
+| About 33,000 cells (estimate, `LANES` set nearest) | 45,289 synthesized cells with `LANES = 8` (45,339 for the patched RTL) | r22 |
+| Coverage 90% of lines and branches | passes (`coverage`) | r22 |
+| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30); five of the six survivors proved equivalent by `make mutant-proofs` | r22 |
+| BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | r22 |
+| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | r22 |
+| Release 1.3: fewest cells, every other cell in place | 1 cell added, none removed, resized or moved, 29 nets routed again (`frozen` and the ECO's goals) | r22 |
 
 ## What is closed and what is open
 
-Closed at r19:
+Closed at r22: the clock skew (0.517 ns by the project's script), every
+sign-off check but `mutants` on both releases, the project's checks on the
+final database (each seen to fail on a bad input), the search start and
+abort defect (release 1.3, with its bench run failing on the frozen RTL and
+passing on the patched one), and the hand-off views of release 1.2.
 
-- the specification, interface, review tables, IR record and integration
-  notes in `doc/` and `runs/`,
-- the RTL at 8 lanes, frozen with the outline above, with one change after
-  freeze (design review F1), the reference model and the testbench, whose
-  runs pass on RTL and on both netlists,
-- every sign-off check but `mutants`: setup and hold in every mode and
-  corner, slew, capacitance and fanout (cleared by the ECO stage, which
-  `make signoff` now runs), the clock pin slew, IR drop, DRC, LVS, routing,
-  antennas, crossings, equivalence, power, placement, the grid and the
-  record,
-- the project's checks on the final database: IR map and IR at the clock
-  cells, the floorplan, utilization and routing-layer check, the four-state
-  reset check, scan shift, A_BIST_EN quiet cycles, the fill script's own
-  check, the ECO check and the comparison of the flow's timing with
-  sign-off's, each seen to fail on a bad input,
-- the hand-off views, built and read back by `make handoff`.
+Open:
 
-Open (each stands in `signoff/pending` with its figure, cause and attempts):
-
-- clock skew 0.761 ns against 0.6 (own script). The latest leaves are in
-  the sequencer band between `u_state0` and the `u_state2`/`u_state3` pair,
-  whose tree wires run round the pair. A floorplan with the state SRAMs on
-  the core edges was tried at global route (run r18) and was worse on every
-  figure, and the ECO's sizing of the latest clock branches gained 20 ps,
 - mutants: 24 of 30 caught, 26 needed; five survivors proved equivalent by
-  the project's own proof, survivor 26 neither caught nor proved.
+  the project's own proof, survivor 26 neither caught nor proved,
+- the review of the search abort change lists cases that rest on its own
+  simulation until their bench steps are written (SA3 to SA6, SA12 in
+  `doc/design_review.rst`),
+- release 1.3's own hand-off views.
 
-Found by reading the RTL after freeze, not simulated and not fixed: a
-search start and a search abort in the same cycle start the search. A BIST
-hold raised in the cycle that the sequencer's start reaches the search
-leaves a search running that the sequencer no longer follows, and the next
-slot's search waits up to a whole search for it (see the known limits in
-`doc/integration.rst`).
-
-The IR record also notes a thin margin: over the virus's search window alone
-(75.34 mW, against 55.84 mW over the whole run) the clock cells of r19 read
-17.78 mV at 1.25 times the window's power, within 18 by 0.22 mV (run r13a,
-before repair: 19.31 mV).
-
-`runs/signoff.csv` holds the figures of r19's recorded run.
+`runs/signoff.csv` holds the figures of r22's recorded runs of both
+releases.
 
 The level is flat, so there is no separate flat-timing script.
 
@@ -170,6 +155,10 @@ KLayout. `build/` holds every result.
 | `make clock-skew` | skew and insertion from the clk pad after the clock tree |
 | `make final` | detailed routing, the repair on extracted parasitics and the final database |
 | `make eco` | the ECO stage on the final database, in passes: each extracts, repairs what its extraction shows and routes only the changed nets, until a pass finds nothing or after three; `make signoff` runs it before the GDS |
+| `make eco-function` | release 1.3: patches copies of `rtl/` and `tb/` with `eco/`, synthesises them, and puts the netlist edit of `eco/search_start_gate.tcl` into the released database; `make signoff` runs it and its sign-off (`signoff/rdm_chip_eco.toml`) after the released design |
+| `make eco-bench`, `make eco-bench-frozen` | the ECO's bench on the patched RTL, and on the frozen RTL, where `bist_search_abort` must fail (both in CI) |
+| `make clock-map-final` | latency map of the final database's clock tree on sign-off's slow extraction |
+| `make ir-window` | power and drop over the virus's search window, and at the clock cells there |
 | `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
 | `make signoff` | every result from a clean checkout with the ECO stage, the whole `signoff run` (`SIGNOFF_RUN_FLAGS=--record` writes `runs/signoff.csv`) and the project's own checks on the final database |
 | `make mutant-proofs` | equivalence proofs of five bench survivors by k-induction (SymbiYosys), outside CI, about 15 minutes; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
