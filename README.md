@@ -65,7 +65,11 @@ that `make handoff` builds from r22's released database and reads back: GDS
 with seal ring and fill, abstract LEF, Liberty at the slow, typical and fast
 corners, the netlist with and without supply pins, SPEF at each corner, the
 SDC of each mode, the pinout and the IR figures (see `doc/integration.rst`).
-The hand-off views of release 1.3's database were not built separately.
+The same views of release 1.3's database were built and read back by `make
+handoff FINAL_ODB=build/flow/results/ihp-sg13g2/rdm_chip/eco/6_final.odb
+GDS_FINISHED=build/flow/results/ihp-sg13g2/rdm_chip/eco/6_final_filled.gds
+SIGNOFF_OUT=build/signoff/rdm_chip-eco HANDOFF_DIR=build/handoff_eco` on
+r22's build.
 
 ## Targets and results
 
@@ -100,7 +104,7 @@ Closed at r22: the clock skew (0.517 ns by the project's script), every
 sign-off check but `mutants` on both releases, the project's checks on the
 final database (each seen to fail on a bad input), the search start and
 abort defect (release 1.3, with its bench run failing on the frozen RTL and
-passing on the patched one), and the hand-off views of release 1.2.
+passing on the patched one), and the hand-off views of both releases.
 
 Open:
 
@@ -108,8 +112,7 @@ Open:
   the project's own proof, survivor 26 neither caught nor proved,
 - the review of the search abort change lists cases that rest on its own
   simulation until their bench steps are written (SA3 to SA6, SA12 in
-  `doc/design_review.rst`),
-- release 1.3's own hand-off views.
+  `doc/design_review.rst`).
 
 `runs/signoff.csv` holds the figures of r22's recorded runs of both
 releases.
