@@ -23,15 +23,24 @@ function:
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Equivalence proofs of the mutants that the bench cannot catch, outside CI.
-# The second target passes only when the proof of a mutant that the bench
-# catches fails with a counterexample, which it prints.
-.PHONY: mutant-proofs mutant-proofs-bad
+# The -bad targets pass only when every case that must fail does so: the proof
+# of a mutant that the bench catches fails with a counterexample, which they
+# print, and proof 26 fails its induction on rtl/, which lacks the ECO's start
+# mask. The -eco targets run on the patched copy of the RTL that the
+# functional ECO builds.
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-eco mutant-proofs-eco-bad
 
 mutant-proofs:
 	python3 formal/mutant_proofs.py
 
 mutant-proofs-bad:
 	python3 formal/mutant_proofs.py --bad
+
+mutant-proofs-eco: eco-src
+	python3 formal/mutant_proofs.py --rtl $(ECO_SRC)/rtl --copy eco
+
+mutant-proofs-eco-bad: eco-src
+	python3 formal/mutant_proofs.py --bad --rtl $(ECO_SRC)/rtl --copy eco
 
 # A_BIST_EN quiet cycles (review item R7) on RTL, with a checker bound into
 # rdm_core; the second target must see the check fail on a wrong expectation

@@ -713,6 +713,18 @@ changed RTL and the alternative gave the same port results in all 51.
        unless the sequencer gets a change of its own.
      - a step in the strobes run with two strobes 40 ns apart, checking
        that exactly one swap takes place
+   * - SA13
+     - Found while writing the steps for SA4 and SA5, outside the change.
+       SLOT reads 0x1FF after ``rst_n``, while the register map gave its
+       reset value as 0. The sequencer resets the current slot to 511 so
+       that the first accepted strobe selects slot 0, as the Slot sequencer
+       section of the ilmenau-rdm specification and the Resets table
+       require. The register map contradicted both, and the bench masked
+       the field.
+     - minor
+     - Correct the register map, and check the whole of SLOT after
+       ``rst_n``.
+     - ``resets``: SLOT read after ``rst_n``
 
 The change does what the new subsection says in every case that was worked,
 and no case was found in which a start meets a stop or a finish and the
@@ -760,25 +772,38 @@ the SPI target, away from the gate.
    * - SA3
      - None needed. The interface specification gives the outcome (the
        hold wins and the strobe is not served).
-     - the review's simulation only, no bench step yet
+     - ``search_fastest``, last step: a slot strobe seen at the edge at
+       which the pin's hold rises, both at a search's start edge, and held
+       high through the March, with SLOT and the record queue count read
+       after it. It passes on the frozen RTL too, so it is in the released
+       bench.
    * - SA4
      - None needed. With the gate the search's finish logic is as frozen,
        and a start still can't meet a finish.
-     - the review's simulation only, ``search_done_strobes`` not yet
-       written
+     - ``search_fastest``: a slot strobe seen from 2 edges before to 8
+       edges after done and the hold rising from 1 edge before to 1 edge
+       after, one search each at D = 1, with IRQ bit 3, PEAK,
+       SEARCH_CYCLES, SUMS words 0 and 255, the record and the groups 0 to
+       2 checked against the table, and a March cut by ``rst_n`` to read
+       the last sum after the hold 1 edge before done
    * - SA5
      - The interface specification's table splits a strobe after done into
        1 to 4, 5 or 6, and 7 or more edges, and the text above it says
        that a strobe seen 7 or more edges after done writes back the
        result. The ilmenau-rdm specification refers to that table for a
        slot that ends in the seven cycles after done.
-     - the review's simulation only, ``search_done_strobes`` not yet
-       written
+     - ``search_fastest``, in the same sweep: record words 1 to 3 and the
+       groups 0 to 2 are the tracking checkpoint for a strobe 1 to 4 edges
+       after done, the restored state for 5 or 6, and the state with the
+       result for 7 or 8
    * - SA6
      - None needed in the RTL. The interface specification's sentence on
        CTRL.dp_reset now covers a search that starts in that cycle.
-     - the resets run, a CTRL.dp_reset sweep over the start not yet
-       written
+     - ``resets``, last step: CTRL.dp_reset taking effect from 3 edges
+       before to 3 edges after a search's start edge, with STATUS bits 3
+       and 9 read, then the next slot's search, which must end on the same
+       edge as an undisturbed one, with its window at ring index 0 and
+       PEAK and SUMS words against the model
    * - SA7
      - Does not arise with the gate. ``rdm_search`` is unchanged, so its
        start branch never loads while the three flops stay low. The search
@@ -817,13 +842,41 @@ the SPI target, away from the gate.
    * - SA12
      - The RTL stays as frozen. The Colliding requests row now says that a
        slot strobe during a swap is lost.
-     - a step in the strobes run with two strobes 40 ns apart, not yet
-       written
+     - ``strobes``, last step: two slot strobes 40 ns apart at four
+       phases of clk, each pair followed by one swap, with SLOT, the record
+       queue count and the record checked
+   * - SA13
+     - None needed in the RTL. The register map gives SLOT's reset value
+       as 0x1FF and says that the slot field reads 511 until the first
+       accepted slot strobe. The integration notes tell host software the
+       same.
+     - ``resets``: the whole of SLOT read after ``rst_n`` and expected to
+       be 0x1FF. A copy of the RTL that resets the slot to 0 fails there.
 
 Run r22 ran the bench with ``bist_search_abort``, the change's timing and
 its equivalence check on the ECO's database: all passed (setup +0.189 ns,
 hold +0.039 ns), and ``make eco-bench-frozen`` saw ``bist_search_abort``
 fail on the frozen RTL at offset 0 for each of the three sources
-(``runs/r22_signoff.rst``). ``search_done_strobes`` and the two further steps (the dp_reset
-sweep and the two close strobes) are not part of the change, so SA3 to SA6
-and SA12 rest on the review's simulation until they are written.
+(``runs/r22_signoff.rst``).
+
+The bench now has the steps for SA3 to SA6 and SA12, folded into its
+existing runs, since sign-off allows twelve runs and the change's bench
+already has twelve. They place each event by cycle on a fixed grid. The
+ADC clock is locked to half of clk at a fixed phase, the chip reset and the
+datapath's release come at fixed cycles, and each slot gets 700 samples at
+D = 1, so every search on the grid ends on the same edge after its strobe,
+which ``spi_irq`` shows two edges after done. The ports never show a
+search's start edge, so the steps for SA3 and SA6 place it by the search's
+length on the grid (16,532 edges from start to done). A probe in a scratch
+build, kept outside the repository, confirmed every placement on the frozen
+and on the changed RTL. All the steps pass on both, and each was seen to
+fail on a fault put into a scratch copy of the RTL. With them the bench's
+runs take about 5.5 s on RTL, and ``make eco-bench-frozen`` still sees only
+``bist_search_abort`` fail on the frozen RTL, at offset 0 for each of the
+three sources.
+
+The faults that each step was seen to catch are listed in
+``runs/r24_function.rst``. The start edge of SA3 and SA6 rests on the
+search's length as the RTL gives it on the grid. Should that length change,
+those steps would move off the start edge and still pass, because their
+checks do not depend on the exact edge.

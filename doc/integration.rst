@@ -883,7 +883,7 @@ the square and ``u_state0`` on the north edge to its west.
 Known limits
 ============
 
-Release 1.1 is not signed off. What stands open is listed in
+Releases 1.2 and 1.3 are not signed off. What stands open is listed in
 ``signoff/pending``, and the README gives the figures against the targets.
 
 At 8 lanes the specification allows one decimation, D = 6, which gives
@@ -906,12 +906,13 @@ Each row of ``signoff/pending`` means the following for integration.
    * - Key
      - Meaning
    * - ``rdm_chip:mutants``
-     - the testbench misses mutants that change no port behaviour the
-       specification fixes; five of the six are proved equivalent by the
-       project's own proof, and none affects the views
+     - the testbench misses six mutants that change no port behaviour
+       that the specification fixes. Five are proved equivalent by the
+       project's own proofs, and the sixth changed no port in any sequence
+       tried. None affects the views.
    * - ``rdm_chip-eco:mutants``
-     - the same for the release with the search abort change (1.3), whose
-       patched RTL keeps the same six survivors
+     - the same six survivors in the release with the search abort change
+       (1.3). There the project's own proofs show all six equivalent.
 
 Up to release 1.2, a search start and a search abort that reached the
 search in the same cycle started a search that no slot owned. After a slot
@@ -926,6 +927,13 @@ a search's start and done (section Search against slot strobes and the
 BIST hold), and the testbench's run ``bist_search_abort`` sweeps a slot
 strobe and a BIST start, over SPI and from the pin, across the start edge.
 The host precautions given for release 1.2 are no longer needed.
+
+The slot field of SLOT reads 511 after ``rst_n`` and until the first
+accepted slot strobe, which selects slot 0. Earlier editions of the
+interface specification gave its reset value as 0, which contradicted the
+rule that the first slot after ``rst_n`` is slot 0. The register map now
+gives 0x1FF, and the testbench checks it after ``rst_n``. Host software
+must not take a SLOT value read before the first slot as a slot number.
 
 
 Hand-off

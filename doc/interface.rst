@@ -239,8 +239,9 @@ Unused bits read 0.
    * - 0x0007
      - SLOT
      - RO
-     - 0
-     - [8:0] current slot, [31:16] epoch counter
+     - 0x1FF
+     - [8:0] current slot, [31:16] epoch counter. The slot field reads 511
+       until the first accepted slot strobe, which selects slot 0.
    * - 0x0008
      - SWAP_CYCLES
      - RO

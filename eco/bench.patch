@@ -1,8 +1,8 @@
 diff --git a/tb/rdm_chip_tb.sv b/tb/rdm_chip_tb.sv
-index 6121a01..107144e 100644
+index d7a3634..ae88e80 100644
 --- a/tb/rdm_chip_tb.sv
 +++ b/tb/rdm_chip_tb.sv
-@@ -237,8 +237,11 @@ module rdm_chip_tb;
+@@ -240,8 +240,11 @@ module rdm_chip_tb;
    int adc_cycle [0:65535];
    real adc_edge_time = 0.0;
    real adc_taken_time [0:65535];
@@ -15,7 +15,7 @@ index 6121a01..107144e 100644
    always @(posedge adc_clk) begin
      adc_edge_time = $realtime;
      if (adc_valid && adc_count > 0)
-@@ -246,7 +249,7 @@ module rdm_chip_tb;
+@@ -249,7 +252,7 @@ module rdm_chip_tb;
      #(ADC_LAUNCH_NS);
      adc_noise = xorshift(adc_noise);
      adc_phase = (adc_gap == 0) ? 1 : (adc_phase + 1) % adc_gap;
@@ -24,7 +24,7 @@ index 6121a01..107144e 100644
        ADC_FILE: begin
          adc_valid = 1'b1;
          adc_data = adc_file[adc_file_index];
-@@ -2069,6 +2072,406 @@ module rdm_chip_tb;
+@@ -2585,6 +2588,406 @@ module rdm_chip_tb;
      end
    endtask
  
@@ -431,7 +431,7 @@ index 6121a01..107144e 100644
    // Run selection, with a process for each run to keep the compiled bench small
    bit run_found = 1'b0;
  
-@@ -2189,6 +2592,15 @@ module rdm_chip_tb;
+@@ -2706,6 +3109,15 @@ module rdm_chip_tb;
      end
    end
  

@@ -494,18 +494,18 @@ def method_detail(case, work, log):
     return ""
 
 
-def prove(case, timeout, files):
+def prove(case, timeout, files, rtl_dir, results):
     name = case["name"]
-    work = ROOT / "build" / "formal" / (name + case.get("work_suffix", ""))
+    work = results / (name + case.get("work_suffix", ""))
     if work.exists():
         shutil.rmtree(work)
     gate_rtl = work / "gate_rtl"
-    shutil.copytree(ROOT / "rtl", gate_rtl)
+    shutil.copytree(rtl_dir, gate_rtl)
     patch = FORMAL / case["patch"]
     subprocess.run(["patch", "-s", "-p2", "-d", str(gate_rtl), "-i", str(patch)], check=True)
 
     started = time.time()
-    build_side(case, "gold", ROOT / "rtl", work, files)
+    build_side(case, "gold", rtl_dir, work, files)
     build_side(case, "gate", gate_rtl, work, files)
     paired, unpaired = build_miter(case, work)
     write_sby(case, work, timeout)
@@ -523,6 +523,15 @@ def prove(case, timeout, files):
     return status, elapsed, detail, paired, unpaired, work
 
 
+def refutes(case, status, work):
+    """Whether a case that must fail failed in the way that it expects."""
+    if case.get("expect", "counterexample") == "counterexample":
+        return status == "FAIL"
+    log = (work / "sby.log").read_text() if (work / "sby.log").exists() else ""
+    return (status == "UNKNOWN" and "returned pass for basecase" in log
+            and "returned FAIL for induction" in log)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="proof names from formal/mutants.toml (default: all proofs)")
@@ -530,12 +539,28 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per proof; 0 only builds the miter")
     parser.add_argument("--engine", help="engine line for sby in place of the case's own")
     parser.add_argument("--depth", type=int, help="induction length for an smtbmc engine")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
+                        help="folder with the RTL to prove on, holding every file of design.json by name")
+    parser.add_argument("--copy", default="rtl",
+                        help="name of that RTL copy, for the work folders and the copies key of a case")
     arguments = parser.parse_args()
 
     config = tomllib.loads((FORMAL / "mutants.toml").read_text())
     files = json.loads((ROOT / "design.json").read_text())["files"]
+    rtl_dir = arguments.rtl.resolve()
+    missing = [f for f in files if not (rtl_dir / Path(f).name).is_file()]
+    if missing:
+        sys.exit(f"{rtl_dir} lacks {', '.join(Path(f).name for f in missing)}")
+    results = ROOT / "build" / "formal"
+    if arguments.copy != "rtl":
+        results = results / arguments.copy
+    results.mkdir(parents=True, exist_ok=True)
+
+    # A case with a copies key holds only on those copies of the RTL
     table = "bad" if arguments.bad else "proof"
-    cases = [c for c in config[table] if not arguments.cases or c["name"] in arguments.cases]
+    selected = [c for c in config[table] if not arguments.cases or c["name"] in arguments.cases]
+    cases = [c for c in selected if arguments.copy in c.get("copies", [arguments.copy])]
+    elsewhere = [c for c in selected if c not in cases]
     if not cases:
         sys.exit("no proof selected")
 
@@ -549,36 +574,45 @@ def main():
         if arguments.engine or arguments.depth:
             case["work_suffix"] = "_" + re.sub(r"\W+", "_", case["engine"]).strip("_")
         print(f"mutant {case['mutant']} ({case['name']}): {case['top']}, {case['engine']}", flush=True)
-        status, elapsed, detail, paired, unpaired, work = prove(case, arguments.timeout, files)
+        status, elapsed, detail, paired, unpaired, work = prove(case, arguments.timeout, files, rtl_dir, results)
         print(f"  {status} in {elapsed:.0f} s, {paired} flop bits paired at the start, {unpaired} unpaired")
         if detail:
             print(f"  {detail}")
         if status != "PASS":
             failed += 1
             show_counterexample(work)
-        rows.append((case["mutant"], case["name"], case["top"], case["engine"], status, f"{elapsed:.0f}", detail))
+            log = (work / "sby.log").read_text() if (work / "sby.log").exists() else ""
+            for place in sorted(set(re.findall(r"failed assertion \S+ at (\S+)", log))):
+                print(f"  failed assertion at {Path(place).relative_to(ROOT) if place.startswith(str(ROOT)) else place}")
+        rows.append((case["mutant"], case["name"], case["top"], case["engine"], status, f"{elapsed:.0f}", detail,
+                     refutes(case, status, work)))
 
     # A case that must fail counts only when the engine refutes it with a
-    # counterexample; an error, a timeout or a pass is a failure of this run
+    # counterexample, or, for a case that expects it, when the base case holds
+    # and the induction step fails; an error, a timeout or a pass is a
+    # failure of this run
     if arguments.bad:
-        refuted = sum(1 for row in rows if row[4] == "FAIL")
+        refuted = sum(1 for row in rows if row[7])
         failed = len(rows) - refuted
 
-    lines = ["", f"{'mutant':>6}  {'proof':26} {'module':11} {'engine':13} {'status':8} {'seconds':>7}  method"]
+    lines = ["", f"RTL {rtl_dir} ({arguments.copy})",
+             f"{'mutant':>6}  {'proof':26} {'module':11} {'engine':13} {'status':8} {'seconds':>7}  method"]
     for row in rows:
         lines.append(f"{row[0]:>6}  {row[1]:26} {row[2]:11} {row[3]:13} {row[4]:8} {row[5]:>7}  {row[6]}")
+    for case in elsewhere:
+        lines.append(f"{case['mutant']:>6}  {case['name']:26} not run, holds only on {', '.join(case['copies'])}"
+                     f"{'' if arguments.bad else ', so a survivor here'}")
     if not arguments.bad:
         for case in config.get("unresolved", []):
             lines.append(f"{case['mutant']:>6}  {case['name']:26} no proof, a survivor (see formal/mutants.toml)")
     if arguments.bad:
-        lines.append(f"{len(rows) - failed} of {len(rows)} mutants that the bench catches are refuted")
+        lines.append(f"{len(rows) - failed} of {len(rows)} cases that must fail do fail")
     elif failed:
         lines.append(f"{failed} of {len(rows)} proofs did not pass")
     else:
         lines.append(f"all {len(rows)} proofs pass")
     print("\n".join(lines))
-    results = ROOT / "build" / "formal" / ("results_bad.txt" if arguments.bad else "results.txt")
-    results.write_text("\n".join(lines[1:]) + "\n")
+    (results / ("results_bad.txt" if arguments.bad else "results.txt")).write_text("\n".join(lines[1:]) + "\n")
     if failed:
         sys.exit(1)
 

@@ -1,6 +1,7 @@
 include = ["signoff/rdm_chip.limits.toml", "signoff/rdm_chip_common.toml"]
 design = "design.json"
-patience = 4
+# Every tool's time-out at 16 times its default, for the chip's size
+patience = 16
 
 # The database to judge; -D stage=3_place looks at the placed design
 [vars]

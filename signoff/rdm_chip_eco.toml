@@ -1,7 +1,8 @@
 include = ["signoff/rdm_chip.limits.toml", "signoff/rdm_chip_common.toml"]
 name = "rdm_chip-eco"
 design = "$design"
-patience = 4
+# Every tool's time-out at 16 times its default, for the chip's size
+patience = 16
 
 # The functional ECO's database, flow variant eco. design=... points the
 # bench at another copy of the sources (make eco-bench-frozen).

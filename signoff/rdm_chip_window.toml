@@ -1,7 +1,8 @@
 include = ["signoff/rdm_chip.limits.toml", "signoff/rdm_chip_common.toml"]
 name = "rdm_chip-window"
 design = "design.json"
-patience = 4
+# Every tool's time-out at 16 times its default, for the chip's size
+patience = 16
 
 # The released database's power and drop over the virus run's search window
 # alone (120 to 240 us), where its toggle rate is flat and highest. Run with
