@@ -42,6 +42,21 @@ mutant-proofs-eco: eco-src
 mutant-proofs-eco-bad: eco-src
 	python3 formal/mutant_proofs.py --bad --rtl $(ECO_SRC)/rtl --copy eco
 
+# The bench on copies of the RTL with one fault each, every one of which must
+# make its run fail with the listed error; the second target must see the
+# script report a fault that changes nothing as missed
+FAULT_JOBS ?= 4
+
+.PHONY: bench-faults bench-faults-bad
+
+bench-faults:
+	scripts/bench_faults.sh tests/bench_faults/faults.txt $(BUILD)/bench_faults $(FAULT_JOBS)
+
+bench-faults-bad:
+	@if scripts/bench_faults.sh tests/bench_faults/null.txt $(BUILD)/bench_faults_bad 1; then \
+	  echo "bench faults: a fault that changes nothing was reported caught"; exit 1; \
+	else echo "bench faults: the null fault was reported missed, as it must"; fi
+
 # A_BIST_EN quiet cycles (review item R7) on RTL, with a checker bound into
 # rdm_core; the second target must see the check fail on a wrong expectation
 sim-bist-enable:
@@ -145,7 +160,7 @@ check-floorplan-final-bad:
 	fi
 
 # What CI runs on every landing
-ci: model function eco-bench eco-bench-frozen sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
+ci: model function bench-faults bench-faults-bad eco-bench eco-bench-frozen sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
 
 clean:
 	rm -rf $(BUILD)/*
