@@ -64,5 +64,6 @@ them. No survivor was proved and replaced, so the bench had no new mutant to
 answer.
 
 The configurations now keep ``patience = 16``. It does not change the
-mutants' outcome, and the checks that ran in r23 took no longer than at
-patience 4.
+mutants' outcome. It lengthens only the wait before a hung tool is stopped,
+and CI on commit 2a087d0, which runs the mutants check with it, took about
+14 minutes.

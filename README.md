@@ -44,12 +44,15 @@ the functional ECO on that database and signed it off with
 both, open only on `mutants`:
 
 - `mutants`: the testbench catches 24 of 30 mutants, 26 are needed.
-  Sign-off's own proofs of the six survivors stay undecided after their
-  budget. `make mutant-proofs` proves five of them (2, 3, 19, 29, 31)
-  equivalent to the RTL by k-induction, with the SRAMs cut out, and stands
-  in for them (the rows in `signoff/pending` start with `tool:`). Survivor
-  26 is neither caught nor proved. The proofs were not run again on the
-  patched copy of release 1.3.
+  Sign-off's own proofs of the six survivors end at their CPU limits
+  without a verdict, at a patience of 4 and of 16 alike (run r23). `make
+  mutant-proofs` proves five of them (2, 3, 19, 29, 31) equivalent to the
+  RTL by k-induction, with the SRAMs cut out, and stands in for them (the
+  rows in `signoff/pending` start with `tool:`). On release 1.3's patched
+  RTL `make mutant-proofs-eco` proves all six, survivor 26 included. On
+  release 1.2's RTL survivor 26 is neither caught nor proved: 234
+  port-level sequences showed no difference, and its proof fails there
+  because it needs the start mask of release 1.3.
 
 Everything else passes on both: setup and hold in every mode and corner
 (+0.189 ns and +0.039 ns), slew, capacitance and fanout, static IR drop,
@@ -57,6 +60,21 @@ DRC, LVS, antennas, crossings, equivalence (for 1.3 against the
 resynthesised patched RTL), the frozen placement, pins, outline and clock
 tree of 1.3 against 1.2, and the testbench on RTL and both netlists. The
 project's own checks pass as well, the clock skew script among them.
+
+Commits eb05a90 and 2a087d0 add bench steps for the review cases SA3 to
+SA6 and SA12 and for SLOT's reset value (SA13) to the existing runs. Run
+r24 ran sign-off's function checks with them on both releases, with r22's
+netlists
+([runs/r24_function.rst](runs/r24_function.rst)). Bench, gate-level
+simulation and coverage pass on both, and `mutants` reads as before.
+The bench and proofs of commit 2a087d0 (unchanged since, apart from
+records) stand behind releases 1.2 and 1.3.
+There is no release 1.4, because `mutants` stays open on both
+configurations, so the layouts and views of releases 1.2 and 1.3 are
+unchanged. The steps found one error in the interface specification
+and none in the RTL. The register map gave SLOT's reset value as 0, while
+the RTL, as the rest of the specification requires, reads 0x1FF until the
+first slot.
 
 The releases contain the RTL at 8 lanes, the testbench and reference model,
 the constraints of the modes func, bist and shift, the flow with its ECO
@@ -73,8 +91,11 @@ r22's build.
 
 ## Targets and results
 
-Figures come from run r22 (records in
-[runs/r22_signoff.rst](runs/r22_signoff.rst) and
+Figures come from run r22, and those of the function checks from runs r23
+and r24 (records in
+[runs/r22_signoff.rst](runs/r22_signoff.rst),
+[runs/r23_mutant_patience.rst](runs/r23_mutant_patience.rst),
+[runs/r24_function.rst](runs/r24_function.rst) and
 [runs/ir_record.rst](runs/ir_record.rst), runs table in
 [runs/README.rst](runs/README.rst)); release 1.3 reads the same figures
 unless its column says otherwise.
@@ -88,12 +109,12 @@ unless its column says otherwise.
 | Slew, capacitance and fanout limits | met at every corner; the SPI data pad is judged as a macro pin | r22 |
 | Clock pin slew at most 150 ps at the typical corner | 60 ps at the worst clock pin | r22 |
 | Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.517 ns with common path pessimism removed (`make clock-skew-final`); insertion 3.047 ns; SRAM local skew at most 0.335 ns against 0.5 | r22 |
-| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6; in release 1.3 also after a slot strobe or a BIST start at the search's start edge (`bist_search_abort`) | r22 bench |
+| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6; in release 1.3 also after a slot strobe or a BIST start at the search's start edge (`bist_search_abort`) | r22, r24 bench |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | r22 bench |
 | Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2, within the limits) | r22 |
 | About 33,000 cells (estimate, `LANES` set nearest) | 45,289 synthesized cells with `LANES = 8` (45,339 for the patched RTL) | r22 |
-| Coverage 90% of lines and branches | passes (`coverage`) | r22 |
-| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30); five of the six survivors proved equivalent by `make mutant-proofs` | r22 |
+| Coverage 90% of lines and branches | 98.66% of lines, 97.42% of branches (`coverage`, both releases) | r24 |
+| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30), control 100%; five of the six survivors proved equivalent by `make mutant-proofs`, all six on release 1.3 by `make mutant-proofs-eco` | r23, r24 |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | r22 |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | r22 |
 | Release 1.3: fewest cells, every other cell in place | 1 cell added, none removed, resized or moved, 29 nets routed again (`frozen` and the ECO's goals) | r22 |
@@ -105,17 +126,20 @@ sign-off check but `mutants` on both releases, the project's checks on the
 final database (each seen to fail on a bad input), the search start and
 abort defect (release 1.3, with its bench run failing on the frozen RTL and
 passing on the patched one), and the hand-off views of both releases.
+Closed at r24: the bench steps of the review cases SA3 to SA6, SA12 and
+SA13, each seen to fail on a fault in a copy of the RTL (`make
+bench-faults`), and the mutant proofs on release 1.3's patched RTL.
 
 Open:
 
-- mutants: 24 of 30 caught, 26 needed; five survivors proved equivalent by
-  the project's own proof, survivor 26 neither caught nor proved,
-- the review of the search abort change lists cases that rest on its own
-  simulation until their bench steps are written (SA3 to SA6, SA12 in
-  `doc/design_review.rst`).
+- mutants: 24 of 30 caught, 26 needed, on both releases. Sign-off's own
+  proofs of the six survivors stay undecided at any patience. The
+  project's proofs cover five survivors on release 1.2 and all six on
+  release 1.3. Survivor 26 on release 1.2 is neither caught nor proved
+  (three attempts in `signoff/pending`).
 
 `runs/signoff.csv` holds the figures of r22's recorded runs of both
-releases.
+releases. r24's recorded function checks wrote the same bench figures.
 
 The level is flat, so there is no separate flat-timing script.
 
@@ -146,7 +170,7 @@ KLayout. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the A_BIST_EN check and the four-state reset check with their failing cases, synthesis and placement, `signoff --early` on the placed database, the floorplan and scan shift checks with their failing cases |
+| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the bench faults, the ECO's bench on the patched and frozen RTL, the A_BIST_EN check and the four-state reset check with their failing cases, synthesis and placement, `signoff --early` on the placed database, the floorplan and scan shift checks with their failing cases |
 | `make bench` | the testbench's eleven runs through `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make early` | `signoff --early` on the placed database |
@@ -164,7 +188,9 @@ KLayout. `build/` holds every result.
 | `make ir-window` | power and drop over the virus's search window, and at the clock cells there |
 | `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
 | `make signoff` | every result from a clean checkout with the ECO stage, the whole `signoff run` (`SIGNOFF_RUN_FLAGS=--record` writes `runs/signoff.csv`) and the project's own checks on the final database |
-| `make mutant-proofs` | equivalence proofs of five bench survivors by k-induction (SymbiYosys), outside CI, about 15 minutes; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
+| `make mutant-proofs` | equivalence proofs of five bench survivors by k-induction (SymbiYosys), outside CI, about 15 minutes; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample, and survivor 26's proof failing its induction on `rtl/` |
+| `make mutant-proofs-eco`, `make mutant-proofs-eco-bad` | the same proofs on release 1.3's patched RTL, where survivor 26's proof holds as well |
+| `make bench-faults`, `make bench-faults-bad` | the bench on ten copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, pinout and IR figures into `build/handoff` with a manifest, each view then read back in OpenROAD, OpenSTA or KLayout; `make handoff-bad` shows the reading check failing on a truncated Liberty |
 | `make pinout-doc` | the pinout tables of `doc/integration.rst`, from the database's pad ring |
 
