@@ -131,6 +131,16 @@ updated SEARCH_CYCLES read the same as an unchanged one, and the dp_reset
 steps did not look at the ring. Each trial's feed now starts four cycles
 later than the one before, and the SA6 step checks the window's ring index.
 
+The steps have known limits. The start edge of SA3 and SA6 is placed by
+the search's length on the grid (16,532 edges from start to done), which
+comes from the RTL and was confirmed by a scratch probe outside the
+repository, so a change of that length would move those steps off the start
+edge without failing them. The March overwrites the SRAMs, so the hold
+trials read SUMS only in the trial that ``rst_n`` cuts short, and the sums
+are checked at words 0 and 255 and at the peak, not all 256 words. No fault
+was aimed at the part of SA6 that requires the next search to end on the
+grid's edge.
+
 Function checks
 ---------------
 
