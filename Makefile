@@ -23,24 +23,15 @@ function:
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Equivalence proofs of the mutants that the bench cannot catch, outside CI.
-# The -bad targets pass only when every case that must fail does so: the proof
-# of a mutant that the bench catches fails with a counterexample, which they
-# print, and proof 26 fails its induction on rtl/, which lacks the ECO's start
-# mask. The -eco targets run on the patched copy of the RTL that the
-# functional ECO builds.
-.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-eco mutant-proofs-eco-bad
+# The -bad target passes only when the proof of a mutant that the bench
+# catches fails with a counterexample, which it prints.
+.PHONY: mutant-proofs mutant-proofs-bad
 
 mutant-proofs:
 	python3 formal/mutant_proofs.py
 
 mutant-proofs-bad:
 	python3 formal/mutant_proofs.py --bad
-
-mutant-proofs-eco: eco-src
-	python3 formal/mutant_proofs.py --rtl $(ECO_SRC)/rtl --copy eco
-
-mutant-proofs-eco-bad: eco-src
-	python3 formal/mutant_proofs.py --bad --rtl $(ECO_SRC)/rtl --copy eco
 
 # The bench on copies of the RTL with one fault each, every one of which must
 # make its run fail with the listed error; the second target must see the
@@ -82,7 +73,6 @@ x-check-bad: x-check
 	fi
 
 include flow/Makefile.inc
-include flow/eco_function.mk
 include flow/gds.mk
 
 # Scan shift through the four chains of the placed netlist; the second target
@@ -160,7 +150,7 @@ check-floorplan-final-bad:
 	fi
 
 # What CI runs on every landing
-ci: model function bench-faults bench-faults-bad eco-bench eco-bench-frozen sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
+ci: model function bench-faults bench-faults-bad sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
 
 clean:
 	rm -rf $(BUILD)/*

@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=test_mode",
       "+test=bist_collision",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_search_abort"
     ]
   },
   "spec": "doc/spec.rst",

@@ -907,26 +907,24 @@ Each row of ``signoff/pending`` means the following for integration.
      - Meaning
    * - ``rdm_chip:mutants``
      - the testbench misses six mutants that change no port behaviour
-       that the specification fixes. Five are proved equivalent by the
-       project's own proofs, and the sixth changed no port in any sequence
-       tried. None affects the views.
-   * - ``rdm_chip-eco:mutants``
-     - the same six survivors in the release with the search abort change
-       (1.3). There the project's own proofs show all six equivalent.
+       that the specification fixes. The project's own proofs show all six
+       equivalent to the RTL. None affects the views.
 
 Up to release 1.2, a search start and a search abort that reached the
 search in the same cycle started a search that no slot owned. After a slot
 strobe at the start edge the next slot's search then ended late and its
 ring overran, and after a BIST start STATUS bit 3 stayed set with the lane
-clock running. Release 1.3 masks the start with the abort at the search's
-input (one ``sg13g2_nor2b_1`` on the routed database), so the abort wins and
-the search does not run. STATUS bit 3 stays 0, no search writes SUMS, PEAK
-and SEARCH_CYCLES keep their values, and the next slot's search starts as soon as its own
-window is complete. The interface specification gives every outcome around
-a search's start and done (section Search against slot strobes and the
-BIST hold), and the testbench's run ``bist_search_abort`` sweeps a slot
-strobe and a BIST start, over SPI and from the pin, across the start edge.
-The host precautions given for release 1.2 are no longer needed.
+clock running. Release 1.3 masked the start with the abort at the search's
+input, as one ``sg13g2_nor2b_1`` added to release 1.2's routed database.
+The RTL now contains the mask, so it is synthesized with the rest of the
+chip. The abort wins and the search does not run. STATUS bit 3
+stays 0, no search writes SUMS, PEAK and SEARCH_CYCLES keep their values,
+and the next slot's search starts as soon as its own window is complete.
+The interface specification gives every outcome around a search's start
+and done (section Search against slot strobes and the BIST hold), and the
+testbench's run ``bist_search_abort`` sweeps a slot strobe and a BIST
+start, over SPI and from the pin, across the start edge. The host
+precautions given for release 1.2 are not needed from release 1.3 on.
 
 The slot field of SLOT reads 511 after ``rst_n`` and until the first
 accepted slot strobe, which selects slot 0. Earlier editions of the

@@ -333,9 +333,10 @@ The peak is the largest sum, the lowest h on ties, and it is reported as
 An accepted slot strobe or the rise of the BIST hold stops a running search,
 with no done. The sequencer registers the start but decodes a stop in the
 cycle in which it is seen, so the two can reach the search in the same cycle.
-The stop then masks the start and the search does not run. The outcomes
-around a search's start and done are given in the interface specification
-(section Search against slot strobes and the BIST hold).
+The stop then masks the start and the search does not run. The mask is one
+gate at the search's start input in ``rdm_core``. The outcomes around a
+search's start and done are given in the interface specification (section
+Search against slot strobes and the BIST hold).
 
 A host read of the sums waits for at most one result write. The lanes keep
 their sums until they are written, so a pending result write can yield to the

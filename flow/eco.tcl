@@ -1,10 +1,9 @@
 # One ECO pass on the routed and filled database: repair on its own
 # extraction, then route only the nets that the repair changed.
 # Usage: openroad -exit -no_splash flow/eco.tcl, with ECO_STEP (extract,
-# clock, function, repair or check), ECO_ODB (the database), ECO_SDC,
-# ECO_SPEF (a base name), for clock, function and repair ECO_OUT (the
-# database written), for clock ECO_PLAN (the plan of scripts/clock_plan.py)
-# and for function ECO_EDIT (a script that edits the netlist in place)
+# clock, repair or check), ECO_ODB (the database), ECO_SDC, ECO_SPEF (a base
+# name), for clock and repair ECO_OUT (the database written), and for clock
+# ECO_PLAN (the plan of scripts/clock_plan.py)
 #
 # The extraction runs in a session of its own, because extract_parasitics
 # drops the router's patches from the database in memory, and the repair
@@ -50,11 +49,9 @@ if { $::env(ECO_STEP) eq "extract" } {
   read_signoff_parasitics $::env(ECO_SPEF)
   exit 0
 }
-if { $::env(ECO_STEP) ni {clock function repair check} || ($::env(ECO_STEP) ne "check" && ![info exists ::env(ECO_OUT)])
-     || ($::env(ECO_STEP) eq "clock" && ![info exists ::env(ECO_PLAN)])
-     || ($::env(ECO_STEP) eq "function" && ![info exists ::env(ECO_EDIT)]) } {
-  puts "FAIL ECO_STEP must be extract, check, repair with ECO_OUT set, clock with ECO_OUT and ECO_PLAN set,"
-  puts "     or function with ECO_OUT and ECO_EDIT set"
+if { $::env(ECO_STEP) ni {clock repair check} || ($::env(ECO_STEP) ne "check" && ![info exists ::env(ECO_OUT)])
+     || ($::env(ECO_STEP) eq "clock" && ![info exists ::env(ECO_PLAN)]) } {
+  puts "FAIL ECO_STEP must be extract, check, repair with ECO_OUT set, or clock with ECO_OUT and ECO_PLAN set"
   exit 1
 }
 
@@ -337,10 +334,6 @@ if { $::env(ECO_STEP) eq "clock" } {
     puts "ECO clock: the plan kept nothing, database unchanged"
     exit 0
   }
-} elseif { $::env(ECO_STEP) eq "function" } {
-  # A functional change: the edit script adds its cells, places them and
-  # lists the nets whose pins it moved in ::extra_touched
-  source $::env(ECO_EDIT)
 } else {
   # Clock buffers that drive a clock pin over the slew limit go one size up
   set sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}

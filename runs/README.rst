@@ -256,10 +256,11 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
 
-Runs r23 and r24 built nothing. They ran sign-off's function checks and the
-mutant proofs on the RTL and on r22's netlists, so they have no row above.
+Runs r23, r24 and r25 built nothing. They ran sign-off's function checks and
+the mutant proofs on the RTL (r23 and r24 also on r22's netlists), so they
+have no row above.

@@ -17,6 +17,17 @@ the grid and pad ring red and grey). The reserved 300 um square at the
 core's northeast corner carries only the top-metal grid. The routing
 congestion of the same database is in `runs/images/r22_congestion.png`.
 
+## Main and the releases
+
+Main builds release 1.3's function from synthesis. The search start mask of
+release 1.3's functional ECO is now part of `rtl/rdm_core.sv`, its bench run
+`bist_search_abort` is the testbench's twelfth run, and the ECO's patches,
+netlist edit, sign-off configuration and make targets are retired. The
+testbench and its case files are those of the specification's lock. Both
+releases are rebuilt by `make signoff` in a checkout of commit 602e942,
+which builds release 1.2 as flow variant `base` and then release 1.3 as
+flow variant `eco` on it.
+
 ## Releases 1.2 and 1.3
 
 Both come from run r22 ([runs/r22_signoff.rst](runs/r22_signoff.rst)):
@@ -27,11 +38,11 @@ GDS, ran the whole `signoff run` and the project's own checks, then built
 the functional ECO on that database and signed it off with
 `signoff/rdm_chip_eco.toml`. Every step of `make signoff` passed.
 
-- Release 1.2 (tag `v1.2`) is the released design (flow variant base). Its
+- Release 1.2 is the released design (flow variant base). Its
   ECO stage now corrects the clock tree on the routed database, from an
   extracted latency map, before the repair passes: the core clock skew
   went from 0.781 to 0.517 ns. Its RTL is the frozen RTL of release 1.1.
-- Release 1.3 (tag `v1.3`) is release 1.2's database with the functional
+- Release 1.3 is release 1.2's database with the functional
   ECO (flow variant eco, `build/flow/results/ihp-sg13g2/rdm_chip/eco`).
   Release 1.3 fixes a defect of release 1.2: a search start and a
   search abort in the same cycle started a search that no slot owned, which
@@ -114,7 +125,7 @@ unless its column says otherwise.
 | Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2, within the limits) | r22 |
 | About 33,000 cells (estimate, `LANES` set nearest) | 45,289 synthesized cells with `LANES = 8` (45,339 for the patched RTL) | r22 |
 | Coverage 90% of lines and branches | 98.66% of lines, 97.42% of branches (`coverage`, both releases) | r24 |
-| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30), control 100%; five of the six survivors proved equivalent by `make mutant-proofs`, all six on release 1.3 by `make mutant-proofs-eco` | r23, r24 |
+| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30), control 100%; all six survivors proved equivalent to the RTL with the start mask by `make mutant-proofs` | r25 |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | r22 |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | r22 |
 | Release 1.3: fewest cells, every other cell in place | 1 cell added, none removed, resized or moved, 29 nets routed again (`frozen` and the ECO's goals) | r22 |
@@ -170,8 +181,8 @@ KLayout. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the bench faults, the ECO's bench on the patched and frozen RTL, the A_BIST_EN check and the four-state reset check with their failing cases, synthesis and placement, `signoff --early` on the placed database, the floorplan and scan shift checks with their failing cases |
-| `make bench` | the testbench's eleven runs through `signoff` |
+| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the bench faults, the A_BIST_EN check and the four-state reset check with their failing cases, synthesis and placement, `signoff --early` on the placed database, the floorplan and scan shift checks with their failing cases |
+| `make bench` | the testbench's twelve runs through `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
@@ -182,14 +193,11 @@ KLayout. `build/` holds every result.
 | `make clock-skew` | skew and insertion from the clk pad after the clock tree |
 | `make final` | detailed routing, the repair on extracted parasitics and the final database |
 | `make eco` | the ECO stage on the final database, in passes: each extracts, repairs what its extraction shows and routes only the changed nets, until a pass finds nothing or after three; `make signoff` runs it before the GDS |
-| `make eco-function` | release 1.3: patches copies of `rtl/` and `tb/` with `eco/`, synthesises them, and puts the netlist edit of `eco/search_start_gate.tcl` into the released database; `make signoff` runs it and its sign-off (`signoff/rdm_chip_eco.toml`) after the released design |
-| `make eco-bench`, `make eco-bench-frozen` | the ECO's bench on the patched RTL, and on the frozen RTL, where `bist_search_abort` must fail (both in CI) |
 | `make clock-map-final` | latency map of the final database's clock tree on sign-off's slow extraction |
 | `make ir-window` | power and drop over the virus's search window, and at the clock cells there |
 | `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
 | `make signoff` | every result from a clean checkout with the ECO stage, the whole `signoff run` (`SIGNOFF_RUN_FLAGS=--record` writes `runs/signoff.csv`) and the project's own checks on the final database |
-| `make mutant-proofs` | equivalence proofs of five bench survivors by k-induction (SymbiYosys), outside CI, about 15 minutes; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample, and survivor 26's proof failing its induction on `rtl/` |
-| `make mutant-proofs-eco`, `make mutant-proofs-eco-bad` | the same proofs on release 1.3's patched RTL, where survivor 26's proof holds as well |
+| `make mutant-proofs` | equivalence proofs of the six bench survivors by k-induction (SymbiYosys), outside CI, about 20 minutes; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
 | `make bench-faults`, `make bench-faults-bad` | the bench on ten copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, pinout and IR figures into `build/handoff` with a manifest, each view then read back in OpenROAD, OpenSTA or KLayout; `make handoff-bad` shows the reading check failing on a truncated Liberty |
 | `make pinout-doc` | the pinout tables of `doc/integration.rst`, from the database's pad ring |
