@@ -72,9 +72,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
-# Clock tree and repair
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# Clock tree and repair. Left to itself the tree builder characterizes and
+# places only sixteen-fold buffers, also at leaves of at most 8 sinks. Leaves
+# get four-fold buffers and the trunk chooses from two- to sixteen-fold ones,
+# with repeaters every 150 um. CTS_ARGS replaces the flow's cluster size and
+# buffer distance, so the kit's fanout limit of 8 is repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -distance_between_buffers 150 \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+                  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.1
 # Slew and capacitance repair aims 30% inside the limits, because the final

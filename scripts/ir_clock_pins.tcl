@@ -3,7 +3,8 @@
 # times virus power. Static drop is linear in the load current, so the scale
 # applies to the drop itself.
 # Usage: openroad -exit -no_splash scripts/ir_clock_pins.tcl, with IR_ODB
-# (the routed database) and IR_DIR (sign-off's ir folder) set
+# (the routed database) and IR_DIR (sign-off's ir folder) set, and
+# IR_CELL_GOAL_MV for a goal at the clock cells inside their limit
 package require csv
 
 set scale 1.25
@@ -128,5 +129,9 @@ puts [format "rail drop VDD %.2f mV (%.2f%%), VSS %.2f mV (%.2f%%), limit %.0f m
 set failed 0
 if { $cell_mv > $cell_limit_mv } { puts "FAIL clock cell drop over $cell_limit_mv mV"; set failed 1 }
 if { $vdd_mv > $rail_limit_mv || $vss_mv > $rail_limit_mv } { puts "FAIL rail drop over $rail_limit_mv mV"; set failed 1 }
+if { [info exists ::env(IR_CELL_GOAL_MV)] } {
+  puts [format "clock cell goal %.1f mV" $::env(IR_CELL_GOAL_MV)]
+  if { $cell_mv > $::env(IR_CELL_GOAL_MV) } { puts "FAIL clock cell drop over the goal of $::env(IR_CELL_GOAL_MV) mV"; set failed 1 }
+}
 if { $failed } { exit 1 }
 puts "ir_clock_pins: passed"
