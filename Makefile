@@ -74,6 +74,7 @@ x-check-bad: x-check
 
 include flow/Makefile.inc
 include flow/gds.mk
+include flow/power.mk
 
 # Scan shift through the four chains of the placed netlist; the second target
 # must see it fail with scan_en low

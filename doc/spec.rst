@@ -1400,7 +1400,17 @@ Clock tree
 The core clock enters on the east side and is buffered to a root near the
 core centre. Clusters hold at most 8 sinks, the kit's fanout limit, and the
 SRAM clock pins are leaves of the register tree, beside their output
-registers. From the clk pad to every register and SRAM clock pin at the slow
+registers.
+
+Each buffer is sized to what it drives. A leaf drives at most 8 clock pins
+of about 3 fF over a cluster about 50 um across, some 45 fF in all, which a
+four-fold buffer (``sg13g2_buf_4``, 3.7 fF of input) drives with a clean
+edge. The trunk picks two- to sixteen-fold buffers for its segments, with a
+repeater every 150 um, and the root is a sixteen-fold buffer. The tree
+builder's own choice is a sixteen-fold buffer everywhere (17 fF of input),
+which on the same placement drew 32.8 mW of estimated clock power against
+19.2 mW for this tree (run r27), because every leaf buffer's input and
+internal power scale with its size while its load does not need it. From the clk pad to every register and SRAM clock pin at the slow
 corner, skew must stay within 0.6 ns and insertion delay within 3.5 ns, and
 our own script measures both. The adc_clk tree covers only the southwest
 cluster, and the spi_sclk tree only the SPI shift logic.

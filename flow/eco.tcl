@@ -163,7 +163,8 @@ proc tree_sinks { net } {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [string match sg13g2_mux2* $master] || [string match clkload* [$inst getName]] } { continue }
+    if { [string match sg13g2_mux2* $master] || [string match clkload* [$inst getName]]
+         || [string match sg13g2_antenna* $master] } { continue }
     set output ""
     if { [string match sg13g2_buf* $master] } { set output X }
     if { [string match sg13g2_slgcp* $master] } { set output GCLK }
