@@ -286,11 +286,33 @@ proc clock_step { } {
           incr refused
           continue
         }
+        # The buffer goes in by odb, because insert_buffer after the moves
+        # above stops with EST-0104 (inconsistent parasitics state) while
+        # the incremental global route is open (run r26)
+        set tree_net [$block findNet $net]
+        if { $tree_net eq "NULL" } {
+          puts "FAIL plan names the net $net, which is not in the database"
+          exit 1
+        }
         set first [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
         lassign [$first getLocation] x y
-        insert_buffer -load_pins $pins -buffer_cell $cell \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name eco_clock_own_$own -net_name eco_clock_own_net_$own
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_clock_own_$own]
+        set own_net [odb::dbNet_create $block eco_clock_own_net_$own]
+        $own_net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $tree_net
+        [$buffer findITerm X] connect $own_net
+        foreach pin $pins {
+          set sink [sta::sta_to_db_pin $pin]
+          if { $sink eq "NULL" || [[$sink getNet] getName] ne $net } {
+            puts "FAIL plan gives [get_full_name $pin] an own buffer on $net, but the database does not have it there"
+            exit 1
+          }
+          $sink disconnect
+          $sink connect $own_net
+        }
+        lappend ::extra_touched $tree_net $own_net
         puts [format "ECO clock: own %s on %s for %d sinks, %.3f ns: %s" $cell $net [llength $pins] $delay $::last_check]
         incr own
         incr kept
