@@ -1178,6 +1178,113 @@ the reserved square and draws nothing. The band between the lanes and
 sixteen-fold clock buffers and draws 3.1 mA, 5% of the current on about 1% of
 the core's area.
 
+Where the power goes
+--------------------
+
+``make power-breakdown`` splits the virus power by class and unit, follows
+the clock tree level by level, and finds the registers that the clock runs
+while they hold their value. It reads sign-off's own activity, port loads
+and typical extraction, and its total must agree with sign-off's within
+0.5%. On the release 1.3 flow rebuilt from this RTL (run r26) it gives, at
+the tree step with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Class
+     - Cells
+     - mW
+     - Share
+   * - clock buffers and inverters
+     - 2,491
+     - 31.20
+     - 56.0%
+   * - register clock pins
+     - 6,652
+     - 18.65
+     - 33.5%
+   * - combinational cells
+     - 46,391
+     - 2.85
+     - 5.1%
+   * - register data
+     -
+     - 2.26
+     - 4.1%
+   * - SRAM macros
+     - 9
+     - 0.50
+     - 0.9%
+   * - clock gates, clock muxes, pads
+     - 369
+     - 0.21
+     - 0.4%
+   * - total
+     -
+     - 55.66
+     -
+
+The clock network therefore draws nine tenths of the chip's power, and
+almost none of it is data. Of the 31.2 mW in the tree, 28.8 mW are
+sixteen-fold buffers (1,738 on clk). The leaf level alone holds 1,012 cells
+for 14.0 mW. A leaf net carries 34.5 fF on average (12.4 fF of it wire) for
+a fanout of 6, a load that a four-fold buffer drives easily. The switched
+capacitance of the clk tree is 27.1 pF of wire, 18.8 pF of sink pins and
+34.9 pF of buffer inputs, so the buffers' own inputs outweigh the wire, and
+the buffers' internal power (21.0 mW) is twice the switching of all clock
+nets (9.3 mW).
+
+The register clock pins are the second part. 2,810 registers and the SRAM
+clock pins hang on clk with no gate, and their pins take 13.0 mW, beside
+22.8 mW of the buffers that feed them. The sequencer's registers (4.37 mW
+of clock pins) hold their value in almost every cycle, the tracking
+unit's (3.72 mW, of which 98.5% while holding) too, and of the search's
+4.78 mW, 88% is spent while holding. The existing gates already stop the
+record queue (enabled in under 0.1% of cycles), the tracking buffers and
+code registers, and the lanes (enabled 39% of the run).
+
+Power reductions
+----------------
+
+Each change comes from the breakdown. Savings are estimates at the tree
+step, with placement parasitics and the virus activity carried down each
+tree (each gate's output rate on the buffers below it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 14 20
+
+   * - Change
+     - Cause in the breakdown
+     - Saving
+     - Status
+   * - clock buffers sized to their loads (Clock tree)
+     - sixteen-fold buffers at every level, 28.8 of 31.2 mW
+     - 13.0 mW
+     - taken in release 1.4
+   * - clock gates on the sequencer's restore and state groups, tracking's
+       loop registers and the search's held registers
+     - 13.0 mW of ungated clock pins, most of them holding
+     - up to about 8 mW with their leaf buffers
+     - not taken (below)
+   * - downsizing cells that repair upsized
+     - combinational cells draw 2.85 mW in all
+     - under 0.5 mW
+     - not taken
+   * - SRAM accesses that nothing reads
+     - the nine macros draw 0.50 mW in all
+     - under 0.2 mW
+     - not taken
+
+The buffer sizing alone should bring the virus power from 55.7 to about
+42.5 mW, within the 47.4 mW goal, and it changes neither the RTL nor the
+netlist's function, so scan, BIST and the testbench are untouched. The
+clock gates would save most of what is left, but each one is an RTL
+change: a new RTL freeze, its enable path to time, its behaviour in shift
+and BIST to specify, and a new mutant draw to settle. They are the next
+change to make, group by group, with the figures above as their reason.
+
 Hand estimate
 -------------
 
@@ -1402,15 +1509,17 @@ core centre. Clusters hold at most 8 sinks, the kit's fanout limit, and the
 SRAM clock pins are leaves of the register tree, beside their output
 registers.
 
-Each buffer is sized to what it drives. A leaf drives at most 8 clock pins
-of about 3 fF over a cluster about 50 um across, some 45 fF in all, which a
-four-fold buffer (``sg13g2_buf_4``, 3.7 fF of input) drives with a clean
-edge. The trunk picks two- to sixteen-fold buffers for its segments, with a
-repeater every 150 um, and the root is a sixteen-fold buffer. The tree
-builder's own choice is a sixteen-fold buffer everywhere (17 fF of input),
-which on the same placement drew 32.8 mW of estimated clock power against
-19.2 mW for this tree (run r27), because every leaf buffer's input and
-internal power scale with its size while its load does not need it. From the clk pad to every register and SRAM clock pin at the slow
+Each leaf buffer is sized to what it drives. A leaf drives at most 8 clock
+pins of about 3 fF over a cluster about 50 um across, some 45 fF in all,
+which a four-fold buffer (``sg13g2_buf_4``, 3.7 fF of input) drives with a
+clean edge. The tree builder may choose two- to sixteen-fold buffers for
+the trunk, with a repeater every 150 um, and in practice it keeps
+sixteen-fold buffers there. Its own default is a sixteen-fold buffer
+everywhere (17 fF of input). With the virus activity the clock cells of the
+tree step draw 18.2 mW with four-fold leaves against 31.2 mW with the
+default (run r27), because every leaf buffer's input and internal power
+scale with its size while its load does not need it. The 743 sixteen-fold
+trunk buffers draw half of what is left. From the clk pad to every register and SRAM clock pin at the slow
 corner, skew must stay within 0.6 ns and insertion delay within 3.5 ns, and
 our own script measures both. The adc_clk tree covers only the southwest
 cluster, and the spi_sclk tree only the SPI shift logic.

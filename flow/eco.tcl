@@ -110,6 +110,24 @@ proc count_violations { } {
       }
     }
   }
+
+  # Core clock sinks over 140 ps at the typical corner, 10 ps inside the
+  # specification's clock pin slew limit. The Liberty limits that the report
+  # above reads lie far higher (0.476 ns at an SRAM's clock pin).
+  foreach sink $::clock_sinks {
+    sta::redirect_string_begin
+    report_slews -scenes typ $sink
+    set text [sta::redirect_string_end]
+    set slew 0.0
+    foreach word [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+      set slew [expr { max($slew, $word) }]
+    }
+    if { $slew > 0.140 && [get_full_name $sink] ni $::clock_slew_pins } {
+      dict incr counts clock_slew
+      lappend ::clock_slew_pins [get_full_name $sink]
+      puts [format "ECO clock pin slew %.3f ns at the typical corner: %s" $slew [get_full_name $sink]]
+    }
+  }
   return $counts
 }
 # A pin by the name a report prints: bus bits match as printed, escaped
@@ -128,32 +146,6 @@ proc total { counts } {
 set block [ord::get_db_block]
 read_extraction
 report_eco_state "Before the ECO:"
-set found [count_violations]
-puts "ECO violations: $found"
-if { $::env(ECO_STEP) eq "check" } {
-  if { [total $found] > 0 } {
-    puts "FAIL violations remain after the last ECO pass: $found"
-    exit 1
-  }
-  puts "ECO check: no setup, hold, slew, capacitance or fanout violation"
-  exit 0
-}
-if { $::env(ECO_STEP) eq "repair" && [total $found] == 0 } {
-  puts "ECO pass: no violation, nothing changed"
-  exit 0
-}
-remove_fillers
-
-# Cells before the repair
-array set placed_before {}
-foreach inst [$block getInsts] {
-  set placed_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc unchanged { inst } {
-  set name [$inst getName]
-  return [expr { [info exists ::placed_before($name)] &&
-    $::placed_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] }]
-}
 
 # Core clock sinks: the tree below the clk pad, through buffers and clock
 # gates, without the test clock muxes' branches
@@ -183,6 +175,34 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
 }
 puts "ECO clock: [llength $clock_sinks] core clock sinks"
+
+set found [count_violations]
+puts "ECO violations: $found"
+if { $::env(ECO_STEP) eq "check" } {
+  if { [total $found] > 0 } {
+    puts "FAIL violations remain after the last ECO pass: $found"
+    exit 1
+  }
+  puts "ECO check: no setup, hold, slew, capacitance or fanout violation"
+  exit 0
+}
+if { $::env(ECO_STEP) eq "repair" && [total $found] == 0 } {
+  puts "ECO pass: no violation, nothing changed"
+  exit 0
+}
+remove_fillers
+
+# Cells before the repair
+array set placed_before {}
+foreach inst [$block getInsts] {
+  set placed_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc unchanged { inst } {
+  set name [$inst getName]
+  return [expr { [info exists ::placed_before($name)] &&
+    $::placed_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] }]
+}
+
 set extra_touched {}
 
 # Clock ECO from the latency map's plan. A head buffer moves onto an earlier

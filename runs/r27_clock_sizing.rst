@@ -86,15 +86,28 @@ estimate.
      - 825
 
 Leaf buffers draw about the same in every variant (7.8 to 8.0 mW for 1,026
-to 1,080 four-fold buffers), so the variants differ in the trunk. An
-eight-fold trunk (B, G) saves another 2.8 mW but is slower per segment, and
-the skew rises by 0.15 to 0.19 ns and the insertion by 0.2 to 0.3 ns, which
-the routed clock passes of run r22 could not have taken back within
-0.6 ns. Repeaters every 200 um (H) shorten the insertion but leave longer
-unbuffered wires whose arrival varies more, and the hold repair then needs
-825 buffers. Variant C has the smallest skew and insertion of all, with the
-fewest hold buffers and no setup endpoint left for the post-tree repair
-(r26 had 50), and it saves 13.6 mW of estimated clock power. Variants D and
+to 1,080 four-fold buffers), so the variants differ in the trunk. Left to
+choose from the list, the tree builder still keeps a sixteen-fold trunk (A,
+C and H). An eight-fold tree buffer (B, G) saves another 2.8 mW but is
+slower per segment, and the skew rises by 0.15 to 0.19 ns and the insertion
+by 0.26 to 0.34 ns, B's to 3.540 ns, over the 3.5 ns limit. Repeaters every
+200 um (H) shorten the insertion but leave longer unbuffered wires whose
+arrival varies more, and the hold repair then needs 825 buffers. Variant C
+has the smallest skew, the second smallest insertion after H, the fewest
+hold buffers and no setup endpoint left for the post-tree repair (r26 had
+50). It saves 13.6 mW of clock power at every clock's full rate, and
+13.0 mW with the virus activity carried down each tree, which brings the
+chip from 55.66 to 42.46 mW at the tree step.
+
+Two faults of variant C were found after it was taken. At the tree step
+``u_ring3``'s clock pin is 0.535 ns from its read registers, over the
+0.5 ns SRAM local skew limit (``u_ring2`` 0.429 ns, the stock tree's worst
+0.452 ns), a figure that this table did not record. And two state SRAM
+clock pins lie on four-fold leaves 349 and 418 um from their driver, with
+189 and 224 ps of estimated slew at the typical corner, because the reach
+buffers of ``flow/clock_reach.tcl`` measure the distance to a macro's
+origin, not to its pin. The routed run shows what remains of both (next
+record). Variants D and
 F (leaf diameter 100 um) were stopped during their hold repair, which found
 misses of -0.51 ns from the wider leaves.
 
