@@ -226,8 +226,10 @@ def plan_late(tree, band, moved):
     while queue:
         head = queue.pop(0)
         row = tree.nets[head]
+        # A net left without sinks by an earlier pass's moves has no arrival
         late_children = [child for child in tree.children[head]
-                         if tree.is_net(child) and max(tree.late[s] for s in tree.below(child)) >= threshold]
+                         if tree.is_net(child) and tree.below(child)
+                         and max(tree.late[s] for s in tree.below(child)) >= threshold]
         if not row["master"].startswith("sg13g2_buf"):
             queue.extend(late_children)
             continue
