@@ -880,3 +880,98 @@ The faults that each step was seen to catch are listed in
 search's length as the RTL gives it on the grid. Should that length change,
 those steps would move off the start edge and still pass, because their
 checks do not depend on the exact edge.
+
+Review of the power reduction plan
+==================================
+
+The plan for release 1.4 (specification, sections Where the power goes,
+Power reductions and Clock tree) was reviewed against the requirements and
+against the tree-step databases of run r27, before the first routed run of
+the new tree. The review read the flow's clock scripts and measured the
+chosen tree (variant C) and the stock one in small timer sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PW1
+     - On variant C's tree-step database ``u_ring3``'s clock pin is
+       0.535 ns from its read registers (``scripts/clock_skew.tcl``), over
+       the 0.5 ns SRAM local skew limit. The stock tree's worst is 0.452 ns.
+       r27's table did not record the figure, and the routed clock passes
+       aim only at the core skew.
+     - serious
+     - SRAM local skew is a column of every tree comparison. The routed
+       run is judged by ``make clock-skew-final``, which fails on it.
+     - ``make clock-skew-final`` in ``make signoff`` (run r28)
+   * - PW2
+     - ``flow/clock_reach.tcl`` measures a macro's distance from its
+       origin, so ``u_state1`` and ``u_state3`` keep their clock pins on
+       four-fold leaves 418 and 349 um away (224 and 189 ps of estimated
+       typical slew against 150). The ECO stage sized clock drivers only
+       on Liberty limits (0.476 ns at an SRAM clock pin).
+     - serious
+     - The ECO's repair passes size the driver of every core clock sink
+       over 140 ps at the typical corner (commit 4720da7).
+     - sign-off's ``clocks`` item and ``make eco-check`` (run r28)
+   * - PW3
+     - ``flow/cts_balance.tcl`` places each delay buffer at the head's
+       instance origin. On run r26's routed database ``u_state1``'s clock
+       pin reads 692 ps at the typical corner through a one-fold buffer
+       407 um away, over the SRAM's own 0.476 ns limit.
+     - moderate
+     - The ECO's sizing of PW2 takes in these drivers too. Placing the
+       buffer at the pin is left for the next tree change.
+     - sign-off's ``clocks`` and ``electrical`` items (run r28)
+   * - PW4
+     - ``scripts/clock_plan.py`` expects an upsized head to save half its
+       cell delay, calibrated on a one-fold buffer. A four-fold leaf at
+       45 fF saves 0.062 ns going to eight-fold at the slow corner, against
+       0.125 ns predicted, so a plan can report the 0.55 ns aim as met
+       when it is not.
+     - minor
+     - None in release 1.4. The clock passes keep the database with the
+       smallest measured skew, so a wrong prediction costs a pass, not
+       skew.
+     - the planned and measured skews of each clock pass (run r28)
+   * - PW5
+     - The plan's 13.6 mW saving used every clock at its full rate. With
+       the virus activity carried down each tree the saving is 13.0 mW and
+       the chip falls from 55.66 to 42.46 mW at the tree step.
+     - minor
+     - The specification quotes 13.0 mW with the activity it uses.
+     - ``make power-breakdown`` on the routed database (run r28)
+   * - PW6
+     - The plan said the trunk uses two- to sixteen-fold buffers. Every
+       trunk net of clk in variant C is driven by a sixteen-fold buffer
+       (743 of them, 9.07 of the 18.18 mW left), and the six queue and
+       tracking buffer gates keep 192 sixteen-fold leaves.
+     - minor
+     - The Clock tree section and the r27 record say so.
+     - a master count on ``4_cts.odb`` (run r27)
+   * - PW7
+     - The r27 record called C's insertion the smallest, where H's is
+       3.008 ns against 3.201 ns, and did not note that B's 3.540 ns is
+       over the 3.5 ns limit.
+     - minor
+     - The record is corrected.
+     - the record itself
+
+The review found no fault in four further areas. The four-fold leaves meet
+the slow corner's Liberty slew and capacitance limits, and no clock net
+carries more than 8 loads. Register clock pins reach at most 110 ps at the
+typical corner on placement parasitics. The power in the band below the
+state SRAMs falls from 2.00 to 1.51 mW at the tree step, and every 302 um
+tile falls but one on the east edge (+0.03 mA). The power goal and the
+search window's goal are measured with the same activity, window, corner
+and scale as run r22.
+
+The review also saw the routed clock step of run r26 stop with EST-0104
+(inconsistent parasitics state) at the first own buffer. The own buffers
+now go in by odb (commit 9f0dbf3), and the first clock pass on r26's
+database completed with 57 changes.

@@ -22,7 +22,7 @@ power-breakdown:
 power-breakdown-bad:
 	rm -rf $(POWER_BAD)
 	mkdir -p $(POWER_BAD)/signoff/activity $(POWER_BAD)/out
-	ln -s $(abspath $(POWER_SIGNOFF_DIR))/power $(abspath $(POWER_SIGNOFF_DIR))/parasitics $(POWER_BAD)/signoff/
+	ln -s $(wildcard $(abspath $(POWER_SIGNOFF_DIR))/power $(abspath $(POWER_SIGNOFF_DIR))/parasitics $(abspath $(POWER_SIGNOFF_DIR))/layout) $(POWER_BAD)/signoff/
 	head -n 1000 $(POWER_SIGNOFF_DIR)/activity/activity.tcl > $(POWER_BAD)/signoff/activity/activity.tcl
 	@if POWER_SIGNOFF_DIR=$(POWER_BAD)/signoff POWER_OUT=$(POWER_BAD)/out $(POWER_RUN) > $(POWER_BAD)/power_breakdown.log 2>&1; then \
 	  echo "power_breakdown passed an activity file cut short"; exit 1; \

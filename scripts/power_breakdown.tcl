@@ -25,10 +25,17 @@ if { [info exists ::env(POWER_SPEF)] } {
   set spef $::env(POWER_SPEF)
 }
 set estimated [expr { $spef eq "placement" }]
+
+# Sign-off extracts its own copy of the database, whose escaped net names
+# differ from the flow's, so its extraction is read onto that copy
+set odb $::env(POWER_ODB)
+if { !$estimated && [file exists $signoff_dir/layout/final.odb] } {
+  set odb $signoff_dir/layout/final.odb
+}
 set activity_file $signoff_dir/activity/activity.tcl
 set ports_file $signoff_dir/power/ports.sdc
 set signoff_table $signoff_dir/power/instances.tsv
-set needed [list $::env(POWER_ODB) $activity_file $ports_file]
+set needed [list $odb $activity_file $ports_file]
 if { !$estimated } {
   lappend needed $spef $signoff_table
 }
@@ -40,12 +47,20 @@ foreach file $needed {
 file mkdir $out
 
 # Typical corner, as sign-off's power item
+# The SRAMs' views are sign-off's copies, whose clocked arcs it made
+# combinational, where its power folder has them
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach macro {512x64 512x32 256x32} {
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+set macro_libs [lsort [glob -nocomplain $signoff_dir/power/macro*.lib]]
+if { [llength $macro_libs] == 0 } {
+  foreach macro {512x64 512x32 256x32} {
+    lappend macro_libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_typ_1p20V_25C.lib
+  }
 }
-read_db $::env(POWER_ODB)
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+read_db $odb
 set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 
@@ -102,7 +117,7 @@ foreach inst [sta::network_leaf_instances] {
   }
 }
 if { $pin_count == 0 } {
-  fail "no pins with Liberty in $::env(POWER_ODB)"
+  fail "no pins with Liberty in $odb"
 }
 set annotated_share [expr { double($annotated) / $pin_count }]
 puts [format "activity: %d of %d pins annotated (%.1f%%)" $annotated $pin_count [expr { 100 * $annotated_share }]]
@@ -352,6 +367,11 @@ dict for {name inst} $sta_inst {
   } else {
     set class combinational
   }
+  # Tree cells at the top keep their net's hierarchy in their names, with
+  # the slashes unescaped in sign-off's copy of the database
+  if { $class in {buffer gate mux} && ![string match u_* $name] } {
+    set unit "clock tree"
+  }
   if { $unit eq "" } {
     set unit [expr { $class in {buffer gate mux} ? "clock tree" : ($class eq "pad" ? "pads" : "top") }]
   }
@@ -485,7 +505,7 @@ if { $clock_pin_total <= 0.0 } {
 # Summary
 set summary [open $out/summary.tsv w]
 puts $summary "key\tvalue"
-puts $summary "database\t$::env(POWER_ODB)"
+puts $summary "database\t$odb"
 puts $summary "signoff_dir\t$signoff_dir"
 puts $summary "parasitics\t$parasitics"
 puts $summary "estimated\t$estimated"
