@@ -246,6 +246,30 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - 45,289
      - as r16
+   * - r26
+     - 8fd5039 RTL, r22's flow
+     - 8
+     - final database; ECO stage stopped on script faults, power measured
+       before it (56.02 mW)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 45,339
+     - as r16
+   * - r27
+     - 7495328
+     - 8
+     - clock tree step only, six variants on r26's placement, variant C
+       taken (clock cells 32.8 to 19.2 mW, estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 45,339
+     - as r16
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -256,7 +280,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.

@@ -104,10 +104,10 @@ proc walk { net level path } {
     set inst [$iterm getInst]
     set name [[$inst getMaster] getName]
     if { [string match sg13g2_mux2* $name] || [string match clkload* [$inst getName]] } { continue }
+    incr loads
     # An antenna diode on a tree net is a load but no sink. Taken as a sink it
     # is the earliest pin on the tree (run r26: 2.34 ns of skew to a diode).
     if { [string match sg13g2_antenna* $name] } { continue }
-    incr loads
     set pin [pin_of $iterm]
     set late [arrival $pin max]
     if { $driver ne "" } { set wire [expr { max($wire, $late - $driver_late) }] }
