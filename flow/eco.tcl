@@ -79,6 +79,16 @@ proc report_eco_state { title } {
 # The pads are left out: their Liberty limits lie below any board load, and
 # sign-off judges them as macro pins. Clock pins over the slew limit are
 # kept apart, since repair_design leaves clock nets alone.
+# Sign-off leaves antenna diodes out of the fanout, so a net of 8 loads and a
+# diode (two clock nets of run r28) is no violation
+proc fanout_without_diodes { name } {
+  set loads 0
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [pin_by_name $name]] -filter "direction == input"] {
+    if { ![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]] } { incr loads }
+  }
+  return $loads
+}
+
 proc count_violations { } {
   set counts [dict create setup 0 hold 0 slew 0 capacitance 0 fanout 0 clock_slew 0]
   foreach name [sta::scenes] {
@@ -100,6 +110,7 @@ proc count_violations { } {
       {\(VIOLATED\)} {
         set pin [lindex $line 0]
         if { [string match u_pad_* $pin] } { continue }
+        if { $check eq "fanout" && [fanout_without_diodes $pin] <= 8 } { continue }
         if { $check eq "slew" && [llength [pin_by_name $pin]] && [get_property [pin_by_name $pin] is_clock] } {
           dict incr counts clock_slew
           lappend ::clock_slew_pins $pin
@@ -150,6 +161,7 @@ report_eco_state "Before the ECO:"
 # Core clock sinks: the tree below the clk pad, through buffers and clock
 # gates, without the test clock muxes' branches
 proc tree_sinks { net } {
+  dict set ::clock_tree_nets [$net getName] 1
   set sinks {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
@@ -169,6 +181,7 @@ proc tree_sinks { net } {
   }
   return $sinks
 }
+set clock_tree_nets [dict create]
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   if { [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
     set clock_sinks [tree_sinks [[[$iterm getInst] findITerm p2c] getNet]]
@@ -434,6 +447,9 @@ if { $::env(ECO_STEP) eq "clock" } {
     set pin [pin_by_name $name]
     if { [llength $pin] != 1 } { continue }
     set net [get_nets -of_objects $pin]
+    # A buffer after a clock tree driver would delay its whole branch (run
+    # r28: a chain of them grew on two tree nets, one a pass)
+    if { [dict exists $::clock_tree_nets [[sta::sta_to_db_net $net] getName]] } { continue }
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if { [llength $driver] != 1 } { continue }
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
