@@ -82,8 +82,10 @@ proc report_eco_state { title } {
 # Sign-off leaves antenna diodes out of the fanout, so a net of 8 loads and a
 # diode (two clock nets of run r28) is no violation
 proc fanout_without_diodes { name } {
+  set pin [pin_by_name $name]
+  if { [llength $pin] != 1 } { return 9 }
   set loads 0
-  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [pin_by_name $name]] -filter "direction == input"] {
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
     if { ![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]] } { incr loads }
   }
   return $loads
@@ -148,6 +150,12 @@ proc pin_by_name { name } {
   if { [llength $pin] == 0 } {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   }
+  if { [llength $pin] == 0 } {
+    # Tree cells at the top carry their net's hierarchy, with the slashes
+    # escaped, in their instance names
+    set split [string last / $name]
+    set pin [get_pins -quiet "[string map {/ \\/} [string range $name 0 [expr { $split - 1 }]]]/[string range $name [expr { $split + 1 }] end]"]
+  }
   return $pin
 }
 proc total { counts } {
@@ -190,6 +198,7 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 puts "ECO clock: [llength $clock_sinks] core clock sinks"
 
 set found [count_violations]
+set extraction_pins $::electrical_pins
 puts "ECO violations: $found"
 if { $::env(ECO_STEP) eq "check" } {
   if { [total $found] > 0 } {
@@ -443,22 +452,66 @@ if { $::env(ECO_STEP) eq "clock" } {
   # sequencer driving u_state0's A_DIN[37] at 0.63 ns against 0.6, three
   # passes running)
   set forced 0
-  foreach name $::electrical_pins {
+  foreach name $::extraction_pins {
     set pin [pin_by_name $name]
     if { [llength $pin] != 1 } { continue }
     set net [get_nets -of_objects $pin]
+
     # A buffer after a clock tree driver would delay its whole branch (run
-    # r28: a chain of them grew on two tree nets, one a pass)
-    if { [dict exists $::clock_tree_nets [[sta::sta_to_db_net $net] getName]] } { continue }
+    # r28: a chain of them grew on two tree nets, one a pass). A tree net
+    # over the fanout limit loses the tree builder's dummy load instead.
+    set db_net [sta::sta_to_db_net $net]
+    if { [dict exists $::clock_tree_nets [$db_net getName]] } {
+      foreach iterm [$db_net getITerms] {
+        set dummy [$iterm getInst]
+        if { [$iterm isInputSignal] && [string match clkload* [$dummy getName]] && [fanout_without_diodes $name] > 8 } {
+          puts "ECO drive: dummy load [$dummy getName] removed from [$db_net getName]"
+          lappend ::extra_touched $db_net
+          odb::dbInst_destroy $dummy
+          break
+        }
+      }
+      continue
+    }
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if { [llength $driver] != 1 } { continue }
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if { ![unchanged $driver_inst] || [[$driver_inst getMaster] getType] ne "CORE" } { continue }
     lassign [$driver_inst getLocation] x y
-    insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_drive_$forced -net_name eco_drive_net_$forced
-    puts "ECO drive: sg13g2_buf_4 after [get_full_name $driver] for $name"
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if { ![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]] } { lappend loads $load }
+    }
+
+    # A slow load pin gets a buffer of its own beside it. At the driver, a
+    # buffer would drive the same long wire (run r28: a tie cell 520 um
+    # from u_state1's A_BIST_BM[26] gave 0.99 ns through such a buffer).
+    if { [get_property $pin direction] eq "input" } {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive_$forced -net_name eco_drive_net_$forced
+      puts "ECO drive: sg13g2_buf_4 beside $name"
+    } elseif { [llength $loads] > 8 } {
+      # Fanout: the loads farthest from the driver move behind a buffer, so
+      # that the driver keeps 8 with the buffer among them
+      set by_distance {}
+      foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+        lappend by_distance [list [expr { abs($load_x - $x) + abs($load_y - $y) }] $load]
+      }
+      set moved [lmap entry [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 [expr { [llength $loads] - 8 }]] { lindex $entry 1 }]
+      lassign [[sta::sta_to_db_pin [lindex $moved 0]] getAvgXY] found x y
+      insert_buffer -load_pins $moved -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive_$forced -net_name eco_drive_net_$forced
+      puts "ECO drive: sg13g2_buf_4 for [llength $moved] of the [llength $loads] loads of [get_full_name $driver]"
+    } else {
+      insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive_$forced -net_name eco_drive_net_$forced
+      puts "ECO drive: sg13g2_buf_4 after [get_full_name $driver] for $name"
+    }
     incr forced
   }
 }

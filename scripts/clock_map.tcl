@@ -103,6 +103,9 @@ proc walk { net level path } {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
     set name [[$inst getMaster] getName]
+    # The tree builder's dummy loads count against the fanout limit too (run
+    # r28: two nets of 8 heads and a dummy)
+    if { [string match clkload* [$inst getName]] } { incr loads }
     if { [string match sg13g2_mux2* $name] || [string match clkload* [$inst getName]] } { continue }
     incr loads
     # An antenna diode on a tree net is a load but no sink. Taken as a sink it

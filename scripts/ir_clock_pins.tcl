@@ -4,11 +4,13 @@
 # applies to the drop itself.
 # Usage: openroad -exit -no_splash scripts/ir_clock_pins.tcl, with IR_ODB
 # (the routed database) and IR_DIR (sign-off's ir folder) set, and
-# IR_CELL_GOAL_MV for a goal at the clock cells inside their limit
+# IR_CELL_GOAL_MV for a goal at the clock cells inside their limit, and
+# IR_SUPPLY_V for a corner other than the typical one
 package require csv
 
 set scale 1.25
 set supply 1.2
+if { [info exists ::env(IR_SUPPLY_V)] } { set supply $::env(IR_SUPPLY_V) }
 set cell_limit_mv 18.0
 set rail_limit_mv 24.0
 
@@ -117,6 +119,11 @@ puts "worst clock cells at 1.25 times virus power (mV):"
 foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 9] {
   lassign $row name master drop
   puts [format "  %-60s %-16s %6.2f" $name $master [expr { 1e3 * $scale * $drop }]]
+}
+# A drop of zero means the supply does not fit the voltages read
+if { $worst_name eq "" || $rail_vdd <= 0 } {
+  puts "FAIL no clock cell or VDD pin below $supply V: the supply does not fit $::env(IR_DIR)"
+  exit 1
 }
 set cell_mv [expr { 1e3 * $scale * $worst }]
 set vdd_mv [expr { 1e3 * $scale * $rail_vdd }]
