@@ -975,3 +975,13 @@ The review also saw the routed clock step of run r26 stop with EST-0104
 (inconsistent parasitics state) at the first own buffer. The own buffers
 now go in by odb (commit 9f0dbf3), and the first clock pass on r26's
 database completed with 57 changes.
+
+Run r28 settled five of these rows. For PW1, ``make clock-skew-final`` read
+0.365 ns at ``u_ring3`` and 0.555 ns of core skew on sign-off's extraction.
+For PW2 and PW3, the new check sized ``u_state3``'s leaf buffer to
+eight-fold at 160 ps, and sign-off's ``clocks`` item passed with 100 ps at
+the worst clock pin. For PW4, the third clock pass planned 0.537 ns and the
+next map measured 0.591 ns, so the passes kept the second pass's database
+(0.554 ns), as the row expected. For PW5, the routed breakdown read 18.70 mW
+in the clock buffers against 31.56 mW on run r26, 12.86 mW less, and the chip
+42.99 mW.

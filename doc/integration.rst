@@ -837,24 +837,31 @@ the only sources. Static drop is linear in the current, so the figures at
      - Measured
      - Limit
    * - virus power, typical corner
-     - 55.84 mW (run r19)
+     - 42.99 mW (run r28)
      -
-   * - VDD drop at virus power
-     - 6.48 mV (0.54%) (run r19)
-     - 19.2 mV (1.6%)
-   * - VSS rise at virus power
-     - 5.32 mV (0.44%) (run r19)
-     - 19.2 mV (1.6%)
    * - VDD drop at 1.25 times virus power
-     - 8.10 mV (0.67%) (run r19)
+     - 6.06 mV (0.50%) (run r28)
      - 24 mV (2%)
    * - VSS rise at 1.25 times virus power
-     - 6.65 mV (0.55%) (run r19)
+     - 5.27 mV (0.44%) (run r28)
      - 24 mV (2%)
    * - worst clock buffer or clock gate at 1.25 times virus power, drop and
        rise together
-     - 14.62 mV (1.22%) at ``clkbuf_7_99_0_clk_core_regs`` (run r19)
+     - 11.20 mV (0.93%) at ``clkbuf_7_126_0_clk_core_regs`` (run r28)
      - 18 mV (1.5%)
+   * - the same over the virus's search window (120 to 240 us)
+     - 58.97 mW, 13.84 mV at ``clkbuf_7_126_0_clk_core_regs`` (run r28)
+     - 18 mV (1.5%), goal 16.2 mV
+   * - fast corner (1.32 V), whole run: power, worst clock cell
+     - 52.74 mW, 12.37 mV (run r28)
+     - 18 mV (1.5%)
+   * - ``test_mode`` run's search (40 to 180 us): power, worst clock cell
+     - 74.95 mW, 17.24 mV (run r28)
+     - 18 mV (1.5%)
+
+These are the figures of run r28's database, which sign-off failed on seven
+electrical pins and which is not a release. Release 1.3's hand-off views
+came from run r22 at 55.77 mW, with 14.26 mV at the worst clock cell.
 
 The hand-off's ``ir_figures.txt`` holds the last three rows with the ten
 worst clock cells. The board should hold each core rail within the kit's
@@ -909,6 +916,11 @@ Each row of ``signoff/pending`` means the following for integration.
      - the testbench misses six mutants that change no port behaviour
        that the specification fixes. The project's own proofs show all six
        equivalent to the RTL. None affects the views.
+   * - ``rdm_chip:electrical``, ``eco_check``
+     - seven pins of run r28 over the slew or fanout limit (two state SRAM
+       mask inputs tied through long nets, two clock tree nets at a fanout
+       of 9). They concern the release 1.4 candidate only, and no release
+       carries them.
 
 Up to release 1.2, a search start and a search abort that reached the
 search in the same cycle started a search that no slot owned. After a slot

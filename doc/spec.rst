@@ -1285,6 +1285,11 @@ change: a new RTL freeze, its enable path to time, its behaviour in shift
 and BIST to specify, and a new mutant draw to settle. They are the next
 change to make, group by group, with the figures above as their reason.
 
+On the routed chip the buffer sizing gave 42.99 mW (run r28, sign-off's
+``power_mw``), 23% below release 1.3's 55.77 mW. The clock buffers and
+inverters fell from 31.56 to 18.70 mW, and the register clock pins, at
+18.49 mW, now draw as much as the tree.
+
 Hand estimate
 -------------
 
@@ -1430,6 +1435,14 @@ On run r19's final database, after the post-route repair and the ECO, the
 same search window draws 75.34 mW. At 1.25 times that the rails read
 9.84 mV (VDD) and 8.08 mV (VSS), and the worst clock cell
 (``clkbuf_7_99_0_clk_core_regs``) 17.78 mV, within 18 mV by 0.22 mV.
+
+With the clock buffers sized to their loads (run r28) the whole run draws
+42.99 mW and the search window 58.97 mW. At 1.25 times the window's power
+the rails read 7.47 mV (VDD) and 6.46 mV (VSS), and the worst clock cell
+(``clkbuf_7_126_0_clk_core_regs``) 13.84 mV, within the window's goal of
+16.2 mV, which keeps a tenth of the 18 mV limit as margin. The fast corner's
+whole run reads 12.37 mV at the worst clock cell and ``test_mode``'s search
+17.24 mV, both now within the limit.
 
 The virus workload
 ------------------
@@ -1582,8 +1595,13 @@ pair, so an ECO stage follows on the filled database. Two clock passes come
 first (see Clock tree). Each repair pass then extracts the database, repairs
 what that extraction shows (slew and capacitance, then setup, then hold at
 the violating endpoints, with setup checked again), sizes the clock buffers
-that drive a clock pin over the slew limit, and routes only the nets that
-it changed. The passes stop when one finds nothing to repair, or after
+that drive a clock pin over the slew limit or a core clock sink over 140 ps
+at the typical corner, and routes only the nets that it changed. A load pin
+whose slew the repair left over its limit gets a four-fold buffer beside
+it, a net over the fanout limit of 8 moves its farthest loads behind a
+buffer, and a clock tree net over 8 loses the tree builder's dummy load
+instead, since a buffer after a tree driver would delay its whole branch.
+Antenna diodes count toward no fanout, as in sign-off. The passes stop when one finds nothing to repair, or after
 three, and the stage fails if anything is left. The seal ring and the
 density fill are then added to the GDS alone, in the top cell, and no fill
 enters the reserved square.

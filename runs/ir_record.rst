@@ -343,3 +343,39 @@ VDD 9.62 mV, VSS 8.05 mV and 17.45 mV at ``clkbuf_4_13_1_clk_core_regs`` at
 1.25 times 75.27 mW, within the 18 mV limit and 0.33 mV below r19. Release
 1.3's database, with its one added gate, read the same rail drop in its own
 sign-off run.
+
+Run r28, with the clock buffers sized to their loads, read at 1.25 times
+its 42.99 mW VDD 6.06 mV, VSS 5.27 mV and 11.20 mV at
+``clkbuf_7_126_0_clk_core_regs`` (map in ``runs/images/ir_r28_virus.png``).
+Over the search window it read VDD 7.47 mV, VSS 6.46 mV and 13.84 mV at the
+same cell at 1.25 times 58.97 mW, within the window's 16.2 mV goal and
+3.61 mV below r22. The worst cells still sit in the band below ``u_state3``.
+
+.. list-table:: 1.25 times each load's power, run r28
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - VDD
+     - VSS
+     - Clock cells
+   * - virus, whole run, typical (sign-off figure)
+     - 42.99 mW
+     - 6.06 mV
+     - 5.27 mV
+     - 11.20 mV
+   * - virus, search window (120 to 240 us), typical
+     - 58.97 mW
+     - 7.47 mV
+     - 6.46 mV
+     - 13.84 mV
+   * - virus, whole run, fast corner (1.32 V)
+     - 52.74 mW
+     - 6.69 mV
+     - 5.81 mV
+     - 12.37 mV
+   * - ``test_mode`` run, its search (40 to 180 us), typical
+     - 74.95 mW
+     - 9.29 mV
+     - 7.98 mV
+     - 17.24 mV
