@@ -108,6 +108,15 @@ sdc, constrained, exceptions and goals.
      - clean
      - clean
 
+The project's checks in ``make signoff`` all passed and failed on their bad
+inputs, ``make eco-check`` aside: the clock skew, IR at the clock cells and
+over the search window, the IR map, the flow's timing against sign-off's
+(no gap in any mode or corner), the floorplan at 56.63% utilization with the
+repair buffers, the four-state reset check, scan shift through the four
+chains and the A_BIST_EN check on the final netlist, and the power
+breakdown. ``make signoff`` ended with exit 2 because of ``signoff-run``
+and ``eco-check``.
+
 Power breakdown
 ---------------
 

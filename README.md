@@ -9,148 +9,117 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r22_routed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r28_routed.png)
 
-Routed chip of run r22 (releases 1.2 and 1.3), drawn without the fill shapes
-(Metal2 blue, Metal3 green, Metal4 orange, Metal5 purple, the top metals of
-the grid and pad ring red and grey). The reserved 300 um square at the
-core's northeast corner carries only the top-metal grid. The routing
-congestion of the same database is in `runs/images/r22_congestion.png`.
+Routed chip of run r28, drawn without the fill shapes (Metal2 blue, Metal3
+green, Metal4 orange, Metal5 purple, the top metals of the grid and pad ring
+red and grey). The reserved 300 um square at the core's northeast corner
+carries only the top-metal grid. The routing congestion of the same
+database is in `runs/images/r28_congestion.png`.
 
-## Main and the releases
+## Release 1.4
 
-Main builds release 1.3's function from synthesis. The search start mask of
-release 1.3's functional ECO is now part of `rtl/rdm_core.sv`, its bench run
-`bist_search_abort` is the testbench's twelfth run, and the ECO's patches,
-netlist edit, sign-off configuration and make targets are retired. The
-testbench and its case files are those of the specification's lock. Both
-releases are rebuilt by `make signoff` in a checkout of commit 602e942,
-which builds release 1.2 as flow variant `base` and then release 1.3 as
-flow variant `eco` on it.
+Release 1.4 lowers the chip's power at its cause. A power breakdown of the
+virus workload (`make power-breakdown`) showed that the clock network drew
+nine tenths of release 1.3's 55.8 mW: 31.6 mW in clock buffers, almost all
+of them sixteen-fold buffers that the tree builder had put at every level,
+leaves of at most 8 flops included, and 18.6 mW in the registers' clock
+pins. The clock tree now has four-fold leaf buffers and repeaters every
+150 um ([runs/r27_clock_sizing.rst](runs/r27_clock_sizing.rst)), with no
+change to the RTL. The plan, its savings and its review (rows PW1 to PW7)
+are in `doc/spec.rst` (Power reductions) and `doc/design_review.rst`.
 
-## Releases 1.2 and 1.3
+**Release 1.4 is not made yet.** Its candidate, run r28
+([runs/r28_clock_sizing_signoff.rst](runs/r28_clock_sizing_signoff.rst)),
+is `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit
+7495328, with the checkout moved to the ECO fixes of commits 38a4283 to
+157c42c before its ECO stage read them. It measured 42.99 mW of virus power
+(goal 47.4 mW, r22 55.77 mW) and met every timing, clock, IR, DRC and LVS
+target, but sign-off ended SIGNOFF FAIL on `electrical`: five tie-net slews
+at two state SRAMs and two clock tree nets with a fanout of 9. Commit
+0cffedf fixes both causes in the ECO stage, and one repair pass of it on
+r28's database cleared all seven on the ECO's own extraction. A clean `make
+signoff` of commit 0cffedf (run r29) was started and had not finished when
+this was written, so no release run, `--release` run, tag or hand-off views
+exist for 1.4. The figures below come from run r28 (commits 7495328 to
+157c42c), and `runs/signoff.csv` holds r28's recorded figures.
 
-Both come from run r22 ([runs/r22_signoff.rst](runs/r22_signoff.rst)):
-`make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit
-602e942 in an empty build folder at 8 flow threads. Main holds the same tree
-as d76b649. The run rebuilt the released design from synthesis to the filled
-GDS, ran the whole `signoff run` and the project's own checks, then built
-the functional ECO on that database and signed it off with
-`signoff/rdm_chip_eco.toml`. Every step of `make signoff` passed.
+The project's own checks on r28: `make clock-skew-final` passed (0.555 ns,
+insertion 2.988 ns, SRAM local skew at most 0.365 ns), `make
+ir-clock-pins` passed (11.20 mV), `make ir-window` passed its 16.2 mV goal
+(13.84 mV over the search window at 1.25 times its 58.97 mW), `make
+power-breakdown` matched sign-off's total, and `make eco-check` failed on
+the seven pins.
+The other project checks passed, each seen to fail on its bad input: the
+flow's timing against sign-off's (equal to the picosecond in every mode and
+corner), the floorplan and routing layers, the four-state reset check, scan
+shift through the four chains and the A_BIST_EN check on the final netlist.
 
-- Release 1.2 is the released design (flow variant base). Its
-  ECO stage now corrects the clock tree on the routed database, from an
-  extracted latency map, before the repair passes: the core clock skew
-  went from 0.781 to 0.517 ns. Its RTL is the frozen RTL of release 1.1.
-- Release 1.3 is release 1.2's database with the functional
-  ECO (flow variant eco, `build/flow/results/ihp-sg13g2/rdm_chip/eco`).
-  Release 1.3 fixes a defect of release 1.2: a search start and a
-  search abort in the same cycle started a search that no slot owned, which
-  could delay the next slot's search past the 200 us limit after a slot
-  strobe, or leave STATUS bit 3 set after a BIST. The abort now masks the
-  start at the search's input, one gate on the routed database. The change is
-  a patch in `eco/` that `make` applies to a copy of the frozen RTL.
+## Earlier releases
 
-**Neither release is signed off.** The sign-off command ends SIGNOFF OPEN on
-both, open only on `mutants`:
-
-- `mutants`: the testbench catches 24 of 30 mutants, 26 are needed.
-  Sign-off's own proofs of the six survivors end at their CPU limits
-  without a verdict, at a patience of 4 and of 16 alike (run r23). `make
-  mutant-proofs` proves five of them (2, 3, 19, 29, 31) equivalent to the
-  RTL by k-induction, with the SRAMs cut out, and stands in for them (the
-  rows in `signoff/pending` start with `tool:`). On release 1.3's patched
-  RTL `make mutant-proofs-eco` proves all six, survivor 26 included. On
-  release 1.2's RTL survivor 26 is neither caught nor proved: 234
-  port-level sequences showed no difference, and its proof fails there
-  because it needs the start mask of release 1.3.
-
-Everything else passes on both: setup and hold in every mode and corner
-(+0.189 ns and +0.039 ns), slew, capacitance and fanout, static IR drop,
-DRC, LVS, antennas, crossings, equivalence (for 1.3 against the
-resynthesised patched RTL), the frozen placement, pins, outline and clock
-tree of 1.3 against 1.2, and the testbench on RTL and both netlists. The
-project's own checks pass as well, the clock skew script among them.
-
-Commits eb05a90 and 2a087d0 add bench steps for the review cases SA3 to
-SA6 and SA12 and for SLOT's reset value (SA13) to the existing runs. Run
-r24 ran sign-off's function checks with them on both releases, with r22's
-netlists
-([runs/r24_function.rst](runs/r24_function.rst)). Bench, gate-level
-simulation and coverage pass on both, and `mutants` reads as before.
-The bench and proofs of commit 2a087d0 (unchanged since, apart from
-records) stand behind releases 1.2 and 1.3.
-There is no release 1.4, because `mutants` stays open on both
-configurations, so the layouts and views of releases 1.2 and 1.3 are
-unchanged. The steps found one error in the interface specification
-and none in the RTL. The register map gave SLOT's reset value as 0, while
-the RTL, as the rest of the specification requires, reads 0x1FF until the
-first slot.
-
-The releases contain the RTL at 8 lanes, the testbench and reference model,
-the constraints of the modes func, bist and shift, the flow with its ECO
-stage, the ECO's patches and netlist edit in `eco/`, and the hand-off views
-that `make handoff` builds from r22's released database and reads back: GDS
-with seal ring and fill, abstract LEF, Liberty at the slow, typical and fast
-corners, the netlist with and without supply pins, SPEF at each corner, the
-SDC of each mode, the pinout and the IR figures (see `doc/integration.rst`).
-The same views of release 1.3's database were built and read back by `make
-handoff FINAL_ODB=build/flow/results/ihp-sg13g2/rdm_chip/eco/6_final.odb
-GDS_FINISHED=build/flow/results/ihp-sg13g2/rdm_chip/eco/6_final_filled.gds
-SIGNOFF_OUT=build/signoff/rdm_chip-eco HANDOFF_DIR=build/handoff_eco` on
-r22's build.
+Releases 1.2 and 1.3 come from run r22
+([runs/r22_signoff.rst](runs/r22_signoff.rst)), `make signoff` from a clean
+checkout of commit 602e942, which builds release 1.2 as flow variant `base`
+and then release 1.3 as flow variant `eco` on it. Release 1.3 added one
+gate to release 1.2's routed database so that a search abort masks a search
+start of the same cycle, which could otherwise start a search that no slot
+owned. Main now builds that function from synthesis: the mask is part of
+`rtl/rdm_core.sv`, the bench run `bist_search_abort` is the testbench's
+twelfth run, and the ECO's patches, netlist edit, sign-off configuration and
+make targets are retired. The testbench and its case files are those of the
+specification's lock. Neither release was signed off, being open on
+`mutants` only, with every other sign-off check and every project check
+passing.
 
 ## Targets and results
 
-Figures come from run r22, and those of the function checks from runs r23
-and r24 (records in
-[runs/r22_signoff.rst](runs/r22_signoff.rst),
-[runs/r23_mutant_patience.rst](runs/r23_mutant_patience.rst),
-[runs/r24_function.rst](runs/r24_function.rst) and
-[runs/ir_record.rst](runs/ir_record.rst), runs table in
-[runs/README.rst](runs/README.rst)); release 1.3 reads the same figures
-unless its column says otherwise.
+Figures come from run r28 (commits 7495328 to 157c42c, records in
+[runs/r28_clock_sizing_signoff.rst](runs/r28_clock_sizing_signoff.rst),
+[runs/r26_baseline_breakdown.rst](runs/r26_baseline_breakdown.rst) and
+[runs/ir_record.rst](runs/ir_record.rst)), those of the mutant proofs from
+run r25 ([runs/r25_merged_function.rst](runs/r25_merged_function.rst)),
+and the runs table is in [runs/README.rst](runs/README.rst). Release 1.3's
+figures (run r22) stand beside them.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Measured, r28 | Release 1.3 (r22) |
 |---|---|---|
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 7.88 mV (0.66%), VSS 6.42 mV (0.53%) at 1.25 times 55.77 mW (typical corner); sign-off's `ir` passes | r22 |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 14.26 mV (1.19%) at the worst of 2,499 clock cells (`make ir-clock-pins`); over the virus's search window 17.45 mV at 1.25 times 75.27 mW (`make ir-window`) | r22 |
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.189 ns in func and bist (a test input's maximum delay), +15.56 ns in shift | r22 |
-| Hold met at every corner, 50 ps uncertainty | +0.039 ns at the fast corner, +0.108 ns typical, +0.217 ns slow | r22 |
-| Slew, capacitance and fanout limits | met at every corner; the SPI data pad is judged as a macro pin | r22 |
-| Clock pin slew at most 150 ps at the typical corner | 60 ps at the worst clock pin | r22 |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.517 ns with common path pessimism removed (`make clock-skew-final`); insertion 3.047 ns; SRAM local skew at most 0.335 ns against 0.5 | r22 |
-| Search ends within 24,000 cycles of the slot strobe (`bench_max_search_cycles`) | 23,446 cycles at D = 6; in release 1.3 also after a slot strobe or a BIST start at the search's start edge (`bist_search_abort`) | r22, r24 bench |
-| State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles in every swap | r22 bench |
-| Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2, within the limits) | r22 |
-| About 33,000 cells (estimate, `LANES` set nearest) | 45,289 synthesized cells with `LANES = 8` (45,339 for the patched RTL) | r22 |
-| Coverage 90% of lines and branches | 98.66% of lines, 97.42% of branches (`coverage`, both releases) | r24 |
-| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30), control 100%; all six survivors proved equivalent to the RTL with the start mask by `make mutant-proofs` | r25 |
-| BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | r22 |
-| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | r22 |
-| Release 1.3: fewest cells, every other cell in place | 1 cell added, none removed, resized or moved, 29 nets routed again (`frozen` and the ECO's goals) | r22 |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 6.06 mV (0.50%), VSS 5.27 mV (0.44%) at 1.25 times 42.99 mW; sign-off's `ir` passes | VDD 7.88, VSS 6.42 mV |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 11.20 mV at the worst of 2,503 clock cells; search window 13.84 mV at 1.25 times 58.97 mW (goal 16.2 mV) | 14.26 mV; window 17.45 mV |
+| Virus power at most 47.4 mW (goal, 15% below r22) | 42.99 mW (`power_mw`), of which 18.75 mW clock cells (`clock_power_mw`) | 55.77 mW |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.312 ns in func and bist, +15.57 ns in shift | +0.189 ns |
+| Hold met at every corner, 50 ps uncertainty | +0.038 ns fast, +0.096 ns typical, +0.206 ns slow | +0.039 ns fast |
+| Slew, capacitance and fanout limits | **missed** on 7 pins (5 tie-net slews up to 0.99 ns against 0.60, 2 clock nets at fanout 9); fixed by commit 0cffedf on r28's database, not yet signed off | met |
+| Clock pin slew at most 150 ps at the typical corner | 100 ps | 60 ps |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.555 ns (`make clock-skew-final`), insertion 2.988 ns, SRAM local skew at most 0.365 ns against 0.5 | 0.517 ns, 3.047 ns |
+| Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,447 cycles at D = 6 | 23,446 |
+| State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles | 6 |
+| Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2) | same |
+| About 33,000 cells (estimate, `LANES` set nearest) | 45,339 synthesized cells with `LANES = 8` | 45,289 (45,339 patched) |
+| Coverage 90% of lines and branches | 98.66% of lines, 97.42% of branches | same |
+| Mutants 85% of 30, 70% of 20 in control | **missed**: 80% (24 of 30), control 100%; all six survivors proved equivalent by `make mutant-proofs` (r25) | same draw |
+| BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | passes |
+| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | clean |
 
 ## What is closed and what is open
 
-Closed at r22: the clock skew (0.517 ns by the project's script), every
-sign-off check but `mutants` on both releases, the project's checks on the
-final database (each seen to fail on a bad input), the search start and
-abort defect (release 1.3, with its bench run failing on the frozen RTL and
-passing on the patched one), and the hand-off views of both releases.
-Closed at r24: the bench steps of the review cases SA3 to SA6, SA12 and
-SA13, each seen to fail on a fault in a copy of the RTL (`make
-bench-faults`), and the mutant proofs on release 1.3's patched RTL.
+Closed on main: release 1.3's function built from synthesis with the locked
+testbench (r25), the power breakdown and its plan with their review, the
+power goal (42.99 mW against 47.4), and every target of the specification
+that r28 measured but electrical and mutants.
 
 Open:
 
-- mutants: 24 of 30 caught, 26 needed, on both releases. Sign-off's own
-  proofs of the six survivors stay undecided at any patience. The
-  project's proofs cover five survivors on release 1.2 and all six on
-  release 1.3. Survivor 26 on release 1.2 is neither caught nor proved
-  (three attempts in `signoff/pending`).
-
-`runs/signoff.csv` holds the figures of r22's recorded runs of both
-releases. r24's recorded function checks wrote the same bench figures.
+- electrical: seven pins of r28, fixed in the ECO stage by commit 0cffedf
+  and cleared on r28's database by the ECO's own check, to be confirmed by
+  a clean `make signoff` (run r29 was started).
+- release 1.4: the release run, `--release`, the hand-off views and the tag
+  follow a passing run of commit 0cffedf or later.
+- mutants: 24 of 30 caught, 26 needed. Sign-off's own proofs of the six
+  survivors stay undecided at any patience, and `make mutant-proofs` proves
+  all six equivalent on this RTL (rows in `signoff/pending` with `tool:`).
+- clock gates on the registers that hold their value (18.5 mW of clock
+  pins on r28, most of it held) are the plan's next change and are not
+  built.
 
 The level is flat, so there is no separate flat-timing script.
 
@@ -194,7 +163,8 @@ KLayout. `build/` holds every result.
 | `make final` | detailed routing, the repair on extracted parasitics and the final database |
 | `make eco` | the ECO stage on the final database, in passes: each extracts, repairs what its extraction shows and routes only the changed nets, until a pass finds nothing or after three; `make signoff` runs it before the GDS |
 | `make clock-map-final` | latency map of the final database's clock tree on sign-off's slow extraction |
-| `make ir-window` | power and drop over the virus's search window, and at the clock cells there |
+| `make ir-window`, `make ir-window-bad` | power and drop over the virus's search window, and at the clock cells there against the 16.2 mV goal; the second target must see the goal fail at 1 mV |
+| `make power-breakdown`, `make power-breakdown-bad` | the virus power by class, unit, clock domain, gate, tree level and register group, from sign-off's activity and extraction and checked against sign-off's total; the second target must see it fail on a cut activity file (both in `make signoff`) |
 | `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
 | `make signoff` | every result from a clean checkout with the ECO stage, the whole `signoff run` (`SIGNOFF_RUN_FLAGS=--record` writes `runs/signoff.csv`) and the project's own checks on the final database |
 | `make mutant-proofs` | equivalence proofs of the six bench survivors by k-induction (SymbiYosys), outside CI, about 20 minutes; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
