@@ -961,6 +961,19 @@ chosen tree (variant C) and the stock one in small timer sessions.
      - minor
      - The record is corrected.
      - the record itself
+   * - PW8
+     - The clock passes move heads off a tree net until none is left, and
+       leave its driver in place. Release 1.4's database (run r29) has five
+       sixteen-fold buffers that drive nothing
+       (``clkbuf_5_25_0``, ``_5_28_0`` and ``_5_29_0_clk_core_regs``,
+       ``clkbuf_4_1_0`` and ``_4_2_0_u_core/u_track/correlator_clk``):
+       0.08 mW of internal power under the virus, plus their inputs on
+       the nets above.
+     - minor
+     - None in release 1.4. A clock pass should remove a driver whose net
+       it empties.
+     - ``make handoff``'s timing check counts their nets among the
+       unannotated (5 other nets, run r29)
 
 The review found no fault in four further areas. The four-fold leaves meet
 the slow corner's Liberty slew and capacitance limits, and no clock net
@@ -985,3 +998,13 @@ next map measured 0.591 ns, so the passes kept the second pass's database
 (0.554 ns), as the row expected. For PW5, the routed breakdown read 18.70 mW
 in the clock buffers against 31.56 mW on run r26, 12.86 mW less, and the chip
 42.99 mW.
+
+Release 1.4's run r29 confirmed the same rows on a clean build: PW1
+``u_ring3`` at 0.365 ns and core skew 0.573 ns; PW2 and PW3
+``u_state3``'s leaf buffer to eight-fold at 160 ps and 100.4 ps at the
+worst clock pin in sign-off's ``clocks`` item; PW4 the third clock pass
+planned 0.537 ns, the next map measured 0.591 ns and the passes kept the
+second pass's database (0.552 ns); PW5 18.69 mW in the clock buffers and
+42.99 mW for the chip. PW3's delay buffers at a macro's origin, PW4's
+upsizing estimate and PW8's five buffers that drive nothing (found on
+r29's hand-off) remain, each a weakness with no fix in release 1.4.

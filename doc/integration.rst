@@ -837,31 +837,31 @@ the only sources. Static drop is linear in the current, so the figures at
      - Measured
      - Limit
    * - virus power, typical corner
-     - 42.99 mW (run r28)
+     - 42.99 mW (run r29)
      -
    * - VDD drop at 1.25 times virus power
-     - 6.06 mV (0.50%) (run r28)
+     - 6.06 mV (0.51%) (run r29)
      - 24 mV (2%)
    * - VSS rise at 1.25 times virus power
-     - 5.27 mV (0.44%) (run r28)
+     - 5.31 mV (0.44%) (run r29)
      - 24 mV (2%)
    * - worst clock buffer or clock gate at 1.25 times virus power, drop and
        rise together
-     - 11.20 mV (0.93%) at ``clkbuf_7_126_0_clk_core_regs`` (run r28)
+     - 11.27 mV (0.94%) at ``clkbuf_7_126_0_clk_core_regs`` (run r29)
      - 18 mV (1.5%)
    * - the same over the virus's search window (120 to 240 us)
-     - 58.97 mW, 13.84 mV at ``clkbuf_7_126_0_clk_core_regs`` (run r28)
+     - 58.97 mW, 13.92 mV at ``clkbuf_7_126_0_clk_core_regs`` (run r29)
      - 18 mV (1.5%), goal 16.2 mV
    * - fast corner (1.32 V), whole run: power, worst clock cell
-     - 52.74 mW, 12.37 mV (run r28)
+     - 52.73 mW, 12.45 mV (run r29)
      - 18 mV (1.5%)
    * - ``test_mode`` run's search (40 to 180 us): power, worst clock cell
-     - 74.95 mW, 17.24 mV (run r28)
+     - 74.94 mW, 17.24 mV (run r29)
      - 18 mV (1.5%)
 
-These are the figures of run r28's database, which sign-off failed on seven
-electrical pins and which is not a release. Release 1.3's hand-off views
-came from run r22 at 55.77 mW, with 14.26 mV at the worst clock cell.
+These are the figures of run r29's database, from which release 1.4's
+hand-off views come. Release 1.3's hand-off views came from run r22 at
+55.77 mW, with 14.26 mV at the worst clock cell.
 
 The hand-off's ``ir_figures.txt`` holds the last three rows with the ten
 worst clock cells. The board should hold each core rail within the kit's
@@ -890,7 +890,8 @@ the square and ``u_state0`` on the north edge to its west.
 Known limits
 ============
 
-Releases 1.2 and 1.3 are not signed off. What stands open is listed in
+Releases 1.2, 1.3 and 1.4 are not signed off, each being open on
+``mutants`` alone. What stands open is listed in
 ``signoff/pending``, and the README gives the figures against the targets.
 
 At 8 lanes the specification allows one decimation, D = 6, which gives
@@ -916,11 +917,6 @@ Each row of ``signoff/pending`` means the following for integration.
      - the testbench misses six mutants that change no port behaviour
        that the specification fixes. The project's own proofs show all six
        equivalent to the RTL. None affects the views.
-   * - ``rdm_chip:electrical``, ``eco_check``
-     - seven pins of run r28 over the slew or fanout limit (two state SRAM
-       mask inputs tied through long nets, two clock tree nets at a fanout
-       of 9). They concern the release 1.4 candidate only, and no release
-       carries them.
 
 Up to release 1.2, a search start and a search abort that reached the
 search in the same cycle started a search that no slot owned. After a slot

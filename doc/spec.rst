@@ -1178,6 +1178,22 @@ the reserved square and draws nothing. The band between the lanes and
 sixteen-fold clock buffers and draws 3.1 mA, 5% of the current on about 1% of
 the core's area.
 
+Release 1.4's database (run r29), with the clock buffers sized to their
+loads, draws 42.99 mW under the virus, so each rail carries 44.6 mA at 1.25
+times that. The clock cells take 43.5% (18.69 mW) and the registers' clock
+pins another 43.0% (18.49 mW); the sequencer, the lanes, tracking and the
+rest of the search take 5.5, 5.3, 5.2 and 4.1 mW at 1.25 times, as before.
+The same tiles in mA at 1.25 times virus power (run r29, ``6_final``)::
+
+    0.00  0.00  0.25  1.09  0.65  0.00
+    1.41  0.94  0.25  0.23  0.26  0.03
+    1.15  2.46  1.73  3.23  2.79  0.99
+    0.63  3.78  2.72  4.11  2.57  0.86
+    0.17  2.50  2.04  2.56  1.67  0.25
+    0.09  0.92  0.79  0.79  0.73  0.00
+
+The two middle rows still draw the most, 60% of the current.
+
 Where the power goes
 --------------------
 
@@ -1288,7 +1304,8 @@ change to make, group by group, with the figures above as their reason.
 On the routed chip the buffer sizing gave 42.99 mW (run r28, sign-off's
 ``power_mw``), 23% below release 1.3's 55.77 mW. The clock buffers and
 inverters fell from 31.56 to 18.70 mW, and the register clock pins, at
-18.49 mW, now draw as much as the tree.
+18.49 mW, now draw as much as the tree. Release 1.4 (run r29) reads the
+same: 42.988 mW, with 18.69 mW in the clock buffers and inverters.
 
 Hand estimate
 -------------
@@ -1436,13 +1453,15 @@ same search window draws 75.34 mW. At 1.25 times that the rails read
 9.84 mV (VDD) and 8.08 mV (VSS), and the worst clock cell
 (``clkbuf_7_99_0_clk_core_regs``) 17.78 mV, within 18 mV by 0.22 mV.
 
-With the clock buffers sized to their loads (run r28) the whole run draws
-42.99 mW and the search window 58.97 mW. At 1.25 times the window's power
-the rails read 7.47 mV (VDD) and 6.46 mV (VSS), and the worst clock cell
-(``clkbuf_7_126_0_clk_core_regs``) 13.84 mV, within the window's goal of
-16.2 mV, which keeps a tenth of the 18 mV limit as margin. The fast corner's
-whole run reads 12.37 mV at the worst clock cell and ``test_mode``'s search
-17.24 mV, both now within the limit.
+With the clock buffers sized to their loads (release 1.4, run r29) the
+whole run draws 42.99 mW and the search window 58.97 mW. At 1.25 times the
+window's power the rails read 7.47 mV (VDD) and 6.51 mV (VSS), and the
+worst clock cell (``clkbuf_7_126_0_clk_core_regs``) 13.92 mV, within the
+window's goal of 16.2 mV, which keeps a tenth of the 18 mV limit as margin.
+The fast corner's whole run reads 12.45 mV at the worst clock cell and
+``test_mode``'s search 17.24 mV, both now within the limit. Run r28, the
+same flow before the ECO stage's last fixes, read 13.84, 12.37 and
+17.24 mV.
 
 The virus workload
 ------------------
@@ -1573,6 +1592,14 @@ difference back. The script also prints the plain spread (latest late
 arrival minus earliest early arrival over all sinks) and, for each SRAM, the
 largest difference between its clock pin and the registers that take its
 read data, which must stay within 0.5 ns.
+
+On release 1.4's database (run r29, sign-off's slow extraction) the core
+clock's skew with common path pessimism removed is 0.573 ns and its
+insertion 2.986 ns, the SRAMs' local skews 0.062 to 0.365 ns
+(``u_ring3``), and the worst clock pin slew at the typical corner 100 ps
+against 150. The tree has 694 sixteen-fold buffers (9.23 mW under the
+virus), 1,021 four-fold buffers (7.19 mW) and 167 eight-fold buffers
+(1.36 mW).
 
 
 Routing and finishing

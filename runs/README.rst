@@ -272,12 +272,24 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - as r16
    * - r28
      - 7495328, ECO stage 157c42c
-     - 8 (ECO 14)
-     - ``make signoff`` with the sized clock tree, SIGNOFF FAIL on
-       electrical (7 pins), 42.99 mW
+     - 8
+     - ``make signoff`` with the sized clock tree (ECO stage at 14
+       threads), SIGNOFF FAIL on electrical (7 pins), 42.99 mW
      - +0.312 (sign-off)
      - 0
      - +0.038 (fast)
+     - 0
+     - 0
+     - 45,339
+     - as r16
+   * - r29
+     - cf1814e
+     - 8
+     - ``make signoff`` from a clean checkout, release 1.4: every limit
+       met, open on mutants only, 42.99 mW
+     - +0.349 (sign-off)
+     - 0
+     - +0.054 (fast)
      - 0
      - 0
      - 45,339
@@ -292,7 +304,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.

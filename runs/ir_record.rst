@@ -379,3 +379,38 @@ same cell at 1.25 times 58.97 mW, within the window's 16.2 mV goal and
      - 9.29 mV
      - 7.98 mV
      - 17.24 mV
+
+Run r29, the release 1.4 database (the same flow as r28 with the ECO
+stage's fixes of commit 0cffedf), read at 1.25 times its 42.99 mW VDD
+6.06 mV, VSS 5.31 mV and 11.27 mV at ``clkbuf_7_126_0_clk_core_regs`` (map
+in ``runs/images/ir_r29_virus.png``). The ECO's buffers beside the state
+SRAMs' tie pins moved the figures by under 0.1 mV.
+
+.. list-table:: 1.25 times each load's power, run r29
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - VDD
+     - VSS
+     - Clock cells
+   * - virus, whole run, typical (sign-off figure)
+     - 42.99 mW
+     - 6.06 mV
+     - 5.31 mV
+     - 11.27 mV
+   * - virus, search window (120 to 240 us), typical
+     - 58.97 mW
+     - 7.47 mV
+     - 6.51 mV
+     - 13.92 mV
+   * - virus, whole run, fast corner (1.32 V)
+     - 52.73 mW
+     - 6.69 mV
+     - 5.85 mV
+     - 12.45 mV
+   * - ``test_mode`` run, its search (40 to 180 us), typical
+     - 74.94 mW
+     - 9.29 mV
+     - 7.98 mV
+     - 17.24 mV

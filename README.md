@@ -9,13 +9,14 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r28_routed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r29_routed.png)
 
-Routed chip of run r28, drawn without the fill shapes (Metal2 blue, Metal3
-green, Metal4 orange, Metal5 purple, the top metals of the grid and pad ring
-red and grey). The reserved 300 um square at the core's northeast corner
-carries only the top-metal grid. The routing congestion of the same
-database is in `runs/images/r28_congestion.png`.
+Routed chip of run r29 (release 1.4), drawn without the fill shapes (Metal2
+blue, Metal3 green, Metal4 orange, Metal5 purple, the top metals of the grid
+and pad ring red and grey). The reserved 300 um square at the core's
+northeast corner carries only the top-metal grid. The routing congestion of
+the same database is in `runs/images/r29_congestion.png` and its IR map in
+`runs/images/ir_r29_virus.png`.
 
 ## Release 1.4
 
@@ -26,34 +27,36 @@ of them sixteen-fold buffers that the tree builder had put at every level,
 leaves of at most 8 flops included, and 18.6 mW in the registers' clock
 pins. The clock tree now has four-fold leaf buffers and repeaters every
 150 um ([runs/r27_clock_sizing.rst](runs/r27_clock_sizing.rst)), with no
-change to the RTL. The plan, its savings and its review (rows PW1 to PW7)
-are in `doc/spec.rst` (Power reductions) and `doc/design_review.rst`.
+change to the RTL, and the ECO stage drives slow pins from beside them and
+keeps every clock net within the fanout limit. The plan, its savings and
+its review (rows PW1 to PW8) are in `doc/spec.rst` (Power reductions) and
+`doc/design_review.rst`.
 
-**Release 1.4 is not made yet.** Its candidate, run r28
-([runs/r28_clock_sizing_signoff.rst](runs/r28_clock_sizing_signoff.rst)),
-is `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit
-7495328, with the checkout moved to the ECO fixes of commits 38a4283 to
-157c42c before its ECO stage read them. It measured 42.99 mW of virus power
-(goal 47.4 mW, r22 55.77 mW) and met every timing, clock, IR, DRC and LVS
-target, but sign-off ended SIGNOFF FAIL on `electrical`: five tie-net slews
-at two state SRAMs and two clock tree nets with a fanout of 9. Commit
-0cffedf fixes both causes in the ECO stage, and one repair pass of it on
-r28's database cleared all seven on the ECO's own extraction. A clean `make
-signoff` of commit 0cffedf (run r29) was started and had not finished when
-this was written, so no release run, `--release` run, tag or hand-off views
-exist for 1.4. The figures below come from run r28 (commits 7495328 to
-157c42c), and `runs/signoff.csv` holds r28's recorded figures.
+Release 1.4 is run r29 ([runs/r29_release.rst](runs/r29_release.rst)):
+`make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit
+cf1814e into an empty build folder, at 8 threads. Its virus power is
+42.99 mW against the 47.4 mW goal (release 1.3: 55.77 mW), and it meets
+every limit and goal of the specification that sign-off or the project's
+checks measure, but one: `mutants`, 24 of 30 caught against 26, whose six
+survivors the project's proofs show equivalent to the RTL. Release 1.4 is
+therefore not signed off.
 
-The project's own checks on r28: `make clock-skew-final` passed (0.555 ns,
-insertion 2.988 ns, SRAM local skew at most 0.365 ns), `make
-ir-clock-pins` passed (11.20 mV), `make ir-window` passed its 16.2 mV goal
-(13.84 mV over the search window at 1.25 times its 58.97 mW), `make
-power-breakdown` matched sign-off's total, and `make eco-check` failed on
-the seven pins.
-The other project checks passed, each seen to fail on its bad input: the
-flow's timing against sign-off's (equal to the picosecond in every mode and
-corner), the floorplan and routing layers, the four-state reset check, scan
-shift through the four chains and the A_BIST_EN check on the final netlist.
+Sign-off in r29 ended SIGNOFF FAIL on `electrical` as well, though it met
+every slew, capacitance and fanout limit there: the checkout still listed
+the pending row that run r28's seven pins had needed, and sign-off fails a
+pending row that no longer covers a failure. Commit 1b4f249 removed that row and the
+project's `eco_check` row, and changed nothing else that the build reads.
+On that commit, with r29's database, `signoff run signoff/rdm_chip.toml
+--release` passed 29 checks, `record` among them (r29's figures reproduced),
+and failed only `mutants`, since the release bars allow nothing open; and
+`make handoff-bad` wrote the 17 hand-off views with their manifest, read
+each back and saw the reading check fail on a truncated Liberty. The tag
+`v1.4` is commit 1b4f249. `make signoff` was not run at that commit
+itself; no file that the flow reads differs there from cf1814e, and r29's
+flow repeated r28's database byte for byte up to the ECO stage, so it
+should rebuild r29's database. Run r28, the
+candidate before, had failed on seven electrical pins, which commit 0cffedf
+fixed in the ECO stage.
 
 ## Earlier releases
 
@@ -73,24 +76,25 @@ passing.
 
 ## Targets and results
 
-Figures come from run r28 (commits 7495328 to 157c42c, records in
-[runs/r28_clock_sizing_signoff.rst](runs/r28_clock_sizing_signoff.rst),
+Figures come from run r29, release 1.4 (commit cf1814e, records in
+[runs/r29_release.rst](runs/r29_release.rst),
 [runs/r26_baseline_breakdown.rst](runs/r26_baseline_breakdown.rst) and
 [runs/ir_record.rst](runs/ir_record.rst)), those of the mutant proofs from
 run r25 ([runs/r25_merged_function.rst](runs/r25_merged_function.rst)),
-and the runs table is in [runs/README.rst](runs/README.rst). Release 1.3's
-figures (run r22) stand beside them.
+and the runs table is in [runs/README.rst](runs/README.rst).
+`runs/signoff.csv` holds r29's recorded figures. Release 1.3's figures (run
+r22) stand beside them.
 
-| Target (specification) | Measured, r28 | Release 1.3 (r22) |
+| Target (specification) | Release 1.4 (r29) | Release 1.3 (r22) |
 |---|---|---|
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 6.06 mV (0.50%), VSS 5.27 mV (0.44%) at 1.25 times 42.99 mW; sign-off's `ir` passes | VDD 7.88, VSS 6.42 mV |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 11.20 mV at the worst of 2,503 clock cells; search window 13.84 mV at 1.25 times 58.97 mW (goal 16.2 mV) | 14.26 mV; window 17.45 mV |
-| Virus power at most 47.4 mW (goal, 15% below r22) | 42.99 mW (`power_mw`), of which 18.75 mW clock cells (`clock_power_mw`) | 55.77 mW |
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.312 ns in func and bist, +15.57 ns in shift | +0.189 ns |
-| Hold met at every corner, 50 ps uncertainty | +0.038 ns fast, +0.096 ns typical, +0.206 ns slow | +0.039 ns fast |
-| Slew, capacitance and fanout limits | **missed** on 7 pins (5 tie-net slews up to 0.99 ns against 0.60, 2 clock nets at fanout 9); fixed by commit 0cffedf on r28's database, not yet signed off | met |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 6.06 mV (0.51%), VSS 5.31 mV (0.44%) at 1.25 times 42.99 mW; sign-off's `ir` passes | VDD 7.88, VSS 6.42 mV |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 11.27 mV at the worst of 2,503 clock cells; search window 13.92 mV at 1.25 times 58.97 mW (goal 16.2 mV) | 14.26 mV; window 17.45 mV |
+| Virus power at most 47.4 mW (goal, 15% below r22) | 42.99 mW (`power_mw`), of which 18.74 mW clock cells (`clock_power_mw`) | 55.77 mW |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.349 ns in func and bist, +15.57 ns in shift | +0.189 ns |
+| Hold met at every corner, 50 ps uncertainty | +0.054 ns fast, +0.113 ns typical, +0.221 ns slow | +0.039 ns fast |
+| Slew, capacitance and fanout limits | met in every mode and corner | met |
 | Clock pin slew at most 150 ps at the typical corner | 100 ps | 60 ps |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.555 ns (`make clock-skew-final`), insertion 2.988 ns, SRAM local skew at most 0.365 ns against 0.5 | 0.517 ns, 3.047 ns |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.573 ns (`make clock-skew-final`), insertion 2.986 ns, SRAM local skew at most 0.365 ns against 0.5 | 0.517 ns, 3.047 ns |
 | Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,447 cycles at D = 6 | 23,446 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles | 6 |
 | Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2) | same |
@@ -100,26 +104,35 @@ figures (run r22) stand beside them.
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | passes |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | clean |
 
+Other loads at 1.25 times their own power (r29, sign-off's power and IR
+items with the corner or workload changed, configurations outside the
+repository): the fast corner's whole run 52.73 mW and 12.45 mV at the worst
+clock cell, `test_mode`'s search 74.94 mW and 17.24 mV.
+
 ## What is closed and what is open
 
 Closed on main: release 1.3's function built from synthesis with the locked
 testbench (r25), the power breakdown and its plan with their review, the
-power goal (42.99 mW against 47.4), and every target of the specification
-that r28 measured but electrical and mutants.
+power goal (42.99 mW against 47.4), the search window's IR goal (13.92 mV
+against 16.2), release 1.4 from a clean checkout (r29) with its hand-off
+views, and every target of the specification but mutants.
 
 Open:
 
-- electrical: seven pins of r28, fixed in the ECO stage by commit 0cffedf
-  and cleared on r28's database by the ECO's own check, to be confirmed by
-  a clean `make signoff` (run r29 was started).
-- release 1.4: the release run, `--release`, the hand-off views and the tag
-  follow a passing run of commit 0cffedf or later.
 - mutants: 24 of 30 caught, 26 needed. Sign-off's own proofs of the six
-  survivors stay undecided at any patience, and `make mutant-proofs` proves
-  all six equivalent on this RTL (rows in `signoff/pending` with `tool:`).
+  survivors stay undecided at any patience (tried again in r29), and `make
+  mutant-proofs` proves all six equivalent on this RTL (row in
+  `signoff/pending` with `tool:`). No SIGNOFF PASS is possible while it
+  stands.
 - clock gates on the registers that hold their value (18.5 mW of clock
-  pins on r28, most of it held) are the plan's next change and are not
+  pins in r29, most of it held) are the plan's next change and are not
   built.
+- weaknesses with no fix in release 1.4: the clock plan over-predicts what
+  upsizing a four-fold leaf saves (review row PW4), and the branch
+  balancing places its delay buffers at a macro's origin (PW3), which only
+  the ECO's slew sizing covers. The clock passes also leave a buffer in
+  place when they move every head off its net: five sixteen-fold buffers
+  in r29 drive nothing (PW8, about 0.1 mW).
 
 The level is flat, so there is no separate flat-timing script.
 
