@@ -5,7 +5,7 @@
 module rdm_record_queue (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         push,
   input  logic [127:0] push_data,
   input  logic         pop,
@@ -60,7 +60,7 @@ module rdm_record_queue (
     clock_gate u_gate (
       .clk         (clk),
       .enable      (do_push && (write_ptr == entry[1:0])),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (entry_clk)
     );
 

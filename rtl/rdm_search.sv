@@ -10,7 +10,7 @@ module rdm_search #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hold,
-  input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic         abort,
@@ -401,7 +401,7 @@ module rdm_search #(
   clock_gate u_lane_gate (
     .clk         (clk),
     .enable      (lane_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (lane_clk)
   );
 

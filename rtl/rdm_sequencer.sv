@@ -12,7 +12,7 @@ module rdm_sequencer
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        slot_strobe,
   input  logic        frame_strobe,
   input  logic        epoch_strobe,
@@ -692,7 +692,7 @@ module rdm_sequencer
   rdm_record_queue u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .push      (record_push),
     .push_data (record),
     .pop       (record_pop),

@@ -12,7 +12,7 @@ module rdm_track (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         hold,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         restore,
   input  logic         restore_next,
@@ -220,14 +220,14 @@ module rdm_track (
   clock_gate u_correlator_gate (
     .clk         (clk),
     .enable      (correlator_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (correlator_clk)
   );
 
   clock_gate u_code_gate (
     .clk         (clk),
     .enable      (fill_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (code_clk)
   );
 
@@ -235,7 +235,7 @@ module rdm_track (
     clock_gate u_gate (
       .clk         (clk),
       .enable      (buffer_load[b]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (buffer_clk[b])
     );
   end
