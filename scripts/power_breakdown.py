@@ -347,6 +347,82 @@ def main():
     table("Register groups with the most clock power while they hold (25 largest)",
           ["group", "flops", "method", "enabled or bound", "clock mW", "held mW"], rows, lines)
 
+    # Gate candidates: each group with the leaf buffers that clock it
+    sink_net = {}
+    for row in sinks:
+        if row["kind"] == "register":
+            sink_net[row["pin"].rsplit("/", 1)[0]] = row["net"]
+    net_of = {row["net"]: row for row in nets}
+    members = collections.defaultdict(collections.Counter)
+    selects = collections.defaultdict(collections.Counter)
+    group_gates = collections.defaultdict(collections.Counter)
+    for row in registers:
+        name = row["instance"]
+        if name in sink_net:
+            members[group_of(name)][sink_net[name]] += 1
+        if row["method"] == "mux_select" and row["select"]:
+            selects[group_of(name)][row["select"]] += 1
+        group_gates[group_of(name)][register_gate.get(name, "")] += 1
+    rows = []
+    candidates = []
+    for name, group in groups.items():
+        share = group["share"] / group["clock"] if group["clock"] else 0.0
+        leaf_power = 0.0
+        leaf_nets = 0.0
+        for net, count in members[name].items():
+            leaf = net_of.get(net)
+            if leaf is None or not int(leaf["sinks"]):
+                fail(f"register net {net} of group {name} is not a leaf clock net")
+            fraction = count / int(leaf["sinks"])
+            leaf_nets += fraction
+            if leaf["driver"] in power:
+                leaf_power += fraction * power[leaf["driver"]][3]
+        gate = group_gates[name]
+        saving = (group["clock"] + leaf_power) * (1 - share)
+        select = selects[name].most_common(1)[0][0] if selects[name] else ""
+        candidates.append([name, group["unit"], group["flops"], f"{share:.4f}", mw(group["clock"]), f"{leaf_nets:.1f}", mw(leaf_power),
+                           mw(saving), (gate.most_common(1)[0][0] if gate else ""), select])
+    candidates.sort(key=lambda row: -float(row[7]))
+    with (folder / "gate_candidates.tsv").open("w") as stream:
+        stream.write("\t".join(["group", "unit", "flops", "enabled_or_bound", "clock_mw", "leaf_nets", "leaf_buffers_mw", "held_mw",
+                                "gate_above", "select"]) + "\n")
+        for row in candidates:
+            stream.write("\t".join(str(cell) for cell in row) + "\n")
+    rows = [[row[0], row[2], row[3], row[4], row[5], row[6], row[7], row[8].rsplit("/", 2)[-2] if row[8] else "-"]
+            for row in candidates if row[2] >= 16 and float(row[3]) < 0.5][:40]
+    table("Gate candidates: groups of 16 or more flops that hold at least half the cycles (40 largest; all groups in gate_candidates.tsv)",
+          ["group", "flops", "enabled", "clock mW", "leaf nets", "leaf bufs mW", "held mW", "gate above"], rows, lines)
+    lines.append("  leaf nets: the group's share of the leaf nets that clock it, counted by sinks. leaf bufs mW: the same")
+    lines.append("  share of their drivers' power. held mW: clock pins and leaf buffers times one minus the enabled share,")
+    lines.append("  the most that a gate on the group's own load condition could save before its own power.")
+    lines.append("")
+
+    # Trunk: clock nets that reach no register, SRAM or gate clock pin
+    trunk = []
+    for row in nets:
+        if int(row["sinks"]):
+            continue
+        load = 1e15 * (number(row, "wire_f", "clock_nets.tsv") + number(row, "sink_pin_f", "clock_nets.tsv") + number(row, "cell_pin_f", "clock_nets.tsv"))
+        length = sum(float(item.split("=")[1]) for item in filter(None, row["layer_um"].split(",")))
+        watts = power[row["driver"]][3] if row["driver"] in power else 0.0
+        trunk.append([row["domain"], row["net"], row["level"], row["driver"], row["master"], int(row["loads"]), f"{load:.1f}", f"{length:.0f}", mw(watts)])
+    with (folder / "trunk_nets.tsv").open("w") as stream:
+        stream.write("\t".join(["domain", "net", "level", "driver", "master", "fanout", "load_ff", "length_um", "driver_mw"]) + "\n")
+        for row in trunk:
+            stream.write("\t".join(str(cell) for cell in row) + "\n")
+    by_trunk = collections.defaultdict(list)
+    for row in trunk:
+        by_trunk[(row[0], row[4])].append(row)
+    rows = []
+    for (domain, master), items in sorted(by_trunk.items(), key=lambda item: (list(frequency).index(item[0][0]), -len(item[1]))):
+        loads = sorted(float(item[6]) for item in items)
+        rows.append([domain, master.replace("sg13g2_", ""), len(items), f"{sum(item[5] for item in items) / len(items):.1f}",
+                     f"{sum(loads) / len(loads):.1f}", f"{loads[len(loads) // 2]:.1f}", f"{loads[-1]:.1f}",
+                     sum(1 for load in loads if load < 30), f"{sum(float(item[7]) for item in items) / len(items):.0f}",
+                     mw(sum(float(item[8]) / 1e3 for item in items))])
+    table("Trunk nets by driver (nets that reach no register, SRAM or gate clock pin; every net in trunk_nets.tsv)",
+          ["clock", "driver", "nets", "mean fanout", "mean load fF", "median fF", "max fF", "under 30 fF", "mean um", "drivers mW"], rows, lines)
+
     text = "\n".join(lines)
     print(text)
     (folder / "breakdown.txt").write_text(text + "\n")
