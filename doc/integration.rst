@@ -773,8 +773,9 @@ Scan
 Four scan chains, balanced to within one flop, run from ``scan_in[i]`` to
 ``scan_out[i]``. ``test_mode`` puts ``clk`` on every flop through the test
 clock muxes, bypasses the reset synchronizers so that ``rst_n`` reaches
-every flop's asynchronous clear, and opens the clock gates. ``scan_en``
-selects the scan inputs. Shift is the only timed test mode. In functional
+every flop's asynchronous clear. ``scan_en`` selects the scan inputs and
+opens every clock gate, so capture (``scan_en`` low) runs on the gates'
+functional enables. Shift is the only timed test mode. In functional
 use ``test_mode`` and ``scan_en`` are tied low, and ``scan_out`` follows the
 last flop of each chain and carries no meaning.
 

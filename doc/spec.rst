@@ -719,9 +719,17 @@ Modes, BIST and scan
      - clk 40 ns drives every flop through the test clock muxes
 
 With ``test_mode`` high the clock muxes put clk on the adc_clk and spi_sclk
-domains, every reset synchronizer is bypassed to ``rst_n``, and the clock
-gates are held open. ``scan_en`` is used only by the scan flops that the flow
-inserts.
+domains and every reset synchronizer is bypassed to ``rst_n``. ``scan_en``
+selects the scan input of every flop that the flow inserts, and it is also
+the test enable of every clock gate, so each gate is open during shift.
+
+We take ``scan_en`` rather than ``test_mode`` as the gates' test enable for
+two reasons. Capture then runs on the functional enables, so a fault in a
+gate's enable logic shows up in the captured state instead of being masked
+by a gate that is always open. And a functional run with ``test_mode`` high
+(the ``test_mode`` case, which clocks the front end from clk) keeps the
+gates' savings, which matters because that run sets the highest IR drop at
+the clock cells (section Beside the sign-off figure).
 
 Memory BIST
 -----------
