@@ -219,6 +219,7 @@ module rdm_core (
     .clk          (clk),
     .rst_n        (rst_dp_n),
     .hold         (hold_copy[0]),
+    .scan_en      (scan_en),
     .wr_valid     (samp_valid),
     .wr_data      ({samp_q, samp_i}),
     .wr_mark      (samp_mark),

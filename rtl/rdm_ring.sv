@@ -8,6 +8,7 @@ module rdm_ring (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hold,
+  input  logic         scan_en,
 
   input  logic         wr_valid,
   input  logic [31:0]  wr_data,
@@ -55,6 +56,7 @@ module rdm_ring (
   logic        accept;
   logic [1:0]  search_pipe;
   logic [1:0]  track_pipe;
+  logic        buffer_clk;
 
   // Schedule
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,7 +121,16 @@ module rdm_ring (
 
   assign free_slot = 1'(buffered - {1'b0, write});
 
-  always_ff @(posedge clk) begin
+  // The gate opens for any offered sample, a superset of accept, to keep
+  // the protection compare off its enable path.
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (wr_valid || write),
+    .test_enable (scan_en),
+    .gclk        (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (write) begin
       buffer[0] <= buffer[1];
     end
