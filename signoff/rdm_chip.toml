@@ -13,7 +13,7 @@ odb = "build/flow/results/ihp-sg13g2/rdm_chip/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/rdm_chip/base/6_final_filled.gds"
 
 # Virus power over the whole run at the typical corner, 15% below the
-# 55.77 mW of run r22 (releases 1.2 and 1.3)
+# 42.99 mW of run r29 (release 1.4)
 [[goal]]
 figure = "power_mw"
-max = 47.4
+max = 36.5
