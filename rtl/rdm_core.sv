@@ -129,6 +129,7 @@ module rdm_core (
   logic [63:0]  st_din [4];
   logic [63:0]  st_bm [4];
   logic [63:0]  st_dout [4];
+  logic [3:0]   st_dout_load;
 
   // Host port and status
   logic         hp_req;
@@ -481,6 +482,8 @@ module rdm_core (
   // State SRAMs, one field group each
   sram_512x64 u_state0 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (st_men[0]),
     .wen       (st_wen[0]),
@@ -489,6 +492,7 @@ module rdm_core (
     .din       (st_din[0]),
     .bm        (st_bm[0]),
     .dout      (st_dout[0]),
+    .dout_load (st_dout_load[0]),
     .bist_en   (bist_en),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
@@ -500,6 +504,8 @@ module rdm_core (
 
   sram_512x64 u_state1 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (st_men[1]),
     .wen       (st_wen[1]),
@@ -508,6 +514,7 @@ module rdm_core (
     .din       (st_din[1]),
     .bm        (st_bm[1]),
     .dout      (st_dout[1]),
+    .dout_load (st_dout_load[1]),
     .bist_en   (bist_en),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
@@ -519,6 +526,8 @@ module rdm_core (
 
   sram_512x64 u_state2 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (st_men[2]),
     .wen       (st_wen[2]),
@@ -527,6 +536,7 @@ module rdm_core (
     .din       (st_din[2]),
     .bm        (st_bm[2]),
     .dout      (st_dout[2]),
+    .dout_load (st_dout_load[2]),
     .bist_en   (bist_en),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
@@ -538,6 +548,8 @@ module rdm_core (
 
   sram_512x64 u_state3 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (st_men[3]),
     .wen       (st_wen[3]),
@@ -546,6 +558,7 @@ module rdm_core (
     .din       (st_din[3]),
     .bm        (st_bm[3]),
     .dout      (st_dout[3]),
+    .dout_load (st_dout_load[3]),
     .bist_en   (bist_en),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
@@ -558,6 +571,8 @@ module rdm_core (
   // Capture ring banks, interleaved by sample index
   sram_512x32 u_ring0 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (ring_men[0]),
     .wen       (ring_wen[0]),
@@ -577,6 +592,8 @@ module rdm_core (
 
   sram_512x32 u_ring1 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (ring_men[1]),
     .wen       (ring_wen[1]),
@@ -596,6 +613,8 @@ module rdm_core (
 
   sram_512x32 u_ring2 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (ring_men[2]),
     .wen       (ring_wen[2]),
@@ -615,6 +634,8 @@ module rdm_core (
 
   sram_512x32 u_ring3 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (ring_men[3]),
     .wen       (ring_wen[3]),
@@ -635,6 +656,8 @@ module rdm_core (
   // Hypothesis sums
   sram_256x32 u_sums (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (sums_men),
     .wen       (sums_wen),

@@ -1,6 +1,8 @@
 // 512-word by 32-bit single-port SRAM with its output register
 module sram_512x32 (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold,
   input  logic         men,
   input  logic         wen,
@@ -19,6 +21,8 @@ module sram_512x32 (
 );
 
   logic [31:0] macro_dout;
+  logic        dout_load;
+  logic        dout_clk;
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -40,10 +44,26 @@ module sram_512x32 (
     .A_BIST_BM   (bist_bm)
   );
 
-  // The macro keeps A_DOUT between reads, so a free-running register
-  // holds the last read word one cycle later without an enable mux in
-  // the 0.9 ns left after the macro's clock-to-output.
-  always_ff @(posedge clk) begin
+  // A_DOUT moves only at an edge that accesses the macro, so the output
+  // register gets a clock edge in the cycle after any access on either port
+  // and holds otherwise. It still needs no enable mux in the 0.9 ns left after
+  // the macro's clock-to-output. The flag is set in reset because the register
+  // samples A_DOUT in every cycle of a reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      dout_load <= 1'b1;
+    else
+      dout_load <= men | bist_men;
+  end
+
+  clock_gate u_dout_gate (
+    .clk         (clk),
+    .enable      (dout_load),
+    .test_enable (scan_en),
+    .gclk        (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
     dout <= macro_dout;
   end
 
