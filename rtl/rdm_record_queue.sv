@@ -20,9 +20,13 @@ module rdm_record_queue (
   logic [1:0]  write_ptr;
   logic        do_pop;
   logic        do_push;
-  logic [31:0] entry_word [4];
+  logic [3:0][31:0] entry_word;
   logic [3:0]  head_select;
+  logic [3:0]  head_select_next;
   logic        head_valid;
+  logic [3:0]  word_load;
+  logic        head_load;
+  logic        head_clk;
 
   // A pop frees its entry in the same cycle, so a full queue still takes
   // a record that arrives with the read of RECORD3. Only a read that
@@ -56,6 +60,7 @@ module rdm_record_queue (
     logic         entry_clk;
     logic [127:0] word;
     logic [1:0]   word_select;
+    logic         select_clk;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -79,24 +84,58 @@ module rdm_record_queue (
         word_select <= read_word;
     end
 
-    always_ff @(posedge clk) begin
+    // The entry word follows the entry and its select one cycle late, so its
+    // clock runs only after a push into the entry, a shift or a new select.
+    // The flag is set in reset because the word still samples then.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        word_load[entry] <= 1'b1;
+      else
+        word_load[entry] <= (do_push && (write_ptr == entry[1:0])) || scan_en || (read_word != word_select);
+    end
+
+    clock_gate u_select_gate (
+      .clk         (clk),
+      .enable      (word_load[entry]),
+      .test_enable (scan_en),
+      .gclk        (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
       entry_word[entry] <= word[32 * word_select +: 32];
     end
   end
 
   // Head select of the cycle in which the entry words were taken, all zero
   // when empty
+  assign head_select_next = (count == 3'd0) ? 4'd0 : 4'd1 << read_ptr;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       head_select <= '0;
-    else if (count == 3'd0)
-      head_select <= '0;
     else
-      head_select <= 4'd1 << read_ptr;
+      head_select <= head_select_next;
   end
 
-  // Head word
+  // The head word and its valid bit change only after a new head select or a
+  // new entry word, so their clock is gated by a flag of those events. The
+  // flag is set in reset, when both registers still load.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_load <= 1'b1;
+    else
+      head_load <= (|word_load) || scan_en || (head_select_next != head_select);
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  // Head word
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_word <= '0;
       head_valid <= 1'b0;
