@@ -357,6 +357,7 @@ module rdm_core (
     .st_din            (st_din),
     .st_bm             (st_bm),
     .st_dout           (st_dout),
+    .st_dout_load      (st_dout_load),
     .wr_index          (wr_index),
     .commit_index      (commit_index),
     .overrun           (overrun),

@@ -26,6 +26,7 @@ module rdm_sequencer
   output logic [63:0] st_din [4],
   output logic [63:0] st_bm [4],
   input  logic [63:0] st_dout [4],
+  input  logic [3:0]  st_dout_load,
   input  logic [11:0] wr_index,
   input  logic [11:0] commit_index,
   input  logic        overrun,
@@ -194,8 +195,18 @@ module rdm_sequencer
   logic [1:0]  host_macro;
   logic [63:0] save_group [4];
   logic [63:0] restore_group [4];
-  logic [31:0] host_macro_word [4];
+  logic [3:0][31:0] host_macro_word;
   logic [31:0] host_read_word;
+
+  // Gated clocks and their enables
+  logic        restore_clk;
+  logic        request_clk;
+  logic        epoch_clk;
+  logic        window_clk;
+  logic        figure_clk;
+  logic        counter_clk;
+  logic        answer_clk;
+  logic [3:0]  host_word_load;
 
   // Records and register reads
   logic [127:0] record;
@@ -261,13 +272,7 @@ module rdm_sequencer
       frame_seen <= 1'b0;
       active <= 1'b0;
       writeback_pending <= 1'b0;
-      epoch <= '0;
-      slot_epoch <= '0;
     end else begin
-      if (epoch_rise) begin
-        epoch <= epoch + 16'd1;
-      end
-
       if (frame_rise && !slot_accept && swap_state != SW_CHOOSE) begin
         frame_pending <= 1'b1;
       end
@@ -288,7 +293,6 @@ module rdm_sequencer
 
           SW_CHOOSE: begin
             next_slot_q <= next_slot;
-            slot_epoch <= epoch_rise ? epoch + 16'd1 : epoch;
             frame_pending <= 1'b0;
             writeback_pending <= 1'b0;
             if (writeback_pending) begin
@@ -311,6 +315,28 @@ module rdm_sequencer
 
           default: swap_state <= SW_IDLE;
         endcase
+      end
+    end
+  end
+
+  // Epoch count and the slot's epoch
+  clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (epoch_rise || (swap_state == SW_CHOOSE)),
+    .test_enable (scan_en),
+    .gclk        (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch <= '0;
+      slot_epoch <= '0;
+    end else begin
+      if (epoch_rise) begin
+        epoch <= epoch + 16'd1;
+      end
+      if (!stop_all && swap_state == SW_CHOOSE) begin
+        slot_epoch <= epoch_rise ? epoch + 16'd1 : epoch;
       end
     end
   end
@@ -360,11 +386,6 @@ module rdm_sequencer
       st_men <= '0;
       st_wen <= '0;
       st_ren <= '0;
-      st_addr <= '0;
-      host_we_q <= 1'b0;
-      host_half_q <= 1'b0;
-      host_read_select <= '0;
-      host_wdata_q <= '0;
     end else begin
       st_men <= '0;
       st_wen <= '0;
@@ -373,20 +394,42 @@ module rdm_sequencer
         st_men[host_macro] <= 1'b1;
         st_wen[host_macro] <= hp_we;
         st_ren[host_macro] <= ~hp_we;
-        st_addr <= hp_addr[11:3];
-        host_we_q <= hp_we;
-        host_half_q <= hp_addr[0];
-        host_read_select <= 8'd1 << {host_macro, hp_addr[0]};
-        host_wdata_q <= hp_wdata;
       end else if (request_writeback) begin
         st_men <= '1;
         st_wen <= '1;
-        st_addr <= cur_slot;
       end else if (request_read) begin
         st_men <= '1;
         st_ren <= '1;
-        st_addr <= (swap_state == SW_CHOOSE) ? next_slot : next_slot_q;
       end
+    end
+  end
+
+  // Address and host access registers. The gate's enable covers all three
+  // requests without their priority terms, to keep it short.
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (host_issue || slot_accept || (swap_state == SW_CHOOSE) || (swap_state == SW_READ)),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_addr <= '0;
+      host_we_q <= 1'b0;
+      host_half_q <= 1'b0;
+      host_read_select <= '0;
+      host_wdata_q <= '0;
+    end else if (host_issue) begin
+      st_addr <= hp_addr[11:3];
+      host_we_q <= hp_we;
+      host_half_q <= hp_addr[0];
+      host_read_select <= 8'd1 << {host_macro, hp_addr[0]};
+      host_wdata_q <= hp_wdata;
+    end else if (request_writeback) begin
+      st_addr <= cur_slot;
+    end else if (request_read) begin
+      st_addr <= (swap_state == SW_CHOOSE) ? next_slot : next_slot_q;
     end
   end
 
@@ -427,7 +470,14 @@ module rdm_sequencer
 
   // Restore words, registered beside the units at edge 4. They hold for
   // the whole slot, because the search's done restores the loops again.
-  always_ff @(posedge clk) begin
+  clock_gate u_restore_gate (
+    .clk         (clk),
+    .enable      (swap_state == SW_CAPTURE),
+    .test_enable (scan_en),
+    .gclk        (restore_clk)
+  );
+
+  always_ff @(posedge restore_clk) begin
     if (swap_state == SW_CAPTURE) begin
       for (int g = 0; g < 4; g++) begin
         restore_group[g] <= st_dout[GROUP_MACRO[2 * g +: 2]];
@@ -458,8 +508,6 @@ module rdm_sequencer
       marks_owed <= '0;
       mark_age <= '0;
       window_known <= 1'b0;
-      mark_base <= '0;
-      mark_base_count <= '0;
     end else if (stop_all) begin
       marks_owed <= '0;
       window_known <= 1'b0;
@@ -479,8 +527,6 @@ module rdm_sequencer
         marks_owed <= marks_owed - 2'd1;
         if (mark_use) begin
           window_known <= 1'b1;
-          mark_base <= mark_index;
-          mark_base_count <= mark_count;
         end
       end
     end
@@ -489,8 +535,6 @@ module rdm_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_state <= RUN_IDLE;
-      window_base <= '0;
-      window_count <= '0;
       search_start <= 1'b0;
       track_use_search <= 1'b0;
       slot_search <= 1'b0;
@@ -509,16 +553,6 @@ module rdm_sequencer
           slot_peak <= peak_hyp;
         end
       end else if (swap_restore) begin
-        // The ring protects from here until the mark is in
-        if (mark_use) begin
-          window_base <= mark_index;
-          window_count <= mark_count;
-        end else if (window_known) begin
-          window_base <= mark_base;
-          window_count <= mark_base_count;
-        end else begin
-          window_base <= wr_index;
-        end
         searched <= 1'b0;
         search_late <= 1'b0;
         track_use_search <= 1'b0;
@@ -529,11 +563,6 @@ module rdm_sequencer
           run_state <= RUN_MARK;
         end
       end else begin
-        if (mark_use) begin
-          window_base <= mark_index;
-          window_count <= mark_count;
-        end
-
         case (run_state)
           RUN_MARK: begin
             if (window_known) begin
@@ -572,6 +601,45 @@ module rdm_sequencer
           default: ;
         endcase
       end
+    end
+  end
+
+  // Window and mark base, loaded at a restore or a slot mark
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (swap_restore || mark),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_base <= '0;
+      window_count <= '0;
+    end else if (swap_restore && !stop_all && !slot_accept) begin
+      // The ring protects from here until the mark is in
+      if (mark_use) begin
+        window_base <= mark_index;
+        window_count <= mark_count;
+      end else if (window_known) begin
+        window_base <= mark_base;
+        window_count <= mark_base_count;
+      end else begin
+        window_base <= wr_index;
+      end
+    end else if (mark_use) begin
+      window_base <= mark_index;
+      window_count <= mark_count;
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_base <= '0;
+      mark_base_count <= '0;
+    end else if (mark_use) begin
+      mark_base <= mark_index;
+      mark_base_count <= mark_count;
     end
   end
 
@@ -614,19 +682,21 @@ module rdm_sequencer
     end
   end
 
-  // Swap and search figures, both counted from edge 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Swap and search figures, both counted from edge 0. The counters run
+  // only while they time something, and the results load at its end.
+  clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (slot_accept || swap_timing || search_timing),
+    .test_enable (scan_en),
+    .gclk        (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_timing <= 1'b0;
       swap_count <= '0;
-      swap_last <= '0;
-      swap_max <= '0;
       search_timing <= 1'b0;
       search_count <= '0;
-      search_last <= '0;
-      search_max <= '0;
-      last_peak_hyp <= '0;
-      last_peak_val <= '0;
     end else begin
       if (slot_accept) begin
         swap_timing <= 1'b1;
@@ -636,10 +706,6 @@ module rdm_sequencer
       end else if (swap_timing) begin
         if (loops_live) begin
           swap_timing <= 1'b0;
-          swap_last <= swap_count;
-          if (swap_count > swap_max) begin
-            swap_max <= swap_count;
-          end
         end else if (swap_count != 4'hF) begin
           swap_count <= swap_count + 4'd1;
         end
@@ -651,14 +717,42 @@ module rdm_sequencer
       end else if (search_timing) begin
         if (run_state == RUN_SEARCH && search_done) begin
           search_timing <= 1'b0;
-          search_last <= search_count;
-          if (search_count > search_max) begin
-            search_max <= search_count;
-          end
         end else if (stop_all || (swap_restore && !(restore_g3[G3_SLOT_ENABLE] && restore_g3[G3_SEARCH_ENABLE]))) begin
           search_timing <= 1'b0;
         end else if (search_count != 16'hFFFF) begin
           search_count <= search_count + 16'd1;
+        end
+      end
+    end
+  end
+
+  clock_gate u_figure_gate (
+    .clk         (clk),
+    .enable      ((run_state == RUN_SEARCH && search_done) || (swap_timing && loops_live)),
+    .test_enable (scan_en),
+    .gclk        (figure_clk)
+  );
+
+  always_ff @(posedge figure_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_last <= '0;
+      swap_max <= '0;
+      search_last <= '0;
+      search_max <= '0;
+      last_peak_hyp <= '0;
+      last_peak_val <= '0;
+    end else begin
+      if (!slot_accept && !stop_all && swap_timing && loops_live) begin
+        swap_last <= swap_count;
+        if (swap_count > swap_max) begin
+          swap_max <= swap_count;
+        end
+      end
+
+      if (!slot_accept && search_timing && run_state == RUN_SEARCH && search_done) begin
+        search_last <= search_count;
+        if (search_count > search_max) begin
+          search_max <= search_count;
         end
       end
 
@@ -728,8 +822,27 @@ module rdm_sequencer
   // bit-mask half, which fans out to every write mask bit. The half is
   // chosen in a register beside each macro and the four are merged a cycle
   // later, because the state macros lie too far apart for one cycle.
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
+  // Each word is clocked only in the cycle after its macro's output register
+  // or the select has changed, which a flag beside the word marks. The flag
+  // is set in reset, when the words still load.
+  for (genvar m = 0; m < 4; m++) begin : g_host_word
+    logic word_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        host_word_load[m] <= 1'b1;
+      else
+        host_word_load[m] <= st_dout_load[m] || host_issue;
+    end
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (host_word_load[m]),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
       host_macro_word[m] <= ({32{host_read_select[2 * m]}} & st_dout[m][31:0]) |
                             ({32{host_read_select[2 * m + 1]}} & st_dout[m][63:32]);
     end
@@ -740,22 +853,15 @@ module rdm_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_state <= HOST_IDLE;
-      host_masked <= 1'b0;
       hp_ack <= 1'b0;
-      hp_rdata <= '0;
-      hp_err <= 1'b0;
       hr_req <= 1'b0;
-      hr_addr <= '0;
     end else begin
       hp_ack <= 1'b0;
       hr_req <= 1'b0;
       case (host_state)
         HOST_IDLE: begin
           if (hp_req) begin
-            hp_rdata <= '0;
-            hp_err <= 1'b0;
             if (is_state) begin
-              hp_err <= hold;
               if (hold) begin
                 host_state <= HOST_ANSWER;
               end else begin
@@ -763,13 +869,11 @@ module rdm_sequencer
               end
             end else if (is_sums) begin
               if (stop_all) begin
-                hp_err <= 1'b1;
                 host_state <= HOST_ANSWER;
               end else if (hp_we) begin
                 host_state <= HOST_ANSWER;
               end else begin
                 hr_req <= 1'b1;
-                hr_addr <= hp_addr[7:0];
                 host_state <= HOST_SUMS;
               end
             end else begin
@@ -780,7 +884,6 @@ module rdm_sequencer
 
         HOST_STATE: begin
           if (hold) begin
-            hp_err <= 1'b1;
             host_state <= HOST_ANSWER;
           end else if (host_issue) begin
             host_state <= HOST_PRESENT;
@@ -790,9 +893,7 @@ module rdm_sequencer
         // A hold that rises while the access is presented masks A_MEN,
         // so the access is reported as refused.
         HOST_PRESENT: begin
-          host_masked <= hold;
           if (host_we_q) begin
-            hp_err <= hold;
             hp_ack <= 1'b1;
             host_state <= HOST_IDLE;
           end else begin
@@ -809,10 +910,6 @@ module rdm_sequencer
         end
 
         HOST_MERGE: begin
-          hp_err <= host_masked;
-          if (!host_masked) begin
-            hp_rdata <= host_read_word;
-          end
           hp_ack <= 1'b1;
           host_state <= HOST_IDLE;
         end
@@ -828,18 +925,15 @@ module rdm_sequencer
         end
 
         HOST_REGISTER: begin
-          hp_rdata <= hp_we ? '0 : register_data;
           hp_ack <= 1'b1;
           host_state <= HOST_IDLE;
         end
 
         HOST_SUMS: begin
           if (hr_ack) begin
-            hp_rdata <= hr_data;
             hp_ack <= 1'b1;
             host_state <= HOST_IDLE;
           end else if (dp_in_reset) begin
-            hp_err <= 1'b1;
             hp_ack <= 1'b1;
             host_state <= HOST_IDLE;
           end
@@ -851,6 +945,75 @@ module rdm_sequencer
         end
 
         default: host_state <= HOST_IDLE;
+      endcase
+    end
+  end
+
+  // Answer registers, clocked only while an access is served
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (hp_req || (host_state != HOST_IDLE)),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_masked <= 1'b0;
+      hp_rdata <= '0;
+      hp_err <= 1'b0;
+      hr_addr <= '0;
+    end else begin
+      case (host_state)
+        HOST_IDLE: begin
+          if (hp_req) begin
+            hp_rdata <= '0;
+            hp_err <= 1'b0;
+            if (is_state) begin
+              hp_err <= hold;
+            end else if (is_sums) begin
+              if (stop_all) begin
+                hp_err <= 1'b1;
+              end else if (!hp_we) begin
+                hr_addr <= hp_addr[7:0];
+              end
+            end
+          end
+        end
+
+        HOST_STATE: begin
+          if (hold) begin
+            hp_err <= 1'b1;
+          end
+        end
+
+        HOST_PRESENT: begin
+          host_masked <= hold;
+          if (host_we_q) begin
+            hp_err <= hold;
+          end
+        end
+
+        HOST_MERGE: begin
+          hp_err <= host_masked;
+          if (!host_masked) begin
+            hp_rdata <= host_read_word;
+          end
+        end
+
+        HOST_REGISTER: begin
+          hp_rdata <= hp_we ? '0 : register_data;
+        end
+
+        HOST_SUMS: begin
+          if (hr_ack) begin
+            hp_rdata <= hr_data;
+          end else if (dp_in_reset) begin
+            hp_err <= 1'b1;
+          end
+        end
+
+        default: ;
       endcase
     end
   end
