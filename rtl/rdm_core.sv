@@ -421,6 +421,7 @@ module rdm_core (
     .spi_miso_en       (spi_miso_en),
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .hp_req            (hp_req),
     .hp_we             (hp_we),
     .hp_addr           (hp_addr),

@@ -16,6 +16,7 @@ module rdm_spi
   output logic        spi_miso_en,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        hp_req,
   output logic        hp_we,
   output logic [15:0] hp_addr,
@@ -78,6 +79,11 @@ module rdm_spi
   logic [IRQ_BITS-1:0] irq_set;
   logic [IRQ_BITS-1:0] irq_clear;
   logic        refused;
+  logic        accept;
+  logic        answer;
+  logic        access_clk;
+  logic        answer_clk;
+  logic        register_clk;
 
   // Frame shift on spi_sclk. bit_count holds the number of bits already
   // received, so the edge that samples frame bit n sees n - 1.
@@ -155,14 +161,10 @@ module rdm_spi
     if (!rst_n) begin
       taken <= 1'b0;
       access_busy <= 1'b0;
-      access_we <= 1'b0;
-      access_addr <= '0;
-      access_wdata <= '0;
       local_pending <= 1'b0;
       remote_pending <= 1'b0;
       hp_req <= 1'b0;
       ack <= 1'b0;
-      ack_data <= '0;
       refused <= 1'b0;
     end else begin
       hp_req <= 1'b0;
@@ -174,12 +176,9 @@ module rdm_spi
         ack <= 1'b0;
       end
 
-      if (req_sync && !taken && !access_busy) begin
+      if (accept) begin
         taken <= 1'b1;
         access_busy <= 1'b1;
-        access_we <= hold_we;
-        access_addr <= hold_addr;
-        access_wdata <= hold_we ? hold_wdata : '0;
         local_pending <= local_hit;
         remote_pending <= ~local_hit;
         hp_req <= ~local_hit;
@@ -188,15 +187,57 @@ module rdm_spi
       if (local_pending) begin
         access_busy <= 1'b0;
         ack <= req_sync;
-        ack_data <= access_we ? '0 : local_rdata;
       end
 
       if (remote_pending && hp_ack) begin
         remote_pending <= 1'b0;
         access_busy <= 1'b0;
         ack <= req_sync;
-        ack_data <= access_we ? '0 : hp_rdata;
         refused <= hp_err;
+      end
+    end
+  end
+
+  // Access and answer registers, each on a clock that runs only in the
+  // cycle of its load
+  assign accept = req_sync && !taken && !access_busy;
+  assign answer = local_pending || (remote_pending && hp_ack);
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_we <= 1'b0;
+      access_addr <= '0;
+      access_wdata <= '0;
+    end else if (accept) begin
+      access_we <= hold_we;
+      access_addr <= hold_addr;
+      access_wdata <= hold_we ? hold_wdata : '0;
+    end
+  end
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_data <= '0;
+    end else begin
+      if (local_pending) begin
+        ack_data <= access_we ? '0 : local_rdata;
+      end
+      if (remote_pending && hp_ack) begin
+        ack_data <= access_we ? '0 : hp_rdata;
       end
     end
   end
@@ -224,25 +265,37 @@ module rdm_spi
     endcase
   end
 
-  // Register writes
+  // Register writes. The BIST start pulse clears itself in the next cycle,
+  // so it stays on clk.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_start <= 1'b0;
+    else
+      bist_start <= local_pending && access_we && (access_addr == ADDR_CTRL) && access_wdata[CTRL_BIST_START];
+  end
+
+  clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (local_pending && access_we),
+    .test_enable (scan_en),
+    .gclk        (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
       fe_reset <= 1'b0;
       dp_reset <= 1'b0;
-      bist_start <= 1'b0;
       decim <= 4'd4;
       nslots <= 10'd512;
       irq_enable <= '0;
     end else begin
-      bist_start <= 1'b0;
       if (local_pending && access_we) begin
         case (access_addr)
           ADDR_CTRL: begin
             ctrl_enable <= access_wdata[CTRL_ENABLE];
             fe_reset <= access_wdata[CTRL_FE_RESET];
             dp_reset <= access_wdata[CTRL_DP_RESET];
-            bist_start <= access_wdata[CTRL_BIST_START];
           end
           ADDR_DECIM: decim <= access_wdata[3:0];
           ADDR_NSLOTS: nslots <= access_wdata[9:0];
