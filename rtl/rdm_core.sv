@@ -129,6 +129,7 @@ module rdm_core (
   logic [63:0]  st_din [4];
   logic [63:0]  st_bm [4];
   logic [63:0]  st_dout [4];
+  logic [3:0]   st_dout_load;
 
   // Host port and status
   logic         hp_req;
@@ -357,6 +358,7 @@ module rdm_core (
     .st_din            (st_din),
     .st_bm             (st_bm),
     .st_dout           (st_dout),
+    .st_dout_load      (st_dout_load),
     .wr_index          (wr_index),
     .commit_index      (commit_index),
     .overrun           (overrun),
@@ -420,6 +422,7 @@ module rdm_core (
     .spi_miso_en       (spi_miso_en),
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .hp_req            (hp_req),
     .hp_we             (hp_we),
     .hp_addr           (hp_addr),
@@ -482,6 +485,8 @@ module rdm_core (
   // State SRAMs, one field group each
   sram_512x64 u_state0 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (st_men[0]),
     .wen       (st_wen[0]),
@@ -490,6 +495,7 @@ module rdm_core (
     .din       (st_din[0]),
     .bm        (st_bm[0]),
     .dout      (st_dout[0]),
+    .dout_load (st_dout_load[0]),
     .bist_en   (bist_en),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
@@ -501,6 +507,8 @@ module rdm_core (
 
   sram_512x64 u_state1 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (st_men[1]),
     .wen       (st_wen[1]),
@@ -509,6 +517,7 @@ module rdm_core (
     .din       (st_din[1]),
     .bm        (st_bm[1]),
     .dout      (st_dout[1]),
+    .dout_load (st_dout_load[1]),
     .bist_en   (bist_en),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
@@ -520,6 +529,8 @@ module rdm_core (
 
   sram_512x64 u_state2 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (st_men[2]),
     .wen       (st_wen[2]),
@@ -528,6 +539,7 @@ module rdm_core (
     .din       (st_din[2]),
     .bm        (st_bm[2]),
     .dout      (st_dout[2]),
+    .dout_load (st_dout_load[2]),
     .bist_en   (bist_en),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
@@ -539,6 +551,8 @@ module rdm_core (
 
   sram_512x64 u_state3 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (st_men[3]),
     .wen       (st_wen[3]),
@@ -547,6 +561,7 @@ module rdm_core (
     .din       (st_din[3]),
     .bm        (st_bm[3]),
     .dout      (st_dout[3]),
+    .dout_load (st_dout_load[3]),
     .bist_en   (bist_en),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
@@ -559,6 +574,8 @@ module rdm_core (
   // Capture ring banks, interleaved by sample index
   sram_512x32 u_ring0 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (ring_men[0]),
     .wen       (ring_wen[0]),
@@ -578,6 +595,8 @@ module rdm_core (
 
   sram_512x32 u_ring1 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (ring_men[1]),
     .wen       (ring_wen[1]),
@@ -597,6 +616,8 @@ module rdm_core (
 
   sram_512x32 u_ring2 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (ring_men[2]),
     .wen       (ring_wen[2]),
@@ -616,6 +637,8 @@ module rdm_core (
 
   sram_512x32 u_ring3 (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (ring_men[3]),
     .wen       (ring_wen[3]),
@@ -636,6 +659,8 @@ module rdm_core (
   // Hypothesis sums
   sram_256x32 u_sums (
     .clk       (clk),
+    .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .hold      (hold),
     .men       (sums_men),
     .wen       (sums_wen),
