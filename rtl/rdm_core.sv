@@ -255,6 +255,7 @@ module rdm_core (
     .hold         (hold_copy[1]),
     .scan_en      (scan_en),
     .start        (search_start & ~search_abort),
+    .start_req    (search_start),
     .abort        (search_abort),
     .window_base  (window_base),
     .pn_seed      (pn_seed),

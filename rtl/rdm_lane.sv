@@ -9,6 +9,8 @@ module rdm_lane #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   prime,
 
   input  logic                   pass_first,
   input  logic [7:0]             pass_base,
@@ -59,13 +61,24 @@ module rdm_lane #(
   logic [1:0]          abs_flag;
   logic [19:0]         mag;
   logic [1:0]          mag_flag;
+  logic                block_clk;
+
+  // Block clock. The magnitude registers have no enable and copy the block
+  // registers one and two steps after a block end, so the end flags open
+  // the gate for them.
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (term_end || block_flag[1] || abs_flag[1] || mag_flag[1] || shift || pass_first || prime),
+    .test_enable (scan_en),
+    .gclk        (block_clk)
+  );
 
   // Pass assignment: hypothesis pass_base + INDEX
   assign position    = 5'(pass_base[1:0]) + 5'(INDEX);
   assign next_tap    = position[4:2];
   assign next_active = ({1'b0, pass_base} + 9'(INDEX)) < 9'd256;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap    <= '0;
       bin    <= 2'd0;
@@ -123,7 +136,7 @@ module rdm_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     if (term_end) begin
       block_i <= next_i;
       block_q <= next_q;
@@ -143,14 +156,14 @@ module rdm_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     abs_i <= block_i[19] ? 20'(-block_i) : 20'(block_i);
     abs_q <= block_q[19] ? 20'(-block_q) : 20'(block_q);
     mag   <= (abs_i >= abs_q) ? abs_i + (abs_q >> 1) : abs_q + (abs_i >> 1);
   end
 
   // Non-coherent sum and result chain
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     if (mag_flag[1]) begin
       sum <= (mag_flag[0] ? 23'd0 : sum) + 23'(mag);
     end else if (shift) begin

@@ -13,6 +13,7 @@ module rdm_search #(
   input  logic         scan_en,
 
   input  logic         start,
+  input  logic         start_req,
   input  logic         abort,
   input  logic [11:0]  window_base,
   input  logic [8:0]   pn_seed,
@@ -92,6 +93,7 @@ module rdm_search #(
   logic [11:0] window;
   logic [8:0]  seed;
   logic [31:0] freq;
+  logic        parameter_clk;
 
   // Ring fetch
   logic        fetch_active;
@@ -107,12 +109,14 @@ module rdm_search #(
   geometry_t   start_geometry;
   logic [1:0]  accept_pipe;
   logic        accept;
+  logic        fetch_clk;
 
   // Group buffer
   logic [3:0][23:0] samples;
   logic [2:0]  count;
   logic [1:0]  pick;
   logic [23:0] picked;
+  logic        samples_clk;
 
   // Stream control
   logic        stream_active;
@@ -132,11 +136,14 @@ module rdm_search #(
   logic        final_sample;
   logic        lane_enable;
   logic        lane_clk;
+  logic        stream_clk;
+  logic [1:0]  lane_primed;
 
   // Bin phase at the pass start
   logic [31:0] walk_phase;
   logic [5:0]  walk_k;
   logic [5:0]  walk_target;
+  logic        walk_armed;
 
   // Result collection
   logic        collect_active;
@@ -147,6 +154,8 @@ module rdm_search #(
   logic        collect_step;
   logic [8:0]  collect_hyp;
   logic        collect_write;
+  logic        collect_shift;
+  logic        peak_clk;
 
   // Host read
   logic        host_pending;
@@ -203,24 +212,40 @@ module rdm_search #(
   // Start, abort and finish
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy   <= 1'b0;
-      done   <= 1'b0;
-      window <= '0;
-      seed   <= '0;
-      freq   <= '0;
+      busy <= 1'b0;
+      done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        busy   <= 1'b1;
-        window <= window_base;
-        seed   <= pn_seed;
-        freq   <= freq_est;
+        busy <= 1'b1;
       end else if (abort) begin
         busy <= 1'b0;
       end else if (collect_step && collect_final && collect_index == 5'(LANES - 1)) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
+    end
+  end
+
+  // The parameters and the bin phase walk share one clock gate. The gate
+  // opens on the sequencer's start request, a register, because the start
+  // itself comes through the abort logic.
+  clock_gate u_parameter_gate (
+    .clk         (clk),
+    .enable      (start_req || walk_armed),
+    .test_enable (scan_en),
+    .gclk        (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+      seed   <= '0;
+      freq   <= '0;
+    end else if (start) begin
+      window <= window_base;
+      seed   <= pn_seed;
+      freq   <= freq_est;
     end
   end
 
@@ -236,23 +261,44 @@ module rdm_search #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
-      fetch_base   <= '0;
-      fetch_group  <= '0;
-      fetch_left   <= '0;
-      fetch_need   <= '0;
       fetch_ready  <= 1'b0;
     end else if (start) begin
       fetch_active <= 1'b1;
-      fetch_base   <= '0;
-      fetch_group  <= start_geometry.first_group;
-      fetch_left   <= start_geometry.groups;
-      fetch_need   <= {start_geometry.first_group, 2'b11};
       fetch_ready  <= 1'b0;
     end else if (abort) begin
       fetch_active <= 1'b0;
       fetch_ready  <= 1'b0;
     end else if (sr_grant && fetch_active) begin
       fetch_ready <= 1'b0;
+      if (fetch_left == 8'd1 && fetch_next_base >= 9'd256) begin
+        fetch_active <= 1'b0;
+      end
+    end else begin
+      fetch_ready <= !need_distance[11];
+    end
+  end
+
+  // The ring grants only a raised request, so the request and the start
+  // request cover every load of the fetch position and the pass end.
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (start_req || sr_req),
+    .test_enable (scan_en),
+    .gclk        (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_base  <= '0;
+      fetch_group <= '0;
+      fetch_left  <= '0;
+      fetch_need  <= '0;
+    end else if (start) begin
+      fetch_base  <= '0;
+      fetch_group <= start_geometry.first_group;
+      fetch_left  <= start_geometry.groups;
+      fetch_need  <= {start_geometry.first_group, 2'b11};
+    end else if (sr_grant && fetch_active && !abort) begin
       if (fetch_left != 8'd1) begin
         fetch_group <= fetch_group + 10'd1;
         fetch_left  <= fetch_left - 8'd1;
@@ -262,17 +308,13 @@ module rdm_search #(
         fetch_group <= fetch_next.first_group;
         fetch_left  <= fetch_next.groups;
         fetch_need  <= {fetch_next.first_group, 2'b11};
-      end else begin
-        fetch_active <= 1'b0;
       end
-    end else begin
-      fetch_ready <= !need_distance[11];
     end
   end
 
   // The last group of a pass only needs its samples up to the pass end, so the
   // search never waits for samples beyond the window.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_end_index <= '0;
     end else if (start) begin
@@ -296,7 +338,14 @@ module rdm_search #(
   end
 
   // Only the top 12 bits of each 16-bit sample are used by the search
-  always_ff @(posedge clk) begin
+  clock_gate u_samples_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (samples_clk)
+  );
+
+  always_ff @(posedge samples_clk) begin
     if (accept) begin
       for (int slot = 0; slot < 4; slot++) begin
         samples[slot] <= {sr_rdata[32 * slot + 20 +: 12], sr_rdata[32 * slot + 4 +: 12]};
@@ -337,7 +386,27 @@ module rdm_search #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_active  <= 1'b0;
+      stream_active <= 1'b0;
+    end else if (start) begin
+      stream_active <= 1'b1;
+    end else if (abort) begin
+      stream_active <= 1'b0;
+    end else if (emit && stream_pos == stream_last && stream_next_base >= 9'd256) begin
+      stream_active <= 1'b0;
+    end
+  end
+
+  // The stream position and the result collection move only on a start,
+  // an emitted sample or a collection step
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (start_req || emit || collect_active),
+    .test_enable (scan_en),
+    .gclk        (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stream_started <= 1'b0;
       stream_base    <= '0;
       stream_pos     <= '0;
@@ -346,7 +415,6 @@ module rdm_search #(
       stream_last    <= '0;
       stream_past    <= 1'b0;
     end else if (start) begin
-      stream_active  <= 1'b1;
       stream_started <= 1'b0;
       stream_base    <= '0;
       stream_pos     <= '0;
@@ -354,9 +422,7 @@ module rdm_search #(
       stream_spread  <= start_geometry.spread;
       stream_last    <= {start_geometry.groups - 8'd1, 2'b11};
       stream_past    <= 1'b0;
-    end else if (abort) begin
-      stream_active <= 1'b0;
-    end else if (emit) begin
+    end else if (emit && !abort) begin
       stream_started <= 1'b1;
       if (stream_pos != stream_last) begin
         stream_pos  <= stream_pos + 10'd1;
@@ -368,8 +434,6 @@ module rdm_search #(
         stream_spread <= stream_next.spread;
         stream_last   <= {stream_next.groups - 8'd1, 2'b11};
         stream_past   <= 1'b0;
-      end else begin
-        stream_active <= 1'b0;
       end
     end
   end
@@ -384,7 +448,7 @@ module rdm_search #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge parameter_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_phase <= '0;
       walk_k     <= '0;
@@ -397,6 +461,18 @@ module rdm_search #(
     end
   end
 
+  // The walk target moves only with the stream's base and past flags, so the
+  // walk can step in a cycle only if it stepped in the one before, or the
+  // stream left its leading samples or its pass. The compare is too deep for
+  // the gate's enable and is registered here instead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_armed <= 1'b0;
+    end else begin
+      walk_armed <= (walk_k != walk_target) || (emit && (!stream_past || stream_pos == stream_last));
+    end
+  end
+
   // Lane clock
   clock_gate u_lane_gate (
     .clk         (clk),
@@ -404,6 +480,17 @@ module rdm_search #(
     .test_enable (scan_en),
     .gclk        (lane_clk)
   );
+
+  // The first two lane clock edges after a reset open every lane's own gate,
+  // so that the block magnitude registers, which have no reset, settle on
+  // their inputs exactly as on an ungated clock.
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_primed <= 2'b00;
+    end else begin
+      lane_primed <= {lane_primed[0], 1'b1};
+    end
+  end
 
   // Sample stage
   assign reload = !emit || leading;
@@ -579,6 +666,8 @@ module rdm_search #(
     ) u_lane (
       .clk        (lane_clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .prime      (!lane_primed[1]),
       .pass_first (bc_pass_first[lane / 8]),
       .pass_base  (bc_base[lane / 8]),
       .bin_i      (bc_bin_i[lane / 8]),
@@ -588,45 +677,61 @@ module rdm_search #(
       .tap_valid  (bc_valid[lane / 8]),
       .tap_end    (bc_end[lane / 8]),
       .tap_first  (bc_first[lane / 8]),
-      .shift      (collect_active && collect_wait == 4'd0),
+      .shift      (collect_shift),
       .shift_in   (lane_sum[lane + 1]),
       .sum        (lane_sum[lane])
     );
   end
 
   // Result collection: lane 0 holds lane n's sum in the n-th collection step
-  assign collect_step  = collect_active && collect_wait == 4'd0 && lane_enable;
+  assign collect_shift = collect_active && collect_wait == 4'd0;
+  assign collect_step  = collect_shift && lane_enable;
   assign collect_hyp   = collect_base + 9'(collect_index);
   assign collect_write = collect_step && !collect_hyp[8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collect_active <= 1'b0;
-      collect_wait   <= '0;
-      collect_base   <= '0;
-      collect_index  <= '0;
-      collect_final  <= 1'b0;
     end else if (start || abort) begin
       collect_active <= 1'b0;
     end else if (final_sample) begin
       collect_active <= 1'b1;
-      collect_wait   <= 4'(COLLECT_DELAY);
-      collect_base   <= stream_base;
-      collect_index  <= '0;
-      collect_final  <= stream_next_base >= 9'd256;
-    end else if (collect_active && lane_enable) begin
-      if (collect_wait != 4'd0) begin
-        collect_wait <= collect_wait - 4'd1;
-      end else if (collect_index != 5'(LANES - 1)) begin
-        collect_index <= collect_index + 5'd1;
-      end else begin
-        collect_active <= 1'b0;
+    end else if (collect_step && collect_index == 5'(LANES - 1)) begin
+      collect_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collect_wait  <= '0;
+      collect_base  <= '0;
+      collect_index <= '0;
+      collect_final <= 1'b0;
+    end else if (!start && !abort) begin
+      if (final_sample) begin
+        collect_wait  <= 4'(COLLECT_DELAY);
+        collect_base  <= stream_base;
+        collect_index <= '0;
+        collect_final <= stream_next_base >= 9'd256;
+      end else if (collect_active && lane_enable) begin
+        if (collect_wait != 4'd0) begin
+          collect_wait <= collect_wait - 4'd1;
+        end else if (collect_index != 5'(LANES - 1)) begin
+          collect_index <= collect_index + 5'd1;
+        end
       end
     end
   end
 
   // Peak, lowest hypothesis on ties
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (collect_shift),
+    .test_enable (scan_en),
+    .gclk        (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_hyp <= '0;
       peak_val <= '0;
