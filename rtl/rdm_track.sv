@@ -105,9 +105,27 @@ module rdm_track (
   logic [1:0]  commit_load;
   logic        phase_step_load;
 
-  // Code register
+  // Clock gates
   logic         correlator_clk;
   logic         correlator_enable;
+  logic         accumulator_clk;
+  logic         accumulator_enable;
+  logic         loop_clk;
+  logic         loop_enable;
+  logic         operand_stale;
+  logic         freq_clk;
+  logic         nco_freq_clk;
+  logic         checkpoint_clk;
+  logic         start_clk;
+  logic         rate_clk;
+  logic         control_clk;
+  logic         control_enable;
+  logic         sample_clk;
+  logic         sample_enable;
+  logic         index_clk;
+  logic         index_stale;
+
+  // Code register
   logic         code_clk;
   logic         fill_active;
   logic [7:0]   fill_count;
@@ -240,6 +258,98 @@ module rdm_track (
     );
   end
 
+  // Correlators and loop update, below the correlator gate
+  assign accumulator_enable = clear || accumulate;
+  assign loop_enable = step_first || (step != '0) || operand_stale;
+
+  clock_gate u_accumulator_gate (
+    .clk         (correlator_clk),
+    .enable      (accumulator_enable),
+    .test_enable (scan_en),
+    .gclk        (accumulator_clk)
+  );
+
+  clock_gate u_loop_gate (
+    .clk         (correlator_clk),
+    .enable      (loop_enable),
+    .test_enable (scan_en),
+    .gclk        (loop_clk)
+  );
+
+  // Loop registers, each opened by its own hold select
+  clock_gate u_freq_gate (
+    .clk         (clk),
+    .enable      (!freq_select[3]),
+    .test_enable (scan_en),
+    .gclk        (freq_clk)
+  );
+
+  clock_gate u_nco_freq_gate (
+    .clk         (clk),
+    .enable      (!nco_select[3]),
+    .test_enable (scan_en),
+    .gclk        (nco_freq_clk)
+  );
+
+  clock_gate u_checkpoint_gate (
+    .clk         (clk),
+    .enable      (!checkpoint_select[3]),
+    .test_enable (scan_en),
+    .gclk        (checkpoint_clk)
+  );
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (!start_select[3]),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (!rate_select[3]),
+    .test_enable (scan_en),
+    .gclk        (rate_clk)
+  );
+
+  // Lock and configuration group
+  assign control_enable = restore_load[1] || search_load[1] || commit_load[1];
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  // Code phase and NCO input
+  // A search result load is also a start load
+  assign sample_enable = feed || start_load[0] || phase_step_load;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  // The chip indices follow the code phase with one cycle of delay, so their
+  // gate opens in the cycle after every code phase load. It resets open so
+  // that the indices also load during reset and in the first cycle after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      index_stale <= 1'b1;
+    else
+      index_stale <= sample_enable;
+  end
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_stale),
+    .test_enable (scan_en),
+    .gclk        (index_clk)
+  );
+
   // Code register fill after restore
   rdm_pn_gen u_code_gen (
     .clk   (clk),
@@ -329,7 +439,7 @@ module rdm_track (
   // late chip in the second, so two table reads cover all three. The chip
   // indices are registered ahead of the 256-way reads, and that register
   // stands for the first stage of the chip pipe.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge index_clk) begin
     early_index_q <= early_index;
     late_index_q  <= late_index;
     second_half_q <= code_phase[23];
@@ -347,7 +457,7 @@ module rdm_track (
       nco_in_valid <= feed;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (feed) begin
       nco_in_i <= feed_sample[15:0];
       nco_in_q <= feed_sample[31:16];
@@ -386,7 +496,7 @@ module rdm_track (
       clear <= restore || start || step[2];
   end
 
-  always_ff @(posedge correlator_clk or negedge rst_n) begin
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       early_i  <= '0;
       early_q  <= '0;
@@ -439,7 +549,7 @@ module rdm_track (
   // signs are loaded a step ahead, so each negator starts at flops. Step 3
   // takes |P_q|, which equals the absolute carrier error in 24 bits for
   // every P_q.
-  always_ff @(posedge correlator_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (step_first) begin
       negate_a_in   <= early_i;
       negate_b_in   <= early_q;
@@ -464,7 +574,7 @@ module rdm_track (
 
   // One shifter and one adder for the 32-bit loop state. The shifter input
   // and amount are also loaded a step ahead.
-  always_ff @(posedge correlator_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (step[2]) begin
       shift_in     <= 32'($signed(negate_b_out));
       shift_amount <= ki_c;
@@ -493,13 +603,24 @@ module rdm_track (
       sum_operand = code_start;
   end
 
-  always_ff @(posedge correlator_clk) begin
+  // Outside the steps the operand follows the code rate. Its gate therefore
+  // stays open from every code rate load or operand step until the
+  // correlator clock has run once, and it resets open because operand_q has
+  // no reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      operand_stale <= 1'b1;
+    else
+      operand_stale <= !rate_select[3] || (step[6:3] != '0) || (operand_stale && !correlator_enable);
+  end
+
+  always_ff @(posedge loop_clk) begin
     operand_q <= sum_operand;
   end
 
   assign sum = operand_q + shift_q;
 
-  always_ff @(posedge correlator_clk) begin
+  always_ff @(posedge loop_clk) begin
     if (step[0] || step[1] || step[2]) begin
       abs_a <= negate_a_out;
     end
@@ -631,24 +752,43 @@ module rdm_track (
   end
 
   // Carrier and code loop registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      freq_int         <= '0;
-      nco_freq         <= '0;
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n)
+      freq_int <= '0;
+    else
+      freq_int <= pick(freq_select, restore_g0[63:32], search_freq, freq_next, freq_int);
+  end
+
+  always_ff @(posedge nco_freq_clk or negedge rst_n) begin
+    if (!rst_n)
+      nco_freq <= '0;
+    else
+      nco_freq <= pick(nco_select, restore_g0[63:32], search_freq, sum, nco_freq);
+  end
+
+  always_ff @(posedge checkpoint_clk or negedge rst_n) begin
+    if (!rst_n)
       checkpoint_phase <= '0;
-      code_start       <= '0;
-      code_rate        <= '0;
-    end else begin
-      freq_int         <= pick(freq_select, restore_g0[63:32], search_freq, freq_next, freq_int);
-      nco_freq         <= pick(nco_select, restore_g0[63:32], search_freq, sum, nco_freq);
+    else
       checkpoint_phase <= pick(checkpoint_select, restore_g0[31:0], '0, nco_phase, checkpoint_phase);
-      code_start       <= pick(start_select, restore_g1[31:0], search_code_start, code_start_next, code_start);
-      code_rate        <= pick(rate_select, restore_g1[63:32], '0, sum, code_rate);
-    end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n)
+      code_start <= '0;
+    else
+      code_start <= pick(start_select, restore_g1[31:0], search_code_start, code_start_next, code_start);
+  end
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n)
+      code_rate <= '0;
+    else
+      code_rate <= pick(rate_select, restore_g1[63:32], '0, sum, code_rate);
   end
 
   // Lock, block count and configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_count <= '0;
       locked     <= 1'b0;
@@ -680,7 +820,7 @@ module rdm_track (
   end
 
   // Code NCO. The loop correction in step 6 wins over a fed sample.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n)
       code_phase <= '0;
     else if (search_load[0])
