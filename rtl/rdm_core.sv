@@ -284,6 +284,7 @@ module rdm_core (
   rdm_nco u_nco (
     .clk            (clk),
     .rst_n          (rst_dp_n),
+    .scan_en        (scan_en),
     .restore        (nco_restore),
     .restored_phase (nco_restored_phase),
     .freq           (nco_freq),

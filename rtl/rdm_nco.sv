@@ -6,6 +6,7 @@
 module rdm_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restore,
   input  logic [31:0] restored_phase,
   input  logic [31:0] freq,
@@ -17,6 +18,10 @@ module rdm_nco (
   output logic [15:0] out_q,
   output logic [31:0] phase
 );
+
+  logic               operand_clk;
+  logic               product_clk;
+  logic               output_clk;
 
   logic [1:0]         quadrant;
   logic [5:0]         offset;
@@ -46,8 +51,30 @@ module rdm_nco (
   logic signed [17:0] scaled_i;
   logic signed [17:0] scaled_q;
 
+  // Clock gates, one for each sample stage
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (restore || in_valid),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (table_valid),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
   // Phase accumulator with restore
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n)
       phase <= '0;
     else if (restore)
@@ -107,7 +134,7 @@ module rdm_nco (
   // operand register fanned out to two multipliers' encoders missed the
   // cycle at placement. keep stops synthesis from merging the copies.
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (in_valid) begin
       cos_i        <= cos_value;
       sample_i_cos <= in_i;
@@ -115,7 +142,7 @@ module rdm_nco (
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (in_valid) begin
       sin_q        <= sin_value;
       sample_q_sin <= in_q;
@@ -123,7 +150,7 @@ module rdm_nco (
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (in_valid) begin
       cos_q        <= cos_value;
       sample_q_cos <= in_q;
@@ -131,7 +158,7 @@ module rdm_nco (
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (in_valid) begin
       sin_i        <= sin_value;
       sample_i_sin <= in_i;
@@ -139,7 +166,7 @@ module rdm_nco (
   end
 
   // Products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (table_valid) begin
       product_ic <= sample_i_cos * cos_i;
       product_qs <= sample_q_sin * sin_q;
@@ -154,7 +181,7 @@ module rdm_nco (
   assign scaled_i = 18'(sum_i >>> 9);
   assign scaled_q = 18'(sum_q >>> 9);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (product_valid) begin
       out_i <= sat16(scaled_i);
       out_q <= sat16(scaled_q);
