@@ -5,6 +5,7 @@ module rdm_async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             scan_en,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             full,
@@ -18,7 +19,8 @@ module rdm_async_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
-  logic [WIDTH-1:0]   storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic               write;
   logic [ADDR_BITS:0] wr_bin;
   logic [ADDR_BITS:0] wr_bin_next;
   logic [ADDR_BITS:0] wr_gray;
@@ -31,20 +33,36 @@ module rdm_async_fifo #(
   // Write side
   assign wr_bin_next = wr_bin + 1'b1;
   assign full = (wr_gray == {~rd_gray_sync[ADDR_BITS:ADDR_BITS-1], rd_gray_sync[ADDR_BITS-2:0]});
+  assign write = wr_en && !full;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-    end else if (wr_en && !full) begin
+    end else if (write) begin
       wr_bin  <= wr_bin_next;
       wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_en && !full)
-      storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  // One clock gate per entry on its write
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write && (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(entry));
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write)
+        storage[entry] <= wr_data;
+    end
   end
 
   sync_2ff #(.WIDTH(ADDR_BITS + 1)) u_rd_gray_sync (

@@ -206,6 +206,7 @@ module rdm_core (
     .slot_strobe (slot_strobe),
     .clk         (clk),
     .rst_n       (rst_fe_n),
+    .scan_en     (scan_en),
     .decim       (decim),
     .samp_valid  (samp_valid),
     .samp_i      (samp_i),

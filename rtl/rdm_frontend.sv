@@ -12,6 +12,7 @@ module rdm_frontend (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  decim,
   output logic        samp_valid,
   output logic [15:0] samp_i,
@@ -32,6 +33,8 @@ module rdm_frontend (
   logic        capture_mark;
 
   logic        fifo_empty;
+  logic        pop_clk;
+  logic        sum_clk;
   logic [24:0] fifo_data;
   logic        pop_valid;
   logic [24:0] pop_data;
@@ -103,6 +106,7 @@ module rdm_frontend (
   rdm_async_fifo #(.WIDTH(25), .ADDR_BITS(3)) u_fifo (
     .wr_clk   (adc_clk),
     .wr_rst_n (rst_adc_n),
+    .scan_en  (scan_en),
     .wr_en    (capture_valid),
     .wr_data  ({capture_mark, capture_data}),
     .full     (fifo_full),
@@ -138,7 +142,14 @@ module rdm_frontend (
       pop_valid <= !fifo_empty;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (!fifo_empty),
+    .test_enable (scan_en),
+    .gclk        (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
     if (!fifo_empty)
       pop_data <= fifo_data;
   end
@@ -160,40 +171,51 @@ module rdm_frontend (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      samp_valid <= 1'b0;
+      samp_mark  <= 1'b0;
+    end else begin
+      samp_valid <= pop_valid && group_last;
+      samp_mark  <= pop_valid && group_last && carry_mark;
+    end
+  end
+
+  // The sums, the output sample and the entry counts change only for a
+  // popped entry
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (pop_valid),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       group_size_q <= 4'd1;
       group_count  <= 4'd0;
       group_mark   <= 1'b0;
       acc_i        <= '0;
       acc_q        <= '0;
-      samp_valid   <= 1'b0;
-      samp_mark    <= 1'b0;
       samp_i       <= '0;
       samp_q       <= '0;
-    end else begin
-      samp_valid <= 1'b0;
-      samp_mark  <= 1'b0;
-      if (pop_valid) begin
-        group_size_q <= group_size;
-        group_mark   <= carry_mark;
-        if (group_last) begin
-          samp_valid  <= 1'b1;
-          samp_mark   <= carry_mark;
-          samp_i      <= sum_i;
-          samp_q      <= sum_q;
-          acc_i       <= '0;
-          acc_q       <= '0;
-          group_count <= 4'd0;
-        end else begin
-          acc_i       <= sum_i;
-          acc_q       <= sum_q;
-          group_count <= group_position + 4'd1;
-        end
+    end else if (pop_valid) begin
+      group_size_q <= group_size;
+      group_mark   <= carry_mark;
+      if (group_last) begin
+        samp_i      <= sum_i;
+        samp_q      <= sum_q;
+        acc_i       <= '0;
+        acc_q       <= '0;
+        group_count <= 4'd0;
+      end else begin
+        acc_i       <= sum_i;
+        acc_q       <= sum_q;
+        group_count <= group_position + 4'd1;
       end
     end
   end
 
   // Entry count and the count of the last marked entry
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       adc_count  <= '0;
       mark_count <= '0;
