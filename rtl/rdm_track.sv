@@ -124,6 +124,10 @@ module rdm_track (
   logic         sample_enable;
   logic         index_clk;
   logic         index_stale;
+  logic         search_clk;
+  logic         search_enable;
+  logic         freq_loaded;
+  logic [7:0]   peak_copy;
 
   // Code register
   logic         code_clk;
@@ -656,7 +660,30 @@ module rdm_track (
 
   // Both values follow their inputs every cycle, so the start pulse only
   // selects registers. The peak and f are steady for many cycles before it.
-  always_ff @(posedge clk) begin
+  // Their gate opens in every cycle in which the peak differs from its copy
+  // of one cycle ago, and in the cycle after a load of f. freq_loaded resets
+  // high, so the values also follow during reset and in the first cycle
+  // after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_loaded <= 1'b1;
+      peak_copy   <= '0;
+    end else begin
+      freq_loaded <= !freq_select[3];
+      peak_copy   <= peak_hyp;
+    end
+  end
+
+  assign search_enable = freq_loaded || (peak_hyp != peak_copy);
+
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_enable),
+    .test_enable (scan_en),
+    .gclk        (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     search_code_start <= {search_start_top, 23'd0};
     search_freq       <= {freq_int[31:23] + bin_offset, freq_int[22:0]};
   end
