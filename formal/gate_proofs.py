@@ -48,7 +48,8 @@ UNITS = {
 # Enables with one term dropped, which the proofs must refute
 BAD = {
     "track": [("rtl/rdm_track.sv", "feed || start_load[0] || phase_step_load", "feed || phase_step_load"),
-              ("rtl/rdm_track.sv", "step_first || (step != '0) || operand_stale", "step_first || (step != '0)")],
+              ("rtl/rdm_track.sv", "step_first || (step != '0) || operand_stale", "step_first || (step != '0)"),
+              ("rtl/rdm_track.sv", "freq_loaded || (peak_hyp != peak_copy)", "(peak_hyp != peak_copy)")],
     "nco": [("rtl/rdm_nco.sv", ".enable      (restore || in_valid)", ".enable      (in_valid)")],
     "frontend": [("rtl/rdm_frontend.sv", ".enable      (pop_valid),", ".enable      (pop_valid && group_last),")],
 }
