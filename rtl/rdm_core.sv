@@ -207,6 +207,7 @@ module rdm_core (
     .slot_strobe (slot_strobe),
     .clk         (clk),
     .rst_n       (rst_fe_n),
+    .scan_en     (scan_en),
     .decim       (decim),
     .samp_valid  (samp_valid),
     .samp_i      (samp_i),
@@ -287,6 +288,7 @@ module rdm_core (
   rdm_nco u_nco (
     .clk            (clk),
     .rst_n          (rst_dp_n),
+    .scan_en        (scan_en),
     .restore        (nco_restore),
     .restored_phase (nco_restored_phase),
     .freq           (nco_freq),
