@@ -8,6 +8,8 @@ module rdm_lane #(
   parameter int TAPS  = 4
 ) (
   input  logic                   clk,
+  input  logic                   free_clk,
+  input  logic                   lane_enable,
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   prime,
@@ -65,10 +67,12 @@ module rdm_lane #(
 
   // Block clock. The magnitude registers have no enable and copy the block
   // registers one and two steps after a block end, so the end flags open
-  // the gate for them.
+  // the gate for them. The gate hangs on the free clock with the lane gate's
+  // enable ANDed in, rather than below the lane gate, so that the block
+  // registers sit one gate deep in the tree like every other register.
   clock_gate u_block_gate (
-    .clk         (clk),
-    .enable      (term_end || block_flag[1] || abs_flag[1] || mag_flag[1] || shift || pass_first || prime),
+    .clk         (free_clk),
+    .enable      (lane_enable && (term_end || block_flag[1] || abs_flag[1] || mag_flag[1] || shift || pass_first || prime)),
     .test_enable (scan_en),
     .gclk        (block_clk)
   );

@@ -664,22 +664,24 @@ module rdm_search #(
       .INDEX (lane),
       .TAPS  (TAPS)
     ) u_lane (
-      .clk        (lane_clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .prime      (!lane_primed[1]),
-      .pass_first (bc_pass_first[lane / 8]),
-      .pass_base  (bc_base[lane / 8]),
-      .bin_i      (bc_bin_i[lane / 8]),
-      .bin_q      (bc_bin_q[lane / 8]),
-      .bin_negate (bc_negate[lane / 8]),
-      .tap_chip   (bc_chip[lane / 8]),
-      .tap_valid  (bc_valid[lane / 8]),
-      .tap_end    (bc_end[lane / 8]),
-      .tap_first  (bc_first[lane / 8]),
-      .shift      (collect_shift),
-      .shift_in   (lane_sum[lane + 1]),
-      .sum        (lane_sum[lane])
+      .clk         (lane_clk),
+      .free_clk    (clk),
+      .lane_enable (lane_enable),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .prime       (!lane_primed[1]),
+      .pass_first  (bc_pass_first[lane / 8]),
+      .pass_base   (bc_base[lane / 8]),
+      .bin_i       (bc_bin_i[lane / 8]),
+      .bin_q       (bc_bin_q[lane / 8]),
+      .bin_negate  (bc_negate[lane / 8]),
+      .tap_chip    (bc_chip[lane / 8]),
+      .tap_valid   (bc_valid[lane / 8]),
+      .tap_end     (bc_end[lane / 8]),
+      .tap_first   (bc_first[lane / 8]),
+      .shift       (collect_shift),
+      .shift_in    (lane_sum[lane + 1]),
+      .sum         (lane_sum[lane])
     );
   end
 

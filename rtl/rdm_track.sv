@@ -262,20 +262,22 @@ module rdm_track (
     );
   end
 
-  // Correlators and loop update, below the correlator gate
+  // Correlators and loop update. Their gates hang on clk with the
+  // correlator enable ANDed in, rather than below the correlator gate, so
+  // that these registers sit one gate deep in the tree.
   assign accumulator_enable = clear || accumulate;
   assign loop_enable = step_first || (step != '0) || operand_stale;
 
   clock_gate u_accumulator_gate (
-    .clk         (correlator_clk),
-    .enable      (accumulator_enable),
+    .clk         (clk),
+    .enable      (correlator_enable && accumulator_enable),
     .test_enable (scan_en),
     .gclk        (accumulator_clk)
   );
 
   clock_gate u_loop_gate (
-    .clk         (correlator_clk),
-    .enable      (loop_enable),
+    .clk         (clk),
+    .enable      (correlator_enable && loop_enable),
     .test_enable (scan_en),
     .gclk        (loop_clk)
   );
