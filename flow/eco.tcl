@@ -279,8 +279,51 @@ proc shift_allowed { pins shift } {
                  min([dict get $worst capture_hold], [dict get $worst launch_hold]) >= $::hold_margin }]
 }
 
+# Tree buffers whose net the moves emptied, and then their parents'. A net
+# counts as empty when only dummy loads and antenna diodes are left on it.
+# Run r29's clock passes left six sixteen-fold buffers driving nothing but a
+# dummy load.
+proc remove_emptied_drivers { nets } {
+  set removed 0
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { [llength [$net getBTerms]] > 0 } { continue }
+    set driver "NULL"
+    set extras {}
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+      } elseif { [string match clkload* [$inst getName]] || [string match sg13g2_antenna* [[$inst getMaster] getName]] } {
+        lappend extras $inst
+      } elseif { [$iterm isInputSignal] } {
+        set loaded 1
+      }
+    }
+    if { $loaded || $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } { continue }
+
+    set input [$driver findITerm A]
+    set parent [$input getNet]
+    puts "ECO clock: removed [$driver getName] ([[$driver getMaster] getName]), whose net [$net getName] the moves emptied"
+    foreach inst $extras { odb::dbInst_destroy $inst }
+    odb::dbInst_destroy $driver
+    set ::extra_touched [lmap touched $::extra_touched { if { $touched eq $net } { continue } else { set touched } }]
+    set nets [lmap other $nets { if { $other eq $net } { continue } else { set other } }]
+    odb::dbNet_destroy $net
+    incr removed
+    if { $parent ne "NULL" } {
+      lappend ::extra_touched $parent
+      lappend nets $parent
+    }
+  }
+  return $removed
+}
+
 proc clock_step { } {
   set block [ord::get_db_block]
+  set emptied {}
   set ::setup_margin 0.05
   set ::hold_margin -0.05
   set kept 0
@@ -314,6 +357,7 @@ proc clock_step { } {
           $input disconnect
           $input connect $new_net
           lappend ::extra_touched $old_net $new_net
+          lappend emptied $old_net
         } else {
           replace_cell [get_cells $driver] $new
         }
@@ -366,7 +410,8 @@ proc clock_step { } {
     }
   }
   close $plan
-  puts "ECO clock: $kept changes kept, $refused refused"
+  set removed [remove_emptied_drivers $emptied]
+  puts "ECO clock: $kept changes kept, $refused refused, $removed emptied drivers removed"
   return $kept
 }
 

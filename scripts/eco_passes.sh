@@ -85,6 +85,11 @@ for pass in $(seq 1 $((repair_passes + 1))); do
   if [ $code = 0 ]; then status=clean; else status=violations; fi
   break
 done
+# A clock buffer or inverter left driving nothing fails the stage too
+if ! CLOCK_LOADS_ODB=$odb openroad -exit -no_splash flow/clock_loads.tcl > "$work/clock_loads.log" 2>&1; then
+  grep -h '^FAIL' "$work/clock_loads.log" | sed "s/^/eco: /"
+  status=violations
+fi
 echo "eco: $status, database $odb"
 echo "$odb" > "$work/final.odb.path"
 echo "$status" > "$work/status"
