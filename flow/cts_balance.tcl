@@ -43,8 +43,19 @@ proc middle { values } {
   return [lindex $values [expr { [llength $values] / 2 }]]
 }
 
+proc macro_pins_only { net } {
+  set pins 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    if { ![[[$iterm getInst] getMaster] isBlock] } { return 0 }
+    incr pins
+  }
+  return [expr { $pins > 0 }]
+}
+
 # Buffers, register clock pins and branch heads below a net. A buffer's entry
-# holds its output pin and whether any register lies below it.
+# holds its output pin and whether any register lies below it. A reach buffer
+# that drives only SRAM clock pins is a head, so that it moves with them.
 proc walk_tree { net } {
   set registers 0
   foreach iterm [$net getITerms] {
@@ -56,6 +67,8 @@ proc walk_tree { net } {
     } elseif { [string match sg13g2_slgcp* $master] } {
       lappend ::heads [list $iterm [[$inst findITerm GCLK] getNet]]
     } elseif { [string match sg13g2_mux2* $master] } {
+      lappend ::heads [list $iterm [[$inst findITerm X] getNet]]
+    } elseif { [string match clkreach_* [$inst getName]] && [macro_pins_only [[$inst findITerm X] getNet]] } {
       lappend ::heads [list $iterm [[$inst findITerm X] getNet]]
     } elseif { [string match sg13g2_buf* $master] } {
       set output [$inst findITerm X]
@@ -146,23 +159,24 @@ proc move_heads { adjust } {
   return $moved
 }
 
-# The tree builder's dummy loads are buffers with a free output. A clock
-# buffer that drives nothing else goes, together with its dummy loads.
+# The tree builder's dummy loads (clkload*) are buffers or inverters with a
+# free output. A clock buffer that drives nothing else goes, together with
+# its dummy loads. Testing for a free X pin alone missed the inverters, and
+# run r29 kept two four-fold leaf buffers of the macro tree driving one each.
 proc remove_empty_buffers {} {
   set removed 0
   set found 1
   while { $found } {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if { ![string match clkbuf_* [$inst getName]] } { continue }
+      if { ![string match clkbuf_* [$inst getName]] && ![string match clkreach_* [$inst getName]] } { continue }
       set net [[$inst findITerm X] getNet]
       set dummies {}
       if { $net ne "NULL" } {
         foreach iterm [$net getITerms] {
           if { ![$iterm isInputSignal] } { continue }
           set load [$iterm getInst]
-          set load_output [$load findITerm X]
-          if { $load_output eq "NULL" || [$load_output getNet] ne "NULL" } {
+          if { ![string match clkload* [$load getName]] } {
             set dummies {}
             break
           }
@@ -189,13 +203,23 @@ set_case_analysis 1 $test_mode_pin
 walk_core_tree
 utl::info FLW 803 "Moved [move_heads 0] clock branch heads onto the register tree."
 utl::info FLW 804 "Removed [remove_empty_buffers] emptied clock buffers."
+
+# Pins that the moves left far from their driver get their own buffer now,
+# and a buffer beside SRAM clock pins is a branch head in the corrections
+# below. Added after the balancing, the buffers beside the state SRAMs'
+# clock pins would make those pins the latest sinks of the tree.
+source $::env(FLOW_DIR)/clock_reach.tcl
 foreach pass {1 2} {
   estimate_parasitics -placement
   walk_core_tree
   utl::info FLW 805 "Correction $pass moved [move_heads 1] clock branch heads."
 }
+utl::info FLW 804 "Removed [remove_empty_buffers] emptied clock buffers."
+
 # A branch that still ends early, because no node of the right arrival was
-# within reach, gets clock buffers in front of its head, one per pass.
+# within reach, gets clock buffers in front of its head, one per pass. Each
+# goes beside the head's pin, since an SRAM's origin can lie 400 um from its
+# clock pin (run r26: u_state1's A_CLK at 692 ps through such a buffer).
 set delay_master [[ord::get_db] findMaster sg13g2_buf_1]
 set delay_count 0
 foreach pass {1 2 3} {
@@ -215,7 +239,8 @@ foreach pass {1 2 3} {
     set buffer [odb::dbInst_create $block $delay_master "clkdelay_$delay_count"]
     set net [odb::dbNet_create $block "clkdelay_net_$delay_count"]
     $net setSigType CLOCK
-    lassign [[$pin getInst] getLocation] x y
+    lassign [$pin getAvgXY] found x y
+    if { !$found } { lassign [[$pin getInst] getLocation] x y }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $pin disconnect
