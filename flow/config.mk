@@ -75,8 +75,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # Clock tree and repair. Left to itself the tree builder characterizes and
 # places only sixteen-fold buffers, also at leaves of at most 8 sinks. Leaves
 # get four-fold buffers and the trunk chooses from two- to sixteen-fold ones,
-# with repeaters every 150 um. CTS_ARGS replaces the flow's cluster size and
-# buffer distance, so the kit's fanout limit of 8 is repeated here.
+# with repeaters every 150 um. It still keeps sixteen-fold buffers on the
+# trunk, so post_cts.tcl sizes the level above the leaves to its loads.
+# CTS_ARGS replaces the flow's cluster size and buffer distance, so the kit's
+# fanout limit of 8 is repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 8 -distance_between_buffers 150 \
                   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
