@@ -91,6 +91,7 @@ export SETUP_SLACK_MARGIN     = 0.1
 export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 30
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/gate_placement.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # Repair on extracted parasitics after detailed routing, then fill without decap

@@ -117,6 +117,8 @@ proc walk_core_tree {} {
 
 # Each head goes onto the register tree buffer nearest in arrival to what
 # its branch needs, within reach and below the kit's fanout limit of 8.
+# With most registers behind gates the register tree is sparse, so the reach
+# is 700 um, and the reach buffers that follow drive the longer wires.
 # Placement parasitics give the latencies; the wire to the new node is short
 # against a buffer stage.
 proc move_heads { adjust } {
@@ -141,7 +143,7 @@ proc move_heads { adjust } {
       if { $net eq [$pin getNet] } { continue }
       if { [load_count $net] >= 8 } { continue }
       set reach [distance $output $pin]
-      if { $reach > 400 } { continue }
+      if { $reach > 700 } { continue }
       set cost [expr { abs([arrival $output] - $target) + 0.0002 * $reach }]
       if { $cost < $best_cost } {
         set best $net
