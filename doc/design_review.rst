@@ -1008,3 +1008,112 @@ second pass's database (0.552 ns); PW5 18.69 mW in the clock buffers and
 42.99 mW for the chip. PW3's delay buffers at a macro's origin, PW4's
 upsizing estimate and PW8's five buffers that drive nothing (found on
 r29's hand-off) remain, each a weakness with no fix in release 1.4.
+
+Review of the clock gate plan
+=============================
+
+Release 1.5 adds clock gates on the held register groups of the sequencer,
+record queue, SPI target, SRAM wrappers, ring write buffer, search and lanes,
+tracking, NCO and front end, and makes ``scan_en`` the test enable of every
+gate. The review read the RTL change against release 1.4 (commit 019b58e),
+the specification's sections Modes, BIST and scan, Power reductions and
+Clock tree, run r30's record, and the three equivalence proofs
+(``formal/gates_seq.py``, ``formal/gate_proofs.py``,
+``formal/search_gates.py``) with their lemmas. We ran the bench, the three
+proofs, the A_BIST_EN check and its bad input, the fault and mutant scripts,
+and equivalence cases of our own for the ring and for the order of the
+wrapper flags in the sequencer's lemma.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG1
+     - ``make bench-faults``, part of ``make ci``, fails before any run.
+       Fault F5 patches ``u_sums`` in ``rdm_core.sv`` with ``.hold`` as
+       the line after ``.clk``, and the gates put ``rst_n`` and ``scan_en``
+       between them, so the script prints ``F5: patch does not apply`` and
+       exits with 1.
+     - serious
+     - F5's patch is made again against the gated ``rdm_core.sv``, and
+       F5 must still fail its ``search_fastest`` run with its listed error.
+     - ``make bench-faults`` in CI
+   * - CG2
+     - ``make mutant-proofs`` stops at mutant 2. Its patch replaces
+       ``.test_enable (test_mode)`` of the correlator gate, which is now
+       ``scan_en``, and ``patch`` exits with 1 (1 of 1 hunk failed). The
+       mutant numbers in ``formal/mutants.toml`` belong to release 1.4's
+       draw, and mutant 2's lemma does not know the accumulator and loop
+       gates below the correlator gate.
+     - moderate
+     - A new mutant draw on the 1.5 RTL. Its survivors get proofs or
+       better tests, and ``formal/mutants.toml`` is rewritten from them.
+     - ``make mutant-proofs`` and ``make mutant-proofs-bad``
+   * - CG3
+     - The ring write buffer gate is in none of the three proof scripts,
+       and the bench does not see a fault in its enable. With
+       ``.enable (wr_valid)`` (the ``write`` term dropped) all 17 bench
+       runs pass, while an equivalence case of ``rdm_ring`` against
+       release 1.4, built like those of ``formal/gates_seq.py``, fails
+       from reset at step 4. The RTL as it stands passes that case
+       (k-induction of length 2). No make target runs any of the three
+       proof scripts.
+     - moderate
+     - The ring case and a bad input without ``write`` go into
+       ``formal/gates_seq.py``. Make targets run the three proof scripts
+       and their bad inputs, outside CI (about 10 minutes together).
+     - the new proof targets, with their bad inputs seen to fail
+   * - CG4
+     - The specification still lists the clock gates as "not taken" and as
+       the next change to make. It names neither the gated groups nor the
+       rule that a register which follows its source one cycle late gets a
+       flag set in reset (SRAM outputs, host words, queue words, chip
+       indices, the adder operand, the search result registers and the lane
+       magnitudes), and the 36.5 mW goal has no estimate behind it there.
+       Only run r30's record gives the group figures.
+     - minor
+     - Power reductions describes the taken gates with their enables, the
+       flag rule and the estimated saving by unit, and derives the goal.
+     - the routed run of release 1.5 against the ``power_mw`` goal
+
+The review found no fault in the design itself. The bench passes all 17
+runs (swap in 6 cycles, search in 23,446), and every proof passes: the
+sequencer, record queue, SPI and the three wrapper sizes (6 of 6), tracking,
+NCO and front end (3 of 3) and the search with its lanes (337 s). The
+proofs start from reset and leave every reset a free input after it, so
+they cover a register that samples in a reset's first cycle or the first
+cycle after it, and a datapath or front-end reset while the other units
+run. In the state swap every register loads in the same cycle as in
+release 1.4. The wrappers' flags follow A_MEN and A_BIST_MEN of the previous
+edge, the restore words load on ``SW_CAPTURE``, and the NCO's phase gate
+opens on ``restore``, so the restore still takes one cycle and the swap 6
+or 7. The kit's SRAM model moves A_DOUT only at a read or a write-through,
+which is what the wrapper proofs assume, and the wrapper flag covers every
+BIST read. The A_BIST_EN check sees no access beside any of its 6 changes.
+For a host read of a state word, ``host_issue`` opens the host word gate
+one cycle after the select changes and the wrapper flag one cycle after the
+output register does. When the flag order was crossed in a copy, the
+sequencer's proof failed from reset at step 5, so its lemma reads the right
+flag for each word. Every gate's test enable is ``scan_en``, including
+the lanes' and the correlator's second-level gates, so every gate is open
+in shift. Capture runs on the functional enables. The front-end FIFO still
+writes each entry only on its own write and reads it only after its
+pointer has crossed.
+
+Every enable is a flop, or shallow logic of flops and strobes. The deepest
+are the sequencer's request gate, the lanes' block gate (seven terms, one a
+4-bit compare) and tracking's search gate (an 8-bit compare of the peak
+with its copy). The bin phase walk's compare is registered. These enables
+should have several nanoseconds in hand at a gate's earlier clock, but no
+timer ran on a gated netlist, so the +0.35 ns of release 1.4 was not
+measured again. The flow was not run, so these checks of the placed or
+routed netlist were not run either: the four-state reset check (Icarus
+cannot compile the RTL at ``rdm_sequencer.sv`` line 574, a line unchanged
+since release 1.4), scan shift, core and SRAM local skew, the clock-domain
+crossings, and the IR drop at the new gates. Mutant 31's proof passes
+again on the 1.5 RTL. The other mutant proofs were not run to the end.
