@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+source $::env(FLOW_DIR)/gate_trees.tcl
 source $::env(FLOW_DIR)/clock_sizing.tcl
 source $::env(FLOW_DIR)/cts_balance.tcl
 source $::env(FLOW_DIR)/clock_reach.tcl
