@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Equivalence of the gated sequencer, record queue, SPI and SRAM wrappers
-with their ungated versions of release 1.4, from reset, by k-induction."""
+"""Equivalence of the gated sequencer, record queue, capture ring, SPI and
+SRAM wrappers with their ungated versions of release 1.4, from reset, by
+k-induction."""
 
 import argparse
 import json
@@ -36,6 +37,7 @@ CASES = {
     "sequencer": {"top": "rdm_sequencer", "rename": {"test_mode": "scan_en"}, "add": {"st_dout_load": 4},
                   "packed": {"u_queue.entry_word": 32, "host_macro_word": 32},
                   "lemmas": "lemmas/gates_sequencer.sv", "depth": 4},
+    "ring": {"top": "rdm_ring", "add": {"scan_en": 1}, "depth": 3},
 }
 
 # Inputs that must fail: one term dropped from an enable each
@@ -44,6 +46,7 @@ BAD = {
     "queue_no_select": ("queue", "rdm_record_queue.sv", " || (read_word != word_select);", ";"),
     "sequencer_no_issue": ("sequencer", "rdm_sequencer.sv", "host_word_load[m] <= st_dout_load[m] || host_issue;",
                            "host_word_load[m] <= st_dout_load[m];"),
+    "ring_no_write": ("ring", "rdm_ring.sv", ".enable      (wr_valid || write),", ".enable      (wr_valid),"),
 }
 
 
