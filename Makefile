@@ -33,6 +33,35 @@ mutant-proofs:
 mutant-proofs-bad:
 	python3 formal/mutant_proofs.py --bad
 
+# Equivalence of the clock-gated units with release 1.4 from reset, outside
+# CI. A proof that fails or stays undecided fails the first target. The
+# second runs each enable with one term dropped and passes only when every
+# one is refuted.
+GATE_PROOF_SCRIPTS := gates_seq search_gates gate_proofs
+GATE_BAD_INPUTS := gates_seq:sram_no_bist gates_seq:queue_no_select gates_seq:sequencer_no_issue \
+  gates_seq:ring_no_write search_gates:lane_prime_short search_gates:lane_no_abs_flag \
+  search_gates:walk_no_past gate_proofs:track gate_proofs:nco gate_proofs:frontend
+
+.PHONY: gate-proofs gate-proofs-bad
+
+gate-proofs:
+	@failed=""; \
+	for script in $(GATE_PROOF_SCRIPTS); do \
+	  python3 formal/$$script.py || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gate proofs not passed by:$$failed"; exit 1; fi; \
+	echo "gate proofs: every unit proved equivalent"
+
+gate-proofs-bad:
+	@refuted=""; missed=""; \
+	for input in $(GATE_BAD_INPUTS); do \
+	  if python3 formal/$${input%%:*}.py --bad $${input#*:}; then \
+	    refuted="$$refuted $$input"; else missed="$$missed $$input"; fi; \
+	done; \
+	echo "refuted:$$refuted"; \
+	if [ -n "$$missed" ]; then echo "NOT refuted:$$missed"; exit 1; fi; \
+	echo "gate proofs: every bad input refuted"
+
 # The bench on copies of the RTL with one fault each, every one of which must
 # make its run fail with the listed error; the second target must see the
 # script report a fault that changes nothing as missed
