@@ -115,6 +115,15 @@ proc walk_core_tree {} {
   set ::free_middle [middle [lmap pin $::registers { arrival $pin }]]
 }
 
+# Delay from a tree node to a head this far away. A head over 150 um away
+# gets a reach buffer afterwards (flow/clock_reach.tcl), which cost 0.17 to
+# 0.30 ns on the tree step of run r31, so a node is judged by its arrival
+# plus that step. Judged by its own arrival, each head landed about 0.2 ns
+# late and the corrections moved most heads back and forth.
+proc reach_delay { reach } {
+  return [expr { $reach > 150 ? 0.19 + 0.0001 * ($reach - 150) : 0.01 }]
+}
+
 # Each head goes onto the register tree buffer nearest in arrival to what
 # its branch needs, within reach and below the kit's fanout limit of 8.
 # With most registers behind gates the register tree is sparse, so the reach
@@ -144,7 +153,7 @@ proc move_heads { adjust } {
       if { [load_count $net] >= 8 } { continue }
       set reach [distance $output $pin]
       if { $reach > 700 } { continue }
-      set cost [expr { abs([arrival $output] - $target) + 0.0002 * $reach }]
+      set cost [expr { abs([arrival $output] + [reach_delay $reach] - $target) + 0.0001 * $reach }]
       if { $cost < $best_cost } {
         set best $net
         set best_cost $cost

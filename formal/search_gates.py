@@ -74,6 +74,10 @@ def main():
     arguments = parser.parse_args()
 
     case = dict(CASE)
+    # A trace from reset through the lanes' two priming edges needs more
+    # steps than the induction, so a fault expected to show one gets 8.
+    if arguments.bad and BAD[arguments.bad][3] == "counterexample":
+        case["depth"] = 8
     if arguments.depth:
         case["depth"] = arguments.depth
     work = ROOT / "build" / "formal" / (case["name"] + (f"_{arguments.bad}" if arguments.bad else ""))
