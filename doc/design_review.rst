@@ -1117,3 +1117,25 @@ cannot compile the RTL at ``rdm_sequencer.sv`` line 574, a line unchanged
 since release 1.4), scan shift, core and SRAM local skew, the clock-domain
 crossings, and the IR drop at the new gates. Mutant 31's proof passes
 again on the 1.5 RTL. The other mutant proofs were not run to the end.
+
+After the review, the lanes' block gates and tracking's accumulator and
+loop gates were moved from below the lane and correlator gates onto the
+free clock, each with the upper gate's enable ANDed into its own (commit
+db66ba3). A gate below another gate added the second gate's delay and
+subtree, and on the first tree step with the gates tracking's loop
+registers arrived 3.94 ns after the pad. Both latches of a gate pair are
+transparent while the clock is low, so the single gate opens in exactly the
+cycles in which both did. ``formal/search_gates.py`` and
+``formal/gate_proofs.py`` passed again on the changed RTL, and so did the
+bench.
+
+CG1 is fixed: every fault patch was made again against the gated RTL so
+that it applies without offset or fuzz, and F1 now also changes the figure
+update, which the sequencer's gates had split from the counters, so that the
+fault keeps its effect. ``make bench-faults`` catches all ten faults with
+their listed errors. CG3 is fixed: ``formal/gates_seq.py`` has the ring
+case and its bad input, and ``make gate-proofs`` and ``make
+gate-proofs-bad`` run the three scripts (389 s for the proofs, every bad
+input refuted, the lanes' priming fault at depth 8). CG2 and CG4 are
+settled by the mutant proofs of the new draw and the specification's Power
+reductions section.

@@ -1303,17 +1303,134 @@ tree (each gate's output rate on the buffers below it).
 
 The buffer sizing alone should bring the virus power from 55.7 to about
 42.5 mW, within the 47.4 mW goal, and it changes neither the RTL nor the
-netlist's function, so scan, BIST and the testbench are untouched. The
-clock gates would save most of what is left, but each one is an RTL
-change: a new RTL freeze, its enable path to time, its behaviour in shift
-and BIST to specify, and a new mutant draw to settle. They are the next
-change to make, group by group, with the figures above as their reason.
-
-On the routed chip the buffer sizing gave 42.99 mW (run r28, sign-off's
+netlist's function, so scan, BIST and the testbench are untouched. On the
+routed chip it gave 42.99 mW (release 1.4, run r29, sign-off's
 ``power_mw``), 23% below release 1.3's 55.77 mW. The clock buffers and
-inverters fell from 31.56 to 18.70 mW, and the register clock pins, at
-18.49 mW, now draw as much as the tree. Release 1.4 (run r29) reads the
-same: 42.988 mW, with 18.69 mW in the clock buffers and inverters.
+inverters fell from 31.56 to 18.69 mW, and the register clock pins, at
+18.49 mW, now draw as much as the tree.
+
+Clock gates on held registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 takes the clock gates. The breakdown of release 1.4 by
+register group (run r30) finds 102 groups of 16 or more flops that load in
+under half of the virus's cycles, holding 19.6 mW with their share of the
+leaf buffers. We gate every such group whose load condition can be had from
+a register or a shallow decode, one gate per group or per set of groups
+that load together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 30 26 18
+
+   * - Unit
+     - Gates
+     - Groups (flops)
+     - Enable
+     - Held in r30 (mW)
+   * - sequencer
+     - 11
+     - restore words (197 after synthesis), host read words (128), request
+       and answer registers (93), epochs, window and mark base, swap and
+       search figures and counters (181)
+     - each group's own load conditions, ORed; the host read words on a
+       changed state SRAM output or a host access
+     - 3.9
+   * - record queue
+     - 5
+     - entry words (128), head word (33)
+     - a push, a new word or head select, a shift (flags set in reset)
+     - 1.1
+   * - SPI target (clk side)
+     - 3
+     - access, answer and register file groups (105)
+     - own load conditions
+     - 0.6
+   * - SRAM wrappers
+     - 9
+     - output registers (4 x 64, 5 x 32)
+     - an access on either port at the last edge (flag set in reset)
+     - 2.8
+   * - ring
+     - 1
+     - write buffer (64)
+     - an offered sample or a bank write
+     - 0.4
+   * - search
+     - 5
+     - samples (96), parameters and bin walk (91), fetch (51), stream and
+       collection (55), peak (31)
+     - own load conditions, the start request, a walk step registered a
+       cycle early
+     - 1.3
+   * - lanes (below the lane gate)
+     - 8
+     - block, magnitude and sum registers (127 per lane)
+     - a block end and the two stages after it, a shift, a pass start, and
+       the first two lane edges after a reset
+     - 2.6
+   * - tracking
+     - 9
+     - loop constants and figures (218), sample and code phase (64), code
+       indices (17), search result (64)
+     - each register's hold select, own load conditions, a changed search
+       peak
+     - 1.9
+   * - tracking correlators (below the correlator gate)
+     - 2
+     - accumulators (144), loop update registers (338)
+     - a clear or accumulate; a loop step or a changed code rate
+     - 1.9
+   * - NCO
+     - 3
+     - operand copies (136), products (104), outputs (32)
+     - restore or input valid, table valid, product valid
+     - 1.2
+   * - front end
+     - 10
+     - FIFO entries (8 x 25, on adc_clk), pop data (25), integrate-and-dump
+       (105)
+     - the entry's write, FIFO not empty, pop valid
+     - 1.0
+
+The 66 new gates join the 9 of release 1.4, and every register keeps its
+own enable where it had one, so the gated design equals the ungated one by
+construction. Where a register used to load every cycle (the SRAM output
+registers, the queue and host read words, the code indices, the search
+result and the lanes' magnitude registers) a flag or a registered
+condition opens its gate in every cycle in which its input can have
+changed, and in reset and the cycle after it. Proofs by k-induction show
+each changed unit equal to release 1.4's from reset (``formal/gates_seq.py``,
+``formal/search_gates.py``, ``formal/gate_proofs.py``), and each is seen to
+fail on an enable with one term dropped.
+
+Held power is an upper bound on the saving. A gate's output still toggles
+in the cycles in which it is enabled, and each gate costs about 2.5 uW
+and its enable logic about as much, 0.4 mW for the 66. We expect 9 to
+13 mW less, which would bring the chip below the 36.5 mW goal.
+
+In reset every gated register with a reset still clears through its
+asynchronous input, and the flags that stand in for an every-cycle load are
+set by reset, so registers without reset keep sampling as before. In shift
+``scan_en`` opens every gate. In BIST the hold stops the units, so their
+gates close, while the SRAM output registers load after every BIST access
+through their flags. With ``test_mode`` high and ``scan_en`` low (capture,
+and the ``test_mode`` workload) the gates follow their functional enables.
+
+Enables come from registers through a few gates at most, because a gate
+sits above its registers in the tree and its enable has a few hundred ps
+less than a path between two registers. No enable comes from an SRAM
+output or an adder. The deepest are tracking's sample enable (four gate
+levels), the 8-bit compare of the search peak against its copy, and the
+FIFO's full compare on adc_clk. Every enable path is timed at the gate's
+own clock pin with the chip's OCV and uncertainty, with no exception.
+
+Trunk sized to its loads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 441 sixteen-fold trunk nets of clk draw 8.22 mW and drive a median of
+48.7 fF (run r30). We size the trunk buffers that drive little after the
+tree step (section Clock tree).
 
 Hand estimate
 -------------

@@ -78,11 +78,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # with repeaters every 150 um. It still keeps sixteen-fold buffers on the
 # trunk, so post_cts.tcl sizes the level above the leaves to its loads.
 # CTS_ARGS replaces the flow's cluster size and buffer distance, so the kit's
-# fanout limit of 8 is repeated here.
+# fanout limit of 8 is repeated here. With -no_insertion_delay the clock
+# gates and SRAM clock pins are sinks of the register tree rather than of a
+# short macro tree of their own, so the tree reaches every gate at every
+# level and the balancing finds nodes near each one.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 8 -distance_between_buffers 150 \
                   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-                  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
+                  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
+                  -no_insertion_delay
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.1
 # Slew and capacitance repair aims 30% inside the limits, because the final

@@ -1,11 +1,11 @@
 # Branch balancing on the built core clock tree
 
-# The tree builder hangs the clock gates, the clk inputs of the test clock
-# muxes and the SRAM clock pins on a short macro tree of its own, so the
-# gated branches and the SRAMs came out up to 2 ns apart from the free
-# registers. We move each of those branch heads onto the register tree, at
-# the node whose arrival lets its branch end level with the free registers,
-# and then remove the emptied macro tree.
+# The tree builder ends the clock gates, the clk inputs of the test clock
+# muxes and the SRAM clock pins like registers, at leaves of the register
+# tree, so a gated branch ends its own delay after the free registers. We
+# move each of those branch heads onto the node of the register tree whose
+# arrival lets its branch end level with the free registers, and then
+# remove the buffers that the moves emptied.
 
 set block [ord::get_db_block]
 set pad_net [[$block findBTerm clk] getNet]
@@ -130,6 +130,20 @@ proc reach_delay { reach } {
 # is 700 um, and the reach buffers that follow drive the longer wires.
 # Placement parasitics give the latencies; the wire to the new node is short
 # against a buffer stage.
+# The output of the tree buffer that feeds a head, past its reach and delay
+# buffers
+proc tree_node { pin } {
+  set net [$pin getNet]
+  while { 1 } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    set name [[$driver getInst] getName]
+    if { ![string match clkreach_* $name] && ![string match clkdelay_* $name] } { return $driver }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 proc move_heads { adjust } {
   set moved 0
   foreach head $::heads {
@@ -141,7 +155,16 @@ proc move_heads { adjust } {
       set branch_delay [expr { [middle [lmap sink [branch_registers $branch_net] { arrival $sink }]] - $head_arrival }]
     }
     set target [expr { $::free_middle - $branch_delay }]
-    if { $adjust && abs($target - $head_arrival) < 0.05 } { continue }
+    if { $adjust && abs($target - $head_arrival) < 0.08 } { continue }
+
+    # In a correction the head's own miss against the prediction carries
+    # over to every node, because the loads that the first moves hung on
+    # the trunk slow it by 0.1 to 0.3 ns where they join it
+    set error 0.0
+    if { $adjust } {
+      set node [tree_node $pin]
+      set error [expr { $head_arrival - [arrival $node] - [reach_delay [distance $node $pin]] }]
+    }
 
     set best ""
     set best_cost 1e9
@@ -153,7 +176,7 @@ proc move_heads { adjust } {
       if { [load_count $net] >= 8 } { continue }
       set reach [distance $output $pin]
       if { $reach > 700 } { continue }
-      set cost [expr { abs([arrival $output] + [reach_delay $reach] - $target) + 0.0001 * $reach }]
+      set cost [expr { abs([arrival $output] + [reach_delay $reach] + $error - $target) + 0.0001 * $reach }]
       if { $cost < $best_cost } {
         set best $net
         set best_cost $cost
@@ -220,12 +243,15 @@ utl::info FLW 804 "Removed [remove_empty_buffers] emptied clock buffers."
 # below. Added after the balancing, the buffers beside the state SRAMs'
 # clock pins would make those pins the latest sinks of the tree.
 source $::env(FLOW_DIR)/clock_reach.tcl
-foreach pass {1 2} {
+# A head that a correction moves far from its node gets its reach buffer in
+# the same pass, since the node was chosen with that buffer's delay.
+foreach pass {1 2 3 4} {
   estimate_parasitics -placement
   walk_core_tree
   utl::info FLW 805 "Correction $pass moved [move_heads 1] clock branch heads."
+  utl::info FLW 804 "Removed [remove_empty_buffers] emptied clock buffers."
+  source $::env(FLOW_DIR)/clock_reach.tcl
 }
-utl::info FLW 804 "Removed [remove_empty_buffers] emptied clock buffers."
 
 # A branch that still ends early, because no node of the right arrival was
 # within reach, gets clock buffers in front of its head, one per pass. Each

@@ -47,10 +47,21 @@ proc branch_parts { net } {
   return [list $buffers $sinks]
 }
 
-# Groups of at most 8 items by halving at the median along the longer side.
+# Groups of at most 8 items by halving at the median along the longer side,
+# and also until every item lies within 140 um of its group's centre. A
+# register further from its leaf buffer would get a reach buffer of its own
+# (flow/clock_reach.tcl) and end 0.2 to 0.5 ns after the rest of its branch.
 # Each item is {x y payload}.
 proc halve { items } {
-  if { [llength $items] <= 8 } { return [list $items] }
+  if { [llength $items] == 1 } { return [list $items] }
+  if { [llength $items] <= 8 } {
+    lassign [centre $items] centre_x centre_y
+    set spread 0
+    foreach item $items {
+      set spread [expr { max($spread, abs([lindex $item 0] - $centre_x) + abs([lindex $item 1] - $centre_y)) }]
+    }
+    if { $spread <= 140000 } { return [list $items] }
+  }
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
