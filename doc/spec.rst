@@ -1681,11 +1681,27 @@ corner, skew must stay within 0.6 ns and insertion delay within 3.5 ns, and
 our own script measures both. The adc_clk tree covers only the southwest
 cluster, and the spi_sclk tree only the SPI shift logic.
 
-The tree builder puts the clock gates, the test clock muxes and the SRAM
-clock pins on a short tree of their own. After it has run, each of those
-branch heads is moved onto the register tree, at the node whose arrival lets
-the branch end at the median arrival of the free registers. A branch that
-still ends more than 60 ps early gets a clock buffer in front of its head.
+With 75 clock gates most registers sit behind a gate, so the tree is
+built in two parts. Before the tree step each gate is placed at the centre
+of its registers. The tree builder then takes the gates, the clk inputs of
+the test clock muxes and the SRAM clock pins as sinks of the register tree
+(``-no_insertion_delay``), and each gated branch is rebuilt below its gate
+(``flow/gate_trees.tcl``): the registers are halved along the longer side
+into clusters of at most 8 that lie within 140 um of their centre, each
+cluster gets a four-fold buffer, eight-fold buffers gather at most 8 of
+those where a gate has more, and a root buffer (eight-fold up to 64
+registers, sixteen-fold above) sits beside the gate. Left to itself the
+tree builder had built H-trees of sixteen-fold buffers down to two or
+three registers below each gate, five levels for 64 registers.
+
+Each branch head (gate, mux input or SRAM pin) is then moved onto the node
+of the register tree whose arrival lets its branch end at the median
+arrival of the free registers. A node is judged by its arrival plus the
+reach buffer that a head more than 150 um away will get (about 0.2 ns), and
+in each of four corrections a head's measured miss against that prediction
+is carried over, because the heads that the moves hang on the trunk slow
+it. A branch that still ends more than 60 ps early gets a clock buffer in
+front of its head.
 
 Placement estimates can't see the detours of the routed tree, so the tree is
 corrected once more on the routed database, in clock passes ahead of the

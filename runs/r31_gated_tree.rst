@@ -1,0 +1,118 @@
+r31: the clock tree with 75 clock gates
+========================================
+
+Run r31 took the gated RTL (66 new gates beside the 9 of release 1.4) from
+synthesis to the tree step, and then repeated only the tree step on copies
+of its placed database while the tree scripts changed. Each variant ran
+``make cts`` (or the flow's ``do-4_1_cts`` step) at 6 or 8 threads. Skew
+and insertion are from ``scripts/clock_skew.tcl`` at the slow corner with
+placement parasitics, so they are estimates. Release 1.4's own tree step
+(run r27, variant C) read 0.731 ns of skew, 3.201 ns of insertion and 550
+hold buffers, and its routed clock passes brought the skew to 0.573 ns.
+
+The first tree was far off. Its worst setup path went from ``u_state1``'s
+macro to its output registers at -1.127 ns, the skew with common path
+pessimism removed was 1.942 ns, and the insertion 3.942 ns at tracking's
+loop registers, which sat below two gates. Four causes showed up in the
+paths, one after another:
+
+- a gate below another gate adds the upper gate's delay and subtree. The
+  lanes' block gates and tracking's accumulator and loop gates now hang on
+  the free clock with the upper enable ANDed in (RTL, commit db66ba3), and
+  the placed gates sit at the centre of their registers
+  (``flow/gate_placement.tcl``) instead of beside their enable logic, up to
+  300 um away from the branch,
+- the tree builder clusters sinks only on its largest nets. Below each gate
+  it built an H-tree of sixteen-fold buffers down to two or three registers
+  per buffer, 2,038 buffers in all and five levels for the 64 output
+  registers of a state SRAM. ``flow/gate_trees.tcl`` rebuilds each gated
+  branch from four-fold leaves over at most 8 registers within 140 um, with
+  eight-fold buffers above them and a root beside the gate (1,210 buffers),
+- with most registers behind gates, the free registers' own tree was too
+  sparse for the branch heads, and 43 heads found no node within reach.
+  With ``-no_insertion_delay`` the tree builder takes the gates and SRAM
+  clock pins as sinks of the register tree, which then reaches every gate
+  at every level,
+- the branch balancing judged a node by its own arrival, but a head more
+  than 150 um away later gets a reach buffer of 0.17 to 0.30 ns, and the
+  heads that the first moves hang on the trunk slow it by 0.1 to 0.3 ns.
+  Heads landed late, and each correction moved 50 to 80 of the 87 heads
+  back and forth. The balancing now adds the reach buffer's delay to a
+  node's arrival, carries each head's measured miss into its next move,
+  puts the reach buffers in at every correction, and ignores misses under
+  0.08 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Skew (ns)
+     - Insertion (ns)
+     - Hold buffers
+   * - a
+     - the gated RTL with release 1.4's tree scripts
+     - 1.942
+     - 3.942
+     - 1,409
+   * - b
+     - gates below gates moved onto the free clock
+     - 2.022
+     - 4.035
+     - 1,174
+   * - c
+     - gates at the centre of their registers, heads up to 700 um from
+       their node
+     - 1.631
+     - 3.684
+     - 1,231
+   * - d
+     - gated branches rebuilt
+     - 1.298
+     - 3.322
+     - 915
+   * - e
+     - d, with heads up to 1,500 um away (not taken)
+     - 1.435
+     - 3.528
+     - 1,618
+   * - f
+     - d, with gates and SRAM pins as sinks of the register tree
+     - 1.352
+     - 3.373
+     - 493
+   * - g
+     - f, with the reach buffer in a node's cost and in every correction,
+       and leaves within 140 um
+     - 1.010
+     - 3.182
+     - 870
+   * - h
+     - g, with each head's miss carried over, four corrections
+     - 0.751
+     - 3.013
+     - 640
+
+Variant h is the flow of commit 1773ee8. Its SRAM local skews are at most
+0.255 ns (``u_state2``), the free registers lie within 0.12 ns of each
+other from the 10th to the 90th percentile (test clock muxes on clk), and its latest and earliest
+sinks are an NCO product register and tracking's ``nco_in_valid``. In
+variant h's first correction the free registers' median still moved from
+2.87 to 2.98 ns, so the corrections chase a target that the heads
+themselves move.
+
+Power
+-----
+
+Variant d's database was routed without the flow's repair after global
+routing (``SKIP_INCREMENTAL_REPAIR=1``) and without the post-route repair,
+up to ``5_2_route``. Sign-off's ``power`` item on it, with its own
+extraction and the virus workload simulated on that netlist, read::
+
+    PASS  power        5 of 5 items passed, 114 s
+    figures: power_mw=16.823
+
+against release 1.4's 42.99 mW. This figure comes from a tree that
+variant h replaced and from a database without the repairs, so it shows
+the size of the gates' saving and is not a result. The candidate run
+(r32) measures the chip.
