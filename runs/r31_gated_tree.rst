@@ -112,7 +112,10 @@ extraction and the virus workload simulated on that netlist, read::
     PASS  power        5 of 5 items passed, 114 s
     figures: power_mw=16.823
 
-against release 1.4's 42.99 mW. This figure comes from a tree that
+against release 1.4's 42.99 mW. ``make power-breakdown`` on that run puts
+5.74 mW in the clock buffers and inverters (release 1.4: 18.69 mW), 4.83 mW
+in the register clock pins (18.49 mW) and 0.17 mW in the 75 gates. This
+figure comes from a tree that
 variant h replaced and from a database without the repairs, so it shows
 the size of the gates' saving and is not a result. The candidate run
 (r32) measures the chip.
