@@ -119,3 +119,90 @@ figure comes from a tree that
 variant h replaced and from a database without the repairs, so it shows
 the size of the gates' saving and is not a result. The candidate run
 (r32) measures the chip.
+
+Trunk sizing on release 1.4's placement
+---------------------------------------
+
+Before the gates, the trunk sizing was judged on copies of run r29's placed
+database, at the tree step with placement parasitics and the virus
+activity carried down each tree (estimates). Clock power is that of the
+clock buffers and inverters at the typical corner, slew the worst register
+or SRAM clock pin at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Clock cells (mW)
+     - Sixteen-fold
+     - Skew (ns)
+     - Insertion (ns)
+     - Slew (ps)
+     - SRAM local (ns)
+     - Hold buffers
+   * - r29's tree step
+     - 18.14
+     - 690
+     - 0.731
+     - 3.201
+     - 282
+     - 0.535
+     - 550
+   * - reach and delay buffers at the pin, SRAM reach buffers move with
+       their pins (commit 1ee16b6)
+     - 17.86
+     - 687
+     - 0.724
+     - 3.141
+     - 101
+     - 0.339
+     - 388
+   * - and the level above the leaves eight-fold where every buffer of a
+       net drives at most 50 fF within 150 um (commit 69101e1, taken)
+     - 17.16
+     - 365
+     - 0.704
+     - 3.108
+     - 101
+     - 0.351
+     - 393
+   * - two levels, at most 80 fF within 250 um (not in release 1.5)
+     - 16.29
+     - 209
+     - 0.710
+     - 3.127
+     - 101
+     - 0.331
+     - 386
+   * - each buffer on its own, at most 50 fF within 150 um
+     - 16.43
+     - 231
+     - 0.737
+     - 3.156
+     - 488
+     - 0.511
+     - 668
+   * - sibling groups at every level
+     - 16.80
+     - 295
+     - 0.744
+     - 3.136
+     - 101
+     - 0.255
+     - 464
+
+Buffers on one net are sized together, because siblings sized one by one
+drift apart on either side of the load limit and the hold repair pays for
+it. An eight-fold buffer is 3 to 24 ps slower than a sixteen-fold one up to
+80 fF at the slow corner, with half its input and internal power, while a
+four-fold one is at least 35 ps slower, so it stays at the leaves. Sizing
+every level cost skew. The two-level rule saves 0.87 mW more than the
+one-level rule on r29's tree, but it came after the release candidate had
+started, so release 1.5 keeps the one-level rule. On the gated tree the
+rule finds little to do, 32 of 158 sixteen-fold buffers, since the gated
+branches are built from sized buffers.
+
+The same work fixed three review rows at the tree step: reach buffers now
+measure to the clock pin (PW2), delay buffers go beside the head's pin
+(PW3), and a reach buffer that drives only SRAM clock pins moves with them
+in the balancing (PW1's 0.535 ns falls to 0.339 ns).
