@@ -1407,7 +1407,8 @@ fail on an enable with one term dropped.
 Held power is an upper bound on the saving. A gate's output still toggles
 in the cycles in which it is enabled, and each gate costs about 2.5 uW
 and its enable logic about as much, 0.4 mW for the 66. We expect 9 to
-13 mW less, which would bring the chip below the 36.5 mW goal.
+13 mW less. The power goal of release 1.5 is 36.5 mW, 15% below release
+1.4's 42.99 mW, and the gates alone should reach it.
 
 In reset every gated register with a reset still clears through its
 asynchronous input, and the flags that stand in for an every-cycle load are
