@@ -294,6 +294,18 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - 45,339
      - as r16
+   * - r31
+     - 1773ee8
+     - 8
+     - tree step with 75 clock gates, eight variants (placement
+       parasitics): skew 1.942 to 0.751 ns, insertion 3.942 to 3.013 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as r16
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -304,11 +316,12 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
 
-Runs r23, r24 and r25 built nothing. They ran sign-off's function checks and
+Runs r23, r24 and r25 built nothing. Run r30 is a power breakdown of r29's
+database. They ran sign-off's function checks and
 the mutant proofs on the RTL (r23 and r24 also on r22's netlists), so they
 have no row above.
