@@ -321,7 +321,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
 
-Runs r23, r24 and r25 built nothing. Run r30 is a power breakdown of r29's
-database. They ran sign-off's function checks and
+Runs r23, r24 and r25 built nothing. They ran sign-off's function checks and
 the mutant proofs on the RTL (r23 and r24 also on r22's netlists), so they
-have no row above.
+have no row above. Run r30 built nothing either: it is a
+power breakdown of r29's database.
