@@ -1,5 +1,9 @@
 // Lemmas for mutant 29, bin 2's negate flag inverted
 module lemmas_29 (
+  (* net = "in_start" *) input logic start,
+  (* net = "in_start_req" *) input logic start_req,
+  (* net = "in_sr_grant" *) input logic sr_grant,
+  (* net = "gold.sr_req" *) input logic sr_req,
   (* net = "gold.bc_negate[0]" *) input logic [3:0] negate_original,
   (* net = "gate.bc_negate[0]" *) input logic [3:0] negate_mutant,
   (* net = "gold.bc_valid" *) input logic [1:0] tap_valid,
@@ -71,6 +75,13 @@ module lemmas_29 (
 );
 
   logic negate_flipped;
+
+  // The core masks the start request with the abort, and the ring grants
+  // only a raised request
+  always_comb begin
+    assume (!start || start_req);
+    assume (!sr_grant || sr_req);
+  end
 
   assign negate_flipped = (negate_mutant[2] != negate_original[2]);
 

@@ -1,5 +1,5 @@
-// Lemmas for mutant 19, the search code register without its reset
-module lemmas_19 (
+// Lemmas for mutant 20, the search code register without its reset
+module lemmas_20 (
   (* net = "gold.u_code.state" *)  input logic [8:0]  state_original,
   (* net = "gate.u_code.state" *)  input logic [8:0]  state_mutant,
   (* net = "gold.count" *)         input logic [2:0]  count,
