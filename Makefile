@@ -23,8 +23,9 @@ function:
 	signoff run $(SIGNOFF_CFG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Equivalence proofs of the mutants that the bench cannot catch, outside CI.
-# The -bad target passes only when the proof of a mutant that the bench
-# catches fails with a counterexample, which it prints.
+# The first target fails while a survivor of the draw has no proof. The -bad
+# target passes only when the proof of a mutant that the bench catches fails
+# with a counterexample, which it prints.
 .PHONY: mutant-proofs mutant-proofs-bad
 
 mutant-proofs:

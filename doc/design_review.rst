@@ -1139,3 +1139,42 @@ gate-proofs-bad`` run the three scripts (389 s for the proofs, every bad
 input refuted, the lanes' priming fault at depth 8). CG2 and CG4 are
 settled by the mutant proofs of the new draw and the specification's Power
 reductions section.
+
+The new mutant draw (sign-off's ``mutants`` on the gated RTL) left six
+survivors. ``make mutant-proofs`` proves four of them equivalent to the RTL
+(3, 20, 26 and 29, the same faults as release 1.4's 3, 19, 26 and 29), and
+two stay open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG5
+     - Mutant 14, the record queue's ``head_valid`` stuck at 1, is a real
+       fault that the locked testbench misses. A host read of RECORD3 one
+       or two cycles after a record is pushed into an empty queue returns
+       zero, the mutant still pops the record, and ``queue_count`` reads 0
+       where the RTL reads 1. No bench run reads RECORD3 in that window.
+       The RTL's own logic there is that of release 1.4; the gates only
+       brought it into the draw.
+     - moderate
+     - None in the RTL, which is right. A bench step that reads RECORD3
+       right after a push would catch it, and the testbench is locked.
+     - ``formal/mutant_proofs.py --unresolved``, which refutes the mutant
+       from reset at step 14
+   * - CG6
+     - Mutant 21, the SCE pin of lane 1's block gate stuck at 1, clocks the
+       lane's block registers while the lane gate is closed. A protected
+       search should never stall in a pass, but a search that starts as
+       ``test_mode`` lifts a datapath reset runs without the ring's
+       protection and could stall with a live magnitude flag. No proof or
+       counterexample was found.
+     - minor
+     - None. A proof needs lemmas on the fetch over all 32 passes and on an
+       aborted search's sums.
+     - the analysis in ``formal/mutants.toml``
