@@ -106,7 +106,6 @@ module rdm_track (
   logic        phase_step_load;
 
   // Clock gates
-  logic         correlator_clk;
   logic         correlator_enable;
   logic         accumulator_clk;
   logic         accumulator_enable;
@@ -239,13 +238,6 @@ module rdm_track (
   // Clock gates
   assign correlator_enable = restore || start || fill_active || (state != IDLE);
 
-  clock_gate u_correlator_gate (
-    .clk         (clk),
-    .enable      (correlator_enable),
-    .test_enable (scan_en),
-    .gclk        (correlator_clk)
-  );
-
   clock_gate u_code_gate (
     .clk         (clk),
     .enable      (fill_active),
@@ -262,9 +254,8 @@ module rdm_track (
     );
   end
 
-  // Correlators and loop update. Their gates hang on clk with the
-  // correlator enable ANDed in, rather than below the correlator gate, so
-  // that these registers sit one gate deep in the tree.
+  // Correlators and loop update, each gate with the correlator enable ANDed
+  // into its own, so that these registers sit one gate deep in the tree
   assign accumulator_enable = clear || accumulate;
   assign loop_enable = step_first || (step != '0) || operand_stale;
 
@@ -611,7 +602,7 @@ module rdm_track (
 
   // Outside the steps the operand follows the code rate. Its gate therefore
   // stays open from every code rate load or operand step until the
-  // correlator clock has run once, and it resets open because operand_q has
+  // correlator enable has been high once, and it resets open because operand_q has
   // no reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
