@@ -1363,7 +1363,7 @@ that load together:
      - own load conditions, the start request, a walk step registered a
        cycle early
      - 1.3
-   * - lanes (below the lane gate)
+   * - lanes (lane enable ANDed in)
      - 8
      - block, magnitude and sum registers (127 per lane)
      - a block end and the two stages after it, a shift, a pass start, and
@@ -1376,7 +1376,7 @@ that load together:
      - each register's hold select, own load conditions, a changed search
        peak
      - 1.9
-   * - tracking correlators (below the correlator gate)
+   * - tracking correlators (correlator enable ANDed in)
      - 2
      - accumulators (144), loop update registers (338)
      - a clear or accumulate; a loop step or a changed code rate
@@ -1393,7 +1393,13 @@ that load together:
      - the entry's write, FIFO not empty, pop valid
      - 1.0
 
-The 66 new gates join the 9 of release 1.4, and every register keeps its
+The 66 new gates join 8 of release 1.4's 9, 74 in all. The ninth, the
+correlator gate, clocked only the registers that the accumulator and loop
+gates now take, so it is gone. No gate sits below another: the lanes' block
+gates and the correlators' gates take the lane or correlator enable ANDed
+into their own, which opens them in exactly the cycles in which the two
+gates in a row did, and keeps every gated register one gate deep in the
+tree. Every register keeps its
 own enable where it had one, so the gated design equals the ungated one by
 construction. Where a register used to load every cycle (the SRAM output
 registers, the queue and host read words, the code indices, the search
@@ -1409,6 +1415,17 @@ in the cycles in which it is enabled, and each gate costs about 2.5 uW
 and its enable logic about as much, 0.4 mW for the 66. We expect 9 to
 13 mW less. The power goal of release 1.5 is 36.5 mW, 15% below release
 1.4's 42.99 mW, and the gates alone should reach it.
+
+On the routed chip before its ECO stage (run r32) the virus draws
+17.94 mW, 58% below release 1.4's 42.99 mW and well inside the goal. The
+clock buffers and inverters fall from 18.69 to 6.82 mW and the register
+clock pins from 18.49 to 4.83 mW, so the gates take far more than the
+plan's estimate: the held share of most groups is near 100%, and a closed
+gate also stops the leaf and mid-level buffers of its rebuilt branch, which
+the plan counted only at the leaves. The 74 gates draw 0.17 mW. Release
+1.5 is not made yet, because the routed clock tree's skew (1.07 ns on r32's
+first clock map) is over its limit and the ECO's clock passes do not yet
+work on a tree of gated branches (run r32's record).
 
 In reset every gated register with a reset still clears through its
 asynchronous input, and the flags that stand in for an every-cycle load are
@@ -1682,7 +1699,7 @@ corner, skew must stay within 0.6 ns and insertion delay within 3.5 ns, and
 our own script measures both. The adc_clk tree covers only the southwest
 cluster, and the spi_sclk tree only the SPI shift logic.
 
-With 75 clock gates most registers sit behind a gate, so the tree is
+With 74 clock gates most registers sit behind a gate, so the tree is
 built in two parts. Before the tree step each gate is placed at the centre
 of its registers. The tree builder then takes the gates, the clk inputs of
 the test clock muxes and the SRAM clock pins as sinks of the register tree

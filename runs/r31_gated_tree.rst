@@ -1,8 +1,9 @@
-r31: the clock tree with 75 clock gates
+r31: the clock tree with the clock gates
 ========================================
 
-Run r31 took the gated RTL (66 new gates beside the 9 of release 1.4) from
-synthesis to the tree step, and then repeated only the tree step on copies
+Run r31 took the gated RTL (66 new gates beside the 9 of release 1.4;
+synthesis kept 74, and the tree builder copied one, so the tree step saw
+75) from synthesis to the tree step, and then repeated only the tree step on copies
 of its placed database while the tree scripts changed. Each variant ran
 ``make cts`` (or the flow's ``do-4_1_cts`` step) at 6 or 8 threads. Skew
 and insertion are from ``scripts/clock_skew.tcl`` at the slow corner with
@@ -114,7 +115,7 @@ extraction and the virus workload simulated on that netlist, read::
 
 against release 1.4's 42.99 mW. ``make power-breakdown`` on that run puts
 5.74 mW in the clock buffers and inverters (release 1.4: 18.69 mW), 4.83 mW
-in the register clock pins (18.49 mW) and 0.17 mW in the 75 gates. This
+in the register clock pins (18.49 mW) and 0.17 mW in the 75 gates of that tree. This
 figure comes from a tree that
 variant h replaced and from a database without the repairs, so it shows
 the size of the gates' saving and is not a result. The candidate run
