@@ -1178,3 +1178,16 @@ two stay open:
      - None. A proof needs lemmas on the fetch over all 32 passes and on an
        aborted search's sums.
      - the analysis in ``formal/mutants.toml``
+
+Four rows of the power reduction review were fixed in this change, each
+judged on release 1.4's databases (run r31's record): reach buffers measure
+to the clock pin and each far SRAM gets its own (PW2), delay buffers go
+beside the head's pin (PW3), a reach buffer that drives only SRAM clock
+pins moves with them in the balancing, which brings r29's worst SRAM local
+skew at the tree step from 0.535 to 0.339 ns (PW1), and the ECO's clock
+step removes a tree buffer whose net its moves empty, then its parent if
+that empties too (PW8). With r29's plan on r29's database the second clock
+pass removed all six buffers that it had left driving nothing, and
+``flow/clock_loads.tcl`` now fails the ECO stage's verdict on any clock
+cell without a load (``make clock-loads-bad``). None of these has yet been
+seen in a finished ECO of the gated chip, since run r32's stopped.

@@ -79,7 +79,7 @@ second pass stopped::
 on a pin of ``clone_1_u_core/u_track/u_sample_gate/u_gate``, a copy of a
 clock gate that the tree builder had made, whose name no parasitics reader
 resolves (the extraction warns about its nets at every corner). Commit
-aefe0b8 merges such clones back into their gate before the gated branches
+d1d7359 merges such clones back into their gate before the gated branches
 are rebuilt.
 
 What this leaves open

@@ -18,6 +18,39 @@ northeast corner carries only the top-metal grid. The routing congestion of
 the same database is in `runs/images/r29_congestion.png` and its IR map in
 `runs/images/ir_r29_virus.png`.
 
+## Toward release 1.5
+
+Main now holds the next change, clock gates on the registers that hold
+their value, and it is not released: release 1.4 (commit 1b4f249, run r29)
+is the latest release, and the targets table below is still release 1.4's.
+
+A breakdown of release 1.4's power by register group and trunk net
+(`make power-breakdown`, run r30,
+[runs/r30_gate_breakdown.rst](runs/r30_gate_breakdown.rst)) found 102
+groups of 16 or more flops that hold in most cycles. The RTL gates them
+through 66 new clock gates, 74 in all, each on its registers' own load
+conditions, so that no register's value changes in any cycle. Three proof
+scripts show every changed unit equal to release 1.4 from reset (`make
+gate-proofs`), the locked testbench passes, and `scan_en` is now every
+gate's test enable. The plan, its estimates and its review are in
+`doc/spec.rst` (Power reductions) and `doc/design_review.rst` (rows CG1
+to CG6).
+
+The clock tree needed new steps for the gated branches: gates placed at
+their registers, each gated branch rebuilt from sized buffers, the gates
+as sinks of the register tree, and a branch balancing that predicts the
+reach buffers ([runs/r31_gated_tree.rst](runs/r31_gated_tree.rst)). At the
+tree step the skew fell from 1.942 to 0.751 ns in eight variants (release
+1.4's tree step: 0.731 ns). Run r32, `make signoff` of commit 1773ee8 from
+a clean checkout ([runs/r32_gated_candidate.rst](runs/r32_gated_candidate.rst)),
+routed the chip: before its ECO stage the virus draws 17.94 mW against
+release 1.4's 42.99 mW and the new 36.5 mW goal, with setup +0.228 ns and
+hold +0.045 ns. The ECO stage then stopped in its second clock pass. The
+routed skew read 1.074 ns, and the ECO's clock passes, built for a tree
+whose few gated branches sit on a dense register tree, buffered 963 early
+sinks instead of moving branch heads. Commit d1d7359 removes the copy of a clock gate that stopped the pass. No GDS, DRC, LVS or whole
+sign-off exists for the gated chip yet.
+
 ## Release 1.4
 
 Release 1.4 lowers the chip's power at its cause. A power breakdown of the
@@ -112,27 +145,33 @@ clock cell, `test_mode`'s search 74.94 mW and 17.24 mV.
 ## What is closed and what is open
 
 Closed on main: release 1.3's function built from synthesis with the locked
-testbench (r25), the power breakdown and its plan with their review, the
-power goal (42.99 mW against 47.4), the search window's IR goal (13.92 mV
-against 16.2), release 1.4 from a clean checkout (r29) with its hand-off
-views, and every target of the specification but mutants.
+testbench (r25), the power breakdowns with their plans and reviews (r26,
+r30), release 1.4 from a clean checkout (r29) with its hand-off views and
+every target of the specification but mutants, and for release 1.5 the
+clock gates in the RTL with their equivalence proofs, the review of the
+gates (CG1 to CG4 fixed), the trunk sizing at the tree step (r31), review
+rows PW1 to PW3 at the tree step and PW8 in the ECO's clock step (both
+judged on r29's database), and the power goal on the routed gated chip
+before its ECO (17.94 mW against 36.5, run r32).
 
 Open:
 
-- mutants: 24 of 30 caught, 26 needed. Sign-off's own proofs of the six
-  survivors stay undecided at any patience (tried again in r29), and `make
-  mutant-proofs` proves all six equivalent on this RTL (row in
-  `signoff/pending` with `tool:`). No SIGNOFF PASS is possible while it
-  stands.
-- clock gates on the registers that hold their value (18.5 mW of clock
-  pins in r29, most of it held) are the plan's next change and are not
-  built.
-- weaknesses with no fix in release 1.4: the clock plan over-predicts what
-  upsizing a four-fold leaf saves (review row PW4), and the branch
-  balancing places its delay buffers at a macro's origin (PW3), which only
-  the ECO's slew sizing covers. The clock passes also leave a buffer in
-  place when they move every head off its net: five sixteen-fold buffers
-  in r29 drive nothing (PW8, about 0.1 mW).
+- release 1.5 itself: the routed clock tree of the gated chip (1.074 ns of
+  skew on r32's first map, limit 0.6 ns) and an ECO clock step that moves
+  gated branch heads rather than buffering single sinks; then the ECO to
+  its end, the GDS, sign-off, the IR figures (search window, fast corner,
+  `test_mode`) and the hand-off views of the gated chip.
+- mutants: the gated RTL's draw reads 23 of 30 caught (26 needed) because
+  sign-off's own proofs of its survivors stay undecided (row in
+  `signoff/pending` with `tool:`). `make mutant-proofs` proves survivors
+  3, 20, 26 and 29 equivalent, survivor 14 is a real fault that the locked
+  testbench misses (CG5), and 21 is unresolved (CG6). No SIGNOFF PASS is
+  possible while the row stands.
+- weaknesses: the clock plan over-predicts what upsizing a four-fold leaf
+  saves (PW4), the tree step's skew estimate is 0.32 ns short of the routed
+  map on the gated chip (r32), and `make power-breakdown` with
+  `POWER_SPEF=placement` cannot read a tree-step database whose netlist
+  differs from sign-off's.
 
 The level is flat, so there is no separate flat-timing script.
 
