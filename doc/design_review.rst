@@ -1141,9 +1141,11 @@ settled by the mutant proofs of the new draw and the specification's Power
 reductions section.
 
 The new mutant draw (sign-off's ``mutants`` on the gated RTL) left six
-survivors. ``make mutant-proofs`` proves four of them equivalent to the RTL
-(3, 20, 26 and 29, the same faults as release 1.4's 3, 19, 26 and 29), and
-two stay open:
+survivors, and seven after tracking's unused correlator gate was removed.
+``make mutant-proofs`` proves five of them equivalent to the RTL (3, 20, 26
+and 29, the same faults as release 1.4's 3, 19, 26 and 29, and 13, a state
+SRAM's output flag held set, with the kit's read rule as its one
+assumption), and two stay open:
 
 .. list-table::
    :header-rows: 1

@@ -100,41 +100,6 @@ proc drive { master x y items } {
   return [$buffer findITerm A]
 }
 
-# The tree builder clones a gate that drives many registers (run r32:
-# clone_1_u_core/u_track/u_sample_gate/u_gate). The clone sits at the top
-# level with a hierarchical-looking name that no parasitics reader
-# resolves, and it adds a latch that the RTL does not have. Its branch goes
-# back to the gate that it copies, and the whole branch is rebuilt below.
-set merged 0
-foreach clone [$block getInsts] {
-  if { ![string match clone_* [$clone getName]]
-       || ![string match sg13g2_slgcp* [[$clone getMaster] getName]] } { continue }
-  set key [lmap pin {GATE SCE} { [$clone findITerm $pin] getNet }]
-  set originals {}
-  foreach inst [$block getInsts] {
-    if { $inst ne $clone && ![string match clone_* [$inst getName]]
-         && [string match sg13g2_slgcp* [[$inst getMaster] getName]]
-         && [lmap pin {GATE SCE} { [$inst findITerm $pin] getNet }] eq $key } {
-      lappend originals $inst
-    }
-  }
-  if { [llength $originals] != 1 } {
-    utl::error FLW 812 "Clock gate [$clone getName] copies [llength $originals] gates."
-  }
-  set keeper_net [[[lindex $originals 0] findITerm GCLK] getNet]
-  set net [[$clone findITerm GCLK] getNet]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $keeper_net
-    }
-  }
-  odb::dbInst_destroy $clone
-  odb::dbNet_destroy $net
-  incr merged
-}
-utl::info FLW 811 "Merged $merged cloned clock gates back into the gates that they copy."
-
 set rebuilt 0
 set removed 0
 foreach gate [$block getInsts] {

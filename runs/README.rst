@@ -306,6 +306,18 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 
      - 
      - as r16
+   * - r32
+     - 1773ee8
+     - 8
+     - ``make signoff`` from a clean checkout, stopped in the ECO's
+       second clock pass; 17.94 mW before the ECO
+     - +0.228 (sign-off, before the ECO)
+     - 0
+     - +0.045
+     - 
+     - 
+     - 
+     - as r16
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -316,7 +328,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
@@ -324,4 +336,6 @@ parasitics.
 Runs r23, r24 and r25 built nothing. They ran sign-off's function checks and
 the mutant proofs on the RTL (r23 and r24 also on r22's netlists), so they
 have no row above. Run r30 built nothing either: it is a
-power breakdown of r29's database.
+power breakdown of r29's database. Run r33 (``make final`` of commit 7a1afa3) stopped at the
+tree step when a merge of the tree builder's gate copies ran out of memory;
+the merge was taken out of the flow.

@@ -78,9 +78,11 @@ second pass stopped::
 
 on a pin of ``clone_1_u_core/u_track/u_sample_gate/u_gate``, a copy of a
 clock gate that the tree builder had made, whose name no parasitics reader
-resolves (the extraction warns about its nets at every corner). Commit
-d1d7359 merges such clones back into their gate before the gated branches
-are rebuilt.
+resolves (the extraction warns about its nets at every corner). A tree step
+that merged such copies back into their gate before the gated branches are
+rebuilt was tried once on commit 7a1afa3's flow (run r33, stopped at the tree
+step): it ran the tree step out of the machine's 48 GB, so it is not in the
+flow, and the copy stays an open fault.
 
 What this leaves open
 ---------------------

@@ -48,7 +48,7 @@ release 1.4's 42.99 mW and the new 36.5 mW goal, with setup +0.228 ns and
 hold +0.045 ns. The ECO stage then stopped in its second clock pass. The
 routed skew read 1.074 ns, and the ECO's clock passes, built for a tree
 whose few gated branches sit on a dense register tree, buffered 963 early
-sinks instead of moving branch heads. Commit d1d7359 removes the copy of a clock gate that stopped the pass. No GDS, DRC, LVS or whole
+sinks instead of moving branch heads. The copy of a clock gate that the tree builder made, under a name that no parasitics reader resolves, stopped the pass and is still open. No GDS, DRC, LVS or whole
 sign-off exists for the gated chip yet.
 
 ## Release 1.4
@@ -158,13 +158,15 @@ Open:
 
 - release 1.5 itself: the routed clock tree of the gated chip (1.074 ns of
   skew on r32's first map, limit 0.6 ns) and an ECO clock step that moves
-  gated branch heads rather than buffering single sinks; then the ECO to
+  gated branch heads rather than buffering single sinks, and the tree
+  builder's copy of a clock gate (r32), whose name no parasitics reader
+  resolves; then the ECO to
   its end, the GDS, sign-off, the IR figures (search window, fast corner,
   `test_mode`) and the hand-off views of the gated chip.
 - mutants: the gated RTL's draw reads 23 of 30 caught (26 needed) because
   sign-off's own proofs of its survivors stay undecided (row in
   `signoff/pending` with `tool:`). `make mutant-proofs` proves survivors
-  3, 20, 26 and 29 equivalent, survivor 14 is a real fault that the locked
+  3, 13, 20, 26 and 29 equivalent, survivor 14 is a real fault that the locked
   testbench misses (CG5), and 21 is unresolved (CG6). No SIGNOFF PASS is
   possible while the row stands.
 - weaknesses: the clock plan over-predicts what upsizing a four-fold leaf
