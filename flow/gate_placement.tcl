@@ -6,7 +6,6 @@
 # and left the branches too far apart for the balancing. We move each gate
 # to the centre of its registers and let the enable wire take the distance.
 set block [ord::get_db_block]
-
 set moved 0
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } { continue }
