@@ -281,6 +281,7 @@ def track(window, state, config, max_blocks=None):
     phase = state.nco_phase
     nco_freq = state.f
     code_phase = state.code_start
+    block_quarter = code_phase >> 30
     e_i = e_q = p_i = p_q = l_i = l_q = 0
     checkpoints = []
 
@@ -297,7 +298,8 @@ def track(window, state, config, max_blocks=None):
         e_i, e_q, p_i, p_q, l_i, l_q = (wrap(v, 24) for v in (e_i, e_q, p_i, p_q, l_i, l_q))
 
         next_phase = (code_phase + state.code_rate) & MASK32
-        if (next_phase >> 30) != (code_phase >> 30):
+        if (next_phase >> 30) == (block_quarter + 1) & 3:
+            block_quarter = (block_quarter + 1) & 3
             carrier_error = p_q if p_i >= 0 else wrap(-p_q, 24)
             state.f = (state.f + (carrier_error >> config.ki_c)) & MASK32
             nco_freq = (state.f + (carrier_error >> config.kp_c)) & MASK32
@@ -305,6 +307,8 @@ def track(window, state, config, max_blocks=None):
             code_error = magnitude(e_i, e_q) - magnitude(l_i, l_q)
             correction = wrap(wrap(code_error << 8, 32) >> config.kd, 32)
             next_phase = (next_phase + correction) & MASK32
+            if correction >= 0:
+                block_quarter = next_phase >> 30
             state.code_start = (state.code_start + correction) & MASK32
             state.code_rate = (state.code_rate + (code_error >> config.kr)) & MASK32
 

@@ -46,6 +46,11 @@ module rdm_core (
   logic [15:0]  samp_i;
   logic [15:0]  samp_q;
   logic         samp_mark;
+  logic         samp_cut;
+  logic         mark_cut;
+  logic         mark_arm;
+  logic         mark_arm_first;
+  logic         mark_cancel;
   logic [15:0]  mark_count;
   logic         mark;
   logic [11:0]  mark_index;
@@ -207,10 +212,14 @@ module rdm_core (
     .clk         (clk),
     .rst_n       (rst_fe_n),
     .decim       (decim),
+    .mark_arm    (mark_arm),
+    .mark_arm_first (mark_arm_first),
+    .mark_cancel (mark_cancel),
     .samp_valid  (samp_valid),
     .samp_i      (samp_i),
     .samp_q      (samp_q),
     .samp_mark   (samp_mark),
+    .samp_cut    (samp_cut),
     .mark_count  (mark_count),
     .fe_overflow (fe_overflow)
   );
@@ -222,8 +231,10 @@ module rdm_core (
     .wr_valid     (samp_valid),
     .wr_data      ({samp_q, samp_i}),
     .wr_mark      (samp_mark),
+    .wr_cut       (samp_cut),
     .wr_index     (wr_index),
     .mark         (mark),
+    .mark_cut     (mark_cut),
     .mark_index   (mark_index),
     .commit_index (commit_index),
     .prot_valid   (prot_valid),
@@ -388,8 +399,12 @@ module rdm_core (
     .save_g2           (save_g2),
     .loops_live        (loops_live),
     .mark              (mark),
+    .mark_cut          (mark_cut),
     .mark_index        (mark_index),
     .mark_count        (mark_count),
+    .mark_arm          (mark_arm),
+    .mark_arm_first    (mark_arm_first),
+    .mark_cancel       (mark_cancel),
     .hr_req            (hr_req),
     .hr_addr           (hr_addr),
     .hr_ack            (hr_ack),

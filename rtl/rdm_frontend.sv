@@ -2,7 +2,8 @@
 // decimation. The adc_clk side registers the pads, synchronizes the slot
 // strobe and writes each sample into the FIFO with a mark bit that the
 // strobe's rise sets on one sample. The clk side sums D popped samples into a
-// decimated sample, and a marked entry restarts that sum.
+// decimated sample, and the marked entry of a slot strobe that the sequencer
+// accepted restarts that sum.
 module rdm_frontend (
   input  logic        adc_clk,
   input  logic        rst_adc_n,
@@ -13,10 +14,14 @@ module rdm_frontend (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [3:0]  decim,
+  input  logic        mark_arm,
+  input  logic        mark_arm_first,
+  input  logic        mark_cancel,
   output logic        samp_valid,
   output logic [15:0] samp_i,
   output logic [15:0] samp_q,
   output logic        samp_mark,
+  output logic        samp_cut,
   output logic [15:0] mark_count,
   output logic        fe_overflow
 );
@@ -36,6 +41,7 @@ module rdm_frontend (
   logic        pop_valid;
   logic [24:0] pop_data;
   logic        pop_mark;
+  logic [1:0]  restarts_owed;
   logic [15:0] adc_count;
   logic        overflow_sync;
   logic        overflow_seen;
@@ -143,11 +149,34 @@ module rdm_frontend (
       pop_data <= fifo_data;
   end
 
+  // Restarts owed
+  // Each slot strobe that the sequencer accepts owes one restart, and the
+  // next marked entry popped takes it. The marks of strobes that it ignored
+  // or lost in a swap pass as plain entries, so that they cannot cut the
+  // group of an accepted strobe. The accept comes at least two cycles
+  // before its own marked entry is popped. After a reset one restart is
+  // owed, for the mark of the first sample.
+  assign pop_mark = pop_valid && pop_data[24] && (restarts_owed != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      restarts_owed <= 2'd1;
+    else if (mark_cancel)
+      restarts_owed <= 2'd0;
+    else if (mark_arm && mark_arm_first)
+      restarts_owed <= 2'd1;
+    else if (mark_arm && !pop_mark && restarts_owed != 2'd3)
+      restarts_owed <= restarts_owed + 2'd1;
+    else if (!mark_arm && pop_mark)
+      restarts_owed <= restarts_owed - 2'd1;
+  end
+
   // Integrate and dump
   // D is taken when the first ADC sample of a decimated sample arrives, so a
-  // DECIM write changes the output rate only at a dump boundary. A marked
-  // entry always begins a decimated sample and drops the partial sum.
-  assign pop_mark = pop_data[24];
+  // DECIM write changes the output rate only at a dump boundary. A restarting
+  // entry always begins a decimated sample and drops the partial sum. When
+  // that sum belonged to a marked group, the cut mark is still reported, so
+  // that the sequencer's count of marks stays paired with its strobes.
   assign decim_norm = (decim == 4'd0) ? 4'd1 : decim;
   assign group_position = pop_mark ? 4'd0 : group_count;
   assign group_size = (group_position == 4'd0) ? decim_norm : group_size_q;
@@ -167,11 +196,13 @@ module rdm_frontend (
       acc_q        <= '0;
       samp_valid   <= 1'b0;
       samp_mark    <= 1'b0;
+      samp_cut     <= 1'b0;
       samp_i       <= '0;
       samp_q       <= '0;
     end else begin
       samp_valid <= 1'b0;
       samp_mark  <= 1'b0;
+      samp_cut   <= pop_mark && group_mark && (group_count != 4'd0);
       if (pop_valid) begin
         group_size_q <= group_size;
         group_mark   <= carry_mark;

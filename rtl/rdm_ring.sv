@@ -12,8 +12,10 @@ module rdm_ring (
   input  logic         wr_valid,
   input  logic [31:0]  wr_data,
   input  logic         wr_mark,
+  input  logic         wr_cut,
   output logic [11:0]  wr_index,
   output logic         mark,
+  output logic         mark_cut,
   output logic [11:0]  mark_index,
   output logic [11:0]  commit_index,
 
@@ -135,9 +137,11 @@ module rdm_ring (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark       <= 1'b0;
+      mark_cut   <= 1'b0;
       mark_index <= 12'd0;
     end else begin
       mark <= wr_valid && wr_mark;
+      mark_cut <= wr_cut;
       if (wr_valid && wr_mark) begin
         mark_index <= wr_index;
       end

@@ -60,8 +60,12 @@ module rdm_sequencer
   input  logic [63:0] save_g2,
   input  logic        loops_live,
   input  logic        mark,
+  input  logic        mark_cut,
   input  logic [11:0] mark_index,
   input  logic [15:0] mark_count,
+  output logic        mark_arm,
+  output logic        mark_arm_first,
+  output logic        mark_cancel,
   output logic        hr_req,
   output logic [7:0]  hr_addr,
   input  logic        hr_ack,
@@ -164,6 +168,7 @@ module rdm_sequencer
   logic [1:0]  marks_owed;
   logic [7:0]  mark_age;
   logic        mark_use;
+  logic        mark_settle;
   logic        window_known;
   logic [11:0] mark_base;
   logic [15:0] mark_base_count;
@@ -276,6 +281,11 @@ module rdm_sequencer
         swap_state <= SW_IDLE;
         active <= 1'b0;
         writeback_pending <= 1'b0;
+        // Past edge 1 the ended slot is written back and its record pushed,
+        // so the chosen slot is committed as at edge 6.
+        if (swap_state != SW_IDLE && swap_state != SW_CHOOSE) begin
+          cur_slot <= next_slot_q;
+        end
       end else begin
         case (swap_state)
           SW_IDLE: begin
@@ -452,6 +462,13 @@ module rdm_sequencer
   // strobe is taken as lost (front end reset, no ADC samples), so that it
   // cannot shift every later window by one mark.
   assign mark_use = mark & (marks_owed == 2'd1) & ~slot_accept & ~stop_all;
+  assign mark_settle = mark | mark_cut;
+
+  // The front end restarts decimation only for marks of accepted strobes,
+  // and it is told of each accepted strobe at edge 0 as the count here is.
+  assign mark_arm = slot_accept;
+  assign mark_arm_first = (marks_owed == 2'd0) || (mark_age == 8'hFF);
+  assign mark_cancel = stop_all;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -466,16 +483,17 @@ module rdm_sequencer
     end else if (slot_accept) begin
       mark_age <= '0;
       window_known <= 1'b0;
+      // A mark in this cycle settles one owed to an earlier strobe
       if (marks_owed == 2'd0 || mark_age == 8'hFF) begin
         marks_owed <= 2'd1;
-      end else if (marks_owed != 2'd3) begin
+      end else if (!mark_settle && marks_owed != 2'd3) begin
         marks_owed <= marks_owed + 2'd1;
       end
     end else begin
       if (mark_age != 8'hFF) begin
         mark_age <= mark_age + 8'd1;
       end
-      if (mark && marks_owed != 2'd0) begin
+      if (mark_settle && marks_owed != 2'd0) begin
         marks_owed <= marks_owed - 2'd1;
         if (mark_use) begin
           window_known <= 1'b1;

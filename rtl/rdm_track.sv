@@ -135,6 +135,7 @@ module rdm_track (
   logic [127:0] feed_group;
   logic [31:0]  feed_sample;
   logic [31:0]  code_phase_next;
+  logic [1:0]   block_quarter;
   logic         block_end;
   logic [7:0]   early_index;
   logic [7:0]   late_index;
@@ -321,7 +322,10 @@ module rdm_track (
   assign feed_sample = feed_group[32 * track_index[1:0] +: 32];
 
   assign code_phase_next = code_phase + code_rate;
-  assign block_end = (code_phase_next[31:30] != code_phase[31:30]);
+  // A block ends when the phase enters the 64-chip quarter after the block's
+  // own. A late correction can move the phase back over the boundary just
+  // passed, and crossing it again must not end another block.
+  assign block_end = (code_phase_next[31:30] == block_quarter + 2'd1);
   assign early_index = code_phase[31:24] + {7'd0, code_phase[23]};
   assign late_index = code_phase[31:24] - {7'd0, ~code_phase[23]};
 
@@ -691,6 +695,22 @@ module rdm_track (
       code_phase <= sum;
     else if (feed && run_load[0])
       code_phase <= code_phase_next;
+  end
+
+  // Block quarter. A correction that moves the phase on also moves the
+  // quarter, so that the next block stays whole.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      block_quarter <= '0;
+    else if (search_load[0])
+      block_quarter <= search_code_start[31:30];
+    else if (start_load[0])
+      block_quarter <= code_start[31:30];
+    else if (phase_step_load) begin
+      if (!shift_q[31])
+        block_quarter <= sum[31:30];
+    end else if (feed && run_load[0] && block_end)
+      block_quarter <= block_quarter + 2'd1;
   end
 
   // Sequencing and ring fetch
