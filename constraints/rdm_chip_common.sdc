@@ -42,9 +42,9 @@ set async_inputs [get_ports {slot_strobe frame_strobe epoch_strobe rst_n scan_in
 set_input_delay -clock clk 0.0 $async_inputs
 
 # Each asynchronous input enters a two-flop synchronizer or an asynchronous
-# clear. One core cycle keeps strobes that arrive together within the
-# sequencer's one-cycle coincidence window, and the reset reaching every
-# domain in the same cycle.
+# clear. One core cycle keeps the reset reaching every domain in the same
+# cycle. It does not bound the spread between the strobes, which the
+# strobe spread check measures on the final database.
 set_max_delay $clk_period -ignore_clock_latency -from $async_inputs
 # No hold check on an input that no clock launches
 set_false_path -hold -from $async_inputs

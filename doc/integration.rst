@@ -675,8 +675,11 @@ Power-up goes as follows:
 
 The strobes are asynchronous and their rising edges count. Strobes meant to
 coincide (a frame or epoch strobe with a slot strobe) should leave the
-source together, and the interface specification gives the 8 ns by which a
-frame strobe may trail. Slots shorter than 200 us leave too little time for
+source together. A frame or epoch strobe that trails the slot strobe by at
+most 8 ns at the pins counts for that slot. The chip's own paths from the
+three pins to their synchronizer flops, with the clock's arrival there,
+differ by at most 0.3 ns, which leaves the 8 ns, and the board's source and
+traces must keep the frame and epoch strobes within it. Slots shorter than 200 us leave too little time for
 the search at the slowest decimation, and such a slot's record shows a late
 search.
 

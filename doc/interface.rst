@@ -494,13 +494,15 @@ Colliding requests
      - Strobes are ignored, SPI STATE and SUMS accesses are refused (IRQ
        bit 5), arriving samples are dropped without an overrun, and a
        running search or slot is dropped without a write-back or record.
-       Afterwards the SRAM contents are lost and there is no active slot.
-       Records already queued stay.
+       A swap that the hold stops after edge 1 has already written back and
+       pushed the ended slot, and the slot counter then takes the chosen
+       slot. Afterwards the SRAM contents are lost and there is no active
+       slot. Records already queued stay.
    * - Frame and slot strobes together
      - A frame strobe counts for the next slot strobe to arrive at the pins,
        or for the last one if that arrived at most 8 ns earlier, and that
-       slot is then slot 0. Between 8 ns and one clk period either can
-       happen.
+       slot is then slot 0. Between 8 ns and two clk periods (16.7 ns)
+       either can happen.
    * - Frame strobe alone
      - Sets a pending flag, which the next slot strobe uses and clears.
        Several frame strobes count as one.
@@ -510,7 +512,8 @@ Colliding requests
    * - Epoch and slot strobes together
      - An epoch strobe counts for the slot started by the next slot strobe
        to arrive, or by the last one if that arrived at most 8 ns
-       earlier.
+       earlier. Between 8 ns and two clk periods (16.7 ns) either can
+       happen.
    * - Record pushed to a full queue
      - The new record is dropped and IRQ bit 1 is set. A pop in the same
        cycle frees its entry first, so the push is then accepted.
@@ -630,7 +633,9 @@ contents are never cleared by a reset.
        strobe came during the reset has its window sample 0 there.
    * - CTRL.dp_reset
      - The NCO, ring, search, lanes and tracking are held. The active slot
-       is dropped without a write-back or record, strobes are ignored,
+       is dropped without a write-back or record, except that a swap past
+       edge 1 has already pushed the ended slot and the slot counter takes
+       the chosen slot. Strobes are ignored,
        samples are not written, and SUMS accesses are refused. STATE
        accesses and the registers keep working. STATUS bit 9 is set.
      - The first decimated sample after the release is written at ring

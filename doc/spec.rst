@@ -164,7 +164,7 @@ I and Q to 16 bits and adds them to two accumulators. After D popped entries
 it outputs one decimated sample (``samp_i``, ``samp_q`` = the accumulators)
 for one cycle and clears the accumulators. D is the DECIM register, and D = 0
 acts as 1. No saturation is needed, because 15 x 2,048 < 32,768. A new D takes
-effect at the next dump boundary or marked entry. ``adc_count`` counts the
+effect at the next dump boundary or restart. ``adc_count`` counts the
 popped entries since the front end's reset ended and wraps at 2^16, so entry
 number j is the j-th sample that reached the FIFO.
 
@@ -185,18 +185,30 @@ that edge is not written into the FIFO (``adc_valid`` low, or the FIFO full),
 the mark waits for the next sample that is written. The mark travels through
 the FIFO as a 25th bit.
 
-A marked entry restarts decimation when it is popped. The accumulators load
-that entry, a partial sum in progress is dropped, and the decimated sample
-that the entry begins carries the mark. The front end keeps ``mark_count``,
-the ``adc_count`` of the last marked entry. The ring reports the index that
-a marked sample takes on arrival (``mark_index``), whether it is written or
-dropped by an overrun or the BIST hold. A dropped sample leaves ``wr_index``
-where it was, so the next sample written takes that index. Every slot strobe
-makes a mark, including strobes that the sequencer ignores, because the
-adc_clk side cannot tell them apart. A strobe that rises while the adc_clk
-side is in reset makes no mark, but the first sample written after the
-reset always carries one, so a slot that started during a front-end reset
-has its window sample 0 there.
+Every slot strobe makes a mark, because the adc_clk side cannot tell the
+strobes that the sequencer accepts from those that it ignores or loses in a
+swap. The clk side can, since the sequencer sees a strobe at least two clk
+cycles before the strobe's marked entry is popped (two core cycles of
+synchronizer and edge detection against two adc_clk periods and three core
+cycles of synchronizer and FIFO). So the sequencer owes the front end one
+restart for each strobe that it accepts, from edge 0, and the next marked
+entry popped takes it. A marked entry with no restart owed is added as a
+plain entry. The BIST hold and the datapath reset clear the restarts owed,
+and the front end's reset leaves one owed, for the first sample after it.
+
+A marked entry that takes a restart restarts decimation when it is popped.
+The accumulators load that entry, a partial sum in progress is dropped, and
+the decimated sample that the entry begins carries the mark. When the
+dropped sum was itself a marked group, its mark is still reported to the
+sequencer as a cut mark, so that marks and accepted strobes stay paired.
+The front end keeps ``mark_count``, the ``adc_count`` of the last entry
+that restarted decimation. The ring reports the index that a marked sample
+takes on arrival (``mark_index``), whether it is written or dropped by an
+overrun or the BIST hold. A dropped sample leaves ``wr_index`` where it was,
+so the next sample written takes that index. A strobe that rises while the
+adc_clk side is in reset makes no mark, but the first sample written after
+the reset always carries one, so a slot that started during a front-end
+reset has its window sample 0 there.
 
 For example, at D = 4 with the decimator two entries into a group when the
 marked entry is popped, those two entries are dropped, and the marked
@@ -401,8 +413,15 @@ chip c[(φ + 2^23)[31:24]] into E, c[φ[31:24]] into P and c[(φ - 2^23)[31:24]]
 into L (six 24-bit accumulators). Then φ_next = φ + code_rate and the NCO
 advances by its current frequency word.
 
-A block ends after the sample at which φ_next[31:30] differs from φ[31:30],
-that is, at a 64-chip boundary. The loops then update in this order::
+Each block has its own 64-chip quarter q of the code, and it ends after the
+sample at which φ_next[31:30] reaches q + 1 (mod 4), that is, at the next
+64-chip boundary ahead. The next block's quarter is then q + 1. A negative
+correction can move φ_next back across the boundary just passed, and the
+next sample that crosses it again does not end a block. A positive
+correction moves the quarter with the phase (q = φ_next[31:30] after the
+correction), so a correction that crosses a boundary does not end a block
+one sample later either. Tracking starts with q = ``code_start``\ [31:30].
+The loops update in this order::
 
     e_c       = (P_i >= 0) ? P_q : -P_q            (negation kept to 24 bits)
     f         = f + (e_c >>> ki_c)
@@ -489,7 +508,9 @@ wrote it, even for the active slot.
 The first swap after ``rst_n``, after a BIST run or after a datapath reset has
 no active slot to end, so it makes no write-back and no record. The slot
 counter advances only on accepted slot strobes, and the first slot after
-``rst_n`` is slot 0. Strobes are ignored while CTRL.enable is 0, while the
+``rst_n`` is slot 0. A swap that the BIST hold or a datapath reset stops
+after edge 1 has already written back and pushed the ended slot, so the
+counter then takes the chosen slot, as at the restore. Strobes are ignored while CTRL.enable is 0, while the
 BIST hold is up and while the datapath is in reset. The outcome of coinciding
 strobes and of strobes during a swap is given in the interface specification.
 
@@ -499,9 +520,13 @@ After the restore
 If the slot's ``slot_enable`` is 0, nothing runs and the ring's protection is
 off. Otherwise ``window_base`` is the ring index of the slot strobe's mark.
 The sequencer counts the marks that it is owed. Each accepted slot strobe
-adds one at edge 0, each marked sample that arrives takes one away, and the
-mark that brings the count to zero gives ``window_base``. A mark that arrives
-while nothing is owed belongs to an ignored strobe and is not used. The mark
+adds one at edge 0, each marked sample or cut mark that arrives takes one
+away, and the marked sample that brings the count to zero gives
+``window_base``. A mark that arrives at edge 0 settles one owed to an earlier
+strobe, so the count then stays as it was. A cut mark belongs to a slot that
+a later strobe has already ended and never gives a window. A mark that
+arrives while nothing is owed (the first sample after a front-end reset) is
+not used. The mark
 reaches the ring about 100 to 250 ns after the strobe, so it may arrive
 before or after the restore. Until it has arrived, the ring protects from
 ``wr_index`` at edge 5, and nothing starts.
@@ -872,6 +897,21 @@ Writes get two of every four cycles, 60 MS/s of write bandwidth at 120 MHz.
 At D = 3 the samples arrive at 20 MS/s, a third of that, so the 2-entry write
 buffer never fills. The front end's FIFO is written at 60 MHz at most and read
 at 120 MHz, so it stays nearly empty.
+
+Strobe coincidence
+------------------
+
+The sequencer counts a frame or epoch strobe that it sees at edge 0 or 1 of
+a slot strobe. In the worst case the slot strobe reaches its synchronizer
+flop just before a clk edge, and a frame strobe that trails it by D at the
+pins still lands before the next edge when D plus the spread S is at most
+one clk period. S is the frame or epoch strobe's arrival at its first
+synchronizer flop less that flop's clock arrival, minus the same for the
+slot strobe. With D = 8 ns, S may be up to 0.33 ns, and we hold it to
+0.3 ns at the slow and the fast corner on the final database
+(``make strobe-spread``). A frame strobe that trails by more than 8 ns and
+less than two periods may be seen at edge 1 or 2, so it can count either
+way.
 
 SRAM read path
 --------------
