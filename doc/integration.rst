@@ -722,6 +722,8 @@ A slot's configuration can be changed at any time by writing its group 3.
 The change takes effect when the slot is next restored. Writes to the loop
 state of the active slot are overwritten when it ends, so the host changes
 loop state only for slots that are not active (SLOT shows the active one).
+A slot whose slot_enable was 0 when it was restored is not written back, so
+writes to its loop state survive even while it is active.
 
 
 Memory BIST

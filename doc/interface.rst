@@ -70,7 +70,8 @@ named clock at its own pad.
      - in
      - north
      - sg13g2_IOPadIn
-     - asynchronous, rising edge counts, high and low 20 ns at least
+     - asynchronous, rising edge counts, high and low 20 ns at least, and
+       ``slot_strobe`` high for at least one adc_clk period
    * - ``clk``
      - in
      - east
@@ -223,8 +224,8 @@ Unused bits read 0.
      - RO
      -
      - [2:0] record queue count, [3] search busy, [4] tracking, [5] BIST
-       busy, [6] BIST done, [7] BIST fail, [8] slot active, [9] datapath in
-       reset, [10] front end in reset
+       busy, [6] BIST done, [7] BIST fail, [8] an enabled slot is active,
+       [9] datapath in reset, [10] front end in reset
    * - 0x0005
      - IRQ_STATUS
      - W1C
@@ -240,8 +241,9 @@ Unused bits read 0.
      - SLOT
      - RO
      - 0x1FF
-     - [8:0] current slot, [31:16] epoch counter. The slot field reads 511
-       until the first accepted slot strobe, which selects slot 0.
+     - [8:0] current slot, [31:16] epoch counter, which counts every
+       accepted epoch strobe at the edge that sees it. The slot field reads
+       511 until the first accepted slot strobe, which selects slot 0.
    * - 0x0008
      - SWAP_CYCLES
      - RO
@@ -268,7 +270,13 @@ Unused bits read 0.
      - RO
      - 0
      - [11:0] ring index of the last window's sample 0, [31:16]
-       ``adc_count`` of its first ADC sample (the slot strobe's mark)
+       ``adc_count`` of its first ADC sample (the slot strobe's mark).
+       From a slot's restore until its mark arrives, [11:0] holds the
+       ring's write index at the restore (where an enabled slot's
+       protection starts), and [31:16] still holds the last window's count.
+       The mark of an accepted slot strobe updates both fields when it
+       arrives, a disabled slot's too, unless a later strobe has been
+       accepted by then.
    * - 0x0010 to 0x0013
      - RECORD0 to RECORD3
      - RO
@@ -309,8 +317,8 @@ Slot state
 ==========
 
 Each slot has 256 bits in four 64-bit groups. Groups 0 to 2 are loop state,
-restored at the slot's start and written back at its end. Group 3 is the
-configuration, which only the host writes.
+restored at the slot's start and written back at its end if its slot_enable
+was 1. Group 3 is the configuration, which only the host writes.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +436,9 @@ slot_enable was 1. The queue holds four records.
 Words 1 and 3 come from the state that the swap writes back. The range
 follows from code_start, since the preamble begins (2^32 - code_start) / 2^24
 chips after window sample 0. For example, a peak at offset 10 half-chips sets
-code_start to 0xFB00_0000, five chips. The Doppler is f x f_s / 2^32 with f
+code_start to 0xFB00_0000, five chips. Tracking gives code_start, and so the
+range, a resolution of about half a chip (one decimated sample), for the
+reason given in the specification's Tracking loops section. The Doppler is f x f_s / 2^32 with f
 taken as signed and f_s = 60 MHz / D, so f = 0x0080_0000 at D = 4 is
 29.3 kHz.
 
@@ -481,7 +491,8 @@ Colliding requests
      - Survives the swap, because the write-back masks group 3, and takes
        effect when the slot is next restored.
    * - SPI write to the active slot's groups 0 to 2
-     - Overwritten by the write-back at the slot's end.
+     - Overwritten by the write-back at the slot's end, unless the slot is
+       disabled (slot_enable 0 when it was restored).
    * - Search, tracking and sample writes at the capture ring
      - A fixed schedule serves them in a fixed order, with the search read
        in phase 0, the tracking read in phase 1 and writes in phases 2
@@ -507,13 +518,16 @@ Colliding requests
    * - Slot strobe during a swap
      - Lost. A slot strobe is accepted only between swaps, so one seen
        during a swap starts no swap and does not advance the slot counter.
+       Counting from the edge that saw the swap's own strobe, a strobe seen
+       at edge 6 or later is accepted, or at edge 7 or later when an SPI
+       access pushed the swap, and one seen earlier is lost.
    * - Epoch and slot strobes together
      - An epoch strobe counts for the slot started by the next slot strobe
        to arrive, or by the last one if that arrived at most 8 ns
        earlier.
    * - Record pushed to a full queue
-     - The new record is dropped and IRQ bit 1 is set. A pop in the same
-       cycle frees its entry first, so the push is then accepted.
+     - The new record is dropped and IRQ bit 1 is set, not bit 0. A pop in
+       the same cycle frees its entry first, so the push is then accepted.
    * - Ring overrun
      - The arriving sample is dropped, IRQ bit 2 is set and the active
        slot's record has bit 11 set.

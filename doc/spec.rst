@@ -421,6 +421,16 @@ advance after the block's last sample uses the frequency word from before the
 update, and the next sample sees the new one. The gains kp_c, ki_c, kd and kr
 are 4-bit shifts from the slot's configuration group.
 
+The code loop resolves the code phase to about half a chip. The early, prompt
+and late chips are taken at the sample instants, two samples per chip, so a
+change of φ by less than one sample (2^23) leaves most of the chip choices as
+they were, and e_d moves in half-chip steps. When the spacecraft's chip edges
+fall on sample instants, e_d is 0 over a half-chip band of φ, and otherwise
+its sign flips within such a band. In a clean signal the loop therefore comes
+to rest up to about half a chip from the spacecraft's code phase, depending on
+where its chip edges fall between two samples. ``code_start``, and so the
+range, has the same resolution (half a chip is one sample, 15 m at D = 6).
+
 At every block end the checkpoint takes the state after the block: the NCO
 phase after the block's last sample, f, ``code_start``, code rate, lock
 count, lock flag and block count, beside the acquired flag and peak
@@ -459,9 +469,9 @@ strobe's rise is seen (edge 0).
    * - 0
      - strobe seen, tracking frozen (the checkpoint stays), search aborted
    * - 1
-     - coincidence window closes and the next slot is chosen, the ended slot
-       is written back (groups 0 to 2 from the checkpoint, group 3 with
-       A_BM = 0) and its record is pushed
+     - coincidence window closes and the next slot is chosen, the ended
+       slot, if its slot_enable was 1, is written back (groups 0 to 2 from
+       the checkpoint, group 3 with A_BM = 0) and its record is pushed
    * - 2
      - read of the next slot issued to all four state SRAMs
    * - 3
@@ -480,9 +490,10 @@ flight, so the swap never takes longer than 7 edges. ``SWAP_CYCLES`` records
 6 or 7.
 
 The next slot is 0 when a frame strobe was seen at edge 0 or 1 or is pending,
-and otherwise the current slot plus one, wrapping to 0 at NSLOTS. Because the
-ended slot is written back before the next one is read, a slot that follows
-itself (NSLOTS = 1) restores exactly the state it just saved. Masking group 3
+and otherwise the current slot plus one, or 0 when that is NSLOTS or more (as
+it can be after a smaller NSLOTS is written). Because the ended slot is
+written back before the next one is read, a slot that follows itself
+(NSLOTS = 1) restores exactly the state it just saved. Masking group 3
 in the write-back leaves the SRAM copy of a slot's configuration as the host
 wrote it, even for the active slot.
 
@@ -871,7 +882,9 @@ Ring write margin
 Writes get two of every four cycles, 60 MS/s of write bandwidth at 120 MHz.
 At D = 3 the samples arrive at 20 MS/s, a third of that, so the 2-entry write
 buffer never fills. The front end's FIFO is written at 60 MHz at most and read
-at 120 MHz, so it stays nearly empty.
+at 120 MHz, so it stays nearly empty. It can fill only while clk runs slower
+than the ADC's sample rate, which is outside the clocks' ratings, and
+``fe_overflow`` then reports the dropped samples.
 
 SRAM read path
 --------------
