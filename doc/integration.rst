@@ -675,8 +675,11 @@ Power-up goes as follows:
 
 The strobes are asynchronous and their rising edges count. Strobes meant to
 coincide (a frame or epoch strobe with a slot strobe) should leave the
-source together, and the interface specification gives the 8 ns by which a
-frame strobe may trail. Slots shorter than 200 us leave too little time for
+source together. A frame or epoch strobe that trails the slot strobe by at
+most 8 ns at the pins counts for that slot. The chip's own paths from the
+three pins to their synchronizer flops, with the clock's arrival there,
+differ by at most 0.3 ns, which leaves the 8 ns, and the board's source and
+traces must keep the frame and epoch strobes within it. Slots shorter than 200 us leave too little time for
 the search at the slowest decimation, and such a slot's record shows a late
 search.
 
@@ -722,6 +725,8 @@ A slot's configuration can be changed at any time by writing its group 3.
 The change takes effect when the slot is next restored. Writes to the loop
 state of the active slot are overwritten when it ends, so the host changes
 loop state only for slots that are not active (SLOT shows the active one).
+A slot whose slot_enable was 0 when it was restored is not written back, so
+writes to its loop state survive even while it is active.
 
 
 Memory BIST

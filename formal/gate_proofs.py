@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence of the clock-gated tracking, NCO and front end with release 1.4."""
+"""Equivalence of the clock-gated tracking, NCO and front end with release 1.4.1."""
 
 import argparse
 import json
@@ -13,7 +13,7 @@ from pathlib import Path
 import mutant_proofs as proofs
 
 ROOT = proofs.ROOT
-RELEASE = "019b58e"
+RELEASE = "158b94e"
 
 # Each unit is proved alone against its release file, from reset, with every
 # register of the release paired with its copy

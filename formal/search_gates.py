@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence proof of the search with its clock gates against release 1.4."""
+"""Equivalence proof of the search with its clock gates against release 1.4.1."""
 
 import argparse
 import json
@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import mutant_proofs as proofs  # noqa: E402
 
 ROOT = proofs.ROOT
-RELEASE = "019b58e"
+RELEASE = "158b94e"
 SEARCH_FILES = ["rdm_search.sv", "rdm_lane.sv", "rdm_bin_rotator.sv", "rdm_pn_gen.sv"]
 
 CASE = {
