@@ -48,9 +48,10 @@ module rdm_core (
   logic         samp_mark;
   logic         samp_cut;
   logic         mark_cut;
-  logic         mark_arm;
-  logic         mark_arm_first;
-  logic         mark_cancel;
+  logic         strobe_rise;
+  logic         strobe_accept;
+  logic         marks_pending;
+  logic         fresh_restart;
   logic [15:0]  mark_count;
   logic         mark;
   logic [11:0]  mark_index;
@@ -212,9 +213,10 @@ module rdm_core (
     .clk         (clk),
     .rst_n       (rst_fe_n),
     .decim       (decim),
-    .mark_arm    (mark_arm),
-    .mark_arm_first (mark_arm_first),
-    .mark_cancel (mark_cancel),
+    .strobe_rise   (strobe_rise),
+    .strobe_accept (strobe_accept),
+    .marks_pending (marks_pending),
+    .fresh_restart (fresh_restart),
     .samp_valid  (samp_valid),
     .samp_i      (samp_i),
     .samp_q      (samp_q),
@@ -402,9 +404,10 @@ module rdm_core (
     .mark_cut          (mark_cut),
     .mark_index        (mark_index),
     .mark_count        (mark_count),
-    .mark_arm          (mark_arm),
-    .mark_arm_first    (mark_arm_first),
-    .mark_cancel       (mark_cancel),
+    .strobe_rise       (strobe_rise),
+    .strobe_accept     (strobe_accept),
+    .marks_pending     (marks_pending),
+    .fresh_restart     (fresh_restart),
     .hr_req            (hr_req),
     .hr_addr           (hr_addr),
     .hr_ack            (hr_ack),

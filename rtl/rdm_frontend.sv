@@ -14,9 +14,10 @@ module rdm_frontend (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [3:0]  decim,
-  input  logic        mark_arm,
-  input  logic        mark_arm_first,
-  input  logic        mark_cancel,
+  input  logic        strobe_rise,
+  input  logic        strobe_accept,
+  input  logic        marks_pending,
+  output logic        fresh_restart,
   output logic        samp_valid,
   output logic [15:0] samp_i,
   output logic [15:0] samp_q,
@@ -41,7 +42,15 @@ module rdm_frontend (
   logic        pop_valid;
   logic [24:0] pop_data;
   logic        pop_mark;
-  logic [1:0]  restarts_owed;
+  logic        entry_marked;
+  logic        fresh;
+  logic [3:0]  verdicts;
+  logic [3:0]  verdicts_next;
+  logic [2:0]  verdict_count;
+  logic [2:0]  count_next;
+  logic [7:0]  verdict_age;
+  logic        verdict_take;
+  logic        verdict_push;
   logic [15:0] adc_count;
   logic        overflow_sync;
   logic        overflow_seen;
@@ -149,26 +158,62 @@ module rdm_frontend (
       pop_data <= fifo_data;
   end
 
-  // Restarts owed
-  // Each slot strobe that the sequencer accepts owes one restart, and the
-  // next marked entry popped takes it. The marks of strobes that it ignored
-  // or lost in a swap pass as plain entries, so that they cannot cut the
-  // group of an accepted strobe. The accept comes at least two cycles
-  // before its own marked entry is popped. After a reset one restart is
-  // owed, for the mark of the first sample.
-  assign pop_mark = pop_valid && pop_data[24] && (restarts_owed != 2'd0);
+  // Strobe verdicts
+  // The sequencer sees every slot strobe that makes a mark, at least two
+  // cycles before its marked entry is popped, and queues one verdict for
+  // each: accepted or not. Each marked entry popped takes the oldest, so a
+  // strobe that was ignored or lost in a swap never takes an accepted one's
+  // place, and only an accepted strobe's entry restarts decimation. After a
+  // reset the verdicts are queued only from the cycle in which the first
+  // entry is popped. That entry carries the mark of the reset, which stands
+  // for every strobe seen before, and it restarts when the sequencer still
+  // owes a mark. A verdict left waiting for 255 cycles is dropped with the
+  // rest.
+  assign entry_marked = pop_valid && pop_data[24];
+  assign verdict_take = entry_marked && !fresh && (verdict_count != 3'd0);
+  assign verdict_push = strobe_rise && (!fresh || pop_valid);
+  assign fresh_restart = fresh && entry_marked && marks_pending;
+  assign pop_mark = fresh ? fresh_restart : (verdict_take && verdicts[0]);
+
+  always_comb begin
+    verdicts_next = verdicts;
+    count_next = verdict_count;
+    if (verdict_take) begin
+      verdicts_next = {1'b0, verdicts[3:1]};
+      count_next = verdict_count - 3'd1;
+    end
+    if (verdict_push) begin
+      if (count_next == 3'd4) begin
+        verdicts_next = {strobe_accept, verdicts_next[3:1]};
+      end else begin
+        verdicts_next[count_next[1:0]] = strobe_accept;
+        count_next = count_next + 3'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      restarts_owed <= 2'd1;
-    else if (mark_cancel)
-      restarts_owed <= 2'd0;
-    else if (mark_arm && mark_arm_first)
-      restarts_owed <= 2'd1;
-    else if (mark_arm && !pop_mark && restarts_owed != 2'd3)
-      restarts_owed <= restarts_owed + 2'd1;
-    else if (!mark_arm && pop_mark)
-      restarts_owed <= restarts_owed - 2'd1;
+    if (!rst_n) begin
+      fresh         <= 1'b1;
+      verdicts      <= '0;
+      verdict_count <= '0;
+      verdict_age   <= '0;
+    end else begin
+      if (pop_valid) begin
+        fresh <= 1'b0;
+      end
+      if (verdict_push || verdict_take || verdict_count == 3'd0) begin
+        verdict_age <= '0;
+      end else if (verdict_age != 8'hFF) begin
+        verdict_age <= verdict_age + 8'd1;
+      end
+      if (verdict_age == 8'hFF && !verdict_push && !verdict_take) begin
+        verdict_count <= '0;
+      end else begin
+        verdicts      <= verdicts_next;
+        verdict_count <= count_next;
+      end
+    end
   end
 
   // Integrate and dump

@@ -63,9 +63,10 @@ module rdm_sequencer
   input  logic        mark_cut,
   input  logic [11:0] mark_index,
   input  logic [15:0] mark_count,
-  output logic        mark_arm,
-  output logic        mark_arm_first,
-  output logic        mark_cancel,
+  output logic        strobe_rise,
+  output logic        strobe_accept,
+  output logic        marks_pending,
+  input  logic        fresh_restart,
   output logic        hr_req,
   output logic [7:0]  hr_addr,
   input  logic        hr_ack,
@@ -464,11 +465,11 @@ module rdm_sequencer
   assign mark_use = mark & (marks_owed == 2'd1) & ~slot_accept & ~stop_all;
   assign mark_settle = mark | mark_cut;
 
-  // The front end restarts decimation only for marks of accepted strobes,
-  // and it is told of each accepted strobe at edge 0 as the count here is.
-  assign mark_arm = slot_accept;
-  assign mark_arm_first = (marks_owed == 2'd0) || (mark_age == 8'hFF);
-  assign mark_cancel = stop_all;
+  // Every strobe rise and its verdict go to the front end, which restarts
+  // decimation only for the marks of accepted strobes
+  assign strobe_rise = strobe_sync[0] & ~strobe_last[0];
+  assign strobe_accept = slot_accept;
+  assign marks_pending = (marks_owed != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -484,11 +485,17 @@ module rdm_sequencer
       mark_age <= '0;
       window_known <= 1'b0;
       // A mark in this cycle settles one owed to an earlier strobe
-      if (marks_owed == 2'd0 || mark_age == 8'hFF) begin
+      if (fresh_restart) begin
+        marks_owed <= 2'd2;
+      end else if (marks_owed == 2'd0 || mark_age == 8'hFF) begin
         marks_owed <= 2'd1;
       end else if (!mark_settle && marks_owed != 2'd3) begin
         marks_owed <= marks_owed + 2'd1;
       end
+    end else if (fresh_restart) begin
+      // The first entry after a front-end reset stands for every mark owed
+      marks_owed <= 2'd1;
+      mark_age <= '0;
     end else begin
       if (mark_age != 8'hFF) begin
         mark_age <= mark_age + 8'd1;
