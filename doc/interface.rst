@@ -644,7 +644,8 @@ contents are never cleared by a reset.
      - The first sample taken is the one at the first adc_clk edge after
        the adc_clk-domain reset releases. It carries a mark and starts the
        first decimated sample, which has ``adc_count`` 0, so a slot whose
-       strobe came during the reset has its window sample 0 there.
+       strobe came during the reset, or up to about 60 ns after its
+       release, has its window sample 0 there.
    * - CTRL.dp_reset
      - The NCO, ring, search, lanes and tracking are held. The active slot
        is dropped without a write-back or record, except that a swap past

@@ -187,16 +187,24 @@ the FIFO as a 25th bit.
 
 Every slot strobe makes a mark, because the adc_clk side cannot tell the
 strobes that the sequencer accepts from those that it ignores or loses in a
-swap. The clk side can, since the sequencer sees a strobe at least two clk
-cycles before the strobe's marked entry is popped (two core cycles of
+swap. The clk side can, since the sequencer sees each strobe at least two
+clk cycles before the strobe's marked entry is popped (two core cycles of
 synchronizer and edge detection against two adc_clk periods and three core
-cycles of synchronizer and FIFO). So the sequencer owes the front end one
-restart for each strobe that it accepts, from edge 0, and the next marked
-entry popped takes it. A marked entry with no restart owed is added as a
-plain entry. The BIST hold and the datapath reset clear the restarts owed,
-and the front end's reset leaves one owed, for the first sample after it.
+cycles of synchronizer and FIFO). The sequencer therefore sends the front
+end a verdict for every strobe rise that it sees, accepted or not, and the
+front end queues them. Each marked entry popped takes the oldest verdict,
+so marks pair with strobes by order, and only an entry whose strobe was
+accepted restarts decimation. Any other marked entry is added as a plain
+entry. A verdict left waiting for 255 cycles is dropped with the rest.
 
-A marked entry that takes a restart restarts decimation when it is popped.
+After a front-end reset, verdicts are queued only from the cycle in which
+the first entry is popped. That entry carries the reset's mark and stands
+for every strobe that the sequencer saw before, whose own marks were lost
+in the reset or come too close to it to be told apart. It restarts
+decimation when the sequencer still owes a mark, which it then counts as
+the one mark owed.
+
+A marked entry of an accepted strobe restarts decimation when it is popped.
 The accumulators load that entry, a partial sum in progress is dropped, and
 the decimated sample that the entry begins carries the mark. When the
 dropped sum was itself a marked group, its mark is still reported to the
@@ -536,8 +544,10 @@ away, and the marked sample that brings the count to zero gives
 ``window_base``. A mark that arrives at edge 0 settles one owed to an earlier
 strobe, so the count then stays as it was. A cut mark belongs to a slot that
 a later strobe has already ended and never gives a window. A mark that
-arrives while nothing is owed (the first sample after a front-end reset) is
-not used. The mark
+arrives while nothing is owed is not used. So a slot strobe seen before the
+first entry after a front-end reset is popped (up to about 60 ns after the
+release) has its window sample 0 at that entry, and a later one at its own
+mark. The mark
 reaches the ring about 100 to 250 ns after the strobe, so it may arrive
 before or after the restore. Until it has arrived, the ring protects from
 ``wr_index`` at edge 5, and nothing starts.
