@@ -477,8 +477,9 @@ Colliding requests
      - Outcome
    * - SPI state access and a swap at the state SRAMs
      - The swap has priority. An SPI access already issued finishes in its
-       own cycle and pushes the swap by one cycle (SWAP_CYCLES 7), and a
-       later one waits for the swap's write-back and read. The SPI access
+       own cycle and, when the ended slot is written back, pushes the swap
+       by one cycle (SWAP_CYCLES 7). A later one waits for the swap's
+       write-back and read. The SPI access
        is never lost.
    * - SPI read of a slot that is being written back
      - The read returns the value from before or after the write-back,

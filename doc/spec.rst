@@ -511,9 +511,10 @@ strobe's rise is seen (edge 0).
      - loops live, first restored loop update possible
 
 Edge 7 is the one spare cycle. The swap has priority at the state SRAMs, but
-a host access that was issued before the swap claimed the SRAMs finishes in
-its own cycle and pushes edges 1 to 6 back by one. Only one access can be in
-flight, so the swap never takes longer than 7 edges. ``SWAP_CYCLES`` records
+a host access that was issued at edge 0 finishes in its own cycle. When the
+ended slot is to be written back, that access pushes the write-back to
+edge 1 and edges 2 to 6 back by one. Only one access can be in flight, so
+the swap never takes longer than 7 edges. ``SWAP_CYCLES`` records
 6 or 7.
 
 The next slot is 0 when a frame strobe was seen at edge 0 or 1 or is pending,
