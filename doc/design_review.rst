@@ -985,3 +985,96 @@ next map measured 0.591 ns, so the passes kept the second pass's database
 (0.554 ns), as the row expected. For PW5, the routed breakdown read 18.70 mW
 in the clock buffers against 31.56 mW on run r26, 12.86 mW less, and the chip
 42.99 mW.
+
+Review of the slot mark repairs
+===============================
+
+Release 1.4.1 repairs four faults: a slot mark that arrives in the cycle of
+an accepted slot strobe, a marked group cut by a later strobe's mark, a
+swap stopped by the BIST hold or a datapath reset after edge 1, and a code
+loop block one sample long after a negative correction. The review read the
+RTL change of commit 158b94e against release 1.4 (commit 1b4f249) with the
+specification's sections Slot marks, After the restore, State swap and
+Tracking loops, and worked cases cycle by cycle in a scratch copy of the
+testbench, on both commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SM1
+     - D = 6, nothing owed, a slot strobe swept against the release of
+       CTRL.fe_reset. Strobes 35 to 80 ns after the release got no window
+       (6 of 24 trials; 15 of 24 at D = 12). The restart that the front
+       end owed after its reset had no strobe in the sequencer's count,
+       and the cut mark of the reset's group settled the strobe's own mark.
+       Release 1.4 placed these windows correctly.
+     - serious
+     - The sequencer sends every strobe rise with its verdict, the front
+       end queues the verdicts from the first pop after its reset, and the
+       first entry restarts only while a mark is owed, which the sequencer
+       then counts as the one mark owed (commit 881b234). On the same
+       sweep no trial is left without a window.
+     - run ``strobes``, front-end reset sweep
+   * - SM2
+     - The same sweep: a strobe 10 to 14 cycles after the release had its
+       window at the first entry after the reset, 6 to 8 ADC samples
+       early, on both commits.
+     - moderate
+     - A strobe seen after the first pop now takes its own mark, and one
+       seen before takes the first entry (at most 2 ADC samples early), as
+       the specification states.
+     - run ``strobes``, front-end reset sweep
+   * - SM3
+     - Three strobes 40 ns apart at D = 6. The middle one is lost in the
+       first one's swap, and its entry, popped after the third strobe's
+       accept, took the third's restart, so the third slot's window was 2
+       or 3 ADC samples early (20 of 24 trials; release 1.4 gave it no
+       window).
+     - moderate
+     - Marks pair with verdicts by order, so a lost strobe's entry takes
+       its own verdict (commit 881b234).
+     - run ``strobes``, three-strobe trials
+   * - SM4
+     - CTRL.dp_reset written within two edges after an accepted slot
+       strobe. ``rst_dp_n`` clears the tracking checkpoint in the cycle of
+       the write, but the sequencer's stop follows one edge later, so the
+       swap writes back an all-zero state, and one edge earlier it also
+       pushes a record with zero loop fields and the slot counter moves
+       on. Release 1.4 writes the same zeros.
+     - moderate
+     - None in this release. The sequencer's stop must see the request
+       before the checkpoint clears, for example by taking the stop from
+       the CTRL bit and delaying the datapath reset's assertion by two
+       cycles.
+     - open
+   * - SM5
+     - At commit 158b94e no bench run covered the four faults.
+     - minor
+     - The runs ``strobes``, ``bist_collision`` and ``track_slots`` gained
+       the checks of each fault, which fail on release 1.4.
+     - the bench
+
+The review found no fault in these areas. The sequencer sees a strobe at
+least two clk cycles before its marked entry is popped (25 ns, or 33 ns
+with a metastable first flop, against 50 ns at a 60 MHz adc_clk; 7 cycles
+in simulation). A mark and a cut mark never reach the sequencer in one
+cycle, since they come from different pops and D = 1 never cuts. The age
+rule brings the owed count and the front end's queue back together. A hold
+at each swap edge gives the outcome that the interface states. The RTL,
+the model and the testbench package end blocks by the same quarter rule,
+with the same sign test of the correction and the same quarter at a start
+and at a search result.
+
+While the code loop's resolution was written down, a model study showed a
+further limit that this release leaves as it is: ``code_start`` follows
+only the code correction, not the phase that the code-rate integrator moves
+the loop by, so a loop that the rate term pulls in can track within a
+hundredth of a chip while ``code_start`` stays up to a chip off (kd = 8,
+kr = 12, a start 1.0 chip off, 200 blocks). This was not reproduced by the
+runs of this release.
