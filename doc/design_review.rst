@@ -999,6 +999,18 @@ next map measured 0.591 ns, so the passes kept the second pass's database
 in the clock buffers against 31.56 mW on run r26, 12.86 mW less, and the chip
 42.99 mW.
 
+Release 1.4's run r29 confirmed the same rows on a clean build: PW1
+``u_ring3`` at 0.365 ns and core skew 0.573 ns; PW2 and PW3
+``u_state3``'s leaf buffer to eight-fold at 160 ps and 100.4 ps at the
+worst clock pin in sign-off's ``clocks`` item; PW4 the third clock pass
+planned 0.537 ns, the next map measured 0.591 ns and the passes kept the
+second pass's database (0.552 ns); PW5 18.69 mW in the clock buffers and
+42.99 mW for the chip. PW3's delay buffers at a macro's origin, PW4's
+upsizing estimate and PW8's five buffers that drive nothing (found on
+r29's hand-off) remain, each a weakness with no fix in release 1.4.
+
+Review of the slot mark repairs
+===============================
 
 Release 1.4.1 repairs four faults: a slot mark that arrives in the cycle of
 an accepted slot strobe, a marked group cut by a later strobe's mark, a
@@ -1089,15 +1101,3 @@ the loop by, so a loop that the rate term pulls in can track within a
 hundredth of a chip while ``code_start`` stays up to a chip off (kd = 8,
 kr = 12, a start 1.0 chip off, 200 blocks). This was not reproduced by the
 runs of this release.
-=======
-Release 1.4's run r29 confirmed the same rows on a clean build: PW1
-``u_ring3`` at 0.365 ns and core skew 0.573 ns; PW2 and PW3
-``u_state3``'s leaf buffer to eight-fold at 160 ps and 100.4 ps at the
-worst clock pin in sign-off's ``clocks`` item; PW4 the third clock pass
-planned 0.537 ns, the next map measured 0.591 ns and the passes kept the
-second pass's database (0.552 ns); PW5 18.69 mW in the clock buffers and
-42.99 mW for the chip. PW3's delay buffers at a macro's origin, PW4's
-upsizing estimate and PW8's five buffers that drive nothing (found on
-r29's hand-off) remain, each a weakness with no fix in release 1.4.
-Review of the slot mark repairs
-========================
