@@ -73,7 +73,10 @@
       "+test=test_mode",
       "+test=bist_collision",
       "+test=bist",
-      "+test=bist_search_abort"
+      "+test=bist_search_abort",
+      "+test=slot_marks",
+      "+test=swap_stop",
+      "+test=code_blocks"
     ]
   },
   "spec": "doc/spec.rst",
