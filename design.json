@@ -73,10 +73,7 @@
       "+test=test_mode",
       "+test=bist_collision",
       "+test=bist",
-      "+test=bist_search_abort",
-      "+test=slot_marks",
-      "+test=swap_stop",
-      "+test=code_blocks"
+      "+test=bist_search_abort"
     ]
   },
   "spec": "doc/spec.rst",
