@@ -477,8 +477,9 @@ Colliding requests
      - Outcome
    * - SPI state access and a swap at the state SRAMs
      - The swap has priority. An SPI access already issued finishes in its
-       own cycle and pushes the swap by one cycle (SWAP_CYCLES 7), and a
-       later one waits for the swap's write-back and read. The SPI access
+       own cycle and, when the ended slot is written back, pushes the swap
+       by one cycle (SWAP_CYCLES 7). A later one waits for the swap's
+       write-back and read. The SPI access
        is never lost.
    * - SPI read of a slot that is being written back
      - The read returns the value from before or after the write-back,
@@ -644,7 +645,8 @@ contents are never cleared by a reset.
      - The first sample taken is the one at the first adc_clk edge after
        the adc_clk-domain reset releases. It carries a mark and starts the
        first decimated sample, which has ``adc_count`` 0, so a slot whose
-       strobe came during the reset has its window sample 0 there.
+       strobe came during the reset, or up to about 60 ns after its
+       release, has its window sample 0 there.
    * - CTRL.dp_reset
      - The NCO, ring, search, lanes and tracking are held. The active slot
        is dropped without a write-back or record, except that a swap past
