@@ -662,7 +662,7 @@ module rdm_sequencer
     if (!rst_n) begin
       mark_base <= '0;
       mark_base_count <= '0;
-    end else if (mark_use) begin
+    end else if (mark_use && !fresh_restart) begin
       mark_base <= mark_index;
       mark_base_count <= mark_count;
     end
