@@ -1,5 +1,5 @@
-// Lemmas for mutant 29, bin 2's negate flag inverted
-module lemmas_29 (
+// Lemmas for mutant 30, bin 2's negate flag inverted
+module lemmas_30 (
   (* net = "in_start" *) input logic start,
   (* net = "in_start_req" *) input logic start_req,
   (* net = "in_sr_grant" *) input logic sr_grant,
