@@ -40,7 +40,8 @@ module lemmas_26 (
   (* net = "gold.hold" *)                     input logic        hold,
   (* net = "gold.hold_copy" *)                input logic [2:0]  hold_copy,
   (* net = "gold.rst_dp_n" *)                 input logic        rst_dp_n,
-  (* net = "gold.dp_in_reset" *)              input logic        dp_in_reset
+  (* net = "gold.dp_in_reset" *)              input logic        dp_in_reset,
+  (* net = "gold.u_sequencer.fresh_restart" *) input logic        fresh_restart
 );
 
   localparam logic [2:0] RUN_IDLE = 3'd0;
@@ -82,6 +83,9 @@ module lemmas_26 (
       assert (wr_index - mark_index <= 12'd1);
     assert (hold_copy == {3{hold}});
 
+    // The front end is cut, and its own logic raises fresh_restart only
+    // while the sequencer owes a mark
+    assume (!fresh_restart || marks_owed != 2'd0);
     // Sequencer: marks, swap and protection from window_base
     if (run_state >= RUN_TRACK_START && run_state <= RUN_RELOAD)
       assert (marks_owed == 2'd0);
