@@ -338,6 +338,10 @@ proc clock_step { } {
         }
         set first [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
         lassign [$first getLocation] x y
+        # An earlier pass's own buffers keep their names
+        while { [$block findInst eco_clock_own_$own] ne "NULL" || [$block findNet eco_clock_own_net_$own] ne "NULL" } {
+          incr own
+        }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_clock_own_$own]
         set own_net [odb::dbNet_create $block eco_clock_own_net_$own]
         $own_net setSigType CLOCK

@@ -175,6 +175,7 @@ KLayout. `build/` holds every result.
 | `make clock-skew` | skew and insertion from the clk pad after the clock tree |
 | `make final` | detailed routing, the repair on extracted parasitics and the final database |
 | `make eco` | the ECO stage on the final database, in passes: each extracts, repairs what its extraction shows and routes only the changed nets, until a pass finds nothing or after three; `make signoff` runs it before the GDS |
+| `make strobe-spread`, `make strobe-spread-bad` | the slot, frame and epoch strobes' arrivals at their synchronizer flops, less each flop's clock arrival, at the slow and fast corners on sign-off's extraction, against the 0.3 ns spread that keeps the interface's 8 ns coincidence figure; the second target must see the check fail at -1 ns (both in `make signoff`) |
 | `make clock-map-final` | latency map of the final database's clock tree on sign-off's slow extraction |
 | `make ir-window`, `make ir-window-bad` | power and drop over the virus's search window, and at the clock cells there against the 16.2 mV goal; the second target must see the goal fail at 1 mV |
 | `make power-breakdown`, `make power-breakdown-bad` | the virus power by class, unit, clock domain, gate, tree level and register group, from sign-off's activity and extraction and checked against sign-off's total; the second target must see it fail on a cut activity file (both in `make signoff`) |
