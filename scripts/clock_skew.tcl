@@ -78,7 +78,9 @@ proc clock_subtree { net } {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [string match sg13g2_mux2* $master] || [string match clkload* [$inst getName]] } { continue }
+    # Antenna diodes on tree nets clock nothing
+    if { [string match sg13g2_mux2* $master] || [string match sg13g2_antenna* $master]
+         || [string match clkload* [$inst getName]] } { continue }
     set output ""
     if { [string match sg13g2_buf* $master] } { set output X }
     if { [string match sg13g2_slgcp* $master] } { set output GCLK }
