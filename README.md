@@ -21,8 +21,9 @@ the same database is in `runs/images/r29_congestion.png` and its IR map in
 ## Toward release 1.5
 
 Main now holds the next change, clock gates on the registers that hold
-their value, and it is not released: release 1.4 (commit 1b4f249, run r29)
-is the latest release, and the targets table below is still release 1.4's.
+their value, together with release 1.4.1's repairs (merged from branch
+`rel-1.4.1`), and it is not released. Release 1.4.1 (section below) is the
+latest release, and the targets table below is release 1.4.1's.
 
 A breakdown of release 1.4's power by register group and trunk net
 (`make power-breakdown`, run r30,
@@ -48,7 +49,7 @@ release 1.4's 42.99 mW and the new 36.5 mW goal, with setup +0.228 ns and
 hold +0.045 ns. The ECO stage then stopped in its second clock pass. The
 routed skew read 1.074 ns, and the ECO's clock passes, built for a tree
 whose few gated branches sit on a dense register tree, buffered 963 early
-sinks instead of moving branch heads. The copy of a clock gate that the tree builder made, under a name that no parasitics reader resolves, stopped the pass and is still open. No GDS, DRC, LVS or whole
+sinks instead of moving branch heads. The pass stopped on a NULL instance. Its record put that down to the copy of a clock gate that the tree builder made, under a name that no parasitics reader resolves. Run r35 later met the same message in release 1.4.1's second clock pass, where an own buffer took a name that the first pass had already given (fixed in commit c90e36b), and r32's second pass followed a first pass that had made 963 own buffers, so the name may have been the cause there too. The gate copy's name is still open. No GDS, DRC, LVS or whole
 sign-off exists for the gated chip yet.
 
 ## Release 1.4
