@@ -294,6 +294,19 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - 45,339
      - as r16
+   * - r35
+     - 881b234
+     - 8
+     - ``make signoff`` from a clean checkout, release 1.4.1 (ECO stage
+       and project checks on c90e36b and 21646ef): every limit met, open
+       on mutants only, 44.25 mW
+     - +0.280 (sign-off)
+     - 0
+     - +0.020 (fast)
+     - 0
+     - 0
+     - 45,495
+     - as r16
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -304,7 +317,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r35_release.rst``, and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
@@ -312,3 +325,8 @@ parasitics.
 Runs r23, r24 and r25 built nothing. They ran sign-off's function checks and
 the mutant proofs on the RTL (r23 and r24 also on r22's netlists), so they
 have no row above.
+
+Runs r30 to r33 belong to the clock-gated design on main. Run r34
+(``make signoff`` of commit 158b94e) was stopped in detailed routing when
+the review of that commit's front end found faults SM1 and SM3, and r35
+replaced it.
