@@ -318,6 +318,19 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 
      - 
      - as r16
+   * - r35
+     - 881b234
+     - 8
+     - ``make signoff`` from a clean checkout, release 1.4.1 (ECO stage
+       and project checks on c90e36b and 21646ef): every limit met, open
+       on mutants only, 44.25 mW
+     - +0.280 (sign-off)
+     - 0
+     - +0.020 (fast)
+     - 0
+     - 0
+     - 45,495
+     - as r16
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -328,7 +341,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, ``r35_release.rst``, and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
@@ -339,3 +352,8 @@ have no row above. Run r30 built nothing either: it is a
 power breakdown of r29's database. Run r33 (``make final`` of commit 7a1afa3) stopped at the
 tree step when a merge of the tree builder's gate copies ran out of memory;
 the merge was taken out of the flow.
+
+Run r34 (``make signoff`` of commit 158b94e, release 1.4.1 candidate) was
+stopped in detailed routing when the review of that commit's front end
+found faults SM1 and SM3, and r35 replaced it. Runs r34 and r35 are of
+branch ``rel-1.4.1``, without the clock gates.
