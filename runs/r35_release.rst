@@ -116,5 +116,23 @@ corner), the floorplan and routing layers, the four-state reset check,
 scan shift through the four chains and the A_BIST_EN check on the final
 netlist, the power breakdown, and the ECO check (no violation left).
 
-Not run on r35: ``signoff run --release``, ``make handoff``, and sign-off's
-power and IR items at the fast corner and on the ``test_mode`` run.
+Release run and hand-off
+------------------------
+
+With the checkout at 21646ef and r35's ``runs/signoff.csv``, ``signoff run
+signoff/rdm_chip.toml --release --out build/signoff/release`` ended::
+
+    SIGNOFF FAIL rdm_chip (not signed off): 29 passed; failed: mutants;
+    not applicable: frozen, rebuilt, levels, faults
+
+``record`` compared the run's figures with r35's and passed. ``make
+handoff-bad`` on the same checkout wrote 17 views with their manifest
+(``handoff_manifest: 17 files at 21646ef``, the checkout dirty by the
+recorded ``runs/signoff.csv``) and read each back: both netlists with the
+LEF (56,773 and 404,762 instances, die 2,535.0 um square) and each corner's
+Liberty with its SPEF and each mode's SDC (82 timing arcs; 855 unannotated
+drivers, of which 783 outputs without a net and 48 pad nets without a
+wire). The reading check failed on a truncated Liberty, as it must.
+
+Not run on r35: sign-off's power and IR items at the fast corner and on the
+``test_mode`` run.
