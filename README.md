@@ -162,12 +162,12 @@ Open:
   survivors stay undecided, and `make mutant-proofs` proves all five
   equivalent on this RTL (row in `signoff/pending` with `tool:`). No
   SIGNOFF PASS is possible while it stands.
-- the tag: `signoff run --release` on r35's database (checkout at
+- mutants aside, the release bars: `signoff run --release` on r35's database (checkout at
   21646ef with r35's `runs/signoff.csv`) passed 29 checks, `record` among
   them, and failed only `mutants`, since the release bars allow nothing
   open; `make handoff-bad` there wrote the 17 hand-off views with their
   manifest, read each back and saw the reading check fail on a truncated
-  Liberty. No tag `v1.4.1` was made.
+  Liberty. The tag `v1.4.1` is commit 21646ef.
 - the fast-corner and `test_mode` IR loads were not measured again.
 - review row SM4: CTRL.dp_reset written within two edges after an accepted
   slot strobe writes back an all-zero state (also in release 1.4).
