@@ -198,10 +198,10 @@ before its ECO (17.94 mW against 36.5, run r32).
 
 Open:
 
-- release 1.4.1's release run and hand-off: `signoff run --release` and
-  `make handoff` have no result on r35's database yet, so it has no
-  hand-off views and no tag; the fast-corner and `test_mode` IR loads were
-  not measured again.
+- release 1.4.1's release bars: `signoff run --release` on r35's database
+  passed 29 checks and failed only `mutants`, and `make handoff-bad` wrote
+  and read back the 17 hand-off views (tag `v1.4.1`, commit 21646ef); the
+  fast-corner and `test_mode` IR loads were not measured again.
 - release 1.5 itself: the routed clock tree of the gated chip (1.074 ns of
   skew on r32's first map, limit 0.6 ns) and an ECO clock step that moves
   gated branch heads rather than buffering single sinks, and the tree
