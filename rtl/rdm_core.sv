@@ -52,6 +52,7 @@ module rdm_core (
   logic         strobe_accept;
   logic         marks_pending;
   logic         fresh_restart;
+  logic [1:0]   marks_merged;
   logic [15:0]  mark_count;
   logic         mark;
   logic [11:0]  mark_index;
@@ -217,6 +218,7 @@ module rdm_core (
     .strobe_accept (strobe_accept),
     .marks_pending (marks_pending),
     .fresh_restart (fresh_restart),
+    .marks_merged  (marks_merged),
     .samp_valid  (samp_valid),
     .samp_i      (samp_i),
     .samp_q      (samp_q),
@@ -312,6 +314,7 @@ module rdm_core (
   rdm_track u_track (
     .clk                (clk),
     .rst_n              (rst_dp_n),
+    .rst_state_n        (rst_core_n),
     .hold               (hold),
     .test_mode          (test_mode),
     .restore            (track_restore),
@@ -408,6 +411,7 @@ module rdm_core (
     .strobe_accept     (strobe_accept),
     .marks_pending     (marks_pending),
     .fresh_restart     (fresh_restart),
+    .marks_merged      (marks_merged),
     .hr_req            (hr_req),
     .hr_addr           (hr_addr),
     .hr_ack            (hr_ack),

@@ -1,9 +1,9 @@
 // Sample front end: ADC capture, clock-domain FIFO and integrate-and-dump
 // decimation. The adc_clk side registers the pads, synchronizes the slot
-// strobe and writes each sample into the FIFO with a mark bit that the
-// strobe's rise sets on one sample. The clk side sums D popped samples into a
-// decimated sample, and the marked entry of a slot strobe that the sequencer
-// accepted restarts that sum.
+// strobe and writes each sample into the FIFO with a count of the strobe
+// rises whose mark it carries. The clk side sums D popped samples into a
+// decimated sample, and a marked entry that holds a slot strobe that the
+// sequencer accepted restarts that sum.
 module rdm_frontend (
   input  logic        adc_clk,
   input  logic        rst_adc_n,
@@ -18,6 +18,7 @@ module rdm_frontend (
   input  logic        strobe_accept,
   input  logic        marks_pending,
   output logic        fresh_restart,
+  output logic [1:0]  marks_merged,
   output logic        samp_valid,
   output logic [15:0] samp_i,
   output logic [15:0] samp_q,
@@ -34,13 +35,14 @@ module rdm_frontend (
   logic        overflow_toggle;
   logic        strobe_sync;
   logic        strobe_seen;
-  logic        mark_pending;
-  logic        capture_mark;
+  logic        strobe_edge;
+  logic [2:0]  marks_held;
+  logic [2:0]  capture_marks;
 
   logic        fifo_empty;
-  logic [24:0] fifo_data;
+  logic [26:0] fifo_data;
   logic        pop_valid;
-  logic [24:0] pop_data;
+  logic [26:0] pop_data;
   logic        pop_mark;
   logic        entry_marked;
   logic        fresh;
@@ -48,6 +50,10 @@ module rdm_frontend (
   logic [3:0]  verdicts_next;
   logic [2:0]  verdict_count;
   logic [2:0]  count_next;
+  logic [2:0]  take_count;
+  logic [3:0]  take_mask;
+  logic [3:0]  taken_accepts;
+  logic [2:0]  accepts_taken;
   logic [7:0]  verdict_age;
   logic        verdict_take;
   logic        verdict_push;
@@ -90,11 +96,12 @@ module rdm_frontend (
       overflow_toggle <= ~overflow_toggle;
   end
 
-  // Slot mark
-  // The mark goes with the sample captured at the edge where the synchronized
-  // strobe goes high. It is held in mark_pending until a sample is written,
-  // so that a low valid or a full FIFO cannot lose it. The first sample
-  // after a reset is marked too, for a slot strobe that came during it.
+  // Slot marks
+  // A strobe rise marks the sample captured at the edge where the
+  // synchronized strobe goes high. Rises are counted in marks_held until a
+  // sample is written, so that a low valid or a full FIFO loses none, and
+  // the written entry carries the count. The first sample after a reset is
+  // marked too, for a slot strobe that came during it.
   sync_2ff #(.WIDTH(1)) u_mark_sync (
     .clk   (adc_clk),
     .rst_n (rst_adc_n),
@@ -102,24 +109,25 @@ module rdm_frontend (
     .q     (strobe_sync)
   );
 
-  assign fifo_write   = capture_valid && !fifo_full;
-  assign capture_mark = (strobe_sync && !strobe_seen) || mark_pending;
+  assign fifo_write    = capture_valid && !fifo_full;
+  assign strobe_edge   = strobe_sync && !strobe_seen;
+  assign capture_marks = (marks_held == 3'd7) ? 3'd7 : marks_held + {2'd0, strobe_edge};
 
   always_ff @(posedge adc_clk or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
-      strobe_seen  <= 1'b0;
-      mark_pending <= 1'b1;
+      strobe_seen <= 1'b0;
+      marks_held  <= 3'd1;
     end else begin
-      strobe_seen  <= strobe_sync;
-      mark_pending <= capture_mark && !fifo_write;
+      strobe_seen <= strobe_sync;
+      marks_held  <= fifo_write ? 3'd0 : capture_marks;
     end
   end
 
-  rdm_async_fifo #(.WIDTH(25), .ADDR_BITS(3)) u_fifo (
+  rdm_async_fifo #(.WIDTH(27), .ADDR_BITS(3)) u_fifo (
     .wr_clk   (adc_clk),
     .wr_rst_n (rst_adc_n),
     .wr_en    (capture_valid),
-    .wr_data  ({capture_mark, capture_data}),
+    .wr_data  ({capture_marks, capture_data}),
     .full     (fifo_full),
     .rd_clk   (clk),
     .rd_rst_n (rst_n),
@@ -161,26 +169,33 @@ module rdm_frontend (
   // Strobe verdicts
   // The sequencer sees every slot strobe that makes a mark, at least two
   // cycles before its marked entry is popped, and queues one verdict for
-  // each: accepted or not. Each marked entry popped takes the oldest, so a
-  // strobe that was ignored or lost in a swap never takes an accepted one's
-  // place, and only an accepted strobe's entry restarts decimation. After a
-  // reset the verdicts are queued only from the cycle in which the first
-  // entry is popped. That entry carries the mark of the reset, which stands
-  // for every strobe seen before, and it restarts when the sequencer still
-  // owes a mark. A verdict left waiting for 255 cycles is dropped with the
-  // rest.
-  assign entry_marked = pop_valid && pop_data[24];
-  assign verdict_take = entry_marked && !fresh && (verdict_count != 3'd0);
-  assign verdict_push = strobe_rise && (!fresh || pop_valid);
+  // each: accepted or not. A marked entry takes the oldest verdicts, one for
+  // each strobe rise that it carries, so a strobe that was ignored or lost
+  // in a swap never takes an accepted one's place. The entry restarts
+  // decimation when any verdict it took was accepted, and every accepted
+  // verdict past the first is reported in marks_merged, so that the
+  // sequencer settles those marks too. After a reset the verdicts are queued
+  // only from the cycle in which the first entry is popped. That entry
+  // carries the mark of the reset, which stands for every strobe seen
+  // before, and it restarts when the sequencer still owes a mark. A verdict
+  // left waiting for 255 cycles is dropped with the rest.
+  assign entry_marked  = pop_valid && (pop_data[26:24] != 3'd0);
+  assign take_count    = (pop_data[26:24] < verdict_count) ? pop_data[26:24] : verdict_count;
+  assign take_mask     = ~(4'hF << take_count);
+  assign taken_accepts = verdicts & take_mask;
+  assign accepts_taken = 3'(taken_accepts[0]) + 3'(taken_accepts[1]) + 3'(taken_accepts[2]) +
+                         3'(taken_accepts[3]);
+  assign verdict_take  = entry_marked && !fresh && (verdict_count != 3'd0);
+  assign verdict_push  = strobe_rise && (!fresh || pop_valid);
   assign fresh_restart = fresh && entry_marked && marks_pending;
-  assign pop_mark = fresh ? fresh_restart : (verdict_take && verdicts[0]);
+  assign pop_mark      = fresh ? fresh_restart : (verdict_take && taken_accepts != 4'd0);
 
   always_comb begin
     verdicts_next = verdicts;
     count_next = verdict_count;
     if (verdict_take) begin
-      verdicts_next = {1'b0, verdicts[3:1]};
-      count_next = verdict_count - 3'd1;
+      verdicts_next = verdicts >> take_count;
+      count_next = verdict_count - take_count;
     end
     if (verdict_push) begin
       if (count_next == 3'd4) begin
@@ -198,7 +213,9 @@ module rdm_frontend (
       verdicts      <= '0;
       verdict_count <= '0;
       verdict_age   <= '0;
+      marks_merged  <= '0;
     end else begin
+      marks_merged <= (pop_mark && !fresh && accepts_taken > 3'd1) ? 2'(accepts_taken - 3'd1) : 2'd0;
       if (pop_valid) begin
         fresh <= 1'b0;
       end

@@ -67,6 +67,7 @@ module rdm_sequencer
   output logic        strobe_accept,
   output logic        marks_pending,
   input  logic        fresh_restart,
+  input  logic [1:0]  marks_merged,
   output logic        hr_req,
   output logic [7:0]  hr_addr,
   input  logic        hr_ack,
@@ -135,6 +136,7 @@ module rdm_sequencer
   logic        hold_last;
   logic        hold_rise;
   logic        stop_all;
+  logic        swap_stop;
 
   // Slot bookkeeping
   logic [8:0]  cur_slot;
@@ -170,6 +172,8 @@ module rdm_sequencer
   logic [7:0]  mark_age;
   logic        mark_use;
   logic        mark_settle;
+  logic [2:0]  settle_count;
+  logic [1:0]  owed_left;
   logic        window_known;
   logic [11:0] mark_base;
   logic [15:0] mark_base_count;
@@ -233,6 +237,11 @@ module rdm_sequencer
   end
 
   assign stop_all = hold | dp_in_reset;
+
+  // A datapath reset seen between edge 0 and edge 1 stops the swap one edge
+  // later, after the record push and the write-back have read the loop state
+  // that the accepted strobe froze. The loop state is kept through the reset.
+  assign swap_stop = hold | (dp_in_reset & (swap_state != SW_CHOOSE));
   assign hold_rise = hold & ~hold_last;
   assign strobes_open = enable & ~stop_all;
   assign slot_accept = strobe_sync[0] & ~strobe_last[0] & strobes_open & (swap_state == SW_IDLE);
@@ -278,7 +287,7 @@ module rdm_sequencer
         frame_pending <= 1'b1;
       end
 
-      if (stop_all) begin
+      if (swap_stop) begin
         swap_state <= SW_IDLE;
         active <= 1'b0;
         writeback_pending <= 1'b0;
@@ -356,10 +365,10 @@ module rdm_sequencer
   end
 
   // State SRAM port: an issued host access, then write-back, then read
-  assign request_writeback = ~stop_all & ~host_issue &
+  assign request_writeback = ~swap_stop & ~host_issue &
                              ((swap_state == SW_IDLE && slot_accept && writeback_needed) ||
                               (swap_state == SW_CHOOSE && writeback_pending));
-  assign request_read = ~stop_all & ~host_issue &
+  assign request_read = ~swap_stop & ~host_issue &
                         ((swap_state == SW_CHOOSE && !writeback_pending) || swap_state == SW_READ);
 
   assign host_port_free = (swap_state != SW_CHOOSE) && (swap_state != SW_READ);
@@ -459,11 +468,14 @@ module rdm_sequencer
 
   // Marks owed to accepted slot strobes. The mark that settles the count is
   // this slot's, and one that arrives with nothing owed came from a strobe
-  // that was ignored. A mark still owed 255 cycles after the last accepted
+  // that was ignored. An entry that holds several accepted strobes settles
+  // all but the last through marks_merged, ahead of its mark. A mark still owed 255 cycles after the last accepted
   // strobe is taken as lost (front end reset, no ADC samples), so that it
   // cannot shift every later window by one mark.
   assign mark_use = mark & (marks_owed == 2'd1) & ~slot_accept & ~stop_all;
   assign mark_settle = mark | mark_cut;
+  assign settle_count = {2'd0, mark_settle} + {1'b0, marks_merged};
+  assign owed_left = ({1'b0, marks_owed} > settle_count) ? 2'({1'b0, marks_owed} - settle_count) : 2'd0;
 
   // Every strobe rise and its verdict go to the front end, which restarts
   // decimation only for the marks of accepted strobes
@@ -484,13 +496,15 @@ module rdm_sequencer
     end else if (slot_accept) begin
       mark_age <= '0;
       window_known <= 1'b0;
-      // A mark in this cycle settles one owed to an earlier strobe
+      // Marks settled in this cycle were owed to earlier strobes
       if (fresh_restart) begin
         marks_owed <= 2'd2;
       end else if (marks_owed == 2'd0 || mark_age == 8'hFF) begin
         marks_owed <= 2'd1;
-      end else if (!mark_settle && marks_owed != 2'd3) begin
-        marks_owed <= marks_owed + 2'd1;
+      end else if (owed_left != 2'd3) begin
+        marks_owed <= owed_left + 2'd1;
+      end else begin
+        marks_owed <= 2'd3;
       end
     end else if (fresh_restart) begin
       // The first entry after a front-end reset stands for every mark owed
@@ -500,8 +514,8 @@ module rdm_sequencer
       if (mark_age != 8'hFF) begin
         mark_age <= mark_age + 8'd1;
       end
-      if (mark_settle && marks_owed != 2'd0) begin
-        marks_owed <= marks_owed - 2'd1;
+      if (settle_count != 3'd0 && marks_owed != 2'd0) begin
+        marks_owed <= owed_left;
         if (mark_use) begin
           window_known <= 1'b1;
           mark_base <= mark_index;
@@ -697,7 +711,7 @@ module rdm_sequencer
   assign irq_search_done = (run_state == RUN_SEARCH) && search_done;
 
   // Record of the ended slot, pushed at edge 1
-  assign record_push = (swap_state == SW_CHOOSE) && writeback_needed && !stop_all;
+  assign record_push = (swap_state == SW_CHOOSE) && writeback_needed && !swap_stop;
 
   always_comb begin
     record[15:0] = {7'd0, cur_slot};

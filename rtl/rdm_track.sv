@@ -9,6 +9,7 @@
 module rdm_track (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_state_n,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         hold,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -635,16 +636,24 @@ module rdm_track (
   end
 
   // Carrier and code loop registers
+  // The loop state is cleared by rst_n alone. The sequencer may still write
+  // it back and record it in the swap that a datapath reset stops, and the
+  // load selects hold it while the datapath is in reset.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
+      nco_freq <= '0;
+    else
+      nco_freq <= pick(nco_select, restore_g0[63:32], search_freq, sum, nco_freq);
+  end
+
+  always_ff @(posedge clk or negedge rst_state_n) begin
+    if (!rst_state_n) begin
       freq_int         <= '0;
-      nco_freq         <= '0;
       checkpoint_phase <= '0;
       code_start       <= '0;
       code_rate        <= '0;
     end else begin
       freq_int         <= pick(freq_select, restore_g0[63:32], search_freq, freq_next, freq_int);
-      nco_freq         <= pick(nco_select, restore_g0[63:32], search_freq, sum, nco_freq);
       checkpoint_phase <= pick(checkpoint_select, restore_g0[31:0], '0, nco_phase, checkpoint_phase);
       code_start       <= pick(start_select, restore_g1[31:0], search_code_start, code_start_next, code_start);
       code_rate        <= pick(rate_select, restore_g1[63:32], '0, sum, code_rate);
@@ -652,8 +661,8 @@ module rdm_track (
   end
 
   // Lock, block count and configuration
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_state_n) begin
+    if (!rst_state_n) begin
       lock_count <= '0;
       locked     <= 1'b0;
       acquired   <= 1'b0;
