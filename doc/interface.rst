@@ -649,9 +649,11 @@ contents are never cleared by a reset.
        release, has its window sample 0 there.
    * - CTRL.dp_reset
      - The NCO, ring, search, lanes and tracking are held. The active slot
-       is dropped without a write-back or record, except that a swap past
-       edge 1 has already pushed the ended slot and the slot counter takes
-       the chosen slot. Strobes are ignored,
+       is dropped without a write-back or record, and its SRAM words stay
+       as they were. A slot strobe seen at the edge of the write or the
+       next one is still accepted, and its swap writes back and records the
+       ended slot with the state frozen at its edge 0 and the slot counter
+       takes the chosen slot, as does a swap past edge 1. Strobes are ignored,
        samples are not written, and SUMS accesses are refused. STATE
        accesses and the registers keep working. STATUS bit 9 is set.
      - The first decimated sample after the release is written at ring

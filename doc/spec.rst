@@ -182,8 +182,12 @@ falls within the first flop's aperture. Referred to the pins, the aperture
 lies within a few nanoseconds of an adc_clk edge, because the strobe and
 adc_clk reach the flop through different pads and wires. If the sample of
 that edge is not written into the FIFO (``adc_valid`` low, or the FIFO full),
-the mark waits for the next sample that is written. The mark travels through
-the FIFO as a 25th bit.
+the mark waits for the next sample that is written. Marks travel through the
+FIFO as a 3-bit count beside the sample, the number of strobe rises whose mark
+the entry carries. It is 1 for a single strobe, and more when several rises
+wait for one written sample, for example two strobes 130 ns apart while
+``adc_valid`` is low. The count saturates at 7, above the depth of the
+verdict queue below.
 
 Every slot strobe makes a mark, because the adc_clk side cannot tell the
 strobes that the sequencer accepts from those that it ignores or loses in a
@@ -192,10 +196,16 @@ clk cycles before the strobe's marked entry is popped (two core cycles of
 synchronizer and edge detection against two adc_clk periods and three core
 cycles of synchronizer and FIFO). The sequencer therefore sends the front
 end a verdict for every strobe rise that it sees, accepted or not, and the
-front end queues them. Each marked entry popped takes the oldest verdict,
-so marks pair with strobes by order, and only an entry whose strobe was
-accepted restarts decimation. Any other marked entry is added as a plain
-entry. A verdict left waiting for 255 cycles is dropped with the rest.
+front end queues up to four of them. A marked entry popped takes the oldest
+verdicts, one for each rise that it carries (or all that are queued, if
+fewer), so marks pair with strobes by order. The entry restarts decimation
+when any verdict that it took was accepted, and any other marked entry is
+added as a plain entry. An entry that holds more than one accepted strobe
+reports the accepted ones past the first to the sequencer
+(``marks_merged``) one cycle after it is popped, and the sequencer settles
+those marks at once. Its own mark, which arrives later through the ring,
+then settles the last one and gives that strobe's window. A verdict left
+waiting for 255 cycles is dropped with the rest.
 
 After a front-end reset, verdicts are queued only from the cycle in which
 the first entry is popped. That entry carries the reset's mark and stands
@@ -530,8 +540,14 @@ no active slot to end, so it makes no write-back and no record. The slot
 counter advances only on accepted slot strobes, and the first slot after
 ``rst_n`` is slot 0. A swap that the BIST hold or a datapath reset stops
 after edge 1 has already written back and pushed the ended slot, so the
-counter then takes the chosen slot, as at the restore. Strobes are ignored while CTRL.enable is 0, while the
-BIST hold is up and while the datapath is in reset. The outcome of coinciding
+counter then takes the chosen slot, as at the restore. A datapath reset that
+the sequencer first sees in the cycle before edge 1 stops the swap one edge
+later, so that swap also writes back, records and commits the ended slot. The
+tracking unit's loop state is cleared by ``rst_n`` alone, so that write-back
+and record hold the state frozen at edge 0, even though ``rst_dp_n`` is
+asserted one edge before the sequencer sees it. Strobes are ignored while
+CTRL.enable is 0, while the BIST hold is up and while the datapath is in
+reset. The outcome of coinciding
 strobes and of strobes during a swap is given in the interface specification.
 
 After the restore
@@ -541,8 +557,8 @@ If the slot's ``slot_enable`` is 0, nothing runs and the ring's protection is
 off. Otherwise ``window_base`` is the ring index of the slot strobe's mark.
 The sequencer counts the marks that it is owed. Each accepted slot strobe
 adds one at edge 0, each marked sample or cut mark that arrives takes one
-away, and the marked sample that brings the count to zero gives
-``window_base``. A mark that arrives at edge 0 settles one owed to an earlier
+away, as do the strobes merged into one entry (``marks_merged``), and the
+marked sample that brings the count to zero gives ``window_base``. A mark that arrives at edge 0 settles one owed to an earlier
 strobe, so the count then stays as it was. A cut mark belongs to a slot that
 a later strobe has already ended and never gives a window. A mark that
 arrives while nothing is owed is not used. So a slot strobe seen before the
@@ -703,7 +719,7 @@ SPI shift logic has a reset of its own.
      - sequencer, SPI register file and handshake, MBIST
    * - ``rst_dp_n``
      - ``rst_n`` and not CTRL.dp_reset, synchronized to clk
-     - NCO, ring, search, lanes, tracking
+     - NCO, ring, search, lanes, tracking (its loop state on ``rst_n`` only)
    * - ``rst_fe_n``
      - ``rst_n`` and not CTRL.fe_reset, synchronized to clk
      - front end, clk side (FIFO read side, decimator, ``adc_count``)
@@ -731,6 +747,12 @@ strobe or SUMS access seen up to the second edge after that write is
 therefore ignored or refused, and one seen at the third edge or later is
 served. For example, with the write at edge 40, a strobe seen at edge 42 is
 ignored and one seen at edge 43 starts a swap.
+
+A write that sets CTRL.dp_reset asserts ``rst_dp_n`` at once, and the
+sequencer sees it at the next edge. A slot strobe seen at the write's edge or
+the next one is still accepted, and its swap ends the active slot with a
+write-back and record, as described under State swap. One seen later is
+ignored, and the active slot is dropped with its SRAM words untouched.
 
 What each reset does at the ports, and when the first access after it is
 accepted, is given in the interface specification. No port accepts a transfer
