@@ -469,9 +469,10 @@ module rdm_sequencer
   // Marks owed to accepted slot strobes. The mark that settles the count is
   // this slot's, and one that arrives with nothing owed came from a strobe
   // that was ignored. An entry that holds several accepted strobes settles
-  // all but the last through marks_merged, ahead of its mark. A mark still owed 255 cycles after the last accepted
-  // strobe is taken as lost (front end reset, no ADC samples), so that it
-  // cannot shift every later window by one mark.
+  // all but the last through marks_merged, ahead of its mark. A mark still
+  // owed 255 cycles after the last accepted strobe is taken as lost (front
+  // end reset, no ADC samples), so that it cannot shift every later window
+  // by one mark.
   assign mark_use = mark & (marks_owed == 2'd1) & ~slot_accept & ~stop_all;
   assign mark_settle = mark | mark_cut;
   assign settle_count = {2'd0, mark_settle} + {1'b0, marks_merged};
