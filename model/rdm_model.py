@@ -274,8 +274,11 @@ def start_state(restored, peak_hyp=None, freq_est=None):
     return state
 
 
-def track(window, state, config, max_blocks=None):
-    """Runs the loops over window samples from sample 0 and returns the checkpoint after every block."""
+def track(window, state, config, max_blocks=None, code_phases=None):
+    """Runs the loops over window samples from sample 0 and returns the checkpoint after every block.
+
+    code_phases, if given, receives the count of fed samples and the code NCO's phase after every block.
+    """
     code = pn_code(config.pn_seed)
     state = state.copy()
     phase = state.nco_phase
@@ -285,7 +288,7 @@ def track(window, state, config, max_blocks=None):
     e_i = e_q = p_i = p_q = l_i = l_q = 0
     checkpoints = []
 
-    for i, q in window:
+    for count, (i, q) in enumerate(window, 1):
         r_i, r_q = nco_derotate(i, q, phase)
         phase = (phase + nco_freq) & MASK32
 
@@ -309,8 +312,10 @@ def track(window, state, config, max_blocks=None):
             next_phase = (next_phase + correction) & MASK32
             if correction >= 0:
                 block_quarter = next_phase >> 30
-            state.code_start = (state.code_start + correction) & MASK32
-            state.code_rate = (state.code_rate + (code_error >> config.kr)) & MASK32
+            # code_start stays the loop's own phase referred back to window sample 0 at the new rate
+            rate_step = code_error >> config.kr
+            state.code_start = (state.code_start + correction - count * rate_step) & MASK32
+            state.code_rate = (state.code_rate + rate_step) & MASK32
 
             if abs(p_i) > 2 * abs(p_q):
                 state.lock_count = min(state.lock_count + 1, 0xFFFF)
@@ -322,6 +327,8 @@ def track(window, state, config, max_blocks=None):
 
             state.nco_phase = phase
             checkpoints.append(state.copy())
+            if code_phases is not None:
+                code_phases.append((count & MASK32, next_phase))
             if max_blocks is not None and len(checkpoints) >= max_blocks:
                 break
         code_phase = next_phase

@@ -106,6 +106,21 @@ def test_tracking_holds_a_clean_signal():
     assert abs(m.wrap(checkpoints[-1].code_start, 32) + (20 << 23)) < 1 << 20
 
 
+def test_code_start_follows_the_code_nco():
+    # One chip early, so the rate term moves the loop
+    config = m.Config(pn_seed=0x133, search_enable=0, kp_c=0, ki_c=3, kd=8, kr=12)
+    doppler = 0x0040_0000
+    adc = m.adc_signal(4 * 6000, 4, config.pn_seed, 20, doppler / 2**32, 700, 60.0, 2.2, noise_seed=5)
+    start = m.LoopState(f=doppler, nco_phase=int(2.2 / (2 * math.pi) * 2**32), code_start=(-18 << 23) & m.MASK32,
+                        code_rate=1 << 23)
+    code_phases = []
+    checkpoints = m.track(m.decimate(adc, 4), start, config, code_phases=code_phases)
+    assert len(checkpoints) >= 40
+    assert any(point.code_rate != start.code_rate for point in checkpoints)
+    for point, (count, code_phase) in zip(checkpoints, code_phases):
+        assert code_phase == (point.code_start + count * point.code_rate) & m.MASK32
+
+
 def test_decimation_bounds():
     # The specification's table of search time and decimation bounds
     assert gen_cases.search_cycles(16, 0) == 8240
