@@ -3,7 +3,7 @@
 // Samples go one per cycle at most through a registered hand-off into the
 // carrier NCO while the code NCO picks the three chips. At every 64-chip
 // block end the feed stops and, after one cycle that loads the operands, the
-// loops update over ten steps through one shifter and one adder. The
+// loops update over ten steps, mostly through one shifter and one adder. The
 // checkpoint registers all change in the last step, so a freeze always
 // leaves the state after a whole block.
 module rdm_track (
@@ -187,6 +187,16 @@ module rdm_track (
   logic [31:0]        sum;
   logic [31:0]        freq_next;
   logic [31:0]        code_start_next;
+
+  // Rate step referred back to window sample 0
+  logic [31:0]        fed_count;
+  logic signed [25:0] rate_step;
+  logic [31:0]        rate_word;
+  logic [31:0]        rate_partial_0;
+  logic [23:0]        rate_partial_1;
+  logic [15:0]        rate_partial_2;
+  logic [7:0]         rate_partial_3;
+  logic [31:0]        rate_product;
 
   // Search result at start
   logic [8:0]  bin_offset;
@@ -421,9 +431,9 @@ module rdm_track (
   // 1: mag(E); |L_i|, |L_q|
   // 2: mag(L); |P_i|, carrier error
   // 3: code error; |P_q|; shift by ki_c
-  // 4: lock test; new f; shift by kp_c
-  // 5: NCO frequency; shift by kd
-  // 6: code phase
+  // 4: lock test; new f; shift by kp_c; rate step
+  // 5: NCO frequency; shift by kd; partial products of N times rate step
+  // 6: code phase; N times rate step
   // 7: new code start; shift by kr
   // 8: code rate and commit of the checkpoint
   always_ff @(posedge clk or negedge rst_n) begin
@@ -524,10 +534,38 @@ module rdm_track (
       freq_next <= sum;
     end
     if (step[7]) begin
-      code_start_next <= sum;
+      code_start_next <= sum - rate_product;
     end
     if (step[3] || step[4] || step[5] || step[7]) begin
       shift_q <= shift_in >>> shift_amount;
+    end
+  end
+
+  // code_start follows the code NCO referred back to window sample 0. The
+  // rate step changes the phase of all N samples fed so far, so N times the
+  // step comes off code_start. The low 32 bits of the product are built from
+  // one byte of N at a time over steps 5 and 6.
+  always_ff @(posedge clk) begin
+    if (search_load[0] || start_load[0])
+      fed_count <= '0;
+    else if (feed && run_load[0])
+      fed_count <= fed_count + 32'd1;
+  end
+
+  assign rate_word = 32'(rate_step);
+
+  always_ff @(posedge correlator_clk) begin
+    if (step[4]) begin
+      rate_step <= code_error >>> kr;
+    end
+    if (step[5]) begin
+      rate_partial_0 <= fed_count[7:0] * rate_word;
+      rate_partial_1 <= fed_count[15:8] * rate_word[23:0];
+      rate_partial_2 <= fed_count[23:16] * rate_word[15:0];
+      rate_partial_3 <= fed_count[31:24] * rate_word[7:0];
+    end
+    if (step[6]) begin
+      rate_product <= rate_partial_0 + {rate_partial_1, 8'd0} + {rate_partial_2, 16'd0} + {rate_partial_3, 24'd0};
     end
   end
 
