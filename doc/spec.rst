@@ -437,7 +437,7 @@ The loops update in this order::
     e_d       = mag(E_i, E_q) - mag(L_i, L_q)
     corr      = ((e_d << 8) mod 2^32) >>> kd       (32-bit)
     φ_next    = φ_next + corr
-    code_start = code_start + corr
+    code_start = code_start + corr - N x (e_d >>> kr)
     code_rate = code_rate + (e_d >>> kr)
     lock_count = (|P_i| > 2 |P_q|) ? min(lock_count + 1, 65535) : 0
     locked    = lock_count >= 8
@@ -448,6 +448,17 @@ advance after the block's last sample uses the frequency word from before the
 update, and the next sample sees the new one. The gains kp_c, ki_c, kd and kr
 are 4-bit shifts from the slot's configuration group.
 
+N is the number of window samples fed to the code NCO from window sample 0 up
+to and including the block's last sample, counted modulo 2^32. It restarts at
+0 whenever tracking starts at window sample 0, that is at a restore start and
+at the start from a search result. Going back N samples from the loop's
+phase at the new rate instead of the old one lands N x (e_d >>> kr) lower,
+which is why that product comes off ``code_start``. After every block end the
+loop's own phase then satisfies φ_next = ``code_start`` + N x ``code_rate``
+(mod 2^32), so ``code_start`` is that phase referred back to window sample 0.
+For example, a block that ends at N = 1,280 with e_d >>> kr = 3 raises the
+code rate by 3 and moves ``code_start`` by corr - 3,840.
+
 The code loop resolves the code phase to about half a chip. The early, prompt
 and late chips are taken at the sample instants, two samples per chip, so a
 change of φ by less than one sample (2^23) leaves most of the chip choices as
@@ -455,8 +466,9 @@ they were, and e_d moves in half-chip steps. When the spacecraft's chip edges
 fall on sample instants, e_d is 0 over a half-chip band of φ, and otherwise
 its sign flips within such a band. In a clean signal the loop therefore comes
 to rest up to about half a chip from the spacecraft's code phase, depending on
-where its chip edges fall between two samples. ``code_start``, and so the
-range, has the same resolution (half a chip is one sample, 15 m at D = 6).
+where its chip edges fall between two samples. Because ``code_start`` follows
+the loop's own phase, ``code_start``, and so the range, has the same
+resolution (half a chip is one sample, 15 m at D = 6).
 
 At every block end the checkpoint takes the state after the block: the NCO
 phase after the block's last sample, f, ``code_start``, code rate, lock
@@ -468,9 +480,10 @@ checkpoint is what the swap writes back and what the record reports.
 
 Tracking reads the ring at one sample per cycle at most, never past
 ``commit_index``, and stalls the sample stream at each block end for the loop
-update. The update runs in ten steps through one adder and one shifter and
-holds the sample stream for about 14 cycles, so with samples waiting tracking
-takes about 0.9 samples per cycle. It exposes ``track_index``, the ring index
+update. The update runs in ten steps through one shared adder and shifter,
+beside a shifter and a two-stage multiplier of its own for N x (e_d >>> kr).
+It holds the sample stream for about 14 cycles, so with samples waiting
+tracking takes about 0.9 samples per cycle. It exposes ``track_index``, the ring index
 of its next sample. The tracking correlators run on a clock gate that is
 enabled while tracking is active or a restore is in progress, and the code
 register and the two ring group buffers have clock gates of their own. After a restore, tracking first builds
