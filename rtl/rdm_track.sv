@@ -193,6 +193,7 @@ module rdm_track (
   logic [31:0]        fed_count;
   logic signed [25:0] rate_step;
   logic [31:0]        rate_word;
+  logic [31:0]        fed_operand;
   logic [31:0]        rate_partial_0;
   logic [23:0]        rate_partial_1;
   logic [15:0]        rate_partial_2;
@@ -553,6 +554,9 @@ module rdm_track (
       fed_count <= fed_count + 32'd1;
   end
 
+  // The count moves with every fed sample, so the multipliers see it only in
+  // step 5 and stay still while the feed runs
+  assign fed_operand = fed_count & {32{step[5]}};
   assign rate_word = 32'(rate_step);
 
   always_ff @(posedge correlator_clk) begin
@@ -560,10 +564,10 @@ module rdm_track (
       rate_step <= code_error >>> kr;
     end
     if (step[5]) begin
-      rate_partial_0 <= fed_count[7:0] * rate_word;
-      rate_partial_1 <= fed_count[15:8] * rate_word[23:0];
-      rate_partial_2 <= fed_count[23:16] * rate_word[15:0];
-      rate_partial_3 <= fed_count[31:24] * rate_word[7:0];
+      rate_partial_0 <= fed_operand[7:0] * rate_word;
+      rate_partial_1 <= fed_operand[15:8] * rate_word[23:0];
+      rate_partial_2 <= fed_operand[23:16] * rate_word[15:0];
+      rate_partial_3 <= fed_operand[31:24] * rate_word[7:0];
     end
     if (step[6]) begin
       rate_product <= rate_partial_0 + {rate_partial_1, 8'd0} + {rate_partial_2, 16'd0} + {rate_partial_3, 24'd0};
