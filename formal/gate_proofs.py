@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence of the clock-gated tracking, NCO and front end with release 1.4.1."""
+"""Equivalence of the clock-gated tracking, NCO and front end with release 1.4.2."""
 
 import argparse
 import json
@@ -13,7 +13,7 @@ from pathlib import Path
 import mutant_proofs as proofs
 
 ROOT = proofs.ROOT
-RELEASE = "881b234"
+RELEASE = "744b540"
 
 # Each unit is proved alone against its release file, from reset, with every
 # register of the release paired with its copy
@@ -22,7 +22,11 @@ UNITS = {
         "top": "rdm_track",
         "files": ["rtl/rdm_track.sv"],
         "ports": {"rtl/rdm_track.sv": ("rename", "test_mode", "scan_en")},
-        "reset": ["rst_n"],
+        # rst_state_n comes from rst_core_n, which never falls without the
+        # datapath reset, so both sides see rst_n low whenever it is low
+        "derive": ("rtl/rdm_track.sv", "  input  logic         rst_n,\n", "rst_datapath_n",
+                   "  wire rst_n = rst_datapath_n & rst_state_n;\n"),
+        "reset": ["rst_datapath_n", "rst_state_n"],
         "lemmas": "lemmas/gates_track.sv",
         "depth": 4,
     },
@@ -40,7 +44,7 @@ UNITS = {
         "ports": {"rtl/rdm_frontend.sv": ("add", "  input  logic        rst_n,\n")},
         "reset": ["rst_n", "rst_adc_n"],
         "reclock": [""],
-        "pairs": (r"u_fifo\.storage\[(\d+)\]\[(\d+)\]", lambda m: f"u_fifo.storage[{25 * int(m[1]) + int(m[2])}]"),
+        "pairs": (r"u_fifo\.storage\[(\d+)\]\[(\d+)\]", lambda m: f"u_fifo.storage[{27 * int(m[1]) + int(m[2])}]"),
         "depth": 10,
     },
 }
@@ -142,6 +146,15 @@ def prove(name, unit, rtl_dir, results, files, bad, timeout, depth):
     gold = release_copy(unit, rtl_dir, work)
     gate = work / "gate_rtl"
     shutil.copytree(rtl_dir, gate)
+    if "derive" in unit:
+        path, port_line, port, wire_line = unit["derive"]
+        for side in (gold, gate):
+            text = (side / Path(path).name).read_text()
+            if text.count(port_line) != 1 or text.count("\n);\n") < 1:
+                sys.exit(f"{side.name}/{path}: no single port line {port_line.strip()}")
+            text = text.replace(port_line, port_line.replace("rst_n", port))
+            head, tail = text.split("\n);\n", 1)
+            (side / Path(path).name).write_text(head + "\n);\n" + wire_line + tail)
     if bad:
         path, old, new = bad
         text = (gate / Path(path).name).read_text()

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Equivalence of the gated sequencer, record queue, capture ring, SPI and
-SRAM wrappers with their ungated versions of release 1.4.1, from reset, by
+SRAM wrappers with their ungated versions of release 1.4.2, from reset, by
 k-induction."""
 
 import argparse
@@ -16,7 +16,7 @@ import mutant_proofs as proofs  # noqa: E402
 
 ROOT = proofs.ROOT
 FORMAL = proofs.FORMAL
-RELEASE = "881b234"
+RELEASE = "744b540"
 
 # The SPI flops on spi_sclk are stepped with clk. Their values reach the
 # gated registers only through the request handshake, whose load conditions
