@@ -1071,11 +1071,12 @@ testbench, on both commits.
        pushes a record with zero loop fields and the slot counter moves
        on. Release 1.4 writes the same zeros.
      - moderate
-     - None in this release. The sequencer's stop must see the request
-       before the checkpoint clears, for example by taking the stop from
-       the CTRL bit and delaying the datapath reset's assertion by two
-       cycles.
-     - open
+     - Release 1.4.2: the tracking unit's loop state is cleared by
+       ``rst_n`` alone, and a datapath stop first seen in the cycle before
+       edge 1 stops the swap one edge later, so that swap writes back and
+       records the state frozen at edge 0 and commits the chosen slot
+       (commit b127258).
+     - run ``resets``, CTRL.dp_reset swept across the ending strobe
    * - SM5
      - At commit 158b94e no bench run covered the four faults.
      - minor
@@ -1095,9 +1096,48 @@ with the same sign test of the correction and the same quarter at a start
 and at a search result.
 
 While the code loop's resolution was written down, a model study showed a
-further limit that this release leaves as it is: ``code_start`` follows
-only the code correction, not the phase that the code-rate integrator moves
-the loop by, so a loop that the rate term pulls in can track within a
-hundredth of a chip while ``code_start`` stays up to a chip off (kd = 8,
-kr = 12, a start 1.0 chip off, 200 blocks). This was not reproduced by the
-runs of this release.
+further limit: ``code_start`` followed only the code correction, not the
+phase that the code-rate integrator moves the loop by. Release 1.4.2 mends
+it (row MK3 below).
+
+
+Release 1.4.2 repairs
+=====================
+
+Release 1.4.2 mends three faults of release 1.4.1, each shown by its
+failing case and now covered by a bench trial that fails on release 1.4.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MK1
+     - Two slot strobes 130 to 400 ns apart while ``adc_valid`` is low
+       leave one marked entry. It took one verdict, so the second slot got
+       no window, or a lost strobe's verdict stayed queued and a later
+       strobe's entry took it and did not restart.
+     - serious
+     - Each FIFO entry carries the count of strobe rises that wait for it
+       and takes that many verdicts. The sequencer settles every accepted
+       one (commit b127258).
+     - run ``strobes``, strobes in an ``adc_valid`` gap
+   * - MK2
+     - CTRL.dp_reset at edge 0 or 1 of a swap (review row SM4).
+     - moderate
+     - As in row SM4.
+     - run ``resets``, CTRL.dp_reset swept across the ending strobe
+   * - MK3
+     - A slot started 1 chip off a clean spacecraft signal, with kr = 12.
+       The rate term pulls the loop onto the code, but ``code_start`` kept
+       the restored value, about a chip off, so the range was a chip off.
+     - serious
+     - At each block end ``code_start`` takes the loop's own phase
+       referred back to window sample 0, ``code_start + corr - N x
+       delta_r``, in the RTL, the model and the testbench package. The
+       expected files come from the model (commits c64822e and 4ae9b1d).
+     - run ``track_slots``, code_start against the code's true phase
