@@ -476,7 +476,17 @@ module rdm_sequencer
   assign mark_use = mark & (marks_owed == 2'd1) & ~slot_accept & ~stop_all;
   assign mark_settle = mark | mark_cut;
   assign settle_count = {2'd0, mark_settle} + {1'b0, marks_merged};
-  assign owed_left = ({1'b0, marks_owed} > settle_count) ? 2'({1'b0, marks_owed} - settle_count) : 2'd0;
+
+  // The count saturates at 3, so a merged entry never settles the mark of
+  // its own last strobe, which is still owed
+  always_comb begin
+    if ({1'b0, marks_owed} > settle_count)
+      owed_left = 2'({1'b0, marks_owed} - settle_count);
+    else if (marks_merged != 2'd0)
+      owed_left = 2'd1;
+    else
+      owed_left = 2'd0;
+  end
 
   // Every strobe rise and its verdict go to the front end, which restarts
   // decimation only for the marks of accepted strobes
