@@ -204,8 +204,11 @@ added as a plain entry. An entry that holds more than one accepted strobe
 reports the accepted ones past the first to the sequencer
 (``marks_merged``) one cycle after it is popped, and the sequencer settles
 those marks at once. Its own mark, which arrives later through the ring,
-then settles the last one and gives that strobe's window. A verdict left
-waiting for 255 cycles is dropped with the rest.
+then settles the last one and gives that strobe's window. The sequencer's
+count of owed marks saturates at 3, so an entry that settles more strobes
+than the count holds still leaves its own mark owed. A verdict left waiting
+for 255 cycles (2.1 us) is dropped with the rest, so a slot strobe that is
+followed by no kept ADC sample for that long gets no window.
 
 After a front-end reset, verdicts are queued only from the cycle in which
 the first entry is popped. That entry carries the reset's mark and stands
