@@ -502,7 +502,12 @@ def prove(case, timeout, files, rtl_dir, results):
     gate_rtl = work / "gate_rtl"
     shutil.copytree(rtl_dir, gate_rtl)
     patch = FORMAL / case["patch"]
-    subprocess.run(["patch", "-s", "-p2", "-d", str(gate_rtl), "-i", str(patch)], check=True)
+    # A hunk that lands by offset or fuzz may mutate another line than the
+    # draw did, so the patch must match the RTL exactly
+    applied = subprocess.run(["patch", "-p2", "--fuzz=0", "-d", str(gate_rtl), "-i", str(patch)],
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if applied.returncode != 0 or re.search(r"offset|fuzz", applied.stdout):
+        sys.exit(f"formal/{case['patch']} does not apply exactly to {rtl_dir}:\n{applied.stdout}")
 
     started = time.time()
     build_side(case, "gold", rtl_dir, work, files)
