@@ -592,6 +592,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="proof names from formal/mutants.toml (default: all proofs)")
     parser.add_argument("--bad", action="store_true", help="run the cases that must fail")
+    parser.add_argument("--unresolved", action="store_true",
+                        help="run the survivors without a proof that name a module, each expected to be refuted")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per proof; 0 only builds the miter")
     parser.add_argument("--engine", help="engine line for sby in place of the case's own")
     parser.add_argument("--depth", type=int, help="induction length for an smtbmc engine")
@@ -612,9 +614,15 @@ def main():
         results = results / arguments.copy
     results.mkdir(parents=True, exist_ok=True)
 
+    # Survivors without a proof are refuted like caught mutants, which shows
+    # the difference that the bench misses
+    refuting = arguments.bad or arguments.unresolved
+    table = "bad" if arguments.bad else "unresolved" if arguments.unresolved else "proof"
+    selected = [c for c in config.get(table, []) if not arguments.cases or c["name"] in arguments.cases]
+    if arguments.unresolved:
+        selected = [c for c in selected if "top" in c]
+
     # A case with a copies key holds only on those copies of the RTL
-    table = "bad" if arguments.bad else "proof"
-    selected = [c for c in config[table] if not arguments.cases or c["name"] in arguments.cases]
     cases = [c for c in selected if arguments.copy in c.get("copies", [arguments.copy])]
     elsewhere = [c for c in selected if c not in cases]
     if not cases:
@@ -647,7 +655,7 @@ def main():
     # counterexample, or, for a case that expects it, when the base case holds
     # and the induction step fails; an error, a timeout or a pass is a
     # failure of this run
-    if arguments.bad:
+    if refuting:
         refuted = sum(1 for row in rows if row[7])
         failed = len(rows) - refuted
 
@@ -657,19 +665,23 @@ def main():
         lines.append(f"{row[0]:>6}  {row[1]:26} {row[2]:11} {row[3]:13} {row[4]:8} {row[5]:>7}  {row[6]}")
     for case in elsewhere:
         lines.append(f"{case['mutant']:>6}  {case['name']:26} not run, holds only on {', '.join(case['copies'])}"
-                     f"{'' if arguments.bad else ', so a survivor here'}")
-    if not arguments.bad:
-        for case in config.get("unresolved", []):
-            lines.append(f"{case['mutant']:>6}  {case['name']:26} no proof, a survivor (see formal/mutants.toml)")
+                     f"{'' if refuting else ', so a survivor here'}")
+    survivors = [] if refuting or arguments.cases else config.get("unresolved", [])
+    for case in survivors:
+        lines.append(f"{case['mutant']:>6}  {case['name']:26} no proof, a survivor (see formal/mutants.toml)")
     if arguments.bad:
         lines.append(f"{len(rows) - failed} of {len(rows)} cases that must fail do fail")
+    elif arguments.unresolved:
+        lines.append(f"{len(rows) - failed} of {len(rows)} survivors without a proof are refuted")
     elif failed:
         lines.append(f"{failed} of {len(rows)} proofs did not pass")
     else:
         lines.append(f"all {len(rows)} proofs pass")
+    if survivors:
+        lines.append(f"{len(survivors)} survivors have no proof")
     print("\n".join(lines))
-    (results / ("results_bad.txt" if arguments.bad else "results.txt")).write_text("\n".join(lines[1:]) + "\n")
-    if failed:
+    (results / f"results{'_' + table if table != 'proof' else ''}.txt").write_text("\n".join(lines[1:]) + "\n")
+    if failed or survivors:
         sys.exit(1)
 
 if __name__ == "__main__":
