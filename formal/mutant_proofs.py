@@ -328,6 +328,54 @@ write_json {work / (side + '.json')}
     (work / f"{side}.json").write_text(json.dumps(netlist))
 
 
+def share_multipliers(path):
+    """Give each multiplier of the mutant the original's product on equal operands.
+
+    Two copies of a multiplier are very hard for the solver to prove equal.
+    Where both operands equal those of the original's multiplier of the same
+    operand names, the product is taken from it, and it is left free
+    otherwise. That only adds behaviour to the mutant, so a pass still holds.
+    """
+    netlist = Netlist(path, "miter")
+    cells = netlist.module["cells"]
+    names = bit_names(netlist.module)
+    # The miter already holds cells of this script, numbered from 1
+    netlist.serial = len(cells) + 1000000
+    for cell in cells.values():
+        for bits in cell["connections"].values():
+            netlist.next_bit = max([netlist.next_bit] + [b + 1 for b in bits if isinstance(b, int)])
+
+    def operands(cell):
+        return tuple(" ".join(names.get(b, "?").split(".", 1)[-1] for b in cell["connections"][port])
+                     for port in ("A", "B"))
+
+    gold = {}
+    for name, cell in cells.items():
+        if cell["type"] == "$mul" and name.startswith("$flatten\\gold."):
+            gold[operands(cell) + (cell["parameters"]["Y_WIDTH"],)] = cell
+    shared = 0
+    for name, cell in list(cells.items()):
+        if cell["type"] != "$mul" or not name.startswith("$flatten\\gate."):
+            continue
+        twin = gold.get(operands(cell) + (cell["parameters"]["Y_WIDTH"],))
+        if twin is None:
+            continue
+        width = len(cell["connections"]["A"] + cell["connections"]["B"])
+        equal = netlist.new_bits(1)
+        netlist.add_cell("$eq", {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": width, "B_WIDTH": width, "Y_WIDTH": 1},
+                         {"A": "input", "B": "input", "Y": "output"},
+                         {"A": cell["connections"]["A"] + cell["connections"]["B"],
+                          "B": twin["connections"]["A"] + twin["connections"]["B"], "Y": equal})
+        free = netlist.new_bits(len(cell["connections"]["Y"]))
+        netlist.add_cell("$anyseq", {"WIDTH": len(free)}, {"Y": "output"}, {"Y": free})
+        netlist.add_cell("$mux", {"WIDTH": len(free)}, {"A": "input", "B": "input", "S": "input", "Y": "output"},
+                         {"A": free, "B": twin["connections"]["Y"], "S": equal, "Y": cell["connections"]["Y"]})
+        del cells[name]
+        shared += 1
+    netlist.write(path)
+    return shared
+
+
 def build_miter(case, work):
     script = work / "miter.ys"
     script.write_text(f"""read_json {work / 'gold.json'}
@@ -502,12 +550,20 @@ def prove(case, timeout, files, rtl_dir, results):
     gate_rtl = work / "gate_rtl"
     shutil.copytree(rtl_dir, gate_rtl)
     patch = FORMAL / case["patch"]
-    subprocess.run(["patch", "-s", "-p2", "-d", str(gate_rtl), "-i", str(patch)], check=True)
+    # A hunk that lands by offset or fuzz may mutate another line than the
+    # draw did, so the patch must match the RTL exactly
+    applied = subprocess.run(["patch", "-p2", "--fuzz=0", "-d", str(gate_rtl), "-i", str(patch)],
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if applied.returncode != 0 or re.search(r"offset|fuzz", applied.stdout):
+        sys.exit(f"formal/{case['patch']} does not apply exactly to {rtl_dir}:\n{applied.stdout}")
 
     started = time.time()
     build_side(case, "gold", rtl_dir, work, files)
     build_side(case, "gate", gate_rtl, work, files)
     paired, unpaired = build_miter(case, work)
+    if case.get("share_multipliers"):
+        shared = share_multipliers(work / "miter.json")
+        print(f"  {shared} multipliers of the mutant share the original's product", flush=True)
     write_sby(case, work, timeout)
     if timeout == 0:
         return "BUILT", time.time() - started, "", paired, unpaired, work
@@ -536,6 +592,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="proof names from formal/mutants.toml (default: all proofs)")
     parser.add_argument("--bad", action="store_true", help="run the cases that must fail")
+    parser.add_argument("--unresolved", action="store_true",
+                        help="run the survivors without a proof that name a module, each expected to be refuted")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per proof; 0 only builds the miter")
     parser.add_argument("--engine", help="engine line for sby in place of the case's own")
     parser.add_argument("--depth", type=int, help="induction length for an smtbmc engine")
@@ -556,9 +614,15 @@ def main():
         results = results / arguments.copy
     results.mkdir(parents=True, exist_ok=True)
 
+    # Survivors without a proof are refuted like caught mutants, which shows
+    # the difference that the bench misses
+    refuting = arguments.bad or arguments.unresolved
+    table = "bad" if arguments.bad else "unresolved" if arguments.unresolved else "proof"
+    selected = [c for c in config.get(table, []) if not arguments.cases or c["name"] in arguments.cases]
+    if arguments.unresolved:
+        selected = [c for c in selected if "top" in c]
+
     # A case with a copies key holds only on those copies of the RTL
-    table = "bad" if arguments.bad else "proof"
-    selected = [c for c in config[table] if not arguments.cases or c["name"] in arguments.cases]
     cases = [c for c in selected if arguments.copy in c.get("copies", [arguments.copy])]
     elsewhere = [c for c in selected if c not in cases]
     if not cases:
@@ -591,7 +655,7 @@ def main():
     # counterexample, or, for a case that expects it, when the base case holds
     # and the induction step fails; an error, a timeout or a pass is a
     # failure of this run
-    if arguments.bad:
+    if refuting:
         refuted = sum(1 for row in rows if row[7])
         failed = len(rows) - refuted
 
@@ -601,19 +665,23 @@ def main():
         lines.append(f"{row[0]:>6}  {row[1]:26} {row[2]:11} {row[3]:13} {row[4]:8} {row[5]:>7}  {row[6]}")
     for case in elsewhere:
         lines.append(f"{case['mutant']:>6}  {case['name']:26} not run, holds only on {', '.join(case['copies'])}"
-                     f"{'' if arguments.bad else ', so a survivor here'}")
-    if not arguments.bad:
-        for case in config.get("unresolved", []):
-            lines.append(f"{case['mutant']:>6}  {case['name']:26} no proof, a survivor (see formal/mutants.toml)")
+                     f"{'' if refuting else ', so a survivor here'}")
+    survivors = [] if refuting or arguments.cases else config.get("unresolved", [])
+    for case in survivors:
+        lines.append(f"{case['mutant']:>6}  {case['name']:26} no proof, a survivor (see formal/mutants.toml)")
     if arguments.bad:
         lines.append(f"{len(rows) - failed} of {len(rows)} cases that must fail do fail")
+    elif arguments.unresolved:
+        lines.append(f"{len(rows) - failed} of {len(rows)} survivors without a proof are refuted")
     elif failed:
         lines.append(f"{failed} of {len(rows)} proofs did not pass")
     else:
         lines.append(f"all {len(rows)} proofs pass")
+    if survivors:
+        lines.append(f"{len(survivors)} survivors have no proof")
     print("\n".join(lines))
-    (results / ("results_bad.txt" if arguments.bad else "results.txt")).write_text("\n".join(lines[1:]) + "\n")
-    if failed:
+    (results / f"results{'_' + table if table != 'proof' else ''}.txt").write_text("\n".join(lines[1:]) + "\n")
+    if failed or survivors:
         sys.exit(1)
 
 if __name__ == "__main__":
