@@ -25,17 +25,13 @@ function:
 # Equivalence proofs of the mutants that the bench cannot catch, outside CI.
 # The -bad target passes only when the proof of a mutant that the bench
 # catches fails with a counterexample, which it prints.
-.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-unresolved
+.PHONY: mutant-proofs mutant-proofs-bad
 
 mutant-proofs:
 	python3 formal/mutant_proofs.py
 
 mutant-proofs-bad:
 	python3 formal/mutant_proofs.py --bad
-
-# Survivors without a proof, each refuted with the difference that the bench misses
-mutant-proofs-unresolved:
-	python3 formal/mutant_proofs.py --unresolved
 
 # The bench on copies of the RTL with one fault each, every one of which must
 # make its run fail with the listed error; the second target must see the
