@@ -206,7 +206,10 @@ reports the accepted ones past the first to the sequencer
 those marks at once. Its own mark, which arrives later through the ring,
 then settles the last one and gives that strobe's window. The sequencer's
 count of owed marks saturates at 3, so an entry that settles more strobes
-than the count holds still leaves its own mark owed. A verdict left waiting
+than the count holds still leaves its own mark owed. Four or more accepted
+strobes owed at once in separate entries (strobes about 60 ns apart with
+the marks still in flight) exceed the count, and the last slot's window can
+then begin at an earlier strobe's mark. A verdict left waiting
 for 255 cycles (2.1 us) is dropped with the rest, so a slot strobe that is
 followed by no kept ADC sample for that long gets no window.
 
