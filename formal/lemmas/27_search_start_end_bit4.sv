@@ -41,7 +41,9 @@ module lemmas_27 (
   (* net = "gold.hold_copy" *)                input logic [2:0]  hold_copy,
   (* net = "gold.rst_dp_n" *)                 input logic        rst_dp_n,
   (* net = "gold.dp_in_reset" *)              input logic        dp_in_reset,
-  (* net = "gold.u_sequencer.fresh_restart" *) input logic        fresh_restart
+  (* net = "gold.u_sequencer.fresh_restart" *) input logic        fresh_restart,
+  (* net = "gold.u_sequencer.marks_merged" *) input logic [1:0]  marks_merged,
+  (* net = "gold.u_sequencer.mark_settle" *)  input logic        mark_settle
 );
 
   localparam logic [2:0] RUN_IDLE = 3'd0;
@@ -86,6 +88,11 @@ module lemmas_27 (
     // The front end is cut, and its own logic raises fresh_restart only
     // while the sequencer owes a mark
     assume (!fresh_restart || marks_owed != 2'd0);
+    // and reports merged strobes only after the sequencer has counted them,
+    // with the entry's own mark and any mark settled in the same cycle still
+    // owed; this holds while no more than three accepted strobes are owed,
+    // below the count's saturation
+    assume (marks_merged == 2'd0 || {1'b0, marks_owed} > {1'b0, marks_merged} + {2'd0, mark_settle});
     // Sequencer: marks, swap and protection from window_base
     if (run_state >= RUN_TRACK_START && run_state <= RUN_RELOAD)
       assert (marks_owed == 2'd0);
