@@ -328,6 +328,54 @@ write_json {work / (side + '.json')}
     (work / f"{side}.json").write_text(json.dumps(netlist))
 
 
+def share_multipliers(path):
+    """Give each multiplier of the mutant the original's product on equal operands.
+
+    Two copies of a multiplier are very hard for the solver to prove equal.
+    Where both operands equal those of the original's multiplier of the same
+    operand names, the product is taken from it, and it is left free
+    otherwise. That only adds behaviour to the mutant, so a pass still holds.
+    """
+    netlist = Netlist(path, "miter")
+    cells = netlist.module["cells"]
+    names = bit_names(netlist.module)
+    # The miter already holds cells of this script, numbered from 1
+    netlist.serial = len(cells) + 1000000
+    for cell in cells.values():
+        for bits in cell["connections"].values():
+            netlist.next_bit = max([netlist.next_bit] + [b + 1 for b in bits if isinstance(b, int)])
+
+    def operands(cell):
+        return tuple(" ".join(names.get(b, "?").split(".", 1)[-1] for b in cell["connections"][port])
+                     for port in ("A", "B"))
+
+    gold = {}
+    for name, cell in cells.items():
+        if cell["type"] == "$mul" and name.startswith("$flatten\\gold."):
+            gold[operands(cell) + (cell["parameters"]["Y_WIDTH"],)] = cell
+    shared = 0
+    for name, cell in list(cells.items()):
+        if cell["type"] != "$mul" or not name.startswith("$flatten\\gate."):
+            continue
+        twin = gold.get(operands(cell) + (cell["parameters"]["Y_WIDTH"],))
+        if twin is None:
+            continue
+        width = len(cell["connections"]["A"] + cell["connections"]["B"])
+        equal = netlist.new_bits(1)
+        netlist.add_cell("$eq", {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": width, "B_WIDTH": width, "Y_WIDTH": 1},
+                         {"A": "input", "B": "input", "Y": "output"},
+                         {"A": cell["connections"]["A"] + cell["connections"]["B"],
+                          "B": twin["connections"]["A"] + twin["connections"]["B"], "Y": equal})
+        free = netlist.new_bits(len(cell["connections"]["Y"]))
+        netlist.add_cell("$anyseq", {"WIDTH": len(free)}, {"Y": "output"}, {"Y": free})
+        netlist.add_cell("$mux", {"WIDTH": len(free)}, {"A": "input", "B": "input", "S": "input", "Y": "output"},
+                         {"A": free, "B": twin["connections"]["Y"], "S": equal, "Y": cell["connections"]["Y"]})
+        del cells[name]
+        shared += 1
+    netlist.write(path)
+    return shared
+
+
 def build_miter(case, work):
     script = work / "miter.ys"
     script.write_text(f"""read_json {work / 'gold.json'}
@@ -513,6 +561,9 @@ def prove(case, timeout, files, rtl_dir, results):
     build_side(case, "gold", rtl_dir, work, files)
     build_side(case, "gate", gate_rtl, work, files)
     paired, unpaired = build_miter(case, work)
+    if case.get("share_multipliers"):
+        shared = share_multipliers(work / "miter.json")
+        print(f"  {shared} multipliers of the mutant share the original's product", flush=True)
     write_sby(case, work, timeout)
     if timeout == 0:
         return "BUILT", time.time() - started, "", paired, unpaired, work
