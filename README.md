@@ -210,10 +210,10 @@ Open:
   the hand-off views of the gated chip. The gated design has not been laid
   out with release 1.4.1's repairs.
 - mutants: release 1.4.1's draw reads 25 of 30 caught and the gated RTL's
-  23 of 30 (26 needed) because sign-off's own proofs of the survivors stay
+  24 of 30 (26 needed) because sign-off's own proofs of the survivors stay
   undecided (rows in `signoff/pending` with `tool:`). `make mutant-proofs`
   proves all five of release 1.4.1's survivors equivalent, and on main
-  survivors 3, 13, 20, 26 and 30; survivor 14 is a real fault that the
+  survivors 3, 13, 20 and 27; survivor 14 is a real fault that the
   testbench misses (CG5), and 21 is unresolved (CG6). No SIGNOFF PASS is
   possible while the rows stand.
 - review row SM4: CTRL.dp_reset written within two edges after an accepted
