@@ -41,8 +41,10 @@ export CORNERS              = slow typ fast
 # Wire estimates scaled to sign-off's extraction at each corner
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
-# Floorplan: the core edge follows from the synthesized area at this utilization
+# Floorplan: the outline was fixed at RTL freeze, when 53% utilization gave a
+# 1,815 um core. Later RTL fills the same core more densely.
 export CORE_UTILIZATION_TARGET = 53
+export CORE_EDGE               = 1815
 export RESERVED_SQUARE         = 300
 export PAD_TO_CORE             = 40
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan_size.tcl

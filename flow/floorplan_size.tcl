@@ -48,8 +48,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The core keeps the frozen outline. The edge that the utilization target
+# would give is reported beside it.
 set utilization [expr { $::env(CORE_UTILIZATION_TARGET) / 100.0 }]
-set core_edge [expr { 5.0 * round(sqrt(($cell_area + $macro_area) / $utilization) / 5.0) }]
+set target_edge [expr { 5.0 * round(sqrt(($cell_area + $macro_area) / $utilization) / 5.0) }]
+set core_edge [expr { double($::env(CORE_EDGE)) }]
 
 # Pads sit behind the seal ring and the bond pads, with a channel to the core
 # for the core ring and the Q-data wires.
@@ -62,5 +65,5 @@ set ::env(CORE_AREA) "$core_margin $core_margin [expr { $core_margin + $core_edg
 
 puts [format "Floorplan size: cells %.0f um2 (scan flops), macros %.0f um2, target utilization %.1f%%" \
   $cell_area $macro_area [expr { 100 * $utilization }]]
-puts [format "Floorplan size: core edge %.1f um, die edge %.1f um, utilization %.2f%%" \
-  $core_edge $die_edge [expr { 100 * ($cell_area + $macro_area) / ($core_edge * $core_edge) }]]
+puts [format "Floorplan size: core edge %.1f um (%.1f um at the target), die edge %.1f um, utilization %.2f%%" \
+  $core_edge $target_edge $die_edge [expr { 100 * ($cell_area + $macro_area) / ($core_edge * $core_edge) }]]
