@@ -307,6 +307,31 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - 45,495
      - as r16
+   * - r37
+     - d9bedd8
+     - 8
+     - ``make signoff`` from a clean checkout, release 1.4.2 RTL (sign-off
+       stages on 6472d87 and 4b24e97): goals for die area and power
+       missed (48.05 mW), core skew 0.903 ns, open on mutants
+     - +0.236 (sign-off)
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 50,008
+     - 1,845 um, 54.4%
+   * - r38
+     - 7d62782
+     - 8
+     - placement and the clock tree at the frozen outline (``make early``,
+       ``make clock-skew``): tree-step skew 0.980 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,008
+     - 1,815 um, 54.6%
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -317,7 +342,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r35_release.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
@@ -330,3 +355,6 @@ Runs r30 to r33 belong to the clock-gated design on main. Run r34
 (``make signoff`` of commit 158b94e) was stopped in detailed routing when
 the review of that commit's front end found faults SM1 and SM3, and r35
 replaced it.
+
+Run r36 (``make signoff`` of commit 744b540) was stopped in detailed routing
+when the owed-mark count's saturation was found, and r37 replaced it.

@@ -18,47 +18,62 @@ grey). The reserved 300 um square at the core's northeast corner carries
 only the top-metal grid. Release 1.4's pictures (run r29) are in
 `runs/images/`.
 
+## Release 1.4.2 candidate (not released)
+
+Branch `rel-1.4.2` holds release 1.4.1 with three repairs of the RTL. Each
+was found with its failing case, and each is now covered by a testbench
+trial that fails on release 1.4.1:
+
+- Slot strobes whose marks waited for one kept ADC sample (two or more
+  strobes while `adc_valid` was low) made one marked entry that took one
+  strobe verdict, so marks and verdicts went out of step. A second accepted
+  strobe got no window, or a later strobe's entry took a lost strobe's
+  verdict and did not restart. Each FIFO entry now carries the number of
+  strobe rises that it holds and takes that many verdicts, and the
+  sequencer settles every accepted strobe among them (run `strobes`, seven
+  trials with two to six strobes in one gap).
+- CTRL.dp_reset written at edge 0 or 1 of a swap cleared the tracking state
+  before the sequencer stopped, so the swap wrote back, and could record,
+  zeros (review row SM4). The tracking unit's loop state is now cleared by
+  `rst_n` alone, and a datapath stop first seen before edge 1 lets that
+  swap write back and record the frozen state (run `resets`, a sweep of the
+  write across the ending strobe).
+- `code_start` followed only the code loop's correction and not the phase
+  that the code-rate term moves, so it could stay a chip off while the loop
+  tracked the spacecraft. At each block end `code_start` now takes the
+  loop's own phase referred back to window sample 0, `code_start + corr -
+  N x (e_d >>> kr)`, in the RTL, the model and the testbench package, and
+  the three cases' expected files come from the model (run `track_slots`,
+  `code_start` against the code's true phase). The tracking unit gains a
+  two-stage multiplier for the product.
+
+The repaired RTL was laid out once, in run r37
+([runs/r37_repairs.rst](runs/r37_repairs.rst)): `make signoff
+SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit d9bedd8 into an
+empty build folder, at 8 threads, with the sign-off stages on 6472d87 and
+4b24e97, which change no file that the flow reads. It ended `SIGNOFF FAIL`
+on two goals, and two project checks failed, so it is not a release and
+release 1.4.1 stays the latest:
+
+- die area 6.579 mm2 against the frozen 6.426 mm2: the floorplan sized the
+  core from the larger netlist (the multiplier adds about 4,500 cells).
+  The project's floorplan check of the routed chip failed on it too.
+  Commit 7d62782 keeps the frozen 1,815 um core, and run r38 placed the
+  chip there at 54.6% utilization.
+- virus power 48.05 mW against the 47.4 mW goal.
+- core clock skew 0.903 ns against 0.6 ns: the tracking unit's gated code
+  register branch arrives 0.3 to 0.4 ns after the rest of the tree, which
+  the ECO's clock passes cannot move, and the 1,089 clock buffers that they
+  added instead cost power. Run r38's tree step already reads 0.980 ns.
+
+Every other target was met in r37 (table below).
+
 ## Release 1.4.1
 
-Release 1.4.1 is release 1.4 with four repairs of the RTL and one new
-check, each found with its failing case and now covered by the testbench:
-
-- A slot mark that arrived in the cycle in which the next slot strobe was
-  accepted was not counted, so that slot got no window. The sequencer now
-  counts it.
-- A slot strobe lost in a swap, or a later strobe's mark cutting a marked
-  group, shifted the pairing of marks and strobes, so a window came 2 or 3
-  ADC samples late or not at all. The sequencer now sends the front end a
-  verdict for every strobe rise, and each marked entry takes the oldest,
-  so only an accepted strobe's mark restarts decimation.
-- A BIST hold or datapath reset that stopped a swap after edge 1 left the
-  slot counter behind a record that was already pushed. The chosen slot is
-  now committed.
-- A code-loop correction that moved the phase back across a 64-chip
-  boundary ended a second block one sample long. Each block now has its
-  own quarter of the code. The model and the testbench package follow the
-  same rule, and the three cases' expected files come from the model.
-- The frame and epoch strobes' spread against the slot strobe at their
-  synchronizers, clock arrival included, is checked on the final database
-  (`make strobe-spread`, limit 0.3 ns), which keeps the interface's 8 ns
-  coincidence figure.
-
-The testbench's runs `strobes`, `bist_collision` and `track_slots` hold
-the new checks; each fails on release 1.4's RTL. An independent review of
-the first version of the front-end repair (rows SM1 to SM5 of
-`doc/design_review.rst`) found two faults in it, fixed before layout, and
-one older fault that stays open (SM4).
-
-Release 1.4.1 is run r35 ([runs/r35_release.rst](runs/r35_release.rst)):
-`make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit
-881b234 into an empty build folder, at 8 threads. Its ECO stage stopped in
-the second clock pass on a name that the first pass had already given an
-own buffer; commit c90e36b fixed that, the checkout moved to it (no file
-that the flow reads before the ECO stage changed) and `make signoff` went
-on from the final database in the same build folder. The project's skew
-check then read an antenna diode on a tree net as a clock sink, which
-commit 21646ef fixed; the checkout moved to that commit before the
-project's checks ran. The results are in the table below.
+Release 1.4.1 (run r35, [runs/r35_release.rst](runs/r35_release.rst),
+tag `v1.4.1` on commit 21646ef) is release 1.4 with four repairs of the
+slot marks, the swap stop and the code loop's block rule, and the strobe
+spread check (`make strobe-spread`).
 
 ## Release 1.4
 
@@ -121,33 +136,35 @@ passing.
 Figures come from run r35, release 1.4.1 (commits 881b234 to 21646ef,
 record in [runs/r35_release.rst](runs/r35_release.rst)), and the runs
 table is in [runs/README.rst](runs/README.rst). `runs/signoff.csv` holds
-r35's recorded figures. Release 1.4's figures (run r29) stand beside them.
+r35's recorded figures. The release 1.4.2 candidate's figures (run r37,
+commits d9bedd8 to 4b24e97, not released) stand beside them.
 
-| Target (specification) | Release 1.4.1 (r35) | Release 1.4 (r29) |
+| Target (specification) | Release 1.4.1 (r35) | Release 1.4.2 candidate (r37) |
 |---|---|---|
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 6.79 mV (0.57%), VSS 5.29 mV (0.44%) at 1.25 times 44.25 mW; sign-off's `ir` passes | VDD 6.06, VSS 5.31 mV |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 12.08 mV at the worst of 2,721 clock cells (`make ir-clock-pins`); search window 14.68 mV at 1.25 times 60.26 mW (goal 16.2 mV, `make ir-window`) | 11.27 mV; window 13.92 mV |
-| Virus power at most 47.4 mW (goal, 15% below r22) | 44.25 mW (`power_mw`) | 42.99 mW |
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.280 ns (sign-off's `slack`, every mode) | +0.349 ns |
-| Hold met at every corner, 50 ps uncertainty | +0.020 ns (worst of every mode and corner) | +0.054 ns |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 6.79 mV (0.57%), VSS 5.29 mV (0.44%) at 1.25 times 44.25 mW; sign-off's `ir` passes | VDD 6.78, VSS 5.40 mV at 1.25 times 48.05 mW |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 12.08 mV at the worst of 2,721 clock cells (`make ir-clock-pins`); search window 14.68 mV at 1.25 times 60.26 mW (goal 16.2 mV, `make ir-window`) | 12.14 mV; window 15.03 mV at 1.25 times 65.48 mW |
+| Virus power at most 47.4 mW (goal, 15% below r22) | 44.25 mW (`power_mw`) | **missed**: 48.05 mW |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.280 ns (sign-off's `slack`, every mode) | +0.236 ns |
+| Hold met at every corner, 50 ps uncertainty | +0.020 ns (worst of every mode and corner) | +0.039 ns |
 | Slew, capacitance and fanout limits | met in every mode and corner | met |
-| Clock pin slew at most 150 ps at the typical corner | 144 ps | 100 ps |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.553 ns (`make clock-skew-final`), insertion 3.028 ns, SRAM local skew at most 0.312 ns against 0.5 | 0.573 ns, 2.986 ns |
-| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.344 ns slow, -0.087 ns fast (they lead) | not checked |
-| Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,446 cycles at D = 6 | 23,447 |
+| Clock pin slew at most 150 ps at the typical corner | 144 ps | 144 ps |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.553 ns (`make clock-skew-final`), insertion 3.028 ns, SRAM local skew at most 0.312 ns against 0.5 | **missed**: 0.903 ns, insertion 3.247 ns, SRAM local skew at most 0.386 ns |
+| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.344 ns slow, -0.087 ns fast (they lead) | -0.407 ns slow, -0.108 ns fast |
+| Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,446 cycles at D = 6 | 23,446 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles | 6 |
-| Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2) | same |
-| About 33,000 cells (estimate, `LANES` set nearest) | 45,495 synthesized cells with `LANES = 8` | 45,339 |
-| Coverage 90% of lines and branches | 98.46% of lines, 97.39% of branches | 98.66%, 97.42% |
-| Mutants 85% of 30, 70% of 20 in control | **missed**: 83% (25 of 30), control 20 of 20; all five survivors proved equivalent by `make mutant-proofs` | 80% (24 of 30) |
+| Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2) | **missed**: core 1,845 um, die 2,565 um (6,579,225 um2); fixed in 7d62782, not laid out |
+| About 33,000 cells (estimate, `LANES` set nearest) | 45,495 synthesized cells with `LANES = 8` | 50,008 |
+| Coverage 90% of lines and branches | 98.46% of lines, 97.39% of branches | 98.61%, 97.60% |
+| Mutants 85% of 30, 70% of 20 in control | **missed**: 83% (25 of 30), control 20 of 20; all five survivors proved equivalent by `make mutant-proofs` | **missed**: 83% (25 of 30), control 20 of 20; all five survivors proved equivalent |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | passes |
-| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | clean |
+| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | DRC and LVS clean |
 
 Sign-off in r35 ended `SIGNOFF OPEN rdm_chip (not signed off): 28 passed;
 open: mutants`. The IR figures at 1.25 times come from `make
 ir-clock-pins`; sign-off's `ir` item reads 5.43 mV and 4.24 mV at the virus
 power itself. The fast-corner and `test_mode` loads of release 1.4 were not
-measured again.
+measured again. Sign-off in r37 ended `SIGNOFF FAIL rdm_chip (not signed
+off): 27 passed; failed: goals; open: mutants`.
 
 ## What is closed and what is open
 
@@ -156,11 +173,20 @@ strobe spread check, the document corrections of the interface and the
 specification, and a layout from a clean checkout (r35) that meets every
 target of the specification but mutants.
 
+Closed on branch `rel-1.4.2` (and merged into main): the three repairs of
+the mark count, the datapath stop (review row SM4) and `code_start`, each
+with its bench trial, the model and expected files, the documents, and the
+new draw's mutant proofs.
+
 Open:
 
-- mutants: 25 of 30 caught, 26 needed. Sign-off's own proofs of the five
-  survivors stay undecided, and `make mutant-proofs` proves all five
-  equivalent on this RTL (row in `signoff/pending` with `tool:`). No
+- the release 1.4.2 layout: r37 missed the die area goal (fixed in commit
+  7d62782, placed in r38 but not routed), the power goal (48.05 mW) and the
+  core skew (0.903 ns, the gated code register branch); a new `make
+  signoff` of the fix for the skew is needed before release 1.4.2.
+- mutants: 25 of 30 caught, 26 needed, on both lines' release RTL.
+  Sign-off's own proofs of the five survivors stay undecided, and `make
+  mutant-proofs` proves all five equivalent on the release 1.4.2 RTL (row in `signoff/pending` with `tool:`). No
   SIGNOFF PASS is possible while it stands.
 - mutants aside, the release bars: `signoff run --release` on r35's database (checkout at
   21646ef with r35's `runs/signoff.csv`) passed 29 checks, `record` among
@@ -169,11 +195,12 @@ Open:
   manifest, read each back and saw the reading check fail on a truncated
   Liberty. The tag `v1.4.1` is commit 21646ef.
 - the fast-corner and `test_mode` IR loads were not measured again.
-- review row SM4: CTRL.dp_reset written within two edges after an accepted
-  slot strobe writes back an all-zero state (also in release 1.4).
-- `code_start` follows only the code correction, not the phase that the
-  code-rate term moves, so it can stay up to a chip off while the loop
-  tracks (from a model study, not reproduced here).
+- in release 1.4.1 only (mended on `rel-1.4.2`): merged slot marks, review
+  row SM4 and the `code_start` rule.
+- limits of the mark pairing, stated in `doc/spec.rst` (Slot marks): a
+  slot strobe followed by no kept ADC sample for 2.1 us gets no window, and
+  four or more accepted strobes owed at once in separate entries exceed the
+  saturating owed count.
 - weaknesses with no fix since release 1.4: PW3, PW4 and PW8 of the review.
 
 The level is flat, so there is no separate flat-timing script.
@@ -223,7 +250,7 @@ KLayout. `build/` holds every result.
 | `make power-breakdown`, `make power-breakdown-bad` | the virus power by class, unit, clock domain, gate, tree level and register group, from sign-off's activity and extraction and checked against sign-off's total; the second target must see it fail on a cut activity file (both in `make signoff`) |
 | `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
 | `make signoff` | every result from a clean checkout with the ECO stage, the whole `signoff run` (`SIGNOFF_RUN_FLAGS=--record` writes `runs/signoff.csv`) and the project's own checks on the final database |
-| `make mutant-proofs` | equivalence proofs of the six bench survivors by k-induction (SymbiYosys), outside CI, about 20 minutes; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
+| `make mutant-proofs` | equivalence proofs of the bench survivors by k-induction (SymbiYosys), outside CI, about 20 minutes; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
 | `make bench-faults`, `make bench-faults-bad` | the bench on ten copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, pinout and IR figures into `build/handoff` with a manifest, each view then read back in OpenROAD, OpenSTA or KLayout; `make handoff-bad` shows the reading check failing on a truncated Liberty |
 | `make pinout-doc` | the pinout tables of `doc/integration.rst`, from the database's pad ring |
