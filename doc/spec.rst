@@ -1021,14 +1021,17 @@ the outline::
 
 Before synthesis we estimate A_cells from 6,500 scan flops at about 65 um²
 and 26,500 other cells at about 12 um², 0.74 mm². With the macros' 0.969 mm²
-that gives a core of 3.22 mm², an edge of about 1.80 mm. The synthesized
-netlist replaces the estimate, and the floorplan script computes the edge from
-it at every run, rounded to 5 um.
+that gives a core of 3.22 mm², an edge of about 1.80 mm. At RTL freeze the
+synthesized netlist replaced the estimate and fixed the edge at 1,815 um
+(``CORE_EDGE`` in the flow configuration). The outline stays there for later
+RTL, and the floorplan script reports the edge that 53% would now give
+beside it (1,845 um for release 1.4.2's netlist, whose core is then 54.6%
+full).
 
 Each side of the die adds a 70 um seal ring offset, a 70 um bond pad, the
 180 um pad cell and a 40 um channel for the core ring and the Q-data wires,
 360 um in all, so the die is about 1.80 + 0.72 = 2.52 mm square. The
-synthesized netlist gives a core edge of 1,815 um and a die of 2,535 um.
+frozen core edge of 1,815 um gives a die of 2,535 um.
 
 Pads
 ----
