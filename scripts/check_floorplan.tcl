@@ -146,9 +146,9 @@ set placed_utilization [expr { 100 * ($cell_area + $repair_area + $macro_area) /
 set message [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.1f um square); %.2f%% with %.0f um2 of repair buffers" \
   $utilization $cell_area $macro_area [um [$core dx]] $placed_utilization $repair_area]
 
-# The 53% holds at placement, where it fixed the outline at RTL freeze. After
-# the tree and the repairs, cells only grow, so a routed database is held to
-# the frozen die area (CHECK_FREEZE_DIE_UM2) instead.
+# The 53% fixed the outline at RTL freeze. Later RTL, the tree and the
+# repairs change the cell area, so a database is then held to the frozen die
+# area (CHECK_FREEZE_DIE_UM2), and its utilization is only reported.
 if { [info exists ::env(CHECK_FREEZE_DIE_UM2)] } {
   set frozen $::env(CHECK_FREEZE_DIE_UM2)
   set die_area [expr { [um [$die dx]] * [um [$die dy]] }]
