@@ -183,7 +183,8 @@ Open:
 - the release 1.4.2 layout: r37 missed the die area goal (fixed in commit
   7d62782, placed in r38 but not routed), the power goal (48.05 mW) and the
   core skew (0.903 ns, the gated code register branch); a new `make
-  signoff` of the fix for the skew is needed before release 1.4.2.
+  signoff` of the fix for the skew is needed before release 1.4.2. Each
+  miss has its row in `signoff/pending` of branch `rel-1.4.2`.
 - mutants: 25 of 30 caught, 26 needed, on both lines' release RTL.
   Sign-off's own proofs of the five survivors stay undecided, and `make
   mutant-proofs` proves all five equivalent on the release 1.4.2 RTL (row in `signoff/pending` with `tool:`). No
