@@ -229,7 +229,8 @@ Open:
 - the release 1.4.2 layout: r37 missed the die area goal (fixed in commit
   7d62782, placed in r38 but not routed), the power goal (48.05 mW) and the
   core skew (0.903 ns, the gated code register branch); a new `make
-  signoff` of the fix for the skew is needed before release 1.4.2.
+  signoff` of the fix for the skew is needed before release 1.4.2. Each
+  miss has its row in `signoff/pending` of branch `rel-1.4.2`.
 - release 1.4.1's release bars: `signoff run --release` on r35's database
   passed 29 checks and failed only `mutants`, and `make handoff-bad` wrote
   and read back the 17 hand-off views (tag `v1.4.1`, commit 21646ef); the
