@@ -221,8 +221,7 @@ Closed on branch `rel-1.4.2` (and merged into main): the three repairs of
 the mark count, the datapath stop (review row SM4) and `code_start`, each
 with its bench trial, the model and expected files, the documents, and the
 new draw's mutant proofs. CI (`.ci/run`, empty HOME) passed on main's
-commit 7e95696 with these repairs; later commits change documents, run
-records, the floorplan's frozen core edge and the mutant proofs' files.
+commit c9ee1c6, with the placed chip at the frozen outline (54.78%).
 
 Open:
 
