@@ -16,7 +16,7 @@ import mutant_proofs as proofs  # noqa: E402
 
 ROOT = proofs.ROOT
 FORMAL = proofs.FORMAL
-RELEASE = "d9bedd8"
+RELEASE = "c00fc4d"
 
 # The SPI flops on spi_sclk are stepped with clk. Their values reach the
 # gated registers only through the request handshake, whose load conditions
