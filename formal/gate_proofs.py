@@ -13,7 +13,7 @@ from pathlib import Path
 import mutant_proofs as proofs
 
 ROOT = proofs.ROOT
-RELEASE = "c00fc4d"
+RELEASE = "9acd7f7"
 
 # Each unit is proved alone against its release file, from reset, with every
 # register of the release paired with its copy

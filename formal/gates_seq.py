@@ -16,7 +16,7 @@ import mutant_proofs as proofs  # noqa: E402
 
 ROOT = proofs.ROOT
 FORMAL = proofs.FORMAL
-RELEASE = "c00fc4d"
+RELEASE = "9acd7f7"
 
 # The SPI flops on spi_sclk are stepped with clk. Their values reach the
 # gated registers only through the request handshake, whose load conditions

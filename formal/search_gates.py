@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import mutant_proofs as proofs  # noqa: E402
 
 ROOT = proofs.ROOT
-RELEASE = "c00fc4d"
+RELEASE = "9acd7f7"
 SEARCH_FILES = ["rdm_search.sv", "rdm_lane.sv", "rdm_bin_rotator.sv", "rdm_pn_gen.sv"]
 
 CASE = {
