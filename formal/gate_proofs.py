@@ -44,7 +44,7 @@ UNITS = {
         "ports": {"rtl/rdm_frontend.sv": ("add", "  input  logic        rst_n,\n")},
         "reset": ["rst_n", "rst_adc_n"],
         "reclock": [""],
-        "pairs": (r"u_fifo\.storage\[(\d+)\]\[(\d+)\]", lambda m: f"u_fifo.storage[{27 * int(m[1]) + int(m[2])}]"),
+        "pairs": (r"u_fifo\.storage\[(\d+)\]\[(\d+)\]", lambda m: f"u_fifo.storage[{33 * int(m[1]) + int(m[2])}]"),
         "depth": 10,
     },
 }
