@@ -51,8 +51,7 @@ module rdm_core (
   logic         strobe_rise;
   logic         strobe_accept;
   logic         marks_pending;
-  logic         fresh_restart;
-  logic [1:0]   marks_merged;
+  logic         mark_restart;
   logic [15:0]  mark_count;
   logic         mark;
   logic [11:0]  mark_index;
@@ -217,8 +216,7 @@ module rdm_core (
     .strobe_rise   (strobe_rise),
     .strobe_accept (strobe_accept),
     .marks_pending (marks_pending),
-    .fresh_restart (fresh_restart),
-    .marks_merged  (marks_merged),
+    .mark_restart  (mark_restart),
     .samp_valid  (samp_valid),
     .samp_i      (samp_i),
     .samp_q      (samp_q),
@@ -410,8 +408,8 @@ module rdm_core (
     .strobe_rise       (strobe_rise),
     .strobe_accept     (strobe_accept),
     .marks_pending     (marks_pending),
-    .fresh_restart     (fresh_restart),
-    .marks_merged      (marks_merged),
+    .mark_restart      (mark_restart),
+    .fe_in_reset       (fe_in_reset),
     .hr_req            (hr_req),
     .hr_addr           (hr_addr),
     .hr_ack            (hr_ack),

@@ -1,9 +1,9 @@
 // Sample front end: ADC capture, clock-domain FIFO and integrate-and-dump
 // decimation. The adc_clk side registers the pads, synchronizes the slot
-// strobe and writes each sample into the FIFO with a count of the strobe
-// rises whose mark it carries. The clk side sums D popped samples into a
-// decimated sample, and a marked entry that holds a slot strobe that the
-// sequencer accepted restarts that sum.
+// strobe, numbers its rises and writes each sample into the FIFO with the
+// number of the last rise counted. The clk side sums D popped samples into a
+// decimated sample, and the first marked entry that holds the rise of the
+// slot strobe that the sequencer accepted last restarts that sum.
 module rdm_frontend (
   input  logic        adc_clk,
   input  logic        rst_adc_n,
@@ -17,8 +17,7 @@ module rdm_frontend (
   input  logic        strobe_rise,
   input  logic        strobe_accept,
   input  logic        marks_pending,
-  output logic        fresh_restart,
-  output logic [1:0]  marks_merged,
+  output logic        mark_restart,
   output logic        samp_valid,
   output logic [15:0] samp_i,
   output logic [15:0] samp_q,
@@ -36,27 +35,32 @@ module rdm_frontend (
   logic        strobe_sync;
   logic        strobe_seen;
   logic        strobe_edge;
-  logic [2:0]  marks_held;
-  logic [2:0]  capture_marks;
+  logic        mark_held;
+  logic        capture_mark;
+  logic [7:0]  rise_count;
+  logic [7:0]  rise_next;
+  logic [7:0]  rise_gray;
 
   logic        fifo_empty;
-  logic [26:0] fifo_data;
+  logic [32:0] fifo_data;
   logic        pop_valid;
-  logic [26:0] pop_data;
+  logic [32:0] pop_data;
   logic        pop_mark;
   logic        entry_marked;
+  logic [7:0]  entry_rise;
+  logic [7:0]  entry_lead;
   logic        fresh;
-  logic [3:0]  verdicts;
-  logic [3:0]  verdicts_next;
-  logic [2:0]  verdict_count;
-  logic [2:0]  count_next;
-  logic [2:0]  take_count;
-  logic [3:0]  take_mask;
-  logic [3:0]  taken_accepts;
-  logic [2:0]  accepts_taken;
-  logic [7:0]  verdict_age;
-  logic        verdict_take;
-  logic        verdict_push;
+  logic        fresh_restart;
+  logic [7:0]  counted_gray;
+  logic [7:0]  counted;
+  logic [7:0]  counted_last;
+  logic [7:0]  seen_count;
+  logic [7:0]  seen_next;
+  logic [7:0]  count_lag;
+  logic [4:0]  quiet_age;
+  logic        realign;
+  logic [7:0]  target_rise;
+  logic        target_owed;
   logic [15:0] adc_count;
   logic        overflow_sync;
   logic        overflow_seen;
@@ -97,11 +101,13 @@ module rdm_frontend (
   end
 
   // Slot marks
-  // A strobe rise marks the sample captured at the edge where the
-  // synchronized strobe goes high. Rises are counted in marks_held until a
-  // sample is written, so that a low valid or a full FIFO loses none, and
-  // the written entry carries the count. The first sample after a reset is
-  // marked too, for a slot strobe that came during it.
+  // Every strobe rise is counted at the adc_clk edge where the synchronized
+  // strobe goes high, and the sample captured there is marked. A rise that
+  // meets a low valid or a full FIFO leaves its mark held for the next
+  // sample written. Each entry carries the count so far, so the clk side can
+  // tell which rises an entry's mark stands for however many wait for it.
+  // The first sample after a reset is marked too, for a slot strobe that
+  // came during it.
   sync_2ff #(.WIDTH(1)) u_mark_sync (
     .clk   (adc_clk),
     .rst_n (rst_adc_n),
@@ -109,25 +115,30 @@ module rdm_frontend (
     .q     (strobe_sync)
   );
 
-  assign fifo_write    = capture_valid && !fifo_full;
-  assign strobe_edge   = strobe_sync && !strobe_seen;
-  assign capture_marks = (marks_held == 3'd7) ? 3'd7 : marks_held + {2'd0, strobe_edge};
+  assign fifo_write   = capture_valid && !fifo_full;
+  assign strobe_edge  = strobe_sync && !strobe_seen;
+  assign capture_mark = mark_held || strobe_edge;
+  assign rise_next    = rise_count + {7'd0, strobe_edge};
 
   always_ff @(posedge adc_clk or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
       strobe_seen <= 1'b0;
-      marks_held  <= 3'd1;
+      mark_held   <= 1'b1;
+      rise_count  <= '0;
+      rise_gray   <= '0;
     end else begin
       strobe_seen <= strobe_sync;
-      marks_held  <= fifo_write ? 3'd0 : capture_marks;
+      mark_held   <= capture_mark && !fifo_write;
+      rise_count  <= rise_next;
+      rise_gray   <= rise_next ^ (rise_next >> 1);
     end
   end
 
-  rdm_async_fifo #(.WIDTH(27), .ADDR_BITS(3)) u_fifo (
+  rdm_async_fifo #(.WIDTH(33), .ADDR_BITS(3)) u_fifo (
     .wr_clk   (adc_clk),
     .wr_rst_n (rst_adc_n),
     .wr_en    (capture_valid),
-    .wr_data  ({capture_marks, capture_data}),
+    .wr_data  ({capture_mark, rise_next, capture_data}),
     .full     (fifo_full),
     .rd_clk   (clk),
     .rd_rst_n (rst_n),
@@ -135,6 +146,21 @@ module rdm_frontend (
     .rd_data  (fifo_data),
     .empty    (fifo_empty)
   );
+
+  // Rise count on the clk side, Gray coded because it steps by one
+  sync_2ff #(.WIDTH(8)) u_count_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rise_gray),
+    .q     (counted_gray)
+  );
+
+  always_comb begin
+    counted[7] = counted_gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      counted[i] = counted[i + 1] ^ counted_gray[i];
+    end
+  end
 
   sync_2ff #(.WIDTH(1)) u_overflow_sync (
     .clk   (clk),
@@ -166,71 +192,59 @@ module rdm_frontend (
       pop_data <= fifo_data;
   end
 
-  // Strobe verdicts
-  // The sequencer sees every slot strobe that makes a mark, at least two
-  // cycles before its marked entry is popped, and queues one verdict for
-  // each: accepted or not. A marked entry takes the oldest verdicts, one for
-  // each strobe rise that it carries, so a strobe that was ignored or lost
-  // in a swap never takes an accepted one's place. The entry restarts
-  // decimation when any verdict it took was accepted, and every accepted
-  // verdict past the first is reported in marks_merged, so that the
-  // sequencer settles those marks too. After a reset the verdicts are queued
-  // only from the cycle in which the first entry is popped. That entry
-  // carries the mark of the reset, which stands for every strobe seen
-  // before, and it restarts when the sequencer still owes a mark. A verdict
-  // left waiting for 255 cycles is dropped with the rest.
-  assign entry_marked  = pop_valid && (pop_data[26:24] != 3'd0);
-  assign take_count    = (pop_data[26:24] < verdict_count) ? pop_data[26:24] : verdict_count;
-  assign take_mask     = ~(4'hF << take_count);
-  assign taken_accepts = verdicts & take_mask;
-  assign accepts_taken = 3'(taken_accepts[0]) + 3'(taken_accepts[1]) + 3'(taken_accepts[2]) +
-                         3'(taken_accepts[3]);
-  assign verdict_take  = entry_marked && !fresh && (verdict_count != 3'd0);
-  assign verdict_push  = strobe_rise && (!fresh || pop_valid);
-  assign fresh_restart = fresh && entry_marked && marks_pending;
-  assign pop_mark      = fresh ? fresh_restart : (verdict_take && taken_accepts != 4'd0);
+  // Accepted strobe's rise
+  // The clk side numbers the rises that the sequencer sees as the adc_clk
+  // side does, so the strobe accepted last is known by the number that its
+  // mark will carry. Only the first marked entry at or past that number
+  // restarts decimation. Rises that the other side never counts (adc_clk
+  // stopped, a rise at a reset's release) leave the two counts apart. After
+  // 32 cycles with no rise on either side we take the adc_clk count and drop
+  // a mark still owed, so that a mark that never comes cannot shift a later
+  // window.
+  assign count_lag = seen_count - counted;
+  assign realign   = (quiet_age == 5'd31);
+  assign seen_next = (realign ? counted : seen_count) + {7'd0, strobe_rise};
 
-  always_comb begin
-    verdicts_next = verdicts;
-    count_next = verdict_count;
-    if (verdict_take) begin
-      verdicts_next = verdicts >> take_count;
-      count_next = verdict_count - take_count;
-    end
-    if (verdict_push) begin
-      if (count_next == 3'd4) begin
-        verdicts_next = {strobe_accept, verdicts_next[3:1]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted_last <= '0;
+      seen_count   <= '0;
+      quiet_age    <= '0;
+      target_rise  <= '0;
+      target_owed  <= 1'b0;
+    end else begin
+      counted_last <= counted;
+      seen_count   <= seen_next;
+      if (strobe_rise || counted != counted_last || count_lag == 8'd0 || realign) begin
+        quiet_age <= '0;
       end else begin
-        verdicts_next[count_next[1:0]] = strobe_accept;
-        count_next = count_next + 3'd1;
+        quiet_age <= quiet_age + 5'd1;
+      end
+      if (strobe_accept) begin
+        target_rise <= seen_next;
+        target_owed <= 1'b1;
+      end else if (pop_mark || realign) begin
+        target_owed <= 1'b0;
       end
     end
   end
 
+  // Marked entries
+  // After a reset the first entry popped carries the reset's mark. It
+  // stands for every strobe seen before, and it restarts when the sequencer
+  // still owes a mark.
+  assign entry_marked  = pop_valid && pop_data[32];
+  assign entry_rise    = pop_data[31:24];
+  assign entry_lead    = entry_rise - target_rise;
+  assign fresh_restart = fresh && entry_marked && marks_pending;
+  assign pop_mark      = fresh ? fresh_restart : (entry_marked && target_owed && !entry_lead[7]);
+  assign mark_restart  = pop_mark;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fresh         <= 1'b1;
-      verdicts      <= '0;
-      verdict_count <= '0;
-      verdict_age   <= '0;
-      marks_merged  <= '0;
-    end else begin
-      marks_merged <= (pop_mark && !fresh && accepts_taken > 3'd1) ? 2'(accepts_taken - 3'd1) : 2'd0;
-      if (pop_valid) begin
-        fresh <= 1'b0;
-      end
-      if (verdict_push || verdict_take || verdict_count == 3'd0) begin
-        verdict_age <= '0;
-      end else if (verdict_age != 8'hFF) begin
-        verdict_age <= verdict_age + 8'd1;
-      end
-      if (verdict_age == 8'hFF && !verdict_push && !verdict_take) begin
-        verdict_count <= '0;
-      end else begin
-        verdicts      <= verdicts_next;
-        verdict_count <= count_next;
-      end
-    end
+    if (!rst_n)
+      fresh <= 1'b1;
+    else if (pop_valid)
+      fresh <= 1'b0;
   end
 
   // Integrate and dump

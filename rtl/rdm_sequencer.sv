@@ -66,8 +66,8 @@ module rdm_sequencer
   output logic        strobe_rise,
   output logic        strobe_accept,
   output logic        marks_pending,
-  input  logic        fresh_restart,
-  input  logic [1:0]  marks_merged,
+  input  logic        mark_restart,
+  input  logic        fe_in_reset,
   output logic        hr_req,
   output logic [7:0]  hr_addr,
   input  logic        hr_ack,
@@ -168,12 +168,12 @@ module rdm_sequencer
   logic [2:0]  reload_count;
 
   // Slot marks
-  logic [1:0]  marks_owed;
-  logic [7:0]  mark_age;
+  logic        mark_owed;
+  logic [1:0]  marks_out;
+  logic [1:0]  marks_out_next;
+  logic [1:0]  marks_skip;
   logic        mark_use;
   logic        mark_settle;
-  logic [2:0]  settle_count;
-  logic [1:0]  owed_left;
   logic        window_known;
   logic [11:0] mark_base;
   logic [15:0] mark_base_count;
@@ -466,68 +466,55 @@ module rdm_sequencer
   assign window_used = commit_index - window_base;
   assign window_ready = !window_used[11] && window_used >= 12'(WINDOW_SAMPLES);
 
-  // Marks owed to accepted slot strobes. The mark that settles the count is
-  // this slot's, and one that arrives with nothing owed came from a strobe
-  // that was ignored. An entry that holds several accepted strobes settles
-  // all but the last through marks_merged, ahead of its mark. A mark still
-  // owed 255 cycles after the last accepted strobe is taken as lost (front
-  // end reset, no ADC samples), so that it cannot shift every later window
-  // by one mark.
-  assign mark_use = mark & (marks_owed == 2'd1) & ~slot_accept & ~stop_all;
+  // Marks of restarts
+  // The front end restarts decimation only for the strobe accepted last, and
+  // every restart comes back through the ring as a mark, or as a cut mark
+  // when the next restart cuts its group. At an accept the restarts still
+  // out belong to earlier strobes, so we skip that many marks and take the
+  // next one as this slot's. A front-end reset or a stopped datapath loses
+  // the marks out.
   assign mark_settle = mark | mark_cut;
-  assign settle_count = {2'd0, mark_settle} + {1'b0, marks_merged};
+  assign mark_use = mark & mark_owed & (marks_skip == 2'd0) & ~slot_accept & ~stop_all;
 
-  // The count saturates at 3, so a merged entry never settles the mark of
-  // its own last strobe, which is still owed
   always_comb begin
-    if ({1'b0, marks_owed} > settle_count)
-      owed_left = 2'({1'b0, marks_owed} - settle_count);
-    else if (marks_merged != 2'd0)
-      owed_left = 2'd1;
-    else
-      owed_left = 2'd0;
+    marks_out_next = marks_out;
+    if (mark_restart && !mark_settle && marks_out != 2'd3)
+      marks_out_next = marks_out + 2'd1;
+    else if (mark_settle && !mark_restart && marks_out != 2'd0)
+      marks_out_next = marks_out - 2'd1;
   end
 
-  // Every strobe rise and its verdict go to the front end, which restarts
-  // decimation only for the marks of accepted strobes
+  // Every strobe rise and its verdict go to the front end
   assign strobe_rise = strobe_sync[0] & ~strobe_last[0];
   assign strobe_accept = slot_accept;
-  assign marks_pending = (marks_owed != 2'd0);
+  assign marks_pending = mark_owed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      marks_owed <= '0;
-      mark_age <= '0;
+      marks_out <= '0;
+      marks_skip <= '0;
+      mark_owed <= 1'b0;
       window_known <= 1'b0;
       mark_base <= '0;
       mark_base_count <= '0;
-    end else if (stop_all) begin
-      marks_owed <= '0;
-      window_known <= 1'b0;
-    end else if (slot_accept) begin
-      mark_age <= '0;
-      window_known <= 1'b0;
-      // Marks settled in this cycle were owed to earlier strobes
-      if (fresh_restart) begin
-        marks_owed <= 2'd2;
-      end else if (marks_owed == 2'd0 || mark_age == 8'hFF) begin
-        marks_owed <= 2'd1;
-      end else if (owed_left != 2'd3) begin
-        marks_owed <= owed_left + 2'd1;
-      end else begin
-        marks_owed <= 2'd3;
-      end
-    end else if (fresh_restart) begin
-      // The first entry after a front-end reset stands for every mark owed
-      marks_owed <= 2'd1;
-      mark_age <= '0;
     end else begin
-      if (mark_age != 8'hFF) begin
-        mark_age <= mark_age + 8'd1;
-      end
-      if (settle_count != 3'd0 && marks_owed != 2'd0) begin
-        marks_owed <= owed_left;
+      marks_out <= (stop_all || fe_in_reset) ? 2'd0 : marks_out_next;
+      if (stop_all) begin
+        marks_skip <= '0;
+        mark_owed <= 1'b0;
+        window_known <= 1'b0;
+      end else if (slot_accept) begin
+        marks_skip <= fe_in_reset ? 2'd0 : marks_out_next;
+        mark_owed <= 1'b1;
+        window_known <= 1'b0;
+      end else begin
+        if (fe_in_reset) begin
+          marks_skip <= '0;
+        end else if (mark_settle && marks_skip != 2'd0) begin
+          marks_skip <= marks_skip - 2'd1;
+        end
         if (mark_use) begin
+          mark_owed <= 1'b0;
           window_known <= 1'b1;
           mark_base <= mark_index;
           mark_base_count <= mark_count;
