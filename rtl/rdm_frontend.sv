@@ -60,7 +60,9 @@ module rdm_frontend (
   logic [4:0]  quiet_age;
   logic        realign;
   logic [7:0]  target_rise;
+  logic [7:0]  target_behind;
   logic        target_owed;
+  logic        target_far;
   logic [15:0] adc_count;
   logic        overflow_sync;
   logic        overflow_seen;
@@ -200,8 +202,11 @@ module rdm_frontend (
   // stopped, a rise at a reset's release) leave the two counts apart. After
   // 32 cycles with no rise on either side we take the adc_clk count and drop
   // a mark still owed, so that a mark that never comes cannot shift a later
-  // window.
+  // window. Once 64 rises have followed that strobe, every entry still in
+  // the FIFO was written after its rise, so the next marked one restarts
+  // whatever its number, which keeps the comparison clear of the wrap.
   assign count_lag = seen_count - counted;
+  assign target_behind = seen_count - target_rise;
   assign realign   = (quiet_age == 5'd31);
   assign seen_next = (realign ? counted : seen_count) + {7'd0, strobe_rise};
 
@@ -212,6 +217,7 @@ module rdm_frontend (
       quiet_age    <= '0;
       target_rise  <= '0;
       target_owed  <= 1'b0;
+      target_far   <= 1'b0;
     end else begin
       counted_last <= counted;
       seen_count   <= seen_next;
@@ -223,8 +229,14 @@ module rdm_frontend (
       if (strobe_accept) begin
         target_rise <= seen_next;
         target_owed <= 1'b1;
-      end else if (pop_mark || realign) begin
-        target_owed <= 1'b0;
+        target_far  <= 1'b0;
+      end else begin
+        if (pop_mark || realign) begin
+          target_owed <= 1'b0;
+        end
+        if (target_behind[6]) begin
+          target_far <= 1'b1;
+        end
       end
     end
   end
@@ -237,7 +249,7 @@ module rdm_frontend (
   assign entry_rise    = pop_data[31:24];
   assign entry_lead    = entry_rise - target_rise;
   assign fresh_restart = fresh && entry_marked && marks_pending;
-  assign pop_mark      = fresh ? fresh_restart : (entry_marked && target_owed && !entry_lead[7]);
+  assign pop_mark      = fresh ? fresh_restart : (entry_marked && target_owed && (target_far || !entry_lead[7]));
   assign mark_restart  = pop_mark;
 
   always_ff @(posedge clk or negedge rst_n) begin

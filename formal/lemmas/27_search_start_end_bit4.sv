@@ -31,7 +31,7 @@ module lemmas_27 (
   (* net = "gold.u_sequencer.run_state" *)    input logic [2:0]  run_state,
   (* net = "gold.u_sequencer.swap_state" *)   input logic [2:0]  swap_state,
   (* net = "gold.u_sequencer.swap_restore" *) input logic        swap_restore,
-  (* net = "gold.u_sequencer.marks_owed" *)   input logic [1:0]  marks_owed,
+  (* net = "gold.u_sequencer.mark_owed" *)    input logic        mark_owed,
   (* net = "gold.u_sequencer.window_known" *) input logic        window_known,
   (* net = "gold.u_sequencer.mark_base" *)    input logic [11:0] mark_base,
   (* net = "gold.u_sequencer.window_base" *)  input logic [11:0] window_base,
@@ -40,10 +40,7 @@ module lemmas_27 (
   (* net = "gold.hold" *)                     input logic        hold,
   (* net = "gold.hold_copy" *)                input logic [2:0]  hold_copy,
   (* net = "gold.rst_dp_n" *)                 input logic        rst_dp_n,
-  (* net = "gold.dp_in_reset" *)              input logic        dp_in_reset,
-  (* net = "gold.u_sequencer.fresh_restart" *) input logic        fresh_restart,
-  (* net = "gold.u_sequencer.marks_merged" *) input logic [1:0]  marks_merged,
-  (* net = "gold.u_sequencer.mark_settle" *)  input logic        mark_settle
+  (* net = "gold.dp_in_reset" *)              input logic        dp_in_reset
 );
 
   localparam logic [2:0] RUN_IDLE = 3'd0;
@@ -85,19 +82,11 @@ module lemmas_27 (
       assert (wr_index - mark_index <= 12'd1);
     assert (hold_copy == {3{hold}});
 
-    // The front end is cut, and its own logic raises fresh_restart only
-    // while the sequencer owes a mark
-    assume (!fresh_restart || marks_owed != 2'd0);
-    // and reports merged strobes only after the sequencer has counted them,
-    // with the entry's own mark and any mark settled in the same cycle still
-    // owed; this holds while no more than three accepted strobes are owed,
-    // below the count's saturation
-    assume (marks_merged == 2'd0 || {1'b0, marks_owed} > {1'b0, marks_merged} + {2'd0, mark_settle});
     // Sequencer: marks, swap and protection from window_base
     if (run_state >= RUN_TRACK_START && run_state <= RUN_RELOAD)
-      assert (marks_owed == 2'd0);
+      assert (!mark_owed);
     if (window_known)
-      assert (marks_owed == 2'd0);
+      assert (!mark_owed);
     if (run_state != RUN_IDLE)
       assert (swap_state == 3'd0 && !swap_restore);
     if (live && window_known && swap_state != 3'd0)
