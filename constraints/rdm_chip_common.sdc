@@ -61,7 +61,8 @@ set_max_delay $clk_period -ignore_clock_latency -to $status_outputs
 set_false_path -hold -to $status_outputs
 
 # Crossings between the three asynchronous clocks. The ADC FIFO passes Gray
-# pointers through two-flop synchronizers and its words as held data, and
+# pointers through two-flop synchronizers and its words as held data, the
+# front end passes its Gray coded count of slot strobe rises the same way, and
 # the SPI handshake passes request and acknowledge levels beside held command
 # and read data.
 foreach { from to } { adc_clk clk  clk adc_clk  spi_sclk clk  clk spi_sclk } {

@@ -1104,8 +1104,10 @@ it (row MK3 below).
 Release 1.4.2 repairs
 =====================
 
-Release 1.4.2 mends three faults of release 1.4.1, each shown by its
+Release 1.4.2 mends five faults of release 1.4.1, each shown by its
 failing case and now covered by a bench trial that fails on release 1.4.1.
+Rows MK4 and MK5 were found on the first fix of MK1, whose owed count and
+verdict queue they exceed, and the second fix replaces that pairing.
 
 .. list-table::
    :header-rows: 1
@@ -1122,9 +1124,11 @@ failing case and now covered by a bench trial that fails on release 1.4.1.
        no window, or a lost strobe's verdict stayed queued and a later
        strobe's entry took it and did not restart.
      - serious
-     - Each FIFO entry carries the count of strobe rises that wait for it
-       and takes that many verdicts. The sequencer settles every accepted
-       one (commit b127258).
+     - Marks pair with strobes by number. Each FIFO entry carries the
+       adc_clk side's count of strobe rises, the clk side numbers the rises
+       that the sequencer sees, and only the first marked entry at or past
+       the number of the strobe accepted last restarts decimation (commits
+       c00fc4d and 9acd7f7, after a first fix in b127258).
      - run ``strobes``, strobes in an ``adc_valid`` gap
    * - MK2
      - CTRL.dp_reset at edge 0 or 1 of a swap (review row SM4).
@@ -1141,3 +1145,22 @@ failing case and now covered by a bench trial that fails on release 1.4.1.
        delta_r``, in the RTL, the model and the testbench package. The
        expected files come from the model (commits c64822e and 4ae9b1d).
      - run ``track_slots``, code_start against the code's true phase
+   * - MK4
+     - Four to six slot strobes 51 to 66 ns apart, each accepted, with
+       ``adc_valid`` low from after the first one's mark to after the
+       last. The saturating owed count and the four-deep verdict queue lost
+       one strobe, so the last slot got no window.
+     - serious
+     - As in row MK1. No count or queue is bounded by the number of
+       strobes owed.
+     - run ``strobes``, bursts of accepted strobes in an ``adc_valid`` gap
+   * - MK5
+     - A slot strobe followed by no kept ADC sample for 2.3 us or more,
+       with adc_clk running. The verdict queue dropped the strobe's verdict
+       after 255 cycles, so the entry after the gap did not restart and
+       the slot got no window.
+     - serious
+     - As in row MK1. The entry after any gap carries its strobe's number.
+       Only counts that stay apart for 32 cycles with no rise (adc_clk
+       stopped, a rise at a reset's release) drop an owed mark.
+     - run ``strobes``, long ``adc_valid`` gaps

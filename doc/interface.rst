@@ -436,9 +436,11 @@ slot_enable was 1. The queue holds four records.
 Words 1 and 3 come from the state that the swap writes back. The range
 follows from code_start, since the preamble begins (2^32 - code_start) / 2^24
 chips after window sample 0. For example, a peak at offset 10 half-chips sets
-code_start to 0xFB00_0000, five chips. Tracking gives code_start, and so the
-range, a resolution of about half a chip (one decimated sample), for the
-reason given in the specification's Tracking loops section. The Doppler is f x f_s / 2^32 with f
+code_start to 0xFB00_0000, five chips. After tracking, the error of
+code_start, and so of the range, is the code loop's phase error less N
+times the code rate's error, so it grows with the slot's length (up to 0.6
+chip after 26,700 samples and 0.9 chip after 80,000 with kd 8 and kr 12).
+The specification's Tracking loops section gives the reason. The Doppler is f x f_s / 2^32 with f
 taken as signed and f_s = 60 MHz / D, so f = 0x0080_0000 at D = 4 is
 29.3 kHz.
 

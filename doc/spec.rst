@@ -182,49 +182,46 @@ falls within the first flop's aperture. Referred to the pins, the aperture
 lies within a few nanoseconds of an adc_clk edge, because the strobe and
 adc_clk reach the flop through different pads and wires. If the sample of
 that edge is not written into the FIFO (``adc_valid`` low, or the FIFO full),
-the mark waits for the next sample that is written. Marks travel through the
-FIFO as a 3-bit count beside the sample, the number of strobe rises whose mark
-the entry carries. It is 1 for a single strobe, and more when several rises
-wait for one written sample, for example two strobes 130 ns apart while
-``adc_valid`` is low. The count saturates at 7, above the depth of the
-verdict queue below.
+the mark waits for the next sample that is written. The adc_clk side also
+counts the strobe rises (8 bits, wrapping), and every FIFO entry carries the
+count after its own edge beside its mark flag. A mark that waits for a
+written sample therefore stands for every rise counted up to that sample,
+however many there are and however long ``adc_valid`` stays low.
 
 Every slot strobe makes a mark, because the adc_clk side cannot tell the
 strobes that the sequencer accepts from those that it ignores or loses in a
-swap. The clk side can, since the sequencer sees each strobe at least two
-clk cycles before the strobe's marked entry is popped (two core cycles of
-synchronizer and edge detection against two adc_clk periods and three core
-cycles of synchronizer and FIFO). The sequencer therefore sends the front
-end a verdict for every strobe rise that it sees, accepted or not, and the
-front end queues up to four of them. A marked entry popped takes the oldest
-verdicts, one for each rise that it carries (or all that are queued, if
-fewer), so marks pair with strobes by order. The entry restarts decimation
-when any verdict that it took was accepted, and any other marked entry is
-added as a plain entry. An entry that holds more than one accepted strobe
-reports the accepted ones past the first to the sequencer
-(``marks_merged``) one cycle after it is popped, and the sequencer settles
-those marks at once. Its own mark, which arrives later through the ring,
-then settles the last one and gives that strobe's window. The sequencer's
-count of owed marks saturates at 3, so an entry that settles more strobes
-than the count holds still leaves its own mark owed. Four or more accepted
-strobes owed at once in separate entries (strobes about 60 ns apart with
-the marks still in flight) exceed the count, and the last slot's window can
-then begin at an earlier strobe's mark. A verdict left waiting
-for 255 cycles (2.1 us) is dropped with the rest, so a slot strobe that is
-followed by no kept ADC sample for that long gets no window.
+swap. The clk side can. It numbers the rises that the sequencer sees in the
+same way, so the strobe accepted last is known by the number that its mark
+will carry. A marked entry restarts decimation only while that strobe's mark
+is owed and once the entry's count has reached its number. Any other marked
+entry is added as a plain entry, so the marks of ignored strobes and of
+slots that have already ended never restart. For example, with four strobes
+accepted 60 ns apart while ``adc_valid`` is low, the first entry written
+after the gap carries all four rises and restarts for the last slot. The
+numbers are compared modulo 256. Entries written before a strobe's rise
+leave the FIFO within a few rises of it, and once 64 rises have followed the
+accepted strobe the next marked entry restarts whatever its count.
 
-After a front-end reset, verdicts are queued only from the cycle in which
-the first entry is popped. That entry carries the reset's mark and stands
-for every strobe that the sequencer saw before, whose own marks were lost
-in the reset or come too close to it to be told apart. It restarts
-decimation when the sequencer still owes a mark, which it then counts as
-the one mark owed.
+The adc_clk count reaches the clk side Gray coded through a two-flop
+synchronizer, and the two counts agree about 75 ns after each rise. If they
+stay apart for 32 core cycles in which neither side sees a rise, one side
+has counted a rise that the other never will (adc_clk stopped, or a rise at
+the release of a front-end reset). The clk side then takes the adc_clk count
+and drops a mark still owed. That slot gets no window, and the next accepted
+strobe gets its own mark, so a mark that never comes cannot shift a later
+window.
 
-A marked entry of an accepted strobe restarts decimation when it is popped.
+After a front-end reset, the first entry popped carries the reset's mark and
+stands for every strobe that the sequencer saw before, whose own marks were
+lost in the reset or come too close to it to be told apart. It restarts
+decimation when the sequencer still owes a mark.
+
+A marked entry that restarts decimation does so when it is popped.
 The accumulators load that entry, a partial sum in progress is dropped, and
 the decimated sample that the entry begins carries the mark. When the
 dropped sum was itself a marked group, its mark is still reported to the
-sequencer as a cut mark, so that marks and accepted strobes stay paired.
+sequencer as a cut mark, so that the sequencer's count of restarts out stays
+exact.
 The front end keeps ``mark_count``, the ``adc_count`` of the last entry
 that restarted decimation. The ring reports the index that a marked sample
 takes on arrival (``mark_index``), whether it is written or dropped by an
@@ -480,11 +477,21 @@ and late chips are taken at the sample instants, two samples per chip, so a
 change of φ by less than one sample (2^23) leaves most of the chip choices as
 they were, and e_d moves in half-chip steps. When the spacecraft's chip edges
 fall on sample instants, e_d is 0 over a half-chip band of φ, and otherwise
-its sign flips within such a band. In a clean signal the loop therefore comes
-to rest up to about half a chip from the spacecraft's code phase, depending on
-where its chip edges fall between two samples. Because ``code_start`` follows
-the loop's own phase, ``code_start``, and so the range, has the same
-resolution (half a chip is one sample, 15 m at D = 6).
+its sign flips within such a band. In a clean signal and with gains that
+damp the loop, it therefore comes to rest up to about half a chip from the
+spacecraft's code phase, depending on where its chip edges fall between two
+samples. A strong rate gain can carry the loop past the code instead: with
+kp_c 0, ki_c 3, kd 8 and kr 12, started one chip off, it lost the code in 4
+of 57 trials and ended 2.2 to 2.7 chips away with the lock flag still set by
+the carrier test.
+
+Because φ_next = ``code_start`` + N x ``code_rate``, the error of
+``code_start`` is the loop's phase error less N times the code rate's
+error. The dead band leaves the rate up to about one step of e_d >>> kr
+off, so this error grows with the slot's length. With kd 8 and kr 12,
+``code_start`` was up to 0.63 chip off after 26,700 samples (loop phase
+within 0.40 chip) and up to 0.92 chip off after 80,000 (loop phase within
+0.14 chip). Half a chip is one sample, 15 m at D = 6.
 
 At every block end the checkpoint takes the state after the block: the NCO
 phase after the block's last sample, f, ``code_start``, code rate, lock
@@ -574,16 +581,15 @@ After the restore
 
 If the slot's ``slot_enable`` is 0, nothing runs and the ring's protection is
 off. Otherwise ``window_base`` is the ring index of the slot strobe's mark.
-The sequencer counts the marks that it is owed. Each accepted slot strobe
-adds one at edge 0, each marked sample or cut mark that arrives takes one
-away, as do the strobes merged into one entry (``marks_merged``), and the
-marked sample that brings the count to zero gives ``window_base``. A mark that arrives at edge 0 settles one owed to an earlier
-strobe, so the count then stays as it was. A cut mark belongs to a slot that
-a later strobe has already ended and never gives a window. A mark that
-arrives while nothing is owed is not used. So a slot strobe seen before the
-first entry after a front-end reset is popped (up to about 60 ns after the
-release) has its window sample 0 at that entry, and a later one at its own
-mark. The mark
+Each restart comes back to the sequencer as a marked sample, or as a cut
+mark when the next restart cuts its group, in the order of the restarts. The
+sequencer counts the restarts still out. At an accepted slot strobe they all
+belong to earlier strobes, so it skips that many marks and takes the next
+marked sample as this slot's mark, which gives ``window_base``. A front-end
+reset or a datapath reset clears the count, since it loses the marks out.
+So a slot strobe seen before the first entry after a front-end reset is
+popped (up to about 60 ns after the release) has its window sample 0 at
+that entry, and a later one at its own mark. The mark
 reaches the ring about 100 to 250 ns after the strobe, so it may arrive
 before or after the restore. Until it has arrived, the ring protects from
 ``wr_index`` at edge 5, and nothing starts.
@@ -685,7 +691,8 @@ The three clocks are asynchronous to one another. Data crosses between them
 only in these places:
 
 - the ADC FIFO, with Gray pointers through ``sync_2ff`` both ways and words
-  read only after their pointer has crossed,
+  read only after their pointer has crossed, and the adc_clk side's count of
+  slot strobe rises, Gray coded through ``sync_2ff`` into clk,
 - the SPI handshake, a request level and an acknowledge level through
   ``sync_2ff``, beside holding registers that are stable while they are read,
 - the three strobes and the BIST start pin, through ``sync_2ff`` and a rising

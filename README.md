@@ -26,12 +26,16 @@ trial that fails on release 1.4.1:
 
 - Slot strobes whose marks waited for one kept ADC sample (two or more
   strobes while `adc_valid` was low) made one marked entry that took one
-  strobe verdict, so marks and verdicts went out of step. A second accepted
-  strobe got no window, or a later strobe's entry took a lost strobe's
-  verdict and did not restart. Each FIFO entry now carries the number of
-  strobe rises that it holds and takes that many verdicts, and the
-  sequencer settles every accepted strobe among them (run `strobes`, seven
-  trials with two to six strobes in one gap).
+  strobe verdict, so marks and verdicts went out of step and a later slot
+  got no window. The saturating count of owed marks and the four-deep
+  verdict queue also lost the last slot's window when four or more accepted
+  strobes were owed at once, and the queue's 255-cycle drop lost it for a
+  strobe followed by no kept sample for 2.1 us. Marks now pair with strobes
+  by number: every FIFO entry carries the adc_clk side's count of strobe
+  rises, the clk side numbers the rises that the sequencer sees in the same
+  way, and only the first marked entry at or past the number of the strobe
+  accepted last restarts decimation (run `strobes`, trials with two to six
+  strobes in one gap, bursts of accepted strobes and long gaps).
 - CTRL.dp_reset written at edge 0 or 1 of a swap cleared the tracking state
   before the sequencer stopped, so the swap wrote back, and could record,
   zeros (review row SM4). The tracking unit's loop state is now cleared by
@@ -198,10 +202,6 @@ Open:
 - the fast-corner and `test_mode` IR loads were not measured again.
 - in release 1.4.1 only (mended on `rel-1.4.2`): merged slot marks, review
   row SM4 and the `code_start` rule.
-- limits of the mark pairing, stated in `doc/spec.rst` (Slot marks): a
-  slot strobe followed by no kept ADC sample for 2.1 us gets no window, and
-  four or more accepted strobes owed at once in separate entries exceed the
-  saturating owed count.
 - weaknesses with no fix since release 1.4: PW3, PW4 and PW8 of the review.
 
 The level is flat, so there is no separate flat-timing script.
