@@ -85,7 +85,7 @@ commits main has merged.
 Main now holds the next change, clock gates on the registers that hold
 their value, together with the repairs of releases 1.4.1 and 1.4.2 (merged
 from branches `rel-1.4.1` and `rel-1.4.2`), and it is not released. The
-gate proofs compare main's RTL with branch `rel-1.4.2`'s (commit d9bedd8).
+gate proofs compare main's RTL with branch `rel-1.4.2`'s (commit 9acd7f7, the slot-mark pairing by rise number).
 Release 1.4.1 (section above) is the latest release, and the targets table
 below is release 1.4.1's and the 1.4.2 candidate's.
 
@@ -214,7 +214,7 @@ repairs and their bench checks, the strobe spread check and the document
 corrections, meeting every target of the specification but mutants; and
 on main, the same repairs and release 1.4.2's merged into the gated RTL
 with the gate proofs passing against the release 1.4.2 line's RTL
-(d9bedd8, `make gate-proofs` and `make gate-proofs-bad`), the power breakdowns with
+(9acd7f7, `make gate-proofs` and `make gate-proofs-bad`), the power breakdowns with
 their plans and reviews (r26, r30), the clock gates in the RTL with their
 equivalence proofs, the review of the gates (CG1 to CG4 fixed), the trunk
 sizing at the tree step (r31), review rows PW1 to PW3 at the tree step and
@@ -307,7 +307,7 @@ KLayout. `build/` holds every result.
 | `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
 | `make signoff` | every result from a clean checkout with the ECO stage, the whole `signoff run` (`SIGNOFF_RUN_FLAGS=--record` writes `runs/signoff.csv`) and the project's own checks on the final database |
 | `make mutant-proofs` | equivalence proofs of the bench's surviving mutants by k-induction (SymbiYosys), outside CI, about 15 minutes; it fails while a survivor has no proof, and `--unresolved` cases print their counterexample; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
-| `make gate-proofs`, `make gate-proofs-bad` | proofs that every unit with clock gates equals the release 1.4.2 line's (commit d9bedd8) from reset (`formal/gates_seq.py`, `formal/search_gates.py`, `formal/gate_proofs.py`), outside CI, about 10 minutes; the second target must see each script's faulty enables refuted |
+| `make gate-proofs`, `make gate-proofs-bad` | proofs that every unit with clock gates equals the release 1.4.2 line's (commit 9acd7f7) from reset (`formal/gates_seq.py`, `formal/search_gates.py`, `formal/gate_proofs.py`), outside CI, about 10 minutes; the second target must see each script's faulty enables refuted |
 | `make clock-loads-bad` | the check that no clock buffer or inverter drives nothing (part of the ECO stage's verdict) must fail on a copy of the final database with one leaf buffer's loads cut off |
 | `make bench-faults`, `make bench-faults-bad` | the bench on ten copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, pinout and IR figures into `build/handoff` with a manifest, each view then read back in OpenROAD, OpenSTA or KLayout; `make handoff-bad` shows the reading check failing on a truncated Liberty |
