@@ -1672,9 +1672,17 @@ our own script measures both. The adc_clk tree covers only the southwest
 cluster, and the spi_sclk tree only the SPI shift logic.
 
 The tree builder puts the clock gates, the test clock muxes and the SRAM
-clock pins on a short tree of their own. After it has run, each of those
-branch heads is moved onto the register tree, at the node whose arrival lets
-the branch end at the median arrival of the free registers. A branch that
+clock pins on a short tree of their own. After it has run, we first even out
+the register tree. A register subtree whose median ends more than 0.09 ns
+after the median arrival of the free registers moves its top buffer onto an
+earlier net that passes within 200 um, and a register more than 0.09 ns
+ahead moves onto a leaf net within 100 um. Then each branch head is moved
+onto the register tree, at the node whose arrival lets the branch end at
+that median. A head whose node lies more than 150 um away gets an eight-fold
+head buffer beside its pin, and nodes up to 800 um away are used. The code
+register's gate needs this, because its branch takes about 0.75 ns from the
+gate's clock pin to its 256 flops. Distances are measured between pins,
+since an SRAM's clock pin lies far from the macro's origin. A branch that
 still ends more than 60 ps early gets a clock buffer in front of its head.
 
 Placement estimates can't see the detours of the routed tree, so the tree is

@@ -4,6 +4,8 @@
 # that drives it gets a buffer of its own beside it. In run r13 the tree
 # builder hung three registers directly on a tree node 600 um away, and their
 # clock pins read 480 ps of slew at the typical corner, against 150.
+# Distances run from pin to pin, because an SRAM's clock pin can lie several
+# hundred um from the macro's origin.
 set block [ord::get_db_block]
 set reach_master [[ord::get_db] findMaster sg13g2_buf_8]
 set reach_limit [expr { 150 * [$block getDbUnitsPerMicron] }]
@@ -17,14 +19,14 @@ foreach net [$block getNets] {
     }
   }
   if { $driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" } { continue }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$driver getAvgXY] found driver_x driver_y
 
   set far {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
     if { [regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]] || [[$inst getMaster] getType] ni {CORE BLOCK} } { continue }
-    lassign [$inst getLocation] x y
+    lassign [$iterm getAvgXY] found x y
     if { abs($x - $driver_x) + abs($y - $driver_y) > $reach_limit } {
       lappend far $iterm
     }
@@ -34,7 +36,7 @@ foreach net [$block getNets] {
   set sum_x 0
   set sum_y 0
   foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$iterm getAvgXY] found x y
     incr sum_x $x
     incr sum_y $y
   }

@@ -5,7 +5,8 @@
 # gated branches and the SRAMs came out up to 2 ns apart from the free
 # registers. We move each of those branch heads onto the register tree, at
 # the node whose arrival lets its branch end level with the free registers,
-# and then remove the emptied macro tree.
+# and then remove the emptied macro tree. A head whose node is far away gets
+# a head buffer beside its pin first, so the corrections see that stage.
 
 set block [ord::get_db_block]
 set pad_net [[$block findBTerm clk] getNet]
@@ -35,6 +36,22 @@ proc load_count { net } {
   return $count
 }
 
+# An SRAM's clock pin sits on its pin edge, hundreds of um from the macro's
+# origin, so distances are taken from the pin itself.
+proc pin_location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc distance { iterm_a iterm_b } {
+  lassign [pin_location $iterm_a] xa ya
+  lassign [pin_location $iterm_b] xb yb
+  return [expr { (abs($xa - $xb) + abs($ya - $yb)) / 1000.0 }]
+}
+
 # The median, because the tree builder's dummy loads and the few sinks
 # near the root would pull the mean of the extremes well below the bulk of
 # the registers.
@@ -44,14 +61,17 @@ proc middle { values } {
 }
 
 # Buffers, register clock pins and branch heads below a net. A buffer's entry
-# holds its output pin and whether any register lies below it.
+# holds its output pin and whether any register lies below it. A head holds
+# the pin that moves and the net below it.
 proc walk_tree { net } {
   set registers 0
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [[$inst getMaster] isBlock] } {
+    if { [string match clkhead_* [$inst getName]] } {
+      lappend ::heads [list $iterm [[$inst findITerm X] getNet]]
+    } elseif { [[$inst getMaster] isBlock] } {
       lappend ::heads [list $iterm {}]
     } elseif { [string match sg13g2_slgcp* $master] } {
       lappend ::heads [list $iterm [[$inst findITerm GCLK] getNet]]
@@ -71,27 +91,33 @@ proc walk_tree { net } {
   return $registers
 }
 
+# Sinks at the end of a branch, through its buffers and its clock gate
 proc branch_registers { net } {
   set pins {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
-    if { [string match sg13g2_buf* [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    set output "NULL"
+    if { [string match sg13g2_buf* $master] || [string match sg13g2_mux2* $master] } {
       set output [$inst findITerm X]
-      if { [$output getNet] ne "NULL" } {
-        lappend pins {*}[branch_registers [$output getNet]]
-      }
-    } else {
-      lappend pins $iterm
+    } elseif { [string match sg13g2_slgcp* $master] } {
+      set output [$inst findITerm GCLK]
+    }
+    if { $output eq "NULL" } {
+      if { ![string match clkload* [$inst getName]] } { lappend pins $iterm }
+    } elseif { [$output getNet] ne "NULL" } {
+      lappend pins {*}[branch_registers [$output getNet]]
     }
   }
   return $pins
 }
 
-proc distance { iterm_a iterm_b } {
-  lassign [[$iterm_a getInst] getLocation] xa ya
-  lassign [[$iterm_b getInst] getLocation] xb yb
-  return [expr { (abs($xa - $xb) + abs($ya - $yb)) / 1000.0 }]
+proc branch_end { pin branch_net } {
+  if { $branch_net eq "" } {
+    return [arrival $pin]
+  }
+  return [middle [lmap sink [branch_registers $branch_net] { arrival $sink }]]
 }
 
 proc walk_core_tree {} {
@@ -102,25 +128,66 @@ proc walk_core_tree {} {
   set ::free_middle [middle [lmap pin $::registers { arrival $pin }]]
 }
 
+# The pins that move with a head. The tree builder can put an SRAM's A_CLK
+# and A_BIST_CLK on different leaves, and both go to the same node.
+proc head_pins { pin } {
+  set inst [$pin getInst]
+  if { ![[$inst getMaster] isBlock] } {
+    return [list $pin]
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# A head buffer beside the pin, driven from the head's old net
+set ::head_count 0
+proc insert_head_buffer { pin } {
+  set block [ord::get_db_block]
+  set driver_net [$pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clkhead_$::head_count"]
+  set net [odb::dbNet_create $block "clkhead_net_$::head_count"]
+  $net setSigType CLOCK
+  lassign [pin_location $pin] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $net
+  foreach iterm [head_pins $pin] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr ::head_count
+  return [$buffer findITerm A]
+}
+
 # Each head goes onto the register tree buffer nearest in arrival to what
-# its branch needs, within reach and below the kit's fanout limit of 8.
-# Placement parasitics give the latencies; the wire to the new node is short
-# against a buffer stage.
+# its branch needs, below the kit's fanout limit of 8 and up to 800 um away.
+# A head that takes a node more than 150 um away gets a head buffer beside
+# its pin, worth about 0.16 ns at the slow corner. In run r38 the code
+# register's gate found no node earlier than 2.51 ns within 400 um, so its
+# branch ended 0.6 ns after the free registers.
+set ::head_stage 0.16
 proc move_heads { adjust } {
   set moved 0
+  set done {}
   foreach head $::heads {
     lassign $head pin branch_net
+    if { [lsearch -exact $done [$pin getInst]] >= 0 } { continue }
+    lappend done [$pin getInst]
     set head_arrival [arrival $pin]
-    if { $branch_net eq "" } {
-      set branch_delay 0.0
-    } else {
-      set branch_delay [expr { [middle [lmap sink [branch_registers $branch_net] { arrival $sink }]] - $head_arrival }]
-    }
-    set target [expr { $::free_middle - $branch_delay }]
+    set target [expr { $::free_middle - ([branch_end $pin $branch_net] - $head_arrival) }]
     if { $adjust && abs($target - $head_arrival) < 0.05 } { continue }
 
+    set bare [expr { ![string match clkhead_* [[$pin getInst] getName]] }]
     set best ""
     set best_cost 1e9
+    set best_reach 0
     foreach buffer $::buffers {
       lassign $buffer output registers
       if { $registers == 0 } { continue }
@@ -128,17 +195,170 @@ proc move_heads { adjust } {
       if { $net eq [$pin getNet] } { continue }
       if { [load_count $net] >= 8 } { continue }
       set reach [distance $output $pin]
-      if { $reach > 400 } { continue }
-      set cost [expr { abs([arrival $output] - $target) + 0.0002 * $reach }]
+      if { $reach > 800 } { continue }
+      set expected [arrival $output]
+      if { $bare && $reach > 150 } {
+        set expected [expr { $expected + $::head_stage }]
+      }
+      set cost [expr { abs($expected - $target) + 0.0001 * $reach }]
       if { $cost < $best_cost } {
         set best $net
         set best_cost $cost
+        set best_reach $reach
       }
     }
     if { $best eq "" } {
       utl::warn FLW 802 "No tree node within reach for [pin_name $pin]."
       continue
     }
+    # A correction moves a head only when it gains 30 ps, because otherwise
+    # the heads kept trading nodes until the last pass
+    if { $adjust && $best_cost > abs($target - $head_arrival) - 0.03 } { continue }
+    if { $bare && $best_reach > 150 } {
+      set pin [insert_head_buffer $pin]
+    }
+    foreach iterm [head_pins $pin] {
+      $iterm disconnect
+      $iterm connect $best
+    }
+    incr moved
+  }
+  return $moved
+}
+
+# Nets of the register tree that can take another load, with their driver's
+# arrival and the places of their pins
+proc tree_nodes { masters } {
+  set nodes {}
+  foreach buffer $::buffers {
+    lassign $buffer output registers
+    if { $registers == 0 } { continue }
+    if { [[[$output getInst] getMaster] getName] ni $masters } { continue }
+    set net [$output getNet]
+    set points [lmap iterm [$net getITerms] { pin_location $iterm }]
+    lappend nodes [list $net [arrival $output] $points]
+  }
+  return $nodes
+}
+
+proc nearest { iterm points } {
+  lassign [pin_location $iterm] x y
+  set best 1e9
+  foreach point $points {
+    lassign $point point_x point_y
+    set best [expr { min($best, abs($point_x - $x) + abs($point_y - $y)) }]
+  }
+  return [expr { $best / 1000.0 }]
+}
+
+# Median register arrival below each register tree net
+proc subtree_arrivals { net } {
+  set values {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match clkload* [$inst getName]] || [string match clkhead_* [$inst getName]] } { continue }
+    if { [[$inst getMaster] isBlock] || [regexp {^sg13g2_(slgcp|mux2)} $master] } { continue }
+    if { [string match sg13g2_buf* $master] } {
+      set output [$inst findITerm X]
+      if { [$output getNet] eq "NULL" } { continue }
+      lappend values {*}[subtree_arrivals [$output getNet]]
+    } else {
+      lappend values [arrival $iterm]
+    }
+  }
+  if { [llength $values] > 0 } {
+    dict set ::subtree_middle [$net getName] [middle $values]
+  }
+  return $values
+}
+
+proc subtree_buffers { net } {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set output [[$iterm getInst] findITerm X]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } { continue }
+    lappend names [[$iterm getInst] getName] {*}[subtree_buffers [$output getNet]]
+  }
+  return $names
+}
+
+# A register subtree whose median ends more than 0.09 ns after the free
+# registers moves its top buffer onto an earlier net of the register tree
+# that passes within 200 um, so that it skips tree levels without a long
+# new wire. In run r38 the subtrees of the sequencer band hung behind a
+# trunk wires of about 1 mm and ended 0.25 to 0.35 ns late. Only
+# sixteen- and eight-fold drivers take a subtree, because the new load
+# slows every sink already on the net. The new net must be earlier than
+# the buffer's own input, so no loop can form.
+proc move_late_subtrees {} {
+  set ::subtree_middle [dict create]
+  subtree_arrivals $::core_clock_net
+  set nodes [tree_nodes {sg13g2_buf_8 sg13g2_buf_16}]
+  set moved_below {}
+  set moved 0
+  foreach buffer [lreverse $::buffers] {
+    lassign $buffer output registers
+    set net [$output getNet]
+    set inst [$output getInst]
+    if { $registers == 0 || ![dict exists $::subtree_middle [$net getName]] } { continue }
+    if { [lsearch -exact $moved_below [$inst getName]] >= 0 } { continue }
+    set late [expr { [dict get $::subtree_middle [$net getName]] - $::free_middle }]
+    if { $late < 0.09 } { continue }
+
+    set input [$inst findITerm A]
+    set input_arrival [arrival $input]
+    set target [expr { $input_arrival - $late }]
+    set best ""
+    set best_cost 1e9
+    foreach node $nodes {
+      lassign $node node_net node_arrival points
+      if { $node_net eq [$input getNet] || $node_arrival > $input_arrival - 0.05 } { continue }
+      if { [load_count $node_net] >= 8 } { continue }
+      set reach [nearest $input $points]
+      if { $reach > 200 } { continue }
+      set cost [expr { abs($node_arrival - $target) + 0.0001 * $reach }]
+      if { $cost < $best_cost } {
+        set best $node_net
+        set best_arrival $node_arrival
+        set best_cost $cost
+      }
+    }
+    if { $best eq "" || $input_arrival - $best_arrival < 0.08 } { continue }
+    $input disconnect
+    $input connect $best
+    lappend moved_below {*}[subtree_buffers $net]
+    incr moved
+  }
+  return $moved
+}
+
+# A register more than 0.09 ns ahead of the free registers, most often one
+# that the tree builder hung straight on a trunk net, moves onto a leaf net
+# within 100 um whose arrival is nearer the median. This adds no buffer.
+proc move_early_registers {} {
+  set nodes [tree_nodes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+  set moved 0
+  foreach pin $::registers {
+    set early [expr { $::free_middle - [arrival $pin] }]
+    if { $early < 0.09 } { continue }
+
+    set best ""
+    set best_cost 1e9
+    foreach node $nodes {
+      lassign $node node_net node_arrival points
+      if { $node_net eq [$pin getNet] || [load_count $node_net] >= 8 } { continue }
+      set reach [nearest $pin $points]
+      if { $reach > 100 } { continue }
+      set cost [expr { abs($node_arrival + 0.02 - $::free_middle) + 0.0002 * $reach }]
+      if { $cost < $best_cost } {
+        set best $node_net
+        set best_cost $cost
+      }
+    }
+    if { $best eq "" || $best_cost > $early - 0.05 } { continue }
     $pin disconnect
     $pin connect $best
     incr moved
@@ -185,15 +405,28 @@ proc remove_empty_buffers {} {
 set test_mode_pin [get_pins -of_objects [get_cells -of_objects [get_nets test_mode]] -filter "lib_pin_name == p2c"]
 set_case_analysis 1 $test_mode_pin
 
-# First pass from the built tree, then two corrections with the new loads
+# Register tree first, so that the heads aim at its final median
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  walk_core_tree
+  utl::info FLW 809 "Pass $pass moved [move_late_subtrees] late register subtrees onto earlier nets."
+}
+estimate_parasitics -placement
+walk_core_tree
+utl::info FLW 810 "Moved [move_early_registers] early registers onto later leaf nets."
+
+# Heads in a first pass, then three corrections with the new loads
+estimate_parasitics -placement
 walk_core_tree
 utl::info FLW 803 "Moved [move_heads 0] clock branch heads onto the register tree."
 utl::info FLW 804 "Removed [remove_empty_buffers] emptied clock buffers."
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   estimate_parasitics -placement
   walk_core_tree
   utl::info FLW 805 "Correction $pass moved [move_heads 1] clock branch heads."
 }
+utl::info FLW 808 "Put head buffers beside $::head_count far branch heads."
+
 # A branch that still ends early, because no node of the right arrival was
 # within reach, gets clock buffers in front of its head, one per pass.
 set delay_master [[ord::get_db] findMaster sg13g2_buf_1]
@@ -202,26 +435,26 @@ foreach pass {1 2 3} {
   estimate_parasitics -placement
   walk_core_tree
   set added 0
+  set done {}
   foreach head $::heads {
     lassign $head pin branch_net
-    if { $branch_net eq "" } {
-      set branch_end [arrival $pin]
-    } else {
-      set branch_end [middle [lmap sink [branch_registers $branch_net] { arrival $sink }]]
-    }
-    if { $::free_middle - $branch_end < 0.06 } { continue }
+    if { [lsearch -exact $done [$pin getInst]] >= 0 } { continue }
+    lappend done [$pin getInst]
+    if { $::free_middle - [branch_end $pin $branch_net] < 0.06 } { continue }
 
     set driver_net [$pin getNet]
     set buffer [odb::dbInst_create $block $delay_master "clkdelay_$delay_count"]
     set net [odb::dbNet_create $block "clkdelay_net_$delay_count"]
     $net setSigType CLOCK
-    lassign [[$pin getInst] getLocation] x y
+    lassign [pin_location $pin] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $pin disconnect
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm X] connect $net
-    $pin connect $net
+    foreach iterm [head_pins $pin] {
+      $iterm disconnect
+      $iterm connect $net
+    }
     incr delay_count
     incr added
   }
