@@ -920,9 +920,12 @@ Each row of ``signoff/pending`` means the following for integration.
    * - Key
      - Meaning
    * - ``rdm_chip:mutants``
-     - the testbench misses six mutants that change no port behaviour
-       that the specification fixes. The project's own proofs show all six
-       equivalent to the RTL. None affects the views.
+     - the testbench misses seven mutants of the gated RTL's draw. The
+       project's own proofs show five of them equivalent to the RTL. One
+       (14) changes a RECORD3 read soon after a push into an empty queue,
+       which the testbench does not check (review row CG5), and one (21)
+       is unresolved. The mutants change copies of the RTL, not the chip,
+       so none affects the views.
 
 Up to release 1.2, a search start and a search abort that reached the
 search in the same cycle started a search that no slot owned. After a slot
