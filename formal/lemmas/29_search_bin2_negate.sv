@@ -1,5 +1,5 @@
-// Lemmas for mutant 31, bin 2's negate flag inverted
-module lemmas_31 (
+// Lemmas for mutant 29, bin 2's negate flag inverted
+module lemmas_29 (
   (* net = "gold.bc_negate[0]" *) input logic [3:0] negate_original,
   (* net = "gate.bc_negate[0]" *) input logic [3:0] negate_mutant,
   (* net = "gold.bc_valid" *) input logic [1:0] tap_valid,

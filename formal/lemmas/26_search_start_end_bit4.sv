@@ -1,5 +1,5 @@
-// Lemmas for mutant 27, pass 0's end index raised by 16
-module lemmas_27 (
+// Lemmas for mutant 26, pass 0's end index raised by 16
+module lemmas_26 (
   (* net = "gold.u_search.fetch_active" *)    input logic        fetch_active,
   (* net = "gold.u_search.fetch_base" *)      input logic [8:0]  fetch_base,
   (* net = "gold.u_search.fetch_group" *)     input logic [9:0]  fetch_group,
