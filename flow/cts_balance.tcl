@@ -169,7 +169,10 @@ proc insert_head_buffer { pin } {
 # Each head goes onto the register tree buffer nearest in arrival to what
 # its branch needs, below the kit's fanout limit of 8 and up to 800 um away.
 # A head that takes a node more than 150 um away gets a head buffer beside
-# its pin, worth about 0.16 ns at the slow corner. In run r38 the code
+# its pin, worth about 0.16 ns at the slow corner. An SRAM always gets one.
+# In run r39 state SRAM 0 hung on a leaf net 140 um from its clock pins, and
+# global routing put those pins 0.3 ns later than the placement estimate, so
+# hold repair at global route met 259 SRAM data pins and stalled. In run r38 the code
 # register's gate found no node earlier than 2.51 ns within 400 um, so its
 # branch ended 0.6 ns after the free registers.
 set ::head_stage 0.16
@@ -185,6 +188,7 @@ proc move_heads { adjust } {
     if { $adjust && abs($target - $head_arrival) < 0.05 } { continue }
 
     set bare [expr { ![string match clkhead_* [[$pin getInst] getName]] }]
+    set sram [[[$pin getInst] getMaster] isBlock]
     set best ""
     set best_cost 1e9
     set best_reach 0
@@ -197,7 +201,7 @@ proc move_heads { adjust } {
       set reach [distance $output $pin]
       if { $reach > 800 } { continue }
       set expected [arrival $output]
-      if { $bare && $reach > 150 } {
+      if { $bare && ($reach > 150 || $sram) } {
         set expected [expr { $expected + $::head_stage }]
       }
       set cost [expr { abs($expected - $target) + 0.0001 * $reach }]
@@ -214,7 +218,7 @@ proc move_heads { adjust } {
     # A correction moves a head only when it gains 30 ps, because otherwise
     # the heads kept trading nodes until the last pass
     if { $adjust && $best_cost > abs($target - $head_arrival) - 0.03 } { continue }
-    if { $bare && $best_reach > 150 } {
+    if { $bare && ($best_reach > 150 || $sram) } {
       set pin [insert_head_buffer $pin]
     }
     foreach iterm [head_pins $pin] {
