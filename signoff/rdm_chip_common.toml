@@ -93,6 +93,11 @@ reason = "Gray-coded pointers of the ADC FIFO, each bit through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_frontend.rise_gray", "u_core.u_frontend.rise_count[7]"]
+reason = "Gray-coded count of slot strobe rises, each bit through two flops; synthesis merges the top bit with the binary count's"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_frontend.overflow_toggle"]
 reason = "a toggle per dropped ADC sample, turned back into a pulse in the clk domain"
 
