@@ -1679,7 +1679,10 @@ earlier net that passes within 200 um, and a register more than 0.09 ns
 ahead moves onto a leaf net within 100 um. Then each branch head is moved
 onto the register tree, at the node whose arrival lets the branch end at
 that median. A head whose node lies more than 150 um away gets an eight-fold
-head buffer beside its pin, and nodes up to 800 um away are used. The code
+head buffer beside its pin, and nodes up to 800 um away are used. An SRAM's
+clock pins always get one, because a leaf net that reaches them from
+140 um away came out 0.3 ns later after global routing than the placement
+estimate (run r39). The code
 register's gate needs this, because its branch takes about 0.75 ns from the
 gate's clock pin to its 256 flops. Distances are measured between pins,
 since an SRAM's clock pin lies far from the macro's origin. A branch that

@@ -332,6 +332,20 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 
      - 50,008
      - 1,815 um, 54.6%
+   * - r39
+     - 7168cb9
+     - 8
+     - ``make signoff`` into an empty build, from the clock tree on 69f4bcd,
+       release 1.4.2: every limit and goal met, sign-off failed on the
+       unlisted crossing of the strobe rise count, and the sign-off run on
+       92833df (the entry added) open on mutants only, 46.40 mW
+     - +0.253 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 50,339
+     - 1,815 um, 55%
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -342,7 +356,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), ``r39_release.rst``, and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
@@ -358,3 +372,7 @@ replaced it.
 
 Run r36 (``make signoff`` of commit 744b540) was stopped in detailed routing
 when the owed-mark count's saturation was found, and r37 replaced it.
+
+Run r39's first attempt, on commit 94f2caf, was stopped in the hold repair
+at global route (the SRAM clock pins on a leaf net, see its record), and
+the run went on from the clock tree on 69f4bcd.

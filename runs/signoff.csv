@@ -2,20 +2,20 @@ name,figure,value
 rdm_chip,bench_cycles,42389
 rdm_chip,bench_search_cycles,23446
 rdm_chip,bench_swap_cycles,6
-rdm_chip,cell_area_um2,898832
+rdm_chip,cell_area_um2,960324
 rdm_chip,core_area_um2,3.28606e+06
 rdm_chip,die_area_um2,6.42622e+06
-rdm_chip,excepted_endpoints,5824
+rdm_chip,excepted_endpoints,5902
 rdm_chip,exceptions,28
-rdm_chip,hold_slack_ns,0.020424
+rdm_chip,hold_slack_ns,0.044689
 rdm_chip,max_delays_ns,48.333
 rdm_chip,multicycles,3
 rdm_chip,period_ns,8.333
-rdm_chip,power_mw,44.2515
-rdm_chip,setup_slack_ns,0.279582
-rdm_chip,synth_cells,45495
-rdm_chip,timed_endpoints,50343
-rdm_chip,wire_length_um,2.9766e+06
+rdm_chip,power_mw,46.3946
+rdm_chip,setup_slack_ns,0.253429
+rdm_chip,synth_cells,50339
+rdm_chip,timed_endpoints,52178
+rdm_chip,wire_length_um,3.22573e+06
 rdm_chip-eco,bench_cycles,42389
 rdm_chip-eco,bench_search_cycles,23446
 rdm_chip-eco,bench_swap_cycles,6

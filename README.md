@@ -9,16 +9,16 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r35_routed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r39_routed.png)
 
-Routed and filled chip of run r35 (release 1.4.1), drawn without the fill
+Routed and filled chip of run r39 (release 1.4.2), drawn without the fill
 shapes by `scripts/gds_picture.py` (Metal2 blue, Metal3 green, Metal4
 orange, Metal5 purple, the top metals of the grid and pad ring red and
 grey). The reserved 300 um square at the core's northeast corner carries
-only the top-metal grid. Release 1.4's pictures (run r29) are in
-`runs/images/`.
+only the top-metal grid. Earlier releases' pictures (runs r29, r35 and
+r37) are in `runs/images/`.
 
-## Release 1.4.2 candidate (not released)
+## Release 1.4.2
 
 Branch `rel-1.4.2` holds release 1.4.1 with three repairs of the RTL. Each
 was found with its failing case, and each is now covered by a testbench
@@ -51,33 +51,43 @@ trial that fails on release 1.4.1:
   `code_start` against the code's true phase). The tracking unit gains a
   two-stage multiplier for the product.
 
-The repaired RTL was laid out once, in run r37
-([runs/r37_repairs.rst](runs/r37_repairs.rst)): `make signoff
-SIGNOFF_RUN_FLAGS=--record` from a clean checkout of commit d9bedd8 into an
-empty build folder, at 8 threads, with the sign-off stages on 6472d87 and
-4b24e97, which change no file that the flow reads. It ended `SIGNOFF FAIL`
-on two goals, and two project checks failed, so it is not a release and
-release 1.4.1 stays the latest:
+Release 1.4.2 is run r39 ([runs/r39_release.rst](runs/r39_release.rst)),
+`make signoff SIGNOFF_RUN_FLAGS=--record` at 8 threads into an empty build
+folder. Synthesis, floorplan and placement ran on a clean checkout of
+commit 7168cb9, and the flow went on from the clock tree on 69f4bcd, which
+changes no file that those stages read. Its sign-off failed only on
+`crossings`, whose configuration did not list the new synchronizer of the
+strobe rise count. Commit 92833df adds that entry, and `make signoff-run
+SIGNOFF_RUN_FLAGS=--record` there, on r39's database, ended `SIGNOFF
+OPEN rdm_chip (not signed off): 28 passed; open: mutants`. Every target of
+the specification is met but `mutants` (table below), as in release 1.4.1,
+so release 1.4.2 is not signed off.
 
-- die area 6.579 mm2 against the frozen 6.426 mm2: the floorplan sized the
-  core from the larger netlist (the multiplier adds about 4,500 cells).
-  The project's floorplan check of the routed chip failed on it too.
-  Commit 7d62782 keeps the frozen 1,815 um core, and run r38 placed the
-  chip there at 54.6% utilization.
-- virus power 48.05 mW against the 47.4 mW goal.
-- core clock skew 0.903 ns against 0.6 ns: the tracking unit's gated code
-  register branch arrives 0.3 to 0.4 ns after the rest of the tree, which
-  the ECO's clock passes cannot move, and the 1,089 clock buffers that they
-  added instead cost power. Run r38's tree step already reads 0.980 ns.
+The first layout of the repairs, run r37
+([runs/r37_repairs.rst](runs/r37_repairs.rst), commit d9bedd8), had missed
+the die area and power goals and the core clock skew. Three changes closed
+them. The floorplan keeps the outline frozen at RTL freeze (commit 7d62782,
+1,815 um core), the tree step hangs the tracking unit's gated code register
+branch and the other branch heads where their branches end level with the
+registers (commit 84ab72b in 0ad9b8e), and every SRAM's clock pins get a
+head buffer of their own (commit 69f4bcd). The ECO's clock passes then
+moved four heads and added no buffers, where in r37 they had added 1,089.
 
-Every other target was met in r37 (table below).
+Release 1.4.2 is a new layout from synthesis, not an ECO of release 1.4.1's
+database, so it has no ECO script or metal patch of its own.
 
 ## Release 1.4.1
 
 Release 1.4.1 (run r35, [runs/r35_release.rst](runs/r35_release.rst),
 tag `v1.4.1` on commit 21646ef) is release 1.4 with four repairs of the
 slot marks, the swap stop and the code loop's block rule, and the strobe
-spread check (`make strobe-spread`).
+spread check (`make strobe-spread`). Sign-off in r35 ended `SIGNOFF OPEN
+rdm_chip (not signed off): 28 passed; open: mutants`. With the checkout at
+21646ef and r35's `runs/signoff.csv`, `signoff run --release` passed 29
+checks, `record` among them, and failed only `mutants`, since the release
+bars allow nothing open, and `make handoff-bad` wrote the 17 hand-off views
+with their manifest, read each back and saw the reading check fail on a
+truncated Liberty.
 
 ## Release 1.4
 
@@ -137,71 +147,62 @@ passing.
 
 ## Targets and results
 
-Figures come from run r35, release 1.4.1 (commits 881b234 to 21646ef,
-record in [runs/r35_release.rst](runs/r35_release.rst)), and the runs
-table is in [runs/README.rst](runs/README.rst). `runs/signoff.csv` holds
-r35's recorded figures. The release 1.4.2 candidate's figures (run r37,
-commits d9bedd8 to 4b24e97, not released) stand beside them.
+Figures come from run r39, release 1.4.2 (commits 7168cb9, 69f4bcd and
+92833df, record in [runs/r39_release.rst](runs/r39_release.rst)), and the
+runs table is in [runs/README.rst](runs/README.rst). `runs/signoff.csv`
+holds the figures that the sign-off run on 92833df recorded. Release
+1.4.1's figures (run r35, commits 881b234 to 21646ef) stand beside them.
 
-| Target (specification) | Release 1.4.1 (r35) | Release 1.4.2 candidate (r37) |
+| Target (specification) | Release 1.4.2 (r39) | Release 1.4.1 (r35) |
 |---|---|---|
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 6.79 mV (0.57%), VSS 5.29 mV (0.44%) at 1.25 times 44.25 mW; sign-off's `ir` passes | VDD 6.78, VSS 5.40 mV at 1.25 times 48.05 mW |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 12.08 mV at the worst of 2,721 clock cells (`make ir-clock-pins`); search window 14.68 mV at 1.25 times 60.26 mW (goal 16.2 mV, `make ir-window`) | 12.14 mV; window 15.03 mV at 1.25 times 65.48 mW |
-| Virus power at most 47.4 mW (goal, 15% below r22) | 44.25 mW (`power_mw`) | **missed**: 48.05 mW |
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.280 ns (sign-off's `slack`, every mode) | +0.236 ns |
-| Hold met at every corner, 50 ps uncertainty | +0.020 ns (worst of every mode and corner) | +0.039 ns |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 6.69 mV (0.56%), VSS 5.51 mV (0.46%) at 1.25 times 46.39 mW; sign-off's `ir` passes | VDD 6.79 mV (0.57%), VSS 5.29 mV (0.44%) at 1.25 times 44.25 mW |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 12.01 mV at the worst of 2,762 clock cells (`make ir-clock-pins`); search window 14.74 mV at 1.25 times 63.26 mW (goal 16.2 mV, `make ir-window`) | 12.08 mV; window 14.68 mV at 1.25 times 60.26 mW |
+| Virus power at most 47.4 mW (goal, 15% below r22) | 46.40 mW (`power_mw`) | 44.25 mW |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.253 ns (sign-off's `slack`, every mode) | +0.280 ns |
+| Hold met at every corner, 50 ps uncertainty | +0.045 ns (worst of every mode and corner) | +0.020 ns |
 | Slew, capacitance and fanout limits | met in every mode and corner | met |
-| Clock pin slew at most 150 ps at the typical corner | 144 ps | 144 ps |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.553 ns (`make clock-skew-final`), insertion 3.028 ns, SRAM local skew at most 0.312 ns against 0.5 | **missed**: 0.903 ns, insertion 3.247 ns, SRAM local skew at most 0.386 ns |
-| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.344 ns slow, -0.087 ns fast (they lead) | -0.407 ns slow, -0.108 ns fast |
+| Clock pin slew at most 150 ps at the typical corner | 89 ps | 144 ps |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.555 ns (`make clock-skew-final`), insertion 2.890 ns, SRAM local skew at most 0.268 ns against 0.5 | 0.553 ns, insertion 3.028 ns, SRAM local skew at most 0.312 ns |
+| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.240 ns slow, -0.032 ns fast (they lead) | -0.344 ns slow, -0.087 ns fast |
 | Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,446 cycles at D = 6 | 23,446 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles | 6 |
-| Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2) | **missed**: core 1,845 um, die 2,565 um (6,579,225 um2); fixed in 7d62782, not laid out |
-| About 33,000 cells (estimate, `LANES` set nearest) | 45,495 synthesized cells with `LANES = 8` | 50,008 |
-| Coverage 90% of lines and branches | 98.46% of lines, 97.39% of branches | 98.61%, 97.60% |
-| Mutants 85% of 30, 70% of 20 in control | **missed**: 83% (25 of 30), control 20 of 20; all five survivors proved equivalent by `make mutant-proofs` | **missed**: 83% (25 of 30), control 20 of 20; all five survivors proved equivalent |
+| Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2), 55% placed | the same outline |
+| About 33,000 cells (estimate, `LANES` set nearest) | 50,339 synthesized cells with `LANES = 8` | 45,495 |
+| Coverage 90% of lines and branches | 98.73% of lines, 97.70% of branches | 98.46%, 97.39% |
+| Mutants 85% of 30, 70% of 20 in control | **missed**: 83% (25 of 30, 2 more proved equivalent by sign-off) in r39's sign-off, control 20 of 20; `make function` read 24 of 30; all six survivors of that draw proved equivalent by `make mutant-proofs` | **missed**: 83% (25 of 30), control 20 of 20; all five survivors proved equivalent |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | passes |
-| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | DRC and LVS clean |
+| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | the same |
 
-Sign-off in r35 ended `SIGNOFF OPEN rdm_chip (not signed off): 28 passed;
-open: mutants`. The IR figures at 1.25 times come from `make
-ir-clock-pins`; sign-off's `ir` item reads 5.43 mV and 4.24 mV at the virus
-power itself. The fast-corner and `test_mode` loads of release 1.4 were not
-measured again. Sign-off in r37 ended `SIGNOFF FAIL rdm_chip (not signed
-off): 27 passed; failed: goals; open: mutants`.
+Sign-off of release 1.4.2 ended `SIGNOFF OPEN rdm_chip (not signed off): 28
+passed; open: mutants` (on 92833df with r39's database; on 69f4bcd it had
+failed on `crossings` alone, as above). The IR figures at 1.25 times come
+from `make ir-clock-pins`, and the window's from `make ir-window`. The
+fast-corner and `test_mode` loads were not measured again.
 
 ## What is closed and what is open
 
-Closed in release 1.4.1: the four RTL repairs with their bench checks, the
-strobe spread check, the document corrections of the interface and the
-specification, and a layout from a clean checkout (r35) that meets every
-target of the specification but mutants.
-
-Closed on branch `rel-1.4.2` (and merged into main): the three repairs of
-the mark count, the datapath stop (review row SM4) and `code_start`, each
-with its bench trial, the model and expected files, the documents, and the
-new draw's mutant proofs.
+Closed in release 1.4.2: the repairs of the slot-mark pairing (now by rise
+number, which also mends four or more accepted strobes owed at once and a
+strobe followed by a long `adc_valid` gap), of the datapath stop (review row
+SM4) and of `code_start`, each with its bench trials, the model and
+expected files, the documents and the new draw's mutant proofs; the
+statements of `code_start`'s accuracy and of the code loop's settling in
+the specification and the interface; and a layout (r39) that meets every
+target of the specification but mutants. Main carries the same repairs in
+its gated RTL.
 
 Open:
 
-- the release 1.4.2 layout: r37 missed the die area goal (fixed in commit
-  7d62782, placed in r38 but not routed), the power goal (48.05 mW) and the
-  core skew (0.903 ns, the gated code register branch); a new `make
-  signoff` of the fix for the skew is needed before release 1.4.2. Each
-  miss has its row in `signoff/pending` of branch `rel-1.4.2`.
-- mutants: 25 of 30 caught, 26 needed, on both lines' release RTL.
-  Sign-off's own proofs of the five survivors stay undecided, and `make
-  mutant-proofs` proves all five equivalent on the release 1.4.2 RTL (row in `signoff/pending` with `tool:`). No
-  SIGNOFF PASS is possible while it stands.
-- mutants aside, the release bars: `signoff run --release` on r35's database (checkout at
-  21646ef with r35's `runs/signoff.csv`) passed 29 checks, `record` among
-  them, and failed only `mutants`, since the release bars allow nothing
-  open; `make handoff-bad` there wrote the 17 hand-off views with their
-  manifest, read each back and saw the reading check fail on a truncated
-  Liberty. The tag `v1.4.1` is commit 21646ef.
+- mutants: 25 of 30 caught in r39's sign-off runs and 24 of 30 in `make function`, 26 needed. Sign-off's own proofs of the survivors stay undecided, and `make mutant-proofs` proves all six survivors of the draw (2, 3, 19, 23, 26 and 29) equivalent to the RTL (row in `signoff/pending` with `tool:`). No SIGNOFF
+  PASS is possible while it stands.
+- the release bars: `signoff run --release` was not run on r39, so release
+  1.4.2 has no release run and no tag. Its hand-off views were written and
+  read back (`make handoff-bad` on 92833df with r39's database: 17 views with
+  their manifest, the reading check failing on a truncated Liberty as it
+  must).
 - the fast-corner and `test_mode` IR loads were not measured again.
-- in release 1.4.1 only (mended on `rel-1.4.2`): merged slot marks, review
-  row SM4 and the `code_start` rule.
+- in release 1.4.1 only (mended in release 1.4.2): merged and owed slot
+  marks, review row SM4 and the `code_start` rule.
 - weaknesses with no fix since release 1.4: PW3, PW4 and PW8 of the review.
 
 The level is flat, so there is no separate flat-timing script.
