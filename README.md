@@ -235,8 +235,9 @@ reviews (r26, r30), the clock gates in the RTL with their equivalence
 proofs, the review of the gates (CG1 to CG4 fixed), the trunk sizing at the
 tree step (r31), review rows PW1 to PW3 at the tree step and PW8 in the
 ECO's clock step, and the power goal on the routed gated chip before its
-ECO (17.94 mW against 36.5, run r32). `make ci` with an empty HOME passed
-on main's commit baacd66 (the gated RTL with the pairing by rise number).
+ECO (17.94 mW against 36.5, run r32). CI (`.ci/run`, empty HOME, about 20
+minutes) passed on main's commit de1075e, the merge of release 1.4.2; the
+commits after it change the README only.
 
 Open:
 
