@@ -1349,3 +1349,41 @@ verdict queue they exceed, and the second fix replaces that pairing.
        Only counts that stay apart for 32 cycles with no rise (adc_clk
        stopped, a rise at a reset's release) drop an owed mark.
      - run ``strobes``, long ``adc_valid`` gaps
+
+
+Testbench gaps
+==============
+
+A fault planted in the RTL that passes every run of the bench shows a gap
+in the bench, not in the design. Each row gives the fault, the trial that
+now catches it, and its entry in ``tests/bench_faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TB1
+     - The delay line's first-sample flag taken from lane group 1, which
+       8 lanes do not have (``rdm_search.sv``, ``bc_first[1][tap - 1]``).
+       Lanes on tap 1 and up then never start their sums afresh at a
+       pass's first block. After a search stopped in mid-pass they hold
+       that pass's partial sums, so the next search's SUMS words 4 to 7
+       are too large. The bench stopped searches only at their start or
+       within a few edges of done, when every lane's sum is zero, and read
+       four SUMS words, none of them in the first pass.
+     - moderate
+     - A trial stops slot 0's search 261 edges into pass 12, lets slot 1's
+       search run to done and reads every SUMS word of its first pass
+       against the scoreboard. On the fault it reads ``SUMS[4]``
+       0x00001211 where 0x00000bb0 is expected. The RTL is unchanged.
+     - run ``search_fastest``, and bench fault F11 in ``make
+       bench-faults``
+
+The lanes' sum registers have no reset and start at zero in the bench's
+simulator, so the same fault on the first search after power-up is not
+seen. Only a simulation that starts them at random values would show it.

@@ -320,7 +320,7 @@ KLayout. `build/` holds every result.
 | `make mutant-proofs` | equivalence proofs of the bench's surviving mutants by k-induction (SymbiYosys), outside CI, about 15 minutes; it fails while a survivor has no proof, and `--unresolved` cases print their counterexample; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
 | `make gate-proofs`, `make gate-proofs-bad` | proofs that every unit with clock gates equals the release 1.4.2 line's (commit 9acd7f7) from reset (`formal/gates_seq.py`, `formal/search_gates.py`, `formal/gate_proofs.py`), outside CI, about 10 minutes; the second target must see each script's faulty enables refuted |
 | `make clock-loads-bad` | the check that no clock buffer or inverter drives nothing (part of the ECO stage's verdict) must fail on a copy of the final database with one leaf buffer's loads cut off |
-| `make bench-faults`, `make bench-faults-bad` | the bench on ten copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
+| `make bench-faults`, `make bench-faults-bad` | the bench on eleven copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, pinout and IR figures into `build/handoff` with a manifest, each view then read back in OpenROAD, OpenSTA or KLayout; `make handoff-bad` shows the reading check failing on a truncated Liberty |
 | `make pinout-doc` | the pinout tables of `doc/integration.rst`, from the database's pad ring |
 
