@@ -66,7 +66,18 @@ foreach inst [$block getInsts] {
 # worst setup slack by 0.8 ns and left slew and capacitance misses that the
 # repair had cleared at 15%. Cells may change footprint, since nothing of the
 # old routing is kept.
-repair_design -slew_margin 30 -cap_margin 30
+#
+# A driver pin whose shape spans two routing cells can be reached by the
+# global route from the other cell than the one that the repair's tree
+# starts from, and repair_design then stops on that net (RSZ-0074). The
+# repair then starts again with placement estimates for the nets that it
+# changes, and the ECO stage checks them on its own extraction.
+if { [catch { repair_design -slew_margin 30 -cap_margin 30 }] } {
+  utl::warn FLW 833 "repair_design can't follow a net's global route, so the repair uses placement estimates."
+  estimate_parasitics -placement
+  read_signoff_parasitics $::env(RESULTS_DIR)/5_3_repair
+  repair_design -slew_margin 30 -cap_margin 30
+}
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 
