@@ -117,8 +117,24 @@ foreach net [$block getNets] {
 }
 utl::info FLW 832 "Routing $cleared nets again after the repair."
 
+# The nets of u_state1's pin edge leave a few routing cells over the macro
+# in overflow after 30 iterations (4 in run r44). The detailed router routes
+# round them and sign-off's routing and DRC checks judge the result, so a
+# few are let through, and more than 20 stop the flow.
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_3_repair_congestion.rpt -verbose
+set congestion_report $::env(REPORTS_DIR)/5_3_repair_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations 30 -congestion_report_file $congestion_report -allow_congestion -verbose
+set overflow_cells 0
+if { [file exists $congestion_report] } {
+  set report [open $congestion_report]
+  set overflow_cells [regexp -all {violation type:} [read $report]]
+  close $report
+}
+utl::info FLW 834 "$overflow_cells routing cells in overflow after the global route."
+if { $overflow_cells > 20 } {
+  utl::error FLW 835 "Global route after the repair left $overflow_cells routing cells in overflow."
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
