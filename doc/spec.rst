@@ -1880,16 +1880,24 @@ Routing and finishing
 =====================
 
 Signals are routed on Metal2 to Metal5 (Metal1 only inside the cells). The
-global router reserves 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
+global router reserves 60% of Metal2, 45% of Metal3 and 15% of Metal4 and
 Metal5, because Metal2 carries the pin access and a crowded Metal2 slows the
-detailed router most. The antenna repair follows the detailed route.
+detailed router most. The channel between ``u_state1``'s pin edge and
+``u_state2``/``u_state3``, where the tracking unit sits, sets the first two
+figures. It is the most crowded place on the chip, and with 65% and 50%
+reserved the gated chip's global route kept two routing cells over
+``u_state1`` in overflow. The antenna repair follows the detailed route.
 
 The repairs before routing work on estimated wires, and sign-off reads the
 kit's extraction rules with 12% more capacitance at the slow corner. After
 detailed routing we therefore extract the layout, repair slew and
 capacitance with 30% margin, setup with 0.15 ns and hold with 0.08 ns, and
-route the whole design again from a new global route. The fill cells go in
-after that.
+route the whole design again from a new global route. Nets that the repair
+changes get global-route estimates. Where the repair can't follow a net's
+global route (a driver pin that spans two routing cells), it starts again
+with placement estimates for them. The new global route may leave up to 20
+routing cells in overflow, which the detailed router routes round, and
+more stop the flow. The fill cells go in after that.
 
 A net routed again can come back longer than before, round the state SRAM
 pair, so an ECO stage follows on the filled database. Two clock passes come
