@@ -136,9 +136,11 @@ if { $overflow_cells > 20 } {
   utl::error FLW 835 "Global route after the repair left $overflow_cells routing cells in overflow."
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -droute_end_iter 64 -verbose 1
+# The antenna repair routes its diodes' nets on the same global route, so it
+# accepts the same overflow.
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }
