@@ -438,7 +438,10 @@ foreach scene [sta::scenes] {
 }
 source $flow_dir/fastroute.tcl
 source $flow_dir/global_route.tcl
-global_route -congestion_iterations 30
+# The routed chip's global route keeps a few routing cells over u_state1 in
+# overflow (see flow/post_route_repair.tcl), and this route serves for
+# estimates and as the base of the incremental route.
+global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 read_extraction
 global_route -start_incremental
@@ -607,11 +610,11 @@ if { $changed == 0 && [llength $extra_touched] == 0 } {
   exit 1
 }
 global_connect
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }
