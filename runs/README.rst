@@ -370,6 +370,29 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - 50,339
      - 1,815 um, 55%
+   * - r43
+     - 72fedbc
+     - 8
+     - ``make global-route`` into an empty build, main's gated chip:
+       GRT-0116, 2 routing cells in overflow over ``u_state1``
+     - 
+     - 
+     - 
+     - 2
+     - not run
+     - 50,962
+     - 1,815 um, 55%
+   * - r44
+     - 4441831
+     - 8
+     - @@R44STAGE@@
+     - @@R44WNS@@
+     - @@R44TNS@@
+     - @@R44HOLD@@
+     - 0
+     - @@R44DRC@@
+     - 50,962
+     - 1,815 um, 55%
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -380,7 +403,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), ``r39_release.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), ``r39_release.rst``, ``r44_gated_route.rst`` (r43 included), and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
@@ -404,3 +427,8 @@ r36 to r39 are of branch ``rel-1.4.2``, without the clock gates.
 Run r39's first attempt, on commit 94f2caf, was stopped in the hold repair
 at global route (the SRAM clock pins on a leaf net, see its record), and
 the run went on from the clock tree on 69f4bcd.
+
+Runs r43 and r44 are of main, with the clock gates. Run r44 went on from
+the route database each time that the post-route repair stopped, once its
+cause was mended, and its ECO stage ran without clock passes after the
+first one (see its record).

@@ -88,8 +88,8 @@ reason = "the BIST start pin is asynchronous while test_mode is low"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_frontend.u_fifo.wr_gray", "u_core.u_frontend.u_fifo.wr_bin[3]", "u_core.u_frontend.u_fifo.rd_gray"]
-reason = "Gray-coded pointers of the ADC FIFO, each bit through two flops"
+from = ["u_core.u_frontend.u_fifo.wr_gray", "u_core.u_frontend.u_fifo.wr_bin[3]", "u_core.u_frontend.u_fifo.rd_gray", "u_core.u_frontend.u_fifo.rd_bin[3]"]
+reason = "Gray-coded pointers of the ADC FIFO, each bit through two flops; synthesis merges each top bit with its binary pointer's"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -123,8 +123,25 @@ release 1.4's 42.99 mW and the new 36.5 mW goal, with setup +0.228 ns and
 hold +0.045 ns. The ECO stage then stopped in its second clock pass. The
 routed skew read 1.074 ns, and the ECO's clock passes, built for a tree
 whose few gated branches sit on a dense register tree, buffered 963 early
-sinks instead of moving branch heads. The pass stopped on a NULL instance. Its record put that down to the copy of a clock gate that the tree builder made, under a name that no parasitics reader resolves. Run r35 later met the same message in release 1.4.1's second clock pass, where an own buffer took a name that the first pass had already given (fixed in commit c90e36b), and r32's second pass followed a first pass that had made 963 own buffers, so the name may have been the cause there too. The gate copy's name is still open. No GDS, DRC, LVS or whole
-sign-off exists for the gated chip yet.
+sinks instead of moving branch heads. The pass stopped on a NULL instance. Its record put that down to the copy of a clock gate that the tree builder made, under a name that no parasitics reader resolves. Run r35 later met the same message in release 1.4.1's second clock pass, where an own buffer took a name that the first pass had already given (fixed in commit c90e36b), and r32's second pass followed a first pass that had made 963 own buffers, so the name may have been the cause there too. The gate copy's name is still open.
+
+`make signoff` of main at commit 72fedbc stopped in its first global route
+with `GRT-0116` (run r43, [runs/r44_gated_route.rst](runs/r44_gated_route.rst)):
+two routing cells over `u_state1` stayed in overflow, pushed there from the
+channel between `u_state1`'s pin edge and `u_state2`/`u_state3`, where the
+tracking unit sits. The global router now reserves 60% of Metal2 and 45% of
+Metal3 instead of 65% and 50% (commit 4441831), and with that run r44
+routed the gated chip with no overflow at global route and no violation
+after detailed routing. The post-route repair then stopped three times, on
+a net whose global route its tree could not follow and on the overflow
+that the route after the repair and the antenna repair kept over
+`u_state1`, and each cause was mended (commits d411eb6, d62db3b, 2f0ee86
+and 2925792 for the ECO stage). The routed tree's skew is 1.804 ns and its
+latest sink 3.892 ns after the pad (first ECO clock pass's map, limits 0.6
+and 3.5 ns), because about 270 registers of the sequencer's host read words
+and other late gated branches arrive up to 1 ns after the rest. The ECO's
+clock plan could not bring it under 1.475 ns even with 1,016 buffers of its
+own, so r44 ran its ECO stage without clock passes. @@R44README@@
 
 ## Release 1.4
 
