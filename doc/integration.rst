@@ -926,6 +926,13 @@ Each row of ``signoff/pending`` means the following for integration.
        which the testbench does not check (review row CG5), and one (21)
        is unresolved. The mutants change copies of the RTL, not the chip,
        so none affects the views.
+   * - ``clock_skew_insertion``
+     - on the gated chip of run r44 the core clock's skew is 1.728 ns and
+       its insertion 3.783 ns, against 0.6 and 3.5 ns. Setup and hold are
+       met at every corner with the skew as it is, so the views are
+       consistent, but a block boundary timed from them sees the late
+       registers of the sequencer's host read words up to 1.8 ns after the
+       earliest ones.
 
 Up to release 1.2, a search start and a search abort that reached the
 search in the same cycle started a search that no slot owned. After a slot

@@ -385,12 +385,15 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
    * - r44
      - 4441831
      - 8
-     - @@R44STAGE@@
-     - @@R44WNS@@
-     - @@R44TNS@@
-     - @@R44HOLD@@
+     - ``make signoff`` of the gated chip, from the route with the
+       post-route repair and ECO mended on the way, ECO without clock
+       passes after the first: crossings entry missing (added in 5da30f3),
+       core clock skew 1.728 ns, open on mutants, 19.09 mW
+     - +0.079 (sign-off)
      - 0
-     - @@R44DRC@@
+     - +0.017 (fast)
+     - 0
+     - 0
      - 50,962
      - 1,815 um, 55%
 

@@ -9,14 +9,14 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r39_routed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r44_routed.png)
 
-Routed and filled chip of run r39 (release 1.4.2), drawn without the fill
+Routed and filled gated chip of run r44 (main), drawn without the fill
 shapes by `scripts/gds_picture.py` (Metal2 blue, Metal3 green, Metal4
 orange, Metal5 purple, the top metals of the grid and pad ring red and
 grey). The reserved 300 um square at the core's northeast corner carries
-only the top-metal grid. Earlier releases' pictures (runs r29, r35 and
-r37) are in `runs/images/`.
+only the top-metal grid. The releases' pictures (runs r29, r35, r37 and
+r39) are in `runs/images/`.
 
 ## Release 1.4.2
 
@@ -97,7 +97,7 @@ their value, together with the repairs of releases 1.4.1 and 1.4.2 (merged
 from branches `rel-1.4.1` and `rel-1.4.2`), and it is not released. The
 gate proofs compare main's RTL with branch `rel-1.4.2`'s (commit 9acd7f7, the slot-mark pairing by rise number).
 Release 1.4.2 (section above) is the latest layout of the release line,
-and the targets table below is release 1.4.2's and release 1.4.1's.
+and the targets table below sets main's gated chip (run r44) beside it.
 
 A breakdown of release 1.4's power by register group and trunk net
 (`make power-breakdown`, run r30,
@@ -141,7 +141,11 @@ latest sink 3.892 ns after the pad (first ECO clock pass's map, limits 0.6
 and 3.5 ns), because about 270 registers of the sequencer's host read words
 and other late gated branches arrive up to 1 ns after the rest. The ECO's
 clock plan could not bring it under 1.475 ns even with 1,016 buffers of its
-own, so r44 ran its ECO stage without clock passes. @@R44README@@
+own, so r44 ran its ECO stage without clock passes. Its sign-off ended
+`SIGNOFF OPEN` with only `mutants` open, the virus draws 19.09 mW against
+the 36.5 mW goal, and the clock skew is the one target of the
+specification that the gated chip misses (table below). No GDS, DRC or LVS
+result of the gated chip existed before r44.
 
 ## Release 1.4
 
@@ -201,37 +205,43 @@ passing.
 
 ## Targets and results
 
-Figures come from run r39, release 1.4.2 (commits 7168cb9, 69f4bcd and
-92833df, record in [runs/r39_release.rst](runs/r39_release.rst)), and the
-runs table is in [runs/README.rst](runs/README.rst). `runs/signoff.csv`
-holds the figures that the sign-off run on 92833df recorded. Release
-1.4.1's figures (run r35, commits 881b234 to 21646ef) stand beside them.
+Main's gated chip comes from run r44 (commit 4441831 with main's commits
+d411eb6, d62db3b, 2f0ee86 and 2925792 cherry-picked onto it as the run
+reached them, record in [runs/r44_gated_route.rst](runs/r44_gated_route.rst)),
+and `runs/signoff.csv` holds the figures that its sign-off run on r44's
+database with commit 5da30f3's crossing entry recorded. Release 1.4.2's
+figures (run r39, commits 7168cb9, 69f4bcd and 92833df, record in
+[runs/r39_release.rst](runs/r39_release.rst)) stand beside them. The runs
+table is in [runs/README.rst](runs/README.rst).
 
-| Target (specification) | Release 1.4.2 (r39) | Release 1.4.1 (r35) |
+| Target (specification) | Main, gated chip (r44) | Release 1.4.2 (r39) |
 |---|---|---|
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 6.69 mV (0.56%), VSS 5.51 mV (0.46%) at 1.25 times 46.39 mW; sign-off's `ir` passes | VDD 6.79 mV (0.57%), VSS 5.29 mV (0.44%) at 1.25 times 44.25 mW |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 12.01 mV at the worst of 2,762 clock cells (`make ir-clock-pins`); search window 14.74 mV at 1.25 times 63.26 mW (goal 16.2 mV, `make ir-window`) | 12.08 mV; window 14.68 mV at 1.25 times 60.26 mW |
-| Virus power at most 47.4 mW (goal, 15% below r22) | 46.40 mW (`power_mw`) | 44.25 mW |
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.253 ns (sign-off's `slack`, every mode) | +0.280 ns |
-| Hold met at every corner, 50 ps uncertainty | +0.045 ns (worst of every mode and corner) | +0.020 ns |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 3.36 mV (0.28%), VSS 2.55 mV (0.21%) at 1.25 times 19.09 mW; sign-off's `ir` passes | VDD 6.69 mV (0.56%), VSS 5.51 mV (0.46%) at 1.25 times 46.39 mW |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 5.75 mV at the worst clock cell (`make ir-clock-pins`); search window 7.95 mV at 1.25 times 29.49 mW (goal 16.2 mV, `make ir-window`) | 12.01 mV at the worst of 2,762 clock cells; search window 14.74 mV at 1.25 times 63.26 mW (goal 16.2 mV, `make ir-window`) |
+| Virus power (goal 36.5 mW for the gated chip, 47.4 mW for release 1.4.2) | 19.09 mW (`power_mw`), 7.68 mW of it in the clock network | 46.40 mW |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.079 ns (sign-off's `slack`, every mode) | +0.253 ns |
+| Hold met at every corner, 50 ps uncertainty | +0.017 ns (fast corner, func and bist) | +0.045 ns |
 | Slew, capacitance and fanout limits | met in every mode and corner | met |
-| Clock pin slew at most 150 ps at the typical corner | 89 ps | 144 ps |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | 0.555 ns (`make clock-skew-final`), insertion 2.890 ns, SRAM local skew at most 0.268 ns against 0.5 | 0.553 ns, insertion 3.028 ns, SRAM local skew at most 0.312 ns |
-| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.240 ns slow, -0.032 ns fast (they lead) | -0.344 ns slow, -0.087 ns fast |
-| Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,446 cycles at D = 6 | 23,446 |
+| Clock pin slew at most 150 ps at the typical corner | 107 ps | 89 ps |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **missed**: 1.728 ns (`make clock-skew-final`), insertion 3.783 ns; SRAM local skew at most 0.492 ns against 0.5 | 0.555 ns, insertion 2.890 ns, SRAM local skew at most 0.268 ns |
+| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.368 ns slow, -0.093 ns fast (they lead) | -0.240 ns slow, -0.032 ns fast |
+| Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,447 cycles at D = 6 | 23,446 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles | 6 |
-| Utilization 53% at RTL freeze fixes the outline | core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2), 55% placed | the same outline |
-| About 33,000 cells (estimate, `LANES` set nearest) | 50,339 synthesized cells with `LANES = 8` | 45,495 |
-| Coverage 90% of lines and branches | 98.73% of lines, 97.70% of branches | 98.46%, 97.39% |
-| Mutants 85% of 30, 70% of 20 in control | **missed**: 83% (25 of 30, 2 more proved equivalent by sign-off) in r39's sign-off, control 20 of 20; `make function` read 24 of 30; all six survivors of that draw proved equivalent by `make mutant-proofs` | **missed**: 83% (25 of 30), control 20 of 20; all five survivors proved equivalent |
+| Utilization 53% at RTL freeze fixes the outline | the frozen outline: core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2) | the same |
+| About 33,000 cells (estimate, `LANES` set nearest) | 50,933 synthesized cells with `LANES = 8` | 50,339 |
+| Coverage 90% of lines and branches | 98.76% of lines, 95.96% of branches | 98.73%, 97.70% |
+| Mutants 85% of 30, 70% of 20 in control | **missed**: 77% (23 of 30, 1 more proved equivalent by sign-off), control 20 of 20; `make mutant-proofs` proves 5 of the 7 survivors equivalent | **missed**: 83% (25 of 30, 2 more proved equivalent by sign-off) |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | passes |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | the same |
 
-Sign-off of release 1.4.2 ended `SIGNOFF OPEN rdm_chip (not signed off): 28
-passed; open: mutants` (on 92833df with r39's database; on 69f4bcd it had
-failed on `crossings` alone, as above). The IR figures at 1.25 times come
-from `make ir-clock-pins`, and the window's from `make ir-window`. The
-fast-corner and `test_mode` loads were not measured again.
+Sign-off of the gated chip ended `SIGNOFF OPEN rdm_chip (not signed off): 28
+passed; open: mutants` (commit 5da30f3 with r44's database; inside r44's
+`make signoff` it had failed on `crossings` alone, on the ADC FIFO's read
+pointer top bit that the configuration did not list). The core clock's
+skew and insertion are the project's own check (`make clock-skew-final`),
+which fails, and they stand in `signoff/pending`. The IR figures at 1.25
+times come from `make ir-clock-pins`, and the window's from `make
+ir-window`. The fast-corner and `test_mode` loads were not measured.
 
 ## What is closed and what is open
 
@@ -252,9 +262,17 @@ reviews (r26, r30), the clock gates in the RTL with their equivalence
 proofs, the review of the gates (CG1 to CG4 fixed), the trunk sizing at the
 tree step (r31), review rows PW1 to PW3 at the tree step and PW8 in the
 ECO's clock step, and the power goal on the routed gated chip before its
-ECO (17.94 mW against 36.5, run r32). CI (`.ci/run`, empty HOME, about 20
-minutes) passed on main's commit de1075e, the merge of release 1.4.2; the
-commits after it change the README only.
+ECO (17.94 mW against 36.5, run r32); on main, `make signoff` of the gated
+chip through global and detailed routing, the post-route repair, the ECO
+stage, the GDS and sign-off (run r44), with virus power 19.09 mW against
+the 36.5 mW goal and every other target of the specification met but the
+core clock's skew and insertion and mutants; the bench trial of a search
+after a stopped search (review row TB1, bench fault F11). CI's steps
+(`make ci`, empty HOME, 6 jobs) ran on main's commit 99132f4: every step
+passed but sign-off's `lock`, which reports the changed testbench file
+`tb/rdm_chip_tb.sv` until the testbench is locked again. The commits after
+it change flow steps after placement, which CI does not run, the sign-off
+configuration's crossing list and pending rows, and documents.
 
 Open:
 
@@ -271,19 +289,25 @@ Open:
   r39, so it has no release run and no tag; `make handoff-bad` on 92833df
   with r39's database wrote and read back the 17 hand-off views. The
   fast-corner and `test_mode` IR loads were not measured again.
-- release 1.5 itself: the routed clock tree of the gated chip (1.074 ns of
-  skew on r32's first map, limit 0.6 ns) and an ECO clock step that moves
-  gated branch heads rather than buffering single sinks, and the tree
-  builder's copy of a clock gate (r32), whose name no parasitics reader
-  resolves; then the ECO to its end, the GDS, sign-off, the IR figures and
-  the hand-off views of the gated chip. The gated design has not been laid
-  out with release 1.4.2's repairs, and the release line's tree-step changes
-  of r39 (code gate branch, SRAM head buffers) are not in main's gated
-  tree flow.
+- release 1.5 itself: the gated chip's core clock skew (1.728 ns, limit
+  0.6) and insertion (3.783 ns, limit 3.5) on run r44, in
+  `signoff/pending` as `clock_skew_insertion`. The gated tree step lacks
+  the release line's tree-step changes of r39 (branch-head moves, SRAM
+  head buffers), the ECO's clock plan buffers early sinks rather than
+  moving gated branch heads, and r44's ECO stage ran without clock passes
+  after the first. The tree builder's copy of a clock gate (r32) did not
+  appear in r44. Not run on r44: `signoff run --release`, `make handoff`,
+  and the fast-corner and `test_mode` IR loads. `make signoff` with its default three ECO
+  clock passes was not run to its end on the gated chip (r44's first pass
+  applied 993 changes without a stop).
 - in release 1.4.1 only (mended in release 1.4.2 and on main): merged and
   owed slot marks, review row SM4 and the `code_start` rule.
 - weaknesses: PW3, PW4 and PW8 of the review, the tree step's skew estimate
-  is 0.32 ns short of the routed map on the gated chip (r32), and `make
+  is 0.32 ns short of the routed map on the gated chip (r32), the first
+  search after power-up is not checked with the lanes' sum registers at
+  random values (review row TB1), the routed gated chip keeps up to 4
+  routing cells in overflow over `u_state1` in the global routes after the
+  post-route repair, which the detailed router routes round (r44), and `make
   power-breakdown` with `POWER_SPEF=placement` cannot read a tree-step
   database whose netlist differs from sign-off's.
 
