@@ -143,8 +143,9 @@ and other late gated branches arrive up to 1 ns after the rest. The ECO's
 clock plan could not bring it under 1.475 ns even with 1,016 buffers of its
 own, so r44 ran its ECO stage without clock passes. Its sign-off ended
 `SIGNOFF OPEN` with only `mutants` open, the virus draws 19.09 mW against
-the 36.5 mW goal, and the clock skew is the one target of the
-specification that the gated chip misses (table below). No GDS, DRC or LVS
+the 36.5 mW goal, and beside mutants the core clock's skew and insertion
+are the only targets of the specification that the gated chip misses
+(table below). No GDS, DRC or LVS
 result of the gated chip existed before r44.
 
 ## Release 1.4
