@@ -16,9 +16,10 @@ route:
 Run r44 is ``make signoff SIGNOFF_RUN_FLAGS=--record`` at 8 threads on a
 checkout of commit 4441831 (r43's commit with the global route's new
 reserves), onto which the repairs below (main's commits d411eb6, d62db3b,
-2f0ee86 and 2925792) were cherry-picked as the run reached each stage. The build folder held r43's results, but the flow
-ran again from synthesis, and its clock tree database equals r43's byte for
-byte. The branch's testbench is the locked one. Main carries the same flow
+2f0ee86 and 2925792) were cherry-picked as the run reached each stage. The
+build folder held r43's results, but the flow ran again from synthesis, and
+its clock tree database equals r43's byte for byte. The checkout's
+testbench is the locked one. Main carries the same flow
 files together with a new bench trial (review row TB1), which no stage of
 the flow reads.
 
@@ -42,8 +43,8 @@ otherwise the flow's settings gave:
 
    * - Metal2, Metal3 reserved
      - Overflow after 30 iterations
-   * - 65%, 50% (r43)
-     - 6 (GRT-0115)
+   * - 65%, 50%
+     - 6 (r43's own route in the flow: 2)
    * - 60%, 50%
      - 4
    * - 65%, 45%
@@ -82,8 +83,8 @@ the run went on from the route database:
 
 Before the repair, on sign-off's extraction, the slow corner read -1.421 ns
 of setup (``u_state2``'s output register through the BIST comparator,
-with a 1.63 ns clock-to-output under a slow slew) and the fast corner -0.125
-ns of hold. The repair resized 81 cells, added 29 buffers and 98 hold
+with a 1.63 ns clock-to-output under a slow slew) and -0.179 ns of hold
+(-0.125 ns at the fast corner). The repair resized 81 cells, added 29 buffers and 98 hold
 buffers, and the route after it reached 0 violations and 0 antenna
 violations.
 
