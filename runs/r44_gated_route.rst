@@ -153,7 +153,9 @@ die), the four-state reset check, scan shift through the four chains (1,745,
 1,745, 1,744 and 1,744 flops), the A_BIST_EN check on the final netlist
 and the power breakdown, which matches sign-off's 19.087 mW and puts 7.48
 mW in 1,712 clock buffers and inverters and 5.26 mW in 6,978 register clock
-pins.
+pins. The ECO check read ``eco: no violation left``. ``make signoff`` then
+exited with 1, for the sign-off run's ``crossings`` and for
+``clock-skew-final``.
 
 .. list-table::
    :header-rows: 1
