@@ -269,11 +269,10 @@ stage, the GDS and sign-off (run r44), with virus power 19.09 mW against
 the 36.5 mW goal and every other target of the specification met but the
 core clock's skew and insertion and mutants; the bench trial of a search
 after a stopped search (review row TB1, bench fault F11). CI's steps
-(`make ci`, empty HOME, 6 jobs) ran on main's commit 99132f4: every step
-passed but sign-off's `lock`, which reports the changed testbench file
-`tb/rdm_chip_tb.sv` until the testbench is locked again. The commits after
-it change flow steps after placement, which CI does not run, the sign-off
-configuration's crossing list and pending rows, and documents.
+(`make -k ci`, empty HOME, 12 jobs) ran on main's commit b21d61d: every
+step passed but sign-off's `lock` (in `make function` and `make early`),
+which reports the changed testbench file `tb/rdm_chip_tb.sv` until the
+testbench is locked again. The commit after it changes this README only.
 
 Open:
 
