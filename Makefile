@@ -63,9 +63,18 @@ gate-proofs-bad:
 	if [ -n "$$missed" ]; then echo "NOT refuted:$$missed"; exit 1; fi; \
 	echo "gate proofs: every bad input refuted"
 
-# The bench on copies of the RTL with one fault each, every one of which must
-# make its run fail with the listed error; the second target must see the
-# script report a fault that changes nothing as missed
+# The bench's trials that the locked testbench does not hold
+# (tests/bench_trials, patches to a copy of tb/), run on rtl/: every run of
+# the extended bench must pass. The faults below run on the same extended
+# bench, so a trial's bad input is its fault there (F11 for stopped_search).
+.PHONY: bench-trials
+
+bench-trials:
+	scripts/bench_trials.sh $(BUILD)/bench_trials $(JOBS)
+
+# The bench, with its trials, on copies of the RTL with one fault each, every
+# one of which must make its run fail with the listed error; the second
+# target must see the script report a fault that changes nothing as missed
 FAULT_JOBS ?= 4
 
 .PHONY: bench-faults bench-faults-bad
@@ -181,7 +190,7 @@ check-floorplan-final-bad:
 	fi
 
 # What CI runs on every landing
-ci: model function bench-faults bench-faults-bad sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
+ci: model function bench-trials bench-faults bench-faults-bad sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1381,8 +1381,11 @@ now catches it, and its entry in ``tests/bench_faults``.
        search run to done and reads every SUMS word of its first pass
        against the scoreboard. On the fault it reads ``SUMS[4]``
        0x00001211 where 0x00000bb0 is expected. The RTL is unchanged.
-     - run ``search_fastest``, and bench fault F11 in ``make
-       bench-faults``
+       The trial is a patch to a copy of the locked testbench
+       (``tests/bench_trials/stopped_search.patch``), which the locked
+       ``tb/rdm_chip_tb.sv`` does not hold.
+     - run ``search_fastest`` of the extended bench in ``make
+       bench-trials``, and bench fault F11 in ``make bench-faults``
 
 The lanes' sum registers have no reset and start at zero in the bench's
 simulator, so the same fault on the first search after power-up is not

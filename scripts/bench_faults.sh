@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Runs the bench on copies of the RTL with one fault each (tests/bench_faults)
-# and passes only if every fault makes its run fail with the listed error.
+# Runs the bench, with its trials (tests/bench_trials), on copies of the RTL
+# with one fault each (tests/bench_faults) and passes only if every fault
+# makes its run fail with the listed error.
 # Usage: scripts/bench_faults.sh LIST WORK JOBS
 set -euo pipefail
 list=$1
@@ -15,24 +16,12 @@ run_fault() {
   read -r run message < <(awk -v n="$name" '$1 == n { $1 = ""; sub(/^ +/, ""); print; exit }' "$list")
   local dir=$work/$name
   mkdir -p "$dir"
-  cp -r "$root/rtl" "$dir/"
-  if ! patch -s -p1 -d "$dir" < "$root/tests/bench_faults/$name.patch"; then
-    echo "$name: patch does not apply"; return 1
+  # Copies of the RTL with the fault and of the bench with its trials
+  if ! "$root/scripts/bench_copy.sh" "$dir" "rdm_chip-$name" "$root/tests/bench_faults/$name.patch"; then
+    return 1
   fi
-
-  # Copies of design.json and the configuration that point at the faulty RTL
-  python3 - "$root/design.json" "$dir" "$root" > "$dir/design.json" <<'PY'
-import json, os, sys
-design = json.load(open(sys.argv[1]))
-prefix = os.path.relpath(sys.argv[2], sys.argv[3])
-design["files"] = [f"{prefix}/{f}" if f.startswith("rtl/") else f for f in design["files"]]
-design["inc"] = [f"{prefix}/{f}" if f.startswith("rtl") else f for f in design["inc"]]
-json.dump(design, sys.stdout, indent=2)
-PY
   local rel
   rel=$(realpath --relative-to="$root" "$dir")
-  sed -e "s|^include|name = \"rdm_chip-$name\"\ninclude|" -e "s|^design = .*|design = \"$rel/design.json\"|" \
-    "$root/signoff/rdm_chip.toml" > "$dir/rdm_chip.toml"
 
   if signoff run "$rel/rdm_chip.toml" -j 2 --only design,bench --out "$dir/signoff" > "$dir/signoff.log" 2>&1; then
     echo "$name: missed, the bench passed"; return 1

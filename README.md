@@ -323,6 +323,7 @@ At 8 lanes the specification allows one decimation, D = 6 (10 MS/s from a
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rdm_chip` is the top, `rdm_pkg` holds `LANES` |
 | `tb/` | self-checking testbench (`rdm_chip_tb`) and the A_BIST_EN checker |
+| `tests/` | case files (`cases/`, from the model), bench trials that the locked testbench does not hold (`bench_trials/`), bench faults (`bench_faults/`) |
 | `model/` | bit-accurate Python reference model; `gen_cases.py` writes `tests/cases/` |
 | `constraints/` | SDC for the modes `func`, `bist`, `shift` and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts (pads, floorplan, macros, grid, scan, CTS) |
@@ -361,7 +362,8 @@ KLayout. `build/` holds every result.
 | `make mutant-proofs` | equivalence proofs of the bench's surviving mutants by k-induction (SymbiYosys), outside CI, about 15 minutes; it fails while a survivor has no proof, and `--unresolved` cases print their counterexample; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
 | `make gate-proofs`, `make gate-proofs-bad` | proofs that every unit with clock gates equals the release 1.4.2 line's (commit 9acd7f7) from reset (`formal/gates_seq.py`, `formal/search_gates.py`, `formal/gate_proofs.py`), outside CI, about 10 minutes; the second target must see each script's faulty enables refuted |
 | `make clock-loads-bad` | the check that no clock buffer or inverter drives nothing (part of the ECO stage's verdict) must fail on a copy of the final database with one leaf buffer's loads cut off |
-| `make bench-faults`, `make bench-faults-bad` | the bench on eleven copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
+| `make bench-trials` | sign-off's design and bench groups on `rtl/` with the bench's trials (`tests/bench_trials`, patches that the locked testbench does not hold) applied to a copy of `tb/`; every run of that extended bench must pass (in CI; its bad input is bench fault F11) |
+| `make bench-faults`, `make bench-faults-bad` | the extended bench on eleven copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, pinout and IR figures into `build/handoff` with a manifest, each view then read back in OpenROAD, OpenSTA or KLayout; `make handoff-bad` shows the reading check failing on a truncated Liberty |
 | `make pinout-doc` | the pinout tables of `doc/integration.rst`, from the database's pad ring |
 
