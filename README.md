@@ -268,11 +268,11 @@ chip through global and detailed routing, the post-route repair, the ECO
 stage, the GDS and sign-off (run r44), with virus power 19.09 mW against
 the 36.5 mW goal and every other target of the specification met but the
 core clock's skew and insertion and mutants; the bench trial of a search
-after a stopped search (review row TB1, bench fault F11). CI's steps
-(`make -k ci`, empty HOME, 12 jobs) ran on main's commit b21d61d: every
-step passed but sign-off's `lock` (in `make function` and `make early`),
-which reports the changed testbench file `tb/rdm_chip_tb.sv` until the
-testbench is locked again. The commit after it changes this README only.
+after a stopped search (review row TB1, bench fault F11), which is a patch
+to a copy of the locked testbench (`tests/bench_trials`, `make
+bench-trials`), so `tb/` equals the locked testbench. CI (`.ci/run`, empty
+HOME) passed on main's commit a586949 in 21 minutes; the commit after it
+changes this README only.
 
 Open:
 
@@ -305,7 +305,10 @@ Open:
 - weaknesses: PW3, PW4 and PW8 of the review, the tree step's skew estimate
   is 0.32 ns short of the routed map on the gated chip (r32), the first
   search after power-up is not checked with the lanes' sum registers at
-  random values (review row TB1), the routed gated chip keeps up to 4
+  random values (review row TB1), the stopped-search trial is not in the
+  locked testbench, so sign-off's bench, coverage, mutants and gatesim
+  checks do not run it (only `make bench-trials` and `make bench-faults`
+  do), the routed gated chip keeps up to 4
   routing cells in overflow over `u_state1` in the global routes after the
   post-route repair, which the detailed router routes round (r44), and `make
   power-breakdown` with `POWER_SPEF=placement` cannot read a tree-step
