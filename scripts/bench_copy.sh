@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Makes a copy of the RTL and the bench for a run of sign-off's bench group
 # outside the project's own sources: tb/ takes every trial of
-# tests/bench_trials (trials that the locked testbench does not hold), and
-# rtl/ takes FAULT, a patch of tests/bench_faults, when one is given. Writes
-# DIR/design.json and DIR/rdm_chip.toml that point at the copies.
+# tests/bench_trials (trials that the testbench does not hold yet, none at
+# present), and rtl/ takes FAULT, a patch of tests/bench_faults, when one is
+# given. Writes DIR/design.json and DIR/rdm_chip.toml that point at the
+# copies.
 # Usage: scripts/bench_copy.sh DIR NAME [FAULT]   (from the project's root)
 set -euo pipefail
 dir=$1
@@ -15,9 +16,6 @@ mkdir -p "$dir"
 cp -r "$root/rtl" "$root/tb" "$dir/"
 shopt -s nullglob
 trials=("$root"/tests/bench_trials/*.patch)
-if [ ${#trials[@]} -eq 0 ]; then
-  echo "$name: no trial in tests/bench_trials"; exit 1
-fi
 for trial in "${trials[@]}"; do
   if ! patch -s -N -p1 -d "$dir" < "$trial"; then
     echo "$name: trial $(basename "$trial") does not apply to tb/"; exit 1
