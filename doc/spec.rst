@@ -1900,8 +1900,12 @@ routing cells in overflow, which the detailed router routes round, and
 more stop the flow. The fill cells go in after that.
 
 A net routed again can come back longer than before, round the state SRAM
-pair, so an ECO stage follows on the filled database. Two clock passes come
-first (see Clock tree). Each repair pass then extracts the database, repairs
+pair, so an ECO stage follows on the filled database. Clock passes can come
+first (see Clock tree), but the flow runs none by default
+(``CLOCK_ECO_PASSES = 0``). On the gated tree the late sinks lie behind the
+gated branches, and the passes can only buffer the early sinks. In run r44
+the first pass planned 1,016 such buffers for a predicted skew of 1.475 ns,
+well over the 0.6 ns limit, at a cost in clock power. Each repair pass then extracts the database, repairs
 what that extraction shows (slew and capacitance, then setup, then hold at
 the violating endpoints, with setup checked again), sizes the clock buffers
 that drive a clock pin over the slew limit or a core clock sink over 140 ps
