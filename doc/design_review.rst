@@ -1347,8 +1347,39 @@ verdict queue they exceed, and the second fix replaces that pairing.
      - serious
      - As in row MK1. The entry after any gap carries its strobe's number.
        Only counts that stay apart for 32 cycles with no rise (adc_clk
-       stopped, a rise at a reset's release) drop an owed mark.
+       stopped) drop an owed mark.
      - run ``strobes``, long ``adc_valid`` gaps
+
+
+Front-end release
+=================
+
+Release 1.4.2 and the gated main line share one front end, and both lose
+the window of a slot strobe that follows a strobe at the release of a
+front-end reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MK6
+     - Strobe A rises just after the clk side leaves a front-end reset and
+       falls before the adc_clk side does, and strobe B follows 120 to
+       250 ns later. The clk side counted A, the adc_clk side did not, so
+       B's marked entry stayed behind B's number and the realignment
+       dropped B's mark. B's slot got no window and never tracked (23 of
+       the bench's 32 pairs).
+     - serious
+     - The clk side numbers no rise until the first entry after a reset
+       is popped, and then takes the count that this entry carries
+       (``rdm_frontend.sv``). The gate proof applies the same change to its
+       copy of the release's front end.
+     - run ``strobes``, strobe pairs at the front-end release
 
 
 Testbench gaps
@@ -1381,11 +1412,8 @@ now catches it, and its entry in ``tests/bench_faults``.
        search run to done and reads every SUMS word of its first pass
        against the scoreboard. On the fault it reads ``SUMS[4]``
        0x00001211 where 0x00000bb0 is expected. The RTL is unchanged.
-       The trial is a patch to a copy of the locked testbench
-       (``tests/bench_trials/stopped_search.patch``), which the locked
-       ``tb/rdm_chip_tb.sv`` does not hold.
-     - run ``search_fastest`` of the extended bench in ``make
-       bench-trials``, and bench fault F11 in ``make bench-faults``
+     - run ``search_fastest``, and bench fault F11 in ``make
+       bench-faults``
 
 The lanes' sum registers have no reset and start at zero in the bench's
 simulator, so the same fault on the first search after power-up is not

@@ -205,16 +205,24 @@ accepted strobe the next marked entry restarts whatever its count.
 The adc_clk count reaches the clk side Gray coded through a two-flop
 synchronizer, and the two counts agree about 75 ns after each rise. If they
 stay apart for 32 core cycles in which neither side sees a rise, one side
-has counted a rise that the other never will (adc_clk stopped, or a rise at
-the release of a front-end reset). The clk side then takes the adc_clk count
-and drops a mark still owed. That slot gets no window, and the next accepted
+has counted a rise that the other never will (adc_clk stopped), or a rise
+that the clk side folded into the first entry after a reset (below) came
+later on the adc_clk side. The clk side then takes the adc_clk count and
+drops a mark still owed. That slot gets no window, and the next accepted
 strobe gets its own mark, so a mark that never comes cannot shift a later
 window.
 
 After a front-end reset, the first entry popped carries the reset's mark and
 stands for every strobe that the sequencer saw before, whose own marks were
 lost in the reset or come too close to it to be told apart. It restarts
-decimation when the sequencer still owes a mark.
+decimation when the sequencer still owes a mark. The two sides' reset
+synchronizers let go at different times, the clk side first as a rule, so
+a strobe that rises just after the clk side's release can be gone before
+the adc_clk side counts. The clk side therefore numbers no rise until that
+first entry is popped, and then takes the count that the entry carries.
+The next strobe then has the same number on both sides. For example, with
+strobe A 30 ns after the release request and strobe B 170 ns after A, A
+shares the first entry and B's window starts at its own mark.
 
 A marked entry that restarts decimation does so when it is popped.
 The accumulators load that entry, a partial sum in progress is dropped, and

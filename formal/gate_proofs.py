@@ -44,6 +44,17 @@ UNITS = {
         "ports": {"rtl/rdm_frontend.sv": ("add", "  input  logic        rst_n,\n")},
         "reset": ["rst_n", "rst_adc_n"],
         "reclock": [""],
+        # The rise count's start after a reset, mended on main after the
+        # release, goes into the release copy too, so the proof still
+        # compares the gates alone
+        "mends": [("rtl/rdm_frontend.sv",
+                   "  assign seen_next = (realign ? counted : seen_count) + {7'd0, strobe_rise};\n",
+                   "  always_comb begin\n"
+                   "    if (fresh)\n"
+                   "      seen_next = pop_valid ? entry_rise + {7'd0, strobe_rise} : '0;\n"
+                   "    else\n"
+                   "      seen_next = (realign ? counted : seen_count) + {7'd0, strobe_rise};\n"
+                   "  end\n")],
         "pairs": (r"u_fifo\.storage\[(\d+)\]\[(\d+)\]", lambda m: f"u_fifo.storage[{33 * int(m[1]) + int(m[2])}]"),
         "depth": 10,
     },
@@ -73,6 +84,11 @@ def release_copy(unit, rtl_dir, work):
             if text.count(change[1]) != 1:
                 sys.exit(f"{name} at {RELEASE}: no single line to add scan_en after")
             text = text.replace(change[1], change[1] + "  input  logic        scan_en,\n")
+        for path, before, after in unit.get("mends", []):
+            if path == name:
+                if text.count(before) != 1:
+                    sys.exit(f"{name} at {RELEASE}: the line to mend is not there once")
+                text = text.replace(before, after)
         (gold / Path(name).name).write_text(text)
     return gold
 

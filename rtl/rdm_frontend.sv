@@ -209,17 +209,29 @@ module rdm_frontend (
   // The clk side numbers the rises that the sequencer sees as the adc_clk
   // side does, so the strobe accepted last is known by the number that its
   // mark will carry. Only the first marked entry at or past that number
-  // restarts decimation. Rises that the other side never counts (adc_clk
-  // stopped, a rise at a reset's release) leave the two counts apart. After
-  // 32 cycles with no rise on either side we take the adc_clk count and drop
-  // a mark still owed, so that a mark that never comes cannot shift a later
-  // window. Once 64 rises have followed that strobe, every entry still in
-  // the FIFO was written after its rise, so the next marked one restarts
-  // whatever its number, which keeps the comparison clear of the wrap.
+  // restarts decimation. After a reset the clk side numbers no rise until
+  // the first entry is popped and then takes the count that entry carries,
+  // because that entry stands for every rise seen before it, and the two
+  // resets let go at different times (a rise just after the clk side's
+  // release can fall before the adc_clk side's). A rise that the adc_clk
+  // side never counts (adc_clk stopped), or counts after the first entry
+  // that the clk side folded it into, still leaves the counts apart.
+  // After 32 cycles with no rise on either side we take the adc_clk count
+  // and drop a mark still owed, so that a mark that never comes cannot
+  // shift a later window. Once 64 rises have followed that strobe, every
+  // entry still in the FIFO was written after its rise, so the next marked
+  // one restarts whatever its number, which keeps the comparison clear of
+  // the wrap.
   assign count_lag = seen_count - counted;
   assign target_behind = seen_count - target_rise;
   assign realign   = (quiet_age == 5'd31);
-  assign seen_next = (realign ? counted : seen_count) + {7'd0, strobe_rise};
+
+  always_comb begin
+    if (fresh)
+      seen_next = pop_valid ? entry_rise + {7'd0, strobe_rise} : '0;
+    else
+      seen_next = (realign ? counted : seen_count) + {7'd0, strobe_rise};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
