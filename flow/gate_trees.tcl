@@ -51,8 +51,8 @@ proc branch_parts { net } {
 # and also until every item lies within 140 um of its group's centre. A
 # register further from its leaf buffer would get a reach buffer of its own
 # (flow/clock_reach.tcl) and end 0.2 to 0.5 ns after the rest of its branch.
-# Each item is {x y payload}.
-proc halve { items } {
+# Each item is {x y payload}. A reach of -1 groups by count alone.
+proc halve { items {reach 140000} } {
   if { [llength $items] == 1 } { return [list $items] }
   if { [llength $items] <= 8 } {
     lassign [centre $items] centre_x centre_y
@@ -60,7 +60,7 @@ proc halve { items } {
     foreach item $items {
       set spread [expr { max($spread, abs([lindex $item 0] - $centre_x) + abs([lindex $item 1] - $centre_y)) }]
     }
-    if { $spread <= 140000 } { return [list $items] }
+    if { $reach < 0 || $spread <= $reach } { return [list $items] }
   }
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
@@ -69,7 +69,7 @@ proc halve { items } {
   set axis [expr { $width >= $height ? 0 : 1 }]
   set sorted [lsort -integer -index $axis $items]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [halve [lrange $sorted 0 [expr { $half - 1 }]]] [halve [lrange $sorted $half end]]]
+  return [concat [halve [lrange $sorted 0 [expr { $half - 1 }]] $reach] [halve [lrange $sorted $half end] $reach]]
 }
 
 proc centre { items } {
@@ -128,8 +128,16 @@ foreach gate [$block getInsts] {
   }
   set master $leaf_master
   while { [llength $items] > 8 } {
+    set groups [halve $items]
+
+    # Buffers of a level that all lie over 140 um apart come back one to a
+    # group, and the level would repeat for ever. Such a level is grouped
+    # by count alone.
+    if { [llength $groups] == [llength $items] } {
+      set groups [halve $items -1]
+    }
     set next {}
-    foreach group [halve $items] {
+    foreach group $groups {
       lassign [centre $group] x y
       lappend next [list $x $y [drive $master $x $y $group]]
     }
