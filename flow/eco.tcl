@@ -487,25 +487,14 @@ if { $::env(ECO_STEP) eq "clock" } {
       repair_design {*}$args
     }
   }
-  # repair_timing can stop with GRT-0228 when the incremental global route
-  # books a changed net onto an edge whose usage an earlier change took
-  # below zero. It then repeats on placement estimates.
-  proc repair_paths { args } {
-    if { [catch { repair_timing {*}$args } message] } {
-      puts "ECO repair_timing on global-route estimates stopped: $message"
-      estimate_parasitics -placement
-      read_extraction
-      repair_timing {*}$args
-    }
-  }
   if { [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0 } {
     repair_electrical -slew_margin 20 -cap_margin 20
   }
-  repair_paths -setup -setup_margin 0.05
-  repair_paths -hold -hold_margin 0.02
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.02
   set after_hold [count_violations]
   if { [dict get $after_hold setup] > 0 } {
-    repair_paths -setup -setup_margin 0.05
+    repair_timing -setup -setup_margin 0.05
   }
   repair_electrical
 
@@ -621,14 +610,7 @@ if { $changed == 0 && [llength $extra_touched] == 0 } {
   exit 1
 }
 global_connect
-
-# A stop of the incremental route (GRT-0228, an edge whose usage an earlier
-# change took below zero) leaves its edges unusable, so the whole design is
-# then routed globally again, as after the post-route repair.
-if { [catch { global_route -end_incremental -allow_congestion } message] } {
-  puts "ECO incremental global route stopped: $message"
-  global_route -congestion_iterations 30 -allow_congestion
-}
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
