@@ -396,6 +396,44 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - 50,962
      - 1,815 um, 55%
+   * - r47
+     - 1e4fb7a
+     - 8
+     - ``make signoff`` into an empty build, front end mended: hung in the
+       clock tree step's gated branch rebuild (46 GB), stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,869
+     - 1,815 um, 55%
+   * - r48
+     - de62950
+     - 8
+     - ``make signoff`` into an empty build, to its end: ECO repair pass
+       stopped on GRT-0228, sign-off failed on slack and electrical, open
+       on mutants, core clock skew 1.268 ns, 18.93 mW
+     - -0.553 (sign-off)
+     - -1.277
+     - +0.029 (fast)
+     - 0
+     - 0
+     - 50,869
+     - 1,815 um, 55%
+   * - r48e
+     - 307474b
+     - 8
+     - ECO stage again on r48's route database with the ECO's fallback for
+       GRT-0228: route after the first antenna repair at 51,186 violations,
+       stopped; fallback reverted (50494a9)
+     - 
+     - 
+     - 
+     - 
+     - 51,186
+     - 50,869
+     - 1,815 um, 55%
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -406,7 +444,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), ``r39_release.rst``, ``r44_gated_route.rst`` (r43 included), and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), ``r39_release.rst``, ``r44_gated_route.rst`` (r43 included), ``r48_clean_signoff.rst`` (r47 and r48e included), and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
@@ -435,3 +473,8 @@ Runs r43 and r44 are of main, with the clock gates. Run r44 went on from
 the route database each time that the post-route repair stopped, once its
 cause was mended, and its ECO stage ran without clock passes after the
 first one (see its record).
+
+Runs r47, r48 and r48e are of main with the front end's mend of review row
+MK6. Runs r47 and r48 started from clean checkouts with empty build
+folders and the flow's defaults. Run r48e began at the ECO stage from a
+copy of a route database equal to r48's (see r48's record).
