@@ -927,12 +927,28 @@ Each row of ``signoff/pending`` means the following for integration.
        is unresolved. The mutants change copies of the RTL, not the chip,
        so none affects the views.
    * - ``clock_skew_insertion``
-     - on the gated chip of run r44 the core clock's skew is 1.728 ns and
-       its insertion 3.783 ns, against 0.6 and 3.5 ns. Setup and hold are
-       met at every corner with the skew as it is, so the views are
-       consistent, but a block boundary timed from them sees the late
-       registers of the sequencer's host read words up to 1.8 ns after the
-       earliest ones.
+     - on the gated chip of run r48 the core clock's skew is 1.268 ns
+       against 0.6 ns, with 3.327 ns of insertion, and two state SRAMs'
+       read registers lie up to 0.77 ns from their SRAM's clock pin
+       against 0.5 ns. Hold is met at every corner with the skew as it
+       is, but a block boundary timed from the views sees the latest
+       registers up to 1.4 ns after the earliest ones.
+   * - ``rdm_chip:slack``, ``rdm_chip:electrical``, ``eco_check``
+     - the routed chip of run r48 went to sign-off without its ECO
+       repair, so seven paths into the tracking unit's ``code_phase``
+       miss setup by up to 0.553 ns at the slow corner, and 26 slew and 10
+       capacitance limits are missed on the sequencer's host read word
+       nets and SRAM data and BIST mask pins. Views written from that
+       database would carry these misses, and none has been written.
+
+Release 1.4.2 can lose one slot's window after a front-end reset. A slot
+strobe that rises within about 60 ns after the write that clears
+CTRL.fe_reset, and falls before the adc_clk side leaves the reset, is
+counted on the core clock side alone. The next accepted strobe, 120 to 250
+ns later, then gets no window, and its slot is never searched or tracked.
+With release 1.4.2 the host should clear CTRL.fe_reset at least 100 ns
+away from any slot strobe. Main's RTL mends the count (review row MK6),
+but no release carries the mend yet.
 
 Up to release 1.2, a search start and a search abort that reached the
 search in the same cycle started a search that no slot owned. After a slot
