@@ -142,11 +142,21 @@ The first antenna repair then put in 13 diodes, and the detailed route
 after it read 51,186 violations after its first iteration, where every
 other route of the run read between 1,600 and 17,000. The global route
 of the whole design had given every net new guides while the nets kept
-their wires, and the antenna round's route took that apart. Run r48e was
-stopped there, and commit 50494a9 withdraws the fallback, so main's flow
-is again de62950's, the flow of r48. A fallback that routes the whole
-design again from its global route, as the post-route repair does, is the
-next attempt. It was not tried.
+their wires, and the antenna round's route took that apart. A copy of the
+same pass at 6 threads, left running, reached 0 violations four iterations
+later, but the antenna check after it found 163 violations where the round
+had started from 7. Run r48e was stopped there, and commit 50494a9 withdraws the fallback, so main's flow
+is again de62950's, the flow of r48.
+
+A second trial of the repair pass on the same database destroyed every
+signal net's wires after the stop and routed the whole design again, as
+the post-route repair does (61,956 nets). Its detailed route went from
+16,468 violations to 0 in eight iterations, and its first antenna round
+(51 violations) then routed with 10,315 violations at 30% of its first
+iteration, the same course as r48e's, when it was stopped. In both trials
+the antenna round ran in the session whose incremental global route had
+stopped, so the next attempt is to write the repaired database and route
+it in a session of its own. It was not tried.
 
 .. list-table::
    :header-rows: 1

@@ -9,14 +9,14 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r44_routed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r48_routed.png)
 
-Routed and filled gated chip of run r44 (main), drawn without the fill
+Routed and filled gated chip of run r48 (main), drawn without the fill
 shapes by `scripts/gds_picture.py` (Metal2 blue, Metal3 green, Metal4
 orange, Metal5 purple, the top metals of the grid and pad ring red and
 grey). The reserved 300 um square at the core's northeast corner carries
 only the top-metal grid. The releases' pictures (runs r29, r35, r37 and
-r39) are in `runs/images/`.
+r39) and of run r44 are in `runs/images/`.
 
 ## Release 1.4.2
 
@@ -76,6 +76,13 @@ moved four heads and added no buffers, where in r37 they had added 1,089.
 Release 1.4.2 is a new layout from synthesis, not an ECO of release 1.4.1's
 database, so it has no ECO script or metal patch of its own.
 
+Release 1.4.2 carries one fault of the front end that main has since
+mended (review row MK6). A slot strobe that rises just after the clk side
+leaves a front-end reset and falls before the adc_clk side does is counted
+on the clk side only, so the next strobe's mark, 120 to 250 ns later, is
+taken as a plain sample and that slot gets no window. No release carries
+the mend yet.
+
 ## Release 1.4.1
 
 Release 1.4.1 (run r35, [runs/r35_release.rst](runs/r35_release.rst),
@@ -95,9 +102,9 @@ branch `rel-1.4.1`, whose commits main has merged.
 Main now holds the next change, clock gates on the registers that hold
 their value, together with the repairs of releases 1.4.1 and 1.4.2 (merged
 from branches `rel-1.4.1` and `rel-1.4.2`), and it is not released. The
-gate proofs compare main's RTL with branch `rel-1.4.2`'s (commit 9acd7f7, the slot-mark pairing by rise number).
+gate proofs compare main's RTL with branch `rel-1.4.2`'s (commit 9acd7f7, the slot-mark pairing by rise number), whose front end takes main's mend of review row MK6 for the proof.
 Release 1.4.2 (section above) is the latest layout of the release line,
-and the targets table below sets main's gated chip (run r44) beside it.
+and the targets table below sets main's gated chip (run r48) beside it.
 
 A breakdown of release 1.4's power by register group and trunk net
 (`make power-breakdown`, run r30,
@@ -147,6 +154,39 @@ the 36.5 mW goal, and beside mutants the core clock's skew and insertion
 are the only targets of the specification that the gated chip misses
 (table below). No GDS, DRC or LVS
 result of the gated chip existed before r44.
+
+Main then mended the front end's count of strobe rises after a reset
+(review row MK6, commit 1e4fb7a). The clk side now numbers no rise until
+the first entry after the reset is popped and then takes the count that
+this entry carries. The testbench's run `strobes` gained 32 strobe pairs
+at the front-end release, of which 23 failed before the mend and none
+after, and the stopped-search trial moved into the testbench. The ECO
+runs no clock pass by default any more (commit 66d22a0), since on the gated
+tree the plan can only buffer early sinks. `make signoff` of clean
+checkouts then met two stops
+([runs/r48_clean_signoff.rst](runs/r48_clean_signoff.rst)). Run r47 hung in
+the clock tree step, where a gated branch level whose buffers all lay over
+140 um apart was halved for ever, and commit de62950 mends that. Run r48,
+`make signoff SIGNOFF_RUN_FLAGS=--record` of a clean checkout of de62950
+into an empty build folder with the flow's defaults, ran to its end. Its
+ECO repair pass stopped on `GRT-0228` in the incremental global route
+before it changed anything, so the route database went to sign-off with
+the violations that the pass had found, and sign-off ended `SIGNOFF FAIL`
+on `slack` (-0.553 ns) and `electrical` (26 slew and 10 capacitance pins),
+with `mutants` open and every other check passing, DRC and LVS among them.
+A fallback for that stop (commit 307474b) got the repair pass through it
+on r48's route database (run r48e), but the route after its first antenna
+repair read 51,186 violations, so it was reverted (commit 50494a9) and the
+ECO stop stays open. Main's flow is de62950's, so r48 is the run of main's
+head, whose later commits change documents, the run records and
+`signoff/pending` only.
+
+No script or patch of an earlier ECO or metal change stands outside the
+flow. The ECO's clock passes (`scripts/clock_plan.py` and the clock step
+of `flow/eco.tcl`) stay in it, off by default and run with
+`CLOCK_ECO_PASSES` above 0. Release 1.4.2 ran one at commit 69f4bcd (run
+r39), and `make clock-map-final` still prints the plan that a pass would
+make.
 
 ## Release 1.4
 
@@ -206,43 +246,51 @@ passing.
 
 ## Targets and results
 
-Main's gated chip comes from run r44 (commit 4441831 with main's commits
-d411eb6, d62db3b, 2f0ee86 and 2925792 cherry-picked onto it as the run
-reached them, record in [runs/r44_gated_route.rst](runs/r44_gated_route.rst)),
-and `runs/signoff.csv` holds the figures that its sign-off run on r44's
-database with commit 5da30f3's crossing entry recorded. Release 1.4.2's
+Main's gated chip comes from run r48, `make signoff` of a clean checkout of
+commit de62950 with the flow's defaults (record in
+[runs/r48_clean_signoff.rst](runs/r48_clean_signoff.rst)), and
+`runs/signoff.csv` holds the figures that its sign-off recorded. Its ECO
+stage stopped without a change, so setup and the slew and capacitance
+limits are missed there. Run r44 (record in
+[runs/r44_gated_route.rst](runs/r44_gated_route.rst)), whose ECO worked on a
+database that the default flow no longer makes, met both. Release 1.4.2's
 figures (run r39, commits 7168cb9, 69f4bcd and 92833df, record in
 [runs/r39_release.rst](runs/r39_release.rst)) stand beside them. The runs
 table is in [runs/README.rst](runs/README.rst).
 
-| Target (specification) | Main, gated chip (r44) | Release 1.4.2 (r39) |
+| Target (specification) | Main, gated chip (r48) | Release 1.4.2 (r39) |
 |---|---|---|
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 3.36 mV (0.28%), VSS 2.55 mV (0.21%) at 1.25 times 19.09 mW; sign-off's `ir` passes | VDD 6.69 mV (0.56%), VSS 5.51 mV (0.46%) at 1.25 times 46.39 mW |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 5.75 mV at the worst clock cell (`make ir-clock-pins`); search window 7.95 mV at 1.25 times 29.49 mW (goal 16.2 mV, `make ir-window`) | 12.01 mV at the worst of 2,762 clock cells; search window 14.74 mV at 1.25 times 63.26 mW (goal 16.2 mV, `make ir-window`) |
-| Virus power (goal 36.5 mW for the gated chip, 47.4 mW for release 1.4.2) | 19.09 mW (`power_mw`), 7.68 mW of it in the clock network | 46.40 mW |
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.079 ns (sign-off's `slack`, every mode) | +0.253 ns |
-| Hold met at every corner, 50 ps uncertainty | +0.017 ns (fast corner, func and bist) | +0.045 ns |
-| Slew, capacitance and fanout limits | met in every mode and corner | met |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 2.94 mV (0.25%), VSS 2.34 mV (0.20%) at 1.25 times 18.93 mW; sign-off's `ir` passes | VDD 6.69 mV (0.56%), VSS 5.51 mV (0.46%) at 1.25 times 46.39 mW |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 5.28 mV at the worst clock cell (`make ir-clock-pins`); search window 7.64 mV at 1.25 times 29.27 mW (goal 16.2 mV, `make ir-window`) | 12.01 mV at the worst of 2,762 clock cells; search window 14.74 mV at 1.25 times 63.26 mW (goal 16.2 mV, `make ir-window`) |
+| Virus power (goal 36.5 mW for the gated chip, 47.4 mW for release 1.4.2) | 18.93 mW (`power_mw`), 7.57 mW of it in the clock network | 46.40 mW |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | **missed**: -0.553 ns in func and bist, 7 endpoints of the tracking unit's `code_phase` (sign-off's `slack`; the ECO stopped before repairing them); shift met | +0.253 ns |
+| Hold met at every corner, 50 ps uncertainty | +0.029 ns (fast corner, every mode) | +0.045 ns |
+| Slew, capacitance and fanout limits | **missed**: 26 slew and 10 capacitance pins at the slow corner, fewer at the others (ECO stopped); fanout met | met |
 | Clock pin slew at most 150 ps at the typical corner | 107 ps | 89 ps |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **missed**: 1.728 ns (`make clock-skew-final`), insertion 3.783 ns; SRAM local skew at most 0.492 ns against 0.5 | 0.555 ns, insertion 2.890 ns, SRAM local skew at most 0.268 ns |
-| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.368 ns slow, -0.093 ns fast (they lead) | -0.240 ns slow, -0.032 ns fast |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **missed**: 1.268 ns (`make clock-skew-final`), insertion 3.327 ns (met); SRAM local skew 0.685 and 0.766 ns at `u_state0` and `u_state2` against 0.5 | 0.555 ns, insertion 2.890 ns, SRAM local skew at most 0.268 ns |
+| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.799 ns slow, -0.357 ns fast (they lead) | -0.240 ns slow, -0.032 ns fast |
 | Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,447 cycles at D = 6 | 23,446 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles | 6 |
 | Utilization 53% at RTL freeze fixes the outline | the frozen outline: core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2) | the same |
-| About 33,000 cells (estimate, `LANES` set nearest) | 50,933 synthesized cells with `LANES = 8` | 50,339 |
-| Coverage 90% of lines and branches | 98.76% of lines, 95.96% of branches | 98.73%, 97.70% |
+| About 33,000 cells (estimate, `LANES` set nearest) | 50,869 synthesized cells with `LANES = 8` | 50,339 |
+| Coverage 90% of lines and branches | 98.76% of lines, 95.98% of branches | 98.73%, 97.70% |
 | Mutants 85% of 30, 70% of 20 in control | **missed**: 77% (23 of 30, 1 more proved equivalent by sign-off), control 20 of 20; `make mutant-proofs` proves 5 of the 7 survivors equivalent | **missed**: 83% (25 of 30, 2 more proved equivalent by sign-off) |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | passes |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | the same |
 
-Sign-off of the gated chip ended `SIGNOFF OPEN rdm_chip (not signed off): 28
-passed; open: mutants` (commit 5da30f3 with r44's database; inside r44's
-`make signoff` it had failed on `crossings` alone, on the ADC FIFO's read
-pointer top bit that the configuration did not list). The core clock's
-skew and insertion are the project's own check (`make clock-skew-final`),
-which fails, and they stand in `signoff/pending`. The IR figures at 1.25
-times come from `make ir-clock-pins`, and the window's from `make
-ir-window`. The fast-corner and `test_mode` loads were not measured.
+Sign-off inside r48's `make signoff` ended `SIGNOFF FAIL rdm_chip (not
+signed off): 26 passed; failed: slack, electrical; open: mutants`. Both
+failures and the ECO check (`make eco-check`) now stand in
+`signoff/pending` with their figures and the ECO stop as their cause. The
+core clock's skew and the SRAMs' local skew are the project's own check
+(`make clock-skew-final`), which fails, and they stand there too. Every
+other project check in `make signoff` passed, each beside its bad input.
+The IR figures at 1.25 times come from `make ir-clock-pins`, and the
+window's from `make ir-window`. The fast-corner and `test_mode` loads were
+not measured. With those rows, `signoff run` on r48's database (checkout
+eaddbbe, output folder of its own) ended `SIGNOFF OPEN rdm_chip (not signed
+off): 27 passed; open: mutants, slack, electrical`, its `record` check
+holding r48's figures in `runs/signoff.csv` (19 of 19).
 
 ## What is closed and what is open
 
@@ -266,13 +314,17 @@ ECO's clock step, and the power goal on the routed gated chip before its
 ECO (17.94 mW against 36.5, run r32); on main, `make signoff` of the gated
 chip through global and detailed routing, the post-route repair, the ECO
 stage, the GDS and sign-off (run r44), with virus power 19.09 mW against
-the 36.5 mW goal and every other target of the specification met but the
-core clock's skew and insertion and mutants; the bench trial of a search
-after a stopped search (review row TB1, bench fault F11), which is a patch
-to a copy of the locked testbench (`tests/bench_trials`, `make
-bench-trials`), so `tb/` equals the locked testbench. CI (`.ci/run`, empty
-HOME) passed on main's commit a586949 in 21 minutes; the commit after it
-changes this README only.
+the 36.5 mW goal; the bench trial of a search after a stopped search
+(review row TB1, bench fault F11), now part of the testbench; the front
+end's rise count after a reset (review row MK6) with its bench check, the
+specification's Slot marks and the gate proof of the front end against the
+release's copy with the same change; the ECO's clock passes off by default;
+the clock tree step's endless halving of a gated branch level (r47); and
+`make signoff` of a clean checkout of main's flow (de62950) with its
+defaults, run to its end (r48). CI (`.ci/run`, empty HOME) passed on
+main's commit 3aa0312 in 36 minutes on 7 of the machine's 15 cores beside
+the layout runs; the commits after it change this README and the run
+record only. The README's figures come from run r48 (commit de62950).
 
 Open:
 
@@ -289,26 +341,40 @@ Open:
   r39, so it has no release run and no tag; `make handoff-bad` on 92833df
   with r39's database wrote and read back the 17 hand-off views. The
   fast-corner and `test_mode` IR loads were not measured again.
-- release 1.5 itself: the gated chip's core clock skew (1.728 ns, limit
-  0.6) and insertion (3.783 ns, limit 3.5) on run r44, in
-  `signoff/pending` as `clock_skew_insertion`. The gated tree step lacks
-  the release line's tree-step changes of r39 (branch-head moves, SRAM
-  head buffers), the ECO's clock plan buffers early sinks rather than
-  moving gated branch heads, and r44's ECO stage ran without clock passes
-  after the first. The tree builder's copy of a clock gate (r32) did not
-  appear in r44. Not run on r44: `signoff run --release`, `make handoff`,
-  and the fast-corner and `test_mode` IR loads. `make signoff` with its default three ECO
-  clock passes was not run to its end on the gated chip (r44's first pass
-  applied 993 changes without a stop).
+- the ECO stage on main's gated chip: in r48 its first repair pass
+  stopped on `GRT-0228` (an edge of the incremental global route below
+  zero usage) before it changed anything, so setup (-0.553 ns, 7
+  endpoints), 26 slew and 10 capacitance pins and the ECO check are
+  missed (`rdm_chip:slack`, `rdm_chip:electrical` and `eco_check` in
+  `signoff/pending`). A fallback that routes the whole design globally
+  while the nets keep their wires was tried and reverted (r48e), and a
+  trial that routed the whole design again, as the post-route repair
+  does, met the same mass of violations in its first antenna round. The
+  next attempt is to route the repaired database in a session of its own;
+  it has not been tried.
+- release 1.5 itself: the gated chip's core clock skew (1.268 ns, limit
+  0.6) and the local skew of state SRAMs `u_state0` and `u_state2` (0.685
+  and 0.766 ns, limit 0.5) on run r48, in `signoff/pending` as
+  `clock_skew_insertion`; insertion (3.327 ns) is within its 3.5 ns limit.
+  The gated tree step lacks the release line's tree-step changes of r39
+  (branch-head moves, SRAM head buffers), and the ECO's clock plan, off by
+  default now, buffers early sinks rather than moving gated branch heads.
+  Not run on r48: `signoff run --release`, `make handoff`, and the
+  fast-corner and `test_mode` IR loads.
+- release 1.4.2 carries the front-end fault of review row MK6, which main
+  mends; no release with the mend has been made.
 - in release 1.4.1 only (mended in release 1.4.2 and on main): merged and
   owed slot marks, review row SM4 and the `code_start` rule.
 - weaknesses: PW3, PW4 and PW8 of the review, the tree step's skew estimate
   is 0.32 ns short of the routed map on the gated chip (r32), the first
   search after power-up is not checked with the lanes' sum registers at
-  random values (review row TB1), the stopped-search trial is not in the
-  locked testbench, so sign-off's bench, coverage, mutants and gatesim
-  checks do not run it (only `make bench-trials` and `make bench-faults`
-  do), the routed gated chip keeps up to 4
+  random values (review row TB1), a copy of the tracking unit's sample
+  clock gate, made during placement in r48
+  (`clone_1_u_core/u_track/u_sample_gate/u_gate`, 32 registers) has a
+  name that the flow's parasitics reader does not resolve (STA-1650 in the
+  post-route repair and the ECO), so those steps time its branch without
+  wire parasitics, while sign-off extracts the layout itself, the routed
+  gated chip keeps up to 4
   routing cells in overflow over `u_state1` in the global routes after the
   post-route repair, which the detailed router routes round (r44), and `make
   power-breakdown` with `POWER_SPEF=placement` cannot read a tree-step
@@ -326,7 +392,7 @@ At 8 lanes the specification allows one decimation, D = 6 (10 MS/s from a
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rdm_chip` is the top, `rdm_pkg` holds `LANES` |
 | `tb/` | self-checking testbench (`rdm_chip_tb`) and the A_BIST_EN checker |
-| `tests/` | case files (`cases/`, from the model), bench trials that the locked testbench does not hold (`bench_trials/`), bench faults (`bench_faults/`) |
+| `tests/` | case files (`cases/`, from the model) and bench faults (`bench_faults/`) |
 | `model/` | bit-accurate Python reference model; `gen_cases.py` writes `tests/cases/` |
 | `constraints/` | SDC for the modes `func`, `bist`, `shift` and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts (pads, floorplan, macros, grid, scan, CTS) |
@@ -355,7 +421,7 @@ KLayout. `build/` holds every result.
 | `make cts`, `make global-route` | the clock tree with its branch balancing, and global routing |
 | `make clock-skew` | skew and insertion from the clk pad after the clock tree |
 | `make final` | detailed routing, the repair on extracted parasitics and the final database |
-| `make eco` | the ECO stage on the final database, in passes: each extracts, repairs what its extraction shows and routes only the changed nets, until a pass finds nothing or after three; `make signoff` runs it before the GDS |
+| `make eco` | the ECO stage on the final database, in passes: each extracts, repairs what its extraction shows and routes only the changed nets, until a pass finds nothing or after three; `make signoff` runs it before the GDS. Clock passes ahead of them run only with `CLOCK_ECO_PASSES` above 0 (default 0) |
 | `make strobe-spread`, `make strobe-spread-bad` | the slot, frame and epoch strobes' arrivals at their synchronizer flops, less each flop's clock arrival, at the slow and fast corners on sign-off's extraction, against the 0.3 ns spread that keeps the interface's 8 ns coincidence figure; the second target must see the check fail at -1 ns (both in `make signoff`) |
 | `make clock-map-final` | latency map of the final database's clock tree on sign-off's slow extraction |
 | `make ir-window`, `make ir-window-bad` | power and drop over the virus's search window, and at the clock cells there against the 16.2 mV goal; the second target must see the goal fail at 1 mV |
@@ -363,10 +429,10 @@ KLayout. `build/` holds every result.
 | `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
 | `make signoff` | every result from a clean checkout with the ECO stage, the whole `signoff run` (`SIGNOFF_RUN_FLAGS=--record` writes `runs/signoff.csv`) and the project's own checks on the final database |
 | `make mutant-proofs` | equivalence proofs of the bench's surviving mutants by k-induction (SymbiYosys), outside CI, about 15 minutes; it fails while a survivor has no proof, and `--unresolved` cases print their counterexample; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
-| `make gate-proofs`, `make gate-proofs-bad` | proofs that every unit with clock gates equals the release 1.4.2 line's (commit 9acd7f7) from reset (`formal/gates_seq.py`, `formal/search_gates.py`, `formal/gate_proofs.py`), outside CI, about 10 minutes; the second target must see each script's faulty enables refuted |
+| `make gate-proofs`, `make gate-proofs-bad` | proofs that every unit with clock gates equals the release 1.4.2 line's (commit 9acd7f7) from reset, the front end with main's mend of its rise count (review row MK6) applied to the release copy (`formal/gates_seq.py`, `formal/search_gates.py`, `formal/gate_proofs.py`), outside CI, about 10 minutes; the second target must see each script's faulty enables refuted |
 | `make clock-loads-bad` | the check that no clock buffer or inverter drives nothing (part of the ECO stage's verdict) must fail on a copy of the final database with one leaf buffer's loads cut off |
-| `make bench-trials` | sign-off's design and bench groups on `rtl/` with the bench's trials (`tests/bench_trials`, patches that the locked testbench does not hold) applied to a copy of `tb/`; every run of that extended bench must pass (in CI; its bad input is bench fault F11) |
-| `make bench-faults`, `make bench-faults-bad` | the extended bench on eleven copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
+| `make bench-trials` | sign-off's design and bench groups on `rtl/` with the bench's trials (`tests/bench_trials`, patches that the testbench does not hold yet) applied to a copy of `tb/`; every run of that extended bench must pass (in CI). With no trial left, as now, it reports that and runs nothing |
+| `make bench-faults`, `make bench-faults-bad` | the bench, with any trials, on eleven copies of the RTL with one fault each (`tests/bench_faults`), each of which must fail its run with the listed error, and a fault that changes nothing, which must be reported missed (both in CI) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC, pinout and IR figures into `build/handoff` with a manifest, each view then read back in OpenROAD, OpenSTA or KLayout; `make handoff-bad` shows the reading check failing on a truncated Liberty |
 | `make pinout-doc` | the pinout tables of `doc/integration.rst`, from the database's pad ring |
 
