@@ -63,10 +63,10 @@ gate-proofs-bad:
 	if [ -n "$$missed" ]; then echo "NOT refuted:$$missed"; exit 1; fi; \
 	echo "gate proofs: every bad input refuted"
 
-# The bench's trials that the locked testbench does not hold
-# (tests/bench_trials, patches to a copy of tb/), run on rtl/: every run of
-# the extended bench must pass. The faults below run on the same extended
-# bench, so a trial's bad input is its fault there (F11 for stopped_search).
+# The bench's trials that the testbench does not hold yet
+# (tests/bench_trials, patches to a copy of tb/, none at present), run on
+# rtl/: every run of the extended bench must pass. The faults below run on
+# the same extended bench, so a trial's bad input is its fault there.
 .PHONY: bench-trials
 
 bench-trials:
