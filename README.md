@@ -323,8 +323,8 @@ the clock tree step's endless halving of a gated branch level (r47); and
 `make signoff` of a clean checkout of main's flow (de62950) with its
 defaults, run to its end (r48). CI (`.ci/run`, empty HOME) passed on
 main's commit 3aa0312 in 36 minutes on 7 of the machine's 15 cores beside
-the layout runs; the commits after it change this README and the run
-record only. The README's figures come from run r48 (commit de62950).
+the layout runs; the commits after it change this README, the run
+record and a comment in the Makefile only. The README's figures come from run r48 (commit de62950).
 
 Open:
 
