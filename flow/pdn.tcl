@@ -31,9 +31,11 @@ set lanes_x1 [expr { ($south_x1 - [$core xMin]) / double($dbu) }]
 set lanes_y0 [expr { ([$box(u_ring0) yMax] - [$core yMin]) / double($dbu) + $channel }]
 set lanes_y1 [expr { ([$box(u_state3) yMin] - [$core yMin]) / double($dbu) - $channel }]
 
-# Core grid
+# Core grid. The ring's nets are 5 um apart: a TopMetal2 line wider than
+# 5 um needs 5 um of space beside it over a run of more than 50 um (the kit's
+# rule TM2.bR), and TopMetal1 keeps the same offsets so that the corners meet.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 6.0 \
   -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
