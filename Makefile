@@ -4,7 +4,7 @@ BUILD ?= build
 JOBS ?= 8
 SIGNOFF_CFG := signoff/rdm_chip.toml
 
-.PHONY: all model cases bench function sim-bist-enable sim-bist-enable-bad x-check x-check-bad scan-shift scan-shift-bad ci clean
+.PHONY: all model cases bench function drc-own-cases drc-own-cases-bad sim-bist-enable sim-bist-enable-bad x-check x-check-bad scan-shift scan-shift-bad ci clean
 
 all: ci
 
@@ -189,8 +189,28 @@ check-floorplan-final-bad:
 	  echo "check_floorplan failed on a signal wire on TopMetal1, as it must"; \
 	fi
 
+# The design's own DRC deck for the kit's recommended rule TM2.bR, which
+# sign-off runs on the GDS (decks.own), on drawn cases with known marker
+# counts. The second target must see the cases fail on a copy of the deck
+# without its transparent mode, in which a wide line's own edges shield it
+# from a facing wide line.
+drc-own-cases:
+	scripts/drc_own_cases.sh $(BUILD)/drc_own_cases
+
+drc-own-cases-bad:
+	@mkdir -p $(BUILD)/bad
+	sed 's/projection, transparent,/projection,/' signoff/rules/tm2_wide_space.drc > $(BUILD)/bad/tm2_wide_space_shielded.drc
+	@if cmp -s signoff/rules/tm2_wide_space.drc $(BUILD)/bad/tm2_wide_space_shielded.drc; then \
+	  echo "the shielded copy of the deck is the deck itself"; exit 1; \
+	fi
+	@if TM2_DECK=$(abspath $(BUILD))/bad/tm2_wide_space_shielded.drc scripts/drc_own_cases.sh $(BUILD)/bad/drc_own_cases; then \
+	  echo "the TM2.bR cases passed a deck that misses two wide lines"; exit 1; \
+	else \
+	  echo "the TM2.bR cases failed on a deck that misses two wide lines, as they must"; \
+	fi
+
 # What CI runs on every landing
-ci: model function bench-trials bench-faults bench-faults-bad sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
+ci: model function drc-own-cases drc-own-cases-bad bench-trials bench-faults bench-faults-bad sim-bist-enable sim-bist-enable-bad x-check x-check-bad flow-ci scan-shift scan-shift-bad
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,9 +1,13 @@
 # Sign-off settings shared by the released design and its functional ECO
 
 # The kit's main DRC rules with density; the extra rules are left out as at
-# a release, since the chip has far more than 10,000 cells
+# a release, since the chip has far more than 10,000 cells. The design's own
+# deck checks the kit's recommended rule TM2.bR (TopMetal2 space beside a line
+# wider than 5 um) on every wide pair, which the kit's deck misses where
+# both lines are wide (make drc-own-cases).
 [decks]
 extra_rules = false
+own = ["signoff/rules/tm2_wide_space.drc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
