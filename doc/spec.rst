@@ -1199,7 +1199,7 @@ and the VSS straps sit half a pitch from the VDD straps.
      - Layer
      - Width, pitch
      - Resistance
-   * - core ring, 6 um from the core, 3 um between the nets
+   * - core ring, 6 um from the core, 5 um between the nets (rule TM2.bR)
      - TopMetal1 east and west sides, TopMetal2 north and south
      - 10 um
      - 2.1 and 1.45 mohm/um
@@ -1926,6 +1926,15 @@ Antenna diodes count toward no fanout, as in sign-off. The passes stop when one 
 three, and the stage fails if anything is left. The seal ring and the
 density fill are then added to the GDS alone, in the top cell, and no fill
 enters the reserved square.
+
+Sign-off runs the kit's main DRC rules, its recommended rules among them,
+and density on that GDS. The design's own deck
+(``signoff/rules/tm2_wide_space.drc``, run by sign-off as ``decks.own``)
+checks the recommended rule TM2.bR once more: two TopMetal2 lines of which
+one is wider than 5 um, over a common run of more than 50 um, are at least
+5 um apart. The kit's deck gives no marker for two facing lines that are
+both wider than 5 um, as the core ring's are (drawn case ``ring_3um``), and
+``make drc-own-cases`` holds the own deck to 15 drawn cases.
 
 
 Verification figures

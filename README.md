@@ -410,7 +410,7 @@ KLayout. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the bench faults, the A_BIST_EN check and the four-state reset check with their failing cases, synthesis and placement, `signoff --early` on the placed database, the floorplan and scan shift checks with their failing cases |
+| `make ci` | the test command of CI: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the TM2.bR deck's drawn cases, the bench faults, the A_BIST_EN check and the four-state reset check with their failing cases, synthesis and placement, `signoff --early` on the placed database, the floorplan and scan shift checks with their failing cases |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make early` | `signoff --early` on the placed database |
@@ -427,6 +427,7 @@ KLayout. `build/` holds every result.
 | `make ir-window`, `make ir-window-bad` | power and drop over the virus's search window, and at the clock cells there against the 16.2 mV goal; the second target must see the goal fail at 1 mV |
 | `make power-breakdown`, `make power-breakdown-bad` | the virus power by class, unit, clock domain, gate, tree level and register group, from sign-off's activity and extraction and checked against sign-off's total; the second target must see it fail on a cut activity file (both in `make signoff`) |
 | `make gds` | seal ring and fill on the flow's GDS, with the fill script's own check |
+| `make drc-own-cases`, `make drc-own-cases-bad` | the design's own DRC deck for the kit's recommended rule TM2.bR (`signoff/rules/tm2_wide_space.drc`, which sign-off runs on the GDS) on 15 drawn cases with known marker counts; the second target must see the cases fail on a copy of the deck that misses two facing wide lines (both in CI) |
 | `make signoff` | every result from a clean checkout with the ECO stage, the whole `signoff run` (`SIGNOFF_RUN_FLAGS=--record` writes `runs/signoff.csv`) and the project's own checks on the final database |
 | `make mutant-proofs` | equivalence proofs of the bench's surviving mutants by k-induction (SymbiYosys), outside CI, about 15 minutes; it fails while a survivor has no proof, and `--unresolved` cases print their counterexample; `make mutant-proofs-bad` shows a caught mutant's proof failing with its counterexample |
 | `make gate-proofs`, `make gate-proofs-bad` | proofs that every unit with clock gates equals the release 1.4.2 line's (commit 9acd7f7) from reset, the front end with main's mend of its rise count (review row MK6) applied to the release copy (`formal/gates_seq.py`, `formal/search_gates.py`, `formal/gate_proofs.py`), outside CI, about 10 minutes; the second target must see each script's faulty enables refuted |
