@@ -434,6 +434,20 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 51,186
      - 50,869
      - 1,815 um, 55%
+   * - r50
+     - 2fae49b
+     - 8
+     - ``make signoff`` into an empty build with the core ring's nets 5 um
+       apart (rule TM2.bR), to its end: ECO repair pass stopped on
+       GRT-0228, sign-off open on mutants, slack and electrical, hold
+       -0.285 ns, core clock skew 1.220 ns, 18.96 mW
+     - -0.001 (sign-off)
+     - -0.001
+     - -0.285 (typical)
+     - 0
+     - 0
+     - 50,869
+     - 1,815 um, 55%
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -444,7 +458,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), ``r39_release.rst``, ``r44_gated_route.rst`` (r43 included), ``r48_clean_signoff.rst`` (r47 and r48e included), and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), ``r39_release.rst``, ``r44_gated_route.rst`` (r43 included), ``r48_clean_signoff.rst`` (r47 and r48e included), ``r50_ring_spacing.rst``, and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
@@ -478,3 +492,7 @@ Runs r47, r48 and r48e are of main with the front end's mend of review row
 MK6. Runs r47 and r48 started from clean checkouts with empty build
 folders and the flow's defaults. Run r48e began at the ECO stage from a
 copy of a route database equal to r48's (see r48's record).
+
+Run r50 is of main with the core ring's nets 5 um apart and the own deck
+for rule TM2.bR in sign-off, from a clean checkout into an empty build
+folder with the flow's defaults.

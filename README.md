@@ -9,14 +9,14 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r48_routed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r50_routed.png)
 
-Routed and filled gated chip of run r48 (main), drawn without the fill
+Routed and filled gated chip of run r50 (main), drawn without the fill
 shapes by `scripts/gds_picture.py` (Metal2 blue, Metal3 green, Metal4
 orange, Metal5 purple, the top metals of the grid and pad ring red and
 grey). The reserved 300 um square at the core's northeast corner carries
 only the top-metal grid. The releases' pictures (runs r29, r35, r37 and
-r39) and of run r44 are in `runs/images/`.
+r39) and of runs r44 and r48 are in `runs/images/`.
 
 ## Release 1.4.2
 
@@ -104,7 +104,7 @@ their value, together with the repairs of releases 1.4.1 and 1.4.2 (merged
 from branches `rel-1.4.1` and `rel-1.4.2`), and it is not released. The
 gate proofs compare main's RTL with branch `rel-1.4.2`'s (commit 9acd7f7, the slot-mark pairing by rise number), whose front end takes main's mend of review row MK6 for the proof.
 Release 1.4.2 (section above) is the latest layout of the release line,
-and the targets table below sets main's gated chip (run r48) beside it.
+and the targets table below sets main's gated chip (run r50) beside it.
 
 A breakdown of release 1.4's power by register group and trunk net
 (`make power-breakdown`, run r30,
@@ -173,13 +173,25 @@ ECO repair pass stopped on `GRT-0228` in the incremental global route
 before it changed anything, so the route database went to sign-off with
 the violations that the pass had found, and sign-off ended `SIGNOFF FAIL`
 on `slack` (-0.553 ns) and `electrical` (26 slew and 10 capacitance pins),
-with `mutants` open and every other check passing, DRC and LVS among them.
+with `mutants` open and every other check passing, DRC and LVS among them,
+though r48's core ring broke the kit's recommended rule TM2.bR twice, which
+sign-off's run of the kit's deck does not show.
 A fallback for that stop (commit 307474b) got the repair pass through it
 on r48's route database (run r48e), but the route after its first antenna
 repair read 51,186 violations, so it was reverted (commit 50494a9) and the
-ECO stop stays open. Main's flow is de62950's, so r48 is the run of main's
-head, whose later commits change documents, the run records and
-`signoff/pending` only.
+ECO stop stays open.
+
+Main's power grid now draws the core ring's VDD and VSS lines 5 um apart
+(commit 4ad20f4), the space that rule TM2.bR asks beside a TopMetal2 line
+wider than 5 um over a run of more than 50 um, and sign-off runs the
+design's own deck for that rule (`signoff/rules/tm2_wide_space.drc`,
+commit 2fae49b), which finds two facing wide lines where the kit's deck
+does not. Run r50 ([runs/r50_ring_spacing.rst](runs/r50_ring_spacing.rst)),
+`make signoff SIGNOFF_RUN_FLAGS=--record` of a clean checkout of 2fae49b
+into an empty build folder, is the run of main's flow; main's later
+commits change documents, the run records and `signoff/pending` only. Its
+ECO stage stopped on `GRT-0228` as r48's did, and its route database
+misses hold (-0.285 ns) where r48's met it.
 
 No script or patch of an earlier ECO or metal change stands outside the
 flow. The ECO's clock passes (`scripts/clock_plan.py` and the clock step
@@ -246,29 +258,29 @@ passing.
 
 ## Targets and results
 
-Main's gated chip comes from run r48, `make signoff` of a clean checkout of
-commit de62950 with the flow's defaults (record in
-[runs/r48_clean_signoff.rst](runs/r48_clean_signoff.rst)), and
+Main's gated chip comes from run r50, `make signoff` of a clean checkout of
+commit 2fae49b with the flow's defaults (record in
+[runs/r50_ring_spacing.rst](runs/r50_ring_spacing.rst)), and
 `runs/signoff.csv` holds the figures that its sign-off recorded. Its ECO
-stage stopped without a change, so setup and the slew and capacitance
-limits are missed there. Run r44 (record in
+stage stopped and kept the route database, so hold, setup and the slew
+and capacitance limits are missed there. Run r44 (record in
 [runs/r44_gated_route.rst](runs/r44_gated_route.rst)), whose ECO worked on a
 database that the default flow no longer makes, met both. Release 1.4.2's
 figures (run r39, commits 7168cb9, 69f4bcd and 92833df, record in
 [runs/r39_release.rst](runs/r39_release.rst)) stand beside them. The runs
 table is in [runs/README.rst](runs/README.rst).
 
-| Target (specification) | Main, gated chip (r48) | Release 1.4.2 (r39) |
+| Target (specification) | Main, gated chip (r50) | Release 1.4.2 (r39) |
 |---|---|---|
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 2.94 mV (0.25%), VSS 2.34 mV (0.20%) at 1.25 times 18.93 mW; sign-off's `ir` passes | VDD 6.69 mV (0.56%), VSS 5.51 mV (0.46%) at 1.25 times 46.39 mW |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 5.28 mV at the worst clock cell (`make ir-clock-pins`); search window 7.64 mV at 1.25 times 29.27 mW (goal 16.2 mV, `make ir-window`) | 12.01 mV at the worst of 2,762 clock cells; search window 14.74 mV at 1.25 times 63.26 mW (goal 16.2 mV, `make ir-window`) |
-| Virus power (goal 36.5 mW for the gated chip, 47.4 mW for release 1.4.2) | 18.93 mW (`power_mw`), 7.57 mW of it in the clock network | 46.40 mW |
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | **missed**: -0.553 ns in func and bist, 7 endpoints of the tracking unit's `code_phase` (sign-off's `slack`; the ECO stopped before repairing them); shift met | +0.253 ns |
-| Hold met at every corner, 50 ps uncertainty | +0.029 ns (fast corner, every mode) | +0.045 ns |
-| Slew, capacitance and fanout limits | **missed**: 26 slew and 10 capacitance pins at the slow corner, fewer at the others (ECO stopped); fanout met | met |
-| Clock pin slew at most 150 ps at the typical corner | 107 ps | 89 ps |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **missed**: 1.268 ns (`make clock-skew-final`), insertion 3.327 ns (met); SRAM local skew 0.685 and 0.766 ns at `u_state0` and `u_state2` against 0.5 | 0.555 ns, insertion 2.890 ns, SRAM local skew at most 0.268 ns |
-| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.799 ns slow, -0.357 ns fast (they lead) | -0.240 ns slow, -0.032 ns fast |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 2.99 mV (0.25%), VSS 2.38 mV (0.20%) at 1.25 times 18.96 mW; sign-off's `ir` passes | VDD 6.69 mV (0.56%), VSS 5.51 mV (0.46%) at 1.25 times 46.39 mW |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 5.37 mV at the worst clock cell (`make ir-clock-pins`); search window 7.68 mV at 1.25 times 29.30 mW (goal 16.2 mV, `make ir-window`) | 12.01 mV at the worst of 2,762 clock cells; search window 14.74 mV at 1.25 times 63.26 mW (goal 16.2 mV, `make ir-window`) |
+| Virus power (goal 36.5 mW for the gated chip, 47.4 mW for release 1.4.2) | 18.96 mW (`power_mw`), 7.60 mW of it in the clock network | 46.40 mW |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | **missed**: -0.0015 ns in func and bist, 1 endpoint of the tracking unit's `code_phase` (sign-off's `slack`; the ECO stopped before repairing it); shift met | +0.253 ns |
+| Hold met at every corner, 50 ps uncertainty | **missed**: -0.285 ns typical, -0.274 ns fast, -0.262 ns slow, in every mode, on 34 to 75 paths from `u_state1`'s output registers into the sequencer's restore registers (sign-off's `slack`; the ECO stopped before its hold step) | +0.045 ns |
+| Slew, capacitance and fanout limits | **missed**: 24 slew and 7 capacitance pins at the slow corner, 2 or 3 slew and 7 capacitance pins at the others (ECO stopped); fanout met | met |
+| Clock pin slew at most 150 ps at the typical corner | 111 ps | 89 ps |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **missed**: 1.220 ns (`make clock-skew-final`), insertion 3.275 ns (met); SRAM local skew 0.701 and 0.535 ns at `u_state0` and `u_state2` against 0.5 | 0.555 ns, insertion 2.890 ns, SRAM local skew at most 0.268 ns |
+| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.744 ns slow, -0.318 ns fast (they lead) | -0.240 ns slow, -0.032 ns fast |
 | Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,447 cycles at D = 6 | 23,446 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles | 6 |
 | Utilization 53% at RTL freeze fixes the outline | the frozen outline: core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2) | the same |
@@ -276,7 +288,7 @@ table is in [runs/README.rst](runs/README.rst).
 | Coverage 90% of lines and branches | 98.76% of lines, 95.98% of branches | 98.73%, 97.70% |
 | Mutants 85% of 30, 70% of 20 in control | **missed**: 77% (23 of 30, 1 more proved equivalent by sign-off), control 20 of 20; `make mutant-proofs` proves 5 of the 7 survivors equivalent | **missed**: 83% (25 of 30, 2 more proved equivalent by sign-off) |
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | passes |
-| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (main rules and density), LVS clean, routing and antenna checks clean | the same |
+| Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (the kit's main and recommended rules, density, and the own deck for rule TM2.bR), LVS clean, routing and antenna checks clean | **missed**: the kit's recommended rule TM2.bR, 2 markers along the core ring (`rdm_chip:drc:rule/TM2.bR`, from the same power grid script and outline; see the integration notes' known limits), which its sign-off did not show; main rules and density clean, LVS, routing and antenna checks clean |
 
 Sign-off inside r48's `make signoff` ended `SIGNOFF FAIL rdm_chip (not
 signed off): 26 passed; failed: slack, electrical; open: mutants`. Both
@@ -296,13 +308,14 @@ holding r48's figures in `runs/signoff.csv` (19 of 19).
 
 Closed: release 1.4.1 (branch `rel-1.4.1`, run r35) with the four RTL
 repairs and their bench checks, the strobe spread check and the document
-corrections, meeting every target of the specification but mutants; release
+corrections, meeting every target of the specification but mutants and
+rule TM2.bR (below); release
 1.4.2 (branch `rel-1.4.2`, run r39) with the repairs of the slot-mark
 pairing (now by rise number, which also mends four or more accepted strobes
 owed at once and a strobe followed by a long `adc_valid` gap), of the
 datapath stop (review row SM4) and of `code_start`, each with its bench
 trials, the model and expected files and the documents, and a layout that
-meets every target but mutants; the statements of `code_start`'s accuracy
+meets every target but mutants and rule TM2.bR; the statements of `code_start`'s accuracy
 and of the code loop's settling in the specification and the interface; and
 on main, the same repairs merged into the gated RTL with the gate proofs
 passing against the release 1.4.2 line's RTL (9acd7f7, `make gate-proofs`
@@ -321,7 +334,11 @@ specification's Slot marks and the gate proof of the front end against the
 release's copy with the same change; the ECO's clock passes off by default;
 the clock tree step's endless halving of a gated branch level (r47); and
 `make signoff` of a clean checkout of main's flow (de62950) with its
-defaults, run to its end (r48). CI (`.ci/run`, empty HOME) passed on
+defaults, run to its end (r48); and the core ring's nets 5 um apart for the
+kit's recommended rule TM2.bR, with the design's own deck for that rule in
+sign-off and its drawn cases (`make drc-own-cases` and `make
+drc-own-cases-bad`, in CI), in `make signoff` of a clean checkout (r50),
+whose DRC is clean with the own deck. CI (`.ci/run`, empty HOME) passed on
 main's commit 3aa0312 in 36 minutes on 7 of the machine's 15 cores beside
 the layout runs; the commits after it change this README, the run
 record and a comment in the Makefile only. The README's figures come from run r48 (commit de62950).
@@ -341,35 +358,44 @@ Open:
   r39, so it has no release run and no tag; `make handoff-bad` on 92833df
   with r39's database wrote and read back the 17 hand-off views. The
   fast-corner and `test_mode` IR loads were not measured again.
-- the ECO stage on main's gated chip: in r48 its first repair pass
-  stopped on `GRT-0228` (an edge of the incremental global route below
-  zero usage) before it changed anything, so setup (-0.553 ns, 7
-  endpoints), 26 slew and 10 capacitance pins and the ECO check are
-  missed (`rdm_chip:slack`, `rdm_chip:electrical` and `eco_check` in
-  `signoff/pending`). A fallback that routes the whole design globally
+- the ECO stage on main's gated chip: in r48 and again in r50 its first
+  repair pass stopped on `GRT-0228` (an edge of the incremental global
+  route below zero usage) in its first setup move, and the stage kept the
+  route database, so on r50 hold (-0.285 ns, 34 to 75 endpoints in every
+  mode and corner), setup (-0.0015 ns, 1 endpoint), 24 slew and 7
+  capacitance pins and the ECO check are missed (`rdm_chip:slack`,
+  `rdm_chip:electrical` and `eco_check` in `signoff/pending`). A chip made
+  from r50's database would miss hold on the sequencer's restore registers
+  at every corner. A fallback that routes the whole design globally
   while the nets keep their wires was tried and reverted (r48e), and a
   trial that routed the whole design again, as the post-route repair
   does, met the same mass of violations in its first antenna round. The
   next attempt is to route the repaired database in a session of its own;
   it has not been tried.
-- release 1.5 itself: the gated chip's core clock skew (1.268 ns, limit
-  0.6) and the local skew of state SRAMs `u_state0` and `u_state2` (0.685
-  and 0.766 ns, limit 0.5) on run r48, in `signoff/pending` as
-  `clock_skew_insertion`; insertion (3.327 ns) is within its 3.5 ns limit.
+- release 1.5 itself: the gated chip's core clock skew (1.220 ns, limit
+  0.6) and the local skew of state SRAMs `u_state0` and `u_state2` (0.701
+  and 0.535 ns, limit 0.5) on run r50, in `signoff/pending` as
+  `clock_skew_insertion`; insertion (3.275 ns) is within its 3.5 ns limit.
   The gated tree step lacks the release line's tree-step changes of r39
   (branch-head moves, SRAM head buffers), and the ECO's clock plan, off by
   default now, buffers early sinks rather than moving gated branch heads.
-  Not run on r48: `signoff run --release`, `make handoff`, and the
+  Not run on r50: `signoff run --release`, `make handoff`, and the
   fast-corner and `test_mode` IR loads.
 - release 1.4.2 carries the front-end fault of review row MK6, which main
   mends; no release with the mend has been made.
+- known issue of every release up to 1.4.2: `rdm_chip:drc:rule/TM2.bR`,
+  the kit's recommended rule, broken twice along the core ring's south and
+  north sides, where the 10 um VDD and VSS lines of TopMetal2 run 3 um
+  apart (rule: 5 um) over 1,847 um, at (1,267.44, 345.38) and (1,267.44,
+  2,191.00) um; the releases' sign-off did not show it. Main's grid mends
+  it, and no release carries the mend.
 - in release 1.4.1 only (mended in release 1.4.2 and on main): merged and
   owed slot marks, review row SM4 and the `code_start` rule.
 - weaknesses: PW3, PW4 and PW8 of the review, the tree step's skew estimate
   is 0.32 ns short of the routed map on the gated chip (r32), the first
   search after power-up is not checked with the lanes' sum registers at
   random values (review row TB1), a copy of the tracking unit's sample
-  clock gate, made during placement in r48
+  clock gate, made during placement in r48 and r50
   (`clone_1_u_core/u_track/u_sample_gate/u_gate`, 32 registers) has a
   name that the flow's parasitics reader does not resolve (STA-1650 in the
   post-route repair and the ECO), so those steps time its branch without
@@ -378,7 +404,11 @@ Open:
   routing cells in overflow over `u_state1` in the global routes after the
   post-route repair, which the detailed router routes round (r44), and `make
   power-breakdown` with `POWER_SPEF=placement` cannot read a tree-step
-  database whose netlist differs from sign-off's.
+  database whose netlist differs from sign-off's, and the kit's deck gives
+  no marker of rule TM2.bR for two facing lines that are both wider than
+  5 um (drawn case `ring_3um`), so the design's own deck stands in for
+  that rule; the own deck checks TM2.bR alone, and the kit's other
+  recommended rules rest on the kit's deck.
 
 The level is flat, so there is no separate flat-timing script.
 
