@@ -948,11 +948,13 @@ Each row of ``signoff/pending`` means the following for integration.
 The GDS of every release up to 1.4.2 breaks the kit's recommended rule
 TM2.bR (``rdm_chip:drc:rule/TM2.bR``) twice, along the core ring's south
 and north sides, where the VDD and VSS lines of TopMetal2, each 10 um wide,
-run 3 um apart over 1,847 um against the rule's 5 um. The markers lie at
-(1,267.44, 345.38) and (1,267.44, 2,191.00) um in die coordinates. The
-releases' sign-off did not show them, since the kit's deck misses a pair
-of two wide lines. Main's power grid draws the ring's nets 5 um apart, and
-no release carries that yet.
+run 3 um apart over the whole side against the rule's 5 um. Every release
+drew the ring with the same power grid script. On release 1.4.2's outline
+(1,815 um core, 2,535 um die) the inner lines run 1,847 um and the markers
+lie at (1,267.44, 345.38) and (1,267.44, 2,191.00) um in die coordinates.
+The releases' sign-off did not show them, since the kit's deck misses a
+pair of two wide lines. Main's power grid draws the ring's nets 5 um
+apart, and no release carries that yet.
 
 Release 1.4.2 can lose one slot's window after a front-end reset. A slot
 strobe that rises within about 60 ns after the write that clears

@@ -134,5 +134,11 @@ Figures
   7); coverage 98.76% of lines and 95.98% of branches; mutants 23 of 30.
 - Wire 3,370,066 um on Metal2 to Metal5, 404,494 vias; no antenna fault.
 
+With the rows of ``signoff/pending`` carrying r50's figures, ``signoff
+run signoff/rdm_chip.toml -j 8`` on r50's database from a checkout of
+fb92941, into an output folder of its own, ended ``SIGNOFF OPEN rdm_chip
+(not signed off): 27 passed; open: mutants, slack, electrical``, with
+``record`` at 19 of 19 and the own TM2.bR deck again at 0 markers.
+
 Not run on r50: ``signoff run --release``, ``make handoff`` and the IR
 loads at the fast corner and with ``test_mode``.

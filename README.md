@@ -60,8 +60,9 @@ changes no file that those stages read. Its sign-off failed only on
 strobe rise count. Commit 92833df adds that entry, and `make signoff-run
 SIGNOFF_RUN_FLAGS=--record` there, on r39's database, ended `SIGNOFF
 OPEN rdm_chip (not signed off): 28 passed; open: mutants`. Every target of
-the specification is met but `mutants` (table below), as in release 1.4.1,
-so release 1.4.2 is not signed off.
+the specification is met but `mutants` and the kit's recommended rule
+TM2.bR, which its core ring breaks twice and its sign-off does not show
+(table below), as in release 1.4.1, so release 1.4.2 is not signed off.
 
 The first layout of the repairs, run r37
 ([runs/r37_repairs.rst](runs/r37_repairs.rst), commit d9bedd8), had missed
@@ -254,7 +255,8 @@ twelfth run, and the ECO's patches, netlist edit, sign-off configuration and
 make targets are retired. The testbench and its case files are those of the
 specification's lock. Neither release was signed off, being open on
 `mutants` only, with every other sign-off check and every project check
-passing.
+passing. Their core ring breaks the kit's recommended rule TM2.bR, as every
+release's does (see What is closed and what is open).
 
 ## Targets and results
 
@@ -290,19 +292,21 @@ table is in [runs/README.rst](runs/README.rst).
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | passes |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (the kit's main and recommended rules, density, and the own deck for rule TM2.bR), LVS clean, routing and antenna checks clean | **missed**: the kit's recommended rule TM2.bR, 2 markers along the core ring (`rdm_chip:drc:rule/TM2.bR`, from the same power grid script and outline; see the integration notes' known limits), which its sign-off did not show; main rules and density clean, LVS, routing and antenna checks clean |
 
-Sign-off inside r48's `make signoff` ended `SIGNOFF FAIL rdm_chip (not
-signed off): 26 passed; failed: slack, electrical; open: mutants`. Both
-failures and the ECO check (`make eco-check`) now stand in
-`signoff/pending` with their figures and the ECO stop as their cause. The
-core clock's skew and the SRAMs' local skew are the project's own check
-(`make clock-skew-final`), which fails, and they stand there too. Every
-other project check in `make signoff` passed, each beside its bad input.
-The IR figures at 1.25 times come from `make ir-clock-pins`, and the
-window's from `make ir-window`. The fast-corner and `test_mode` loads were
-not measured. With those rows, `signoff run` on r48's database (checkout
-eaddbbe, output folder of its own) ended `SIGNOFF OPEN rdm_chip (not signed
-off): 27 passed; open: mutants, slack, electrical`, its `record` check
-holding r48's figures in `runs/signoff.csv` (19 of 19).
+Sign-off inside r50's `make signoff` ended `SIGNOFF OPEN rdm_chip (not
+signed off): 26 passed; open: mutants, slack, electrical`, on the rows that
+r48's misses had put into `signoff/pending`. Its `drc` check ran the own
+deck for rule TM2.bR (0 markers) beside the kit's deck (591 rules and
+density, 0 markers counted). `make signoff` exited 1 on `clock-skew-final`
+and `eco-check`, whose rows stand in `signoff/pending` too. The rows of
+slack, electrical, the ECO check and the clock skew now carry r50's figures
+and the ECO stop as their cause. Every other project check in `make
+signoff` passed, each beside its bad input. The IR figures at 1.25 times
+come from `make ir-clock-pins`, and the window's from `make ir-window`.
+The fast-corner and `test_mode` loads were not measured. With those rows,
+`signoff run` on r50's database (checkout fb92941, output folder of its
+own) ended `SIGNOFF OPEN rdm_chip (not signed off): 27 passed; open:
+mutants, slack, electrical`, its `record` check holding r50's figures in
+`runs/signoff.csv` (19 of 19) and its own TM2.bR deck again at 0 markers.
 
 ## What is closed and what is open
 
@@ -339,9 +343,10 @@ kit's recommended rule TM2.bR, with the design's own deck for that rule in
 sign-off and its drawn cases (`make drc-own-cases` and `make
 drc-own-cases-bad`, in CI), in `make signoff` of a clean checkout (r50),
 whose DRC is clean with the own deck. CI (`.ci/run`, empty HOME) passed on
-main's commit 3aa0312 in 36 minutes on 7 of the machine's 15 cores beside
-the layout runs; the commits after it change this README, the run
-record and a comment in the Makefile only. The README's figures come from run r48 (commit de62950).
+main's commit d339829 in 28 minutes on 7 of the machine's 15 cores beside
+a sign-off run; the commits after it change this README, the integration
+notes and the run record only. The README's figures for main come from run r50 (commit
+2fae49b).
 
 Open:
 
@@ -386,9 +391,10 @@ Open:
 - known issue of every release up to 1.4.2: `rdm_chip:drc:rule/TM2.bR`,
   the kit's recommended rule, broken twice along the core ring's south and
   north sides, where the 10 um VDD and VSS lines of TopMetal2 run 3 um
-  apart (rule: 5 um) over 1,847 um, at (1,267.44, 345.38) and (1,267.44,
-  2,191.00) um; the releases' sign-off did not show it. Main's grid mends
-  it, and no release carries the mend.
+  apart (rule: 5 um) over the whole side; on release 1.4.2's outline the
+  markers lie at (1,267.44, 345.38) and (1,267.44, 2,191.00) um. The
+  releases' sign-off did not show it. Main's grid mends it, and no release
+  carries the mend (integration notes, Known limits).
 - in release 1.4.1 only (mended in release 1.4.2 and on main): merged and
   owed slot marks, review row SM4 and the `code_start` rule.
 - weaknesses: PW3, PW4 and PW8 of the review, the tree step's skew estimate
