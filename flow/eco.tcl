@@ -419,32 +419,23 @@ proc clock_step { } {
   return $kept
 }
 
-# Estimates for the nets that the ECO changes, as in the post-route repair
-foreach scene [sta::scenes] {
-  switch -glob $scene {
-    slow* { set spread 1.12 }
-    fast* { set spread 0.88 }
-    default { set spread 1.0 }
-  }
-  foreach {layer resistance capacitance} {
-    Metal2 3.6253E-03 1.529E-04
-    Metal3 2.2069E-03 1.695E-04
-    Metal4 9.0294E-04 1.504E-04
-    Metal5 9.7819E-04 1.575E-04
-  } {
-    set_layer_rc -corner $scene -layer $layer -resistance $resistance \
-      -capacitance [expr { $capacitance * $spread }]
-  }
-}
+# Estimates for the nets that the ECO changes: placement estimates with the
+# wire values of flow/layer_rc.tcl, while every other net keeps its extracted
+# wires. Global-route estimates don't serve on the routed chip. The global
+# router routes no net that has wires already, so its edges count no usage,
+# and a global-route estimate takes each net's route from the guides stored
+# in the database. The repair's first change to such a net then rips its
+# route up from edges that never counted it, takes their usage below zero and
+# stops the incremental route (GRT-0228, usage 65535). On placement estimates
+# the incremental route only records the changed nets, and routes them once,
+# at its end, without the usage of the nets that keep their wires; the
+# detailed router fits them among those wires, and sign-off judges the
+# result.
 source $flow_dir/fastroute.tcl
 source $flow_dir/global_route.tcl
-# The routed chip's global route keeps a few routing cells over u_state1 in
-# overflow (see flow/post_route_repair.tcl), and this route serves for
-# estimates and as the base of the incremental route.
-global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
-read_extraction
 global_route -start_incremental
+estimate_parasitics -placement
+read_extraction
 
 if { $::env(ECO_STEP) eq "clock" } {
   if { [clock_step] == 0 } {
@@ -467,28 +458,14 @@ if { $::env(ECO_STEP) eq "clock" } {
     }
   }
 
-  # Repair what the extraction shows, with the incremental global route
-  # following every change: slew and capacitance, then setup, then hold. The
-  # hold margin of 0.02 ns takes in only the violating endpoints (run r16 had
-  # none between 0 and 0.027 ns). The rerouted nets come out within about
-  # 0.05 ns of their estimate (run r16: three short new nets 0.045 ns faster),
-  # and the next pass repairs what that leaves. Setup is checked again after
-  # the hold repair, and the last repair_design catches a fanout that the
-  # timing repair left.
-
-  # repair_design can stop with RSZ-0074 on a net whose global route misses a
-  # pin of a cell that an earlier pass placed. It then repeats on placement
-  # estimates for the changed nets.
-  proc repair_electrical { args } {
-    if { [catch { repair_design {*}$args } message] } {
-      puts "ECO repair_design on global-route estimates stopped: $message"
-      estimate_parasitics -placement
-      read_extraction
-      repair_design {*}$args
-    }
-  }
+  # Repair what the extraction shows: slew and capacitance, then setup, then
+  # hold. The hold margin of 0.02 ns takes in only the violating endpoints
+  # (run r16 had none between 0 and 0.027 ns). The rerouted nets can come out
+  # off their estimate, and the next pass repairs what that leaves. Setup is
+  # checked again after the hold repair, and the last repair_design catches a
+  # fanout that the timing repair left.
   if { [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0 } {
-    repair_electrical -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin 20 -cap_margin 20
   }
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.02
@@ -496,7 +473,7 @@ if { $::env(ECO_STEP) eq "clock" } {
   if { [dict get $after_hold setup] > 0 } {
     repair_timing -setup -setup_margin 0.05
   }
-  repair_electrical
+  repair_design
 
   # A slew or capacitance violator whose driver the repair left alone, because
   # the estimate of its net read within the limit where the extraction did
@@ -610,6 +587,9 @@ if { $changed == 0 && [llength $extra_touched] == 0 } {
   exit 1
 }
 global_connect
+# The changed nets' route and the antenna repair's diodes accept overflow, as
+# the post-route repair's route does: the detailed route and sign-off judge
+# the wires.
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_OUT).drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
