@@ -436,6 +436,12 @@ source $flow_dir/global_route.tcl
 global_route -start_incremental
 estimate_parasitics -placement
 read_extraction
+# The resizer is held to placement estimates after the extraction is read.
+# Left to itself, in a pass whose timing repair came first (no slew repair
+# ahead of it), it took global-route estimates from the stored guides,
+# legalized every cell after its hold buffers and stopped in the last
+# repair_design on a net whose stored route missed its new pins (RSZ-0074).
+est::set_parasitics_src placement
 
 if { $::env(ECO_STEP) eq "clock" } {
   if { [clock_step] == 0 } {
