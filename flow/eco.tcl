@@ -436,12 +436,28 @@ source $flow_dir/global_route.tcl
 global_route -start_incremental
 estimate_parasitics -placement
 read_extraction
-# The resizer is held to placement estimates after the extraction is read.
-# Left to itself, in a pass whose timing repair came first (no slew repair
-# ahead of it), it took global-route estimates from the stored guides,
-# legalized every cell after its hold buffers and stopped in the last
-# repair_design on a net whose stored route missed its new pins (RSZ-0074).
 est::set_parasitics_src placement
+
+# repair_timing turns a routed design (design_is_routed) over to
+# detailed-routing estimates, which take each changed net's route from the
+# global router as global-route estimates do. In a pass whose timing repair
+# came first (no slew repair had left an unrouted net), the resizer then
+# legalized every cell after its hold buffers, and the last repair_design
+# stopped on a net whose stored route missed its new pins (RSZ-0074). The
+# pass's timing repairs therefore keep the placement estimates.
+proc repair_timing_on_placement { args } {
+  rename ::est::set_parasitics_src ::eco_set_parasitics_src
+  proc ::est::set_parasitics_src { source } {
+    if { $source ne "placement" } {
+      puts "ECO estimates: repair_timing asked for $source estimates, placement kept"
+    }
+    ::eco_set_parasitics_src placement
+  }
+  set code [catch { repair_timing {*}$args } result options]
+  rename ::est::set_parasitics_src {}
+  rename ::eco_set_parasitics_src ::est::set_parasitics_src
+  return -options $options $result
+}
 
 if { $::env(ECO_STEP) eq "clock" } {
   if { [clock_step] == 0 } {
@@ -473,11 +489,11 @@ if { $::env(ECO_STEP) eq "clock" } {
   if { [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0 } {
     repair_design -slew_margin 20 -cap_margin 20
   }
-  repair_timing -setup -setup_margin 0.05
-  repair_timing -hold -hold_margin 0.02
+  repair_timing_on_placement -setup -setup_margin 0.05
+  repair_timing_on_placement -hold -hold_margin 0.02
   set after_hold [count_violations]
   if { [dict get $after_hold setup] > 0 } {
-    repair_timing -setup -setup_margin 0.05
+    repair_timing_on_placement -setup -setup_margin 0.05
   }
   repair_design
 
