@@ -465,6 +465,15 @@ if { $::env(ECO_STEP) eq "clock" } {
     exit 0
   }
 } else {
+  # Hold endpoints of the extraction, each with its worst path's pins and
+  # slack, before anything changes
+  set hold_paths {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set pins [lmap point [get_property $path points] { get_property $point pin }]
+    lappend hold_paths [list [get_property $path endpoint] [get_property $path slack] $pins]
+  }
+  puts "ECO hold: [llength $hold_paths] endpoints below 0 on the extraction"
+
   # Clock buffers that drive a clock pin over the slew limit go one size up
   set sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set resized {}
@@ -496,6 +505,66 @@ if { $::env(ECO_STEP) eq "clock" } {
     repair_timing_on_placement -setup -setup_margin 0.05
   }
   repair_design
+
+  # A hold endpoint whose worst path the repair left as it was, cells and
+  # nets, keeps its extracted wires and so its extracted slack, whatever the
+  # estimates now read. The resizer re-estimates a net that a trial move
+  # touched and undid, and a placement estimate of the net from a state SRAM
+  # output register read 0.074 ns of wire at the fast corner where its
+  # extraction reads 0.011 ns: repair_timing -hold then saw the endpoint met
+  # and left it, pass after pass. Such an endpoint gets a delay cell before
+  # its pin: the smallest that takes the extracted slack to the hold margin
+  # by the cell's own delay, or the largest that leaves 0.05 ns of setup
+  # slack. Where even the smallest leaves less, it stays, its line in the
+  # log shows the setup slack, and the next extraction judges it.
+  proc path_untouched { pins } {
+    foreach pin $pins {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if { $db_pin eq "NULL" } { return 0 }
+      if { ![unchanged [$db_pin getInst]] } { return 0 }
+      set net [$db_pin getNet]
+      if { $net eq "NULL" || [$net getWire] eq "NULL" } { return 0 }
+      foreach iterm [$net getITerms] {
+        if { ![unchanged [$iterm getInst]] } { return 0 }
+      }
+      if { [lsearch -exact $::extra_touched $net] >= 0 } { return 0 }
+    }
+    return 1
+  }
+  proc endpoint_slack { pin delay } {
+    set paths [find_timing_paths -to $pin -path_delay $delay -endpoint_path_count 1]
+    if { [llength $paths] == 0 } { return 1.0e9 }
+    return [get_property [lindex $paths 0] slack]
+  }
+  set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set held 0
+  foreach entry $hold_paths {
+    lassign $entry pin extracted pins
+    if { ![path_untouched $pins] } { continue }
+    set name [get_full_name $pin]
+    set before [endpoint_slack $pin min]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$held -net_name eco_hold_net_$held
+    # The new cell is the pin's driver now (insert_buffer may number the name)
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    foreach master $delay_cells {
+      replace_cell $cell $master
+      set expected [expr { $extracted + [endpoint_slack $pin min] - $before }]
+      set setup [endpoint_slack $pin max]
+      if { $expected >= 0.02 || $setup < 0.05 } { break }
+    }
+    if { $setup < 0.05 && $master ne [lindex $delay_cells 0] } {
+      set master [lindex $delay_cells [expr { [lsearch $delay_cells $master] - 1 }]]
+      replace_cell $cell $master
+      set expected [expr { $extracted + [endpoint_slack $pin min] - $before }]
+      set setup [endpoint_slack $pin max]
+    }
+    puts [format "ECO hold: %s %s before %s, extracted hold %.3f ns, expected %.3f ns, setup %.3f ns" \
+      $master [get_full_name $cell] $name $extracted $expected $setup]
+    incr held
+  }
 
   # A slew or capacitance violator whose driver the repair left alone, because
   # the estimate of its net read within the limit where the extraction did
