@@ -1917,7 +1917,14 @@ well over the 0.6 ns limit, at a cost in clock power. Each repair pass then extr
 what that extraction shows (slew and capacitance, then setup, then hold at
 the violating endpoints, with setup checked again), sizes the clock buffers
 that drive a clock pin over the slew limit or a core clock sink over 140 ps
-at the typical corner, and routes only the nets that it changed. A load pin
+at the typical corner, and routes only the nets that it changed. The nets
+that a pass changes carry placement estimates while every other net keeps
+its extracted wires, and an incremental global route routes the changed
+nets once, at the pass's end, for the detailed router. Global-route
+estimates don't serve there: on the routed chip the global router routes no
+net that has wires already, so a global-route estimate reads the routes
+stored with the database, whose usage the router never counted, and the
+first change of a repair takes an edge's usage below zero (GRT-0228). A load pin
 whose slew the repair left over its limit gets a four-fold buffer beside
 it, a net over the fanout limit of 8 moves its farthest loads behind a
 buffer, and a clock tree net over 8 loses the tree builder's dummy load
