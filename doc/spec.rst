@@ -1924,7 +1924,11 @@ nets once, at the pass's end, for the detailed router. Global-route
 estimates don't serve there: on the routed chip the global router routes no
 net that has wires already, so a global-route estimate reads the routes
 stored with the database, whose usage the router never counted, and the
-first change of a repair takes an edge's usage below zero (GRT-0228). A load pin
+first change of a repair takes an edge's usage below zero (GRT-0228). A
+hold endpoint whose worst path the repair left with the same cells and nets
+keeps its extracted wires and slack, whatever the estimates read after the
+resizer's trial moves, so it gets a delay cell before its pin, sized on the
+extracted slack. A load pin
 whose slew the repair left over its limit gets a four-fold buffer beside
 it, a net over the fanout limit of 8 moves its farthest loads behind a
 buffer, and a clock tree net over 8 loses the tree builder's dummy load
