@@ -927,23 +927,11 @@ Each row of ``signoff/pending`` means the following for integration.
        is unresolved. The mutants change copies of the RTL, not the chip,
        so none affects the views.
    * - ``clock_skew_insertion``
-     - on the gated chip of run r50 the core clock's skew is 1.220 ns
-       against 0.6 ns, with 3.275 ns of insertion, and two state SRAMs'
-       read registers lie up to 0.70 ns from their SRAM's clock pin
+     - on the gated chip of run r56 the core clock's skew is 1.225 ns
+       against 0.6 ns, with 3.281 ns of insertion, and two state SRAMs'
+       read registers lie up to 0.71 ns from their SRAM's clock pin
        against 0.5 ns. A block boundary timed from the views sees the
        latest registers up to 1.4 ns after the earliest ones.
-   * - ``rdm_chip:slack``, ``rdm_chip:electrical``, ``eco_check``
-     - the routed chip of run r50 went to sign-off without its ECO
-       repair, so 34 to 75 paths from ``u_state1``'s output registers
-       into the sequencer's restore registers miss hold by up to 0.285 ns
-       at every corner and in every mode, shift included, one path into
-       the tracking unit's ``code_phase`` misses setup by 0.0015 ns at
-       the slow corner, and 24 slew and 7 capacitance limits are missed on
-       the sequencer's host read word nets, the tracking unit's block
-       registers and ``u_state1``'s BIST mask pins. A chip made from that
-       database could load wrong restore values, or shift wrong scan
-       data, at any supply and temperature. Views written from it would
-       carry these misses, and none has been written.
 
 The GDS of every release up to 1.4.2 breaks the kit's recommended rule
 TM2.bR (``rdm_chip:drc:rule/TM2.bR``) twice, along the core ring's south

@@ -448,6 +448,82 @@ indicative. Cells are the synthesized netlist's, pads and SRAMs included.
      - 0
      - 50,869
      - 1,815 um, 55%
+   * - r51
+     - 43c9d0f
+     - 8
+     - ``make signoff`` into an empty build with the ECO on placement
+       estimates: stopped at global route when a trial of the ECO on r50's
+       database stopped in its second pass (RSZ-0074)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,869
+     - 1,815 um, 55%
+   * - r52
+     - dc36dd6
+     - 8
+     - ``make signoff`` into an empty build: stopped 13 minutes in when
+       the trial found ``repair_timing`` turning a routed design over to
+       detailed-routing estimates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,869
+     - 1,815 um, 55%
+   * - r53
+     - 9dbcfc7
+     - 8
+     - ``make signoff`` into an empty build: stopped in the post-route
+       repair (r50's figures) when the trial found a hold endpoint that
+       the passes left unrepaired
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,869
+     - 1,815 um, 55%
+   * - r54
+     - 1a6db3c
+     - 8
+     - ``make signoff`` into an empty build: stopped at the clock tree
+       for the fix of ``eco-check-bad``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,869
+     - 1,815 um, 55%
+   * - r55
+     - 41928a5
+     - 8
+     - ``make signoff`` into an empty build: stopped 18 minutes in so
+       that the rows of checks now met could leave ``signoff/pending``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,869
+     - 1,815 um, 55%
+   * - r56
+     - 8caf71c
+     - 8
+     - ``make signoff`` into an empty build with the ECO's repair passes
+       mended, to its end: ECO clean after one repair pass, sign-off open
+       on mutants only, core clock skew 1.225 ns, 18.96 mW
+     - +0.053 (sign-off)
+     - 0
+     - +0.006 (fast)
+     - 0
+     - 0
+     - 50,869
+     - 1,815 um, 55%
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_eight_lanes.rst``, ``r04_registered_control.rst``,
@@ -458,7 +534,7 @@ only, on r09's placement), ``r11_first_detailed_route.rst``,
 ``r12_first_signoff.rst``, ``r13_flow_agreement.rst``, ``r14_margins.rst``,
 ``r16_routed_estimates.rst``, ``r17_release.rst``, ``r18_state_floorplan.rst``, ``r19_signoff.rst``,
 ``r20_clock_eco.rst``, ``r22_signoff.rst``, ``r23_mutant_patience.rst``,
-``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), ``r39_release.rst``, ``r44_gated_route.rst`` (r43 included), ``r48_clean_signoff.rst`` (r47 and r48e included), ``r50_ring_spacing.rst``, and the IR record
+``r24_function.rst``, ``r25_merged_function.rst``, ``r26_baseline_breakdown.rst``, ``r27_clock_sizing.rst``, ``r28_clock_sizing_signoff.rst``, ``r29_release.rst``, ``r30_gate_breakdown.rst``, ``r31_gated_tree.rst``, ``r32_gated_candidate.rst``, ``r35_release.rst``, ``r37_repairs.rst`` (r36 and r38 included), ``r39_release.rst``, ``r44_gated_route.rst`` (r43 included), ``r48_clean_signoff.rst`` (r47 and r48e included), ``r50_ring_spacing.rst``, ``r56_eco_repair.rst`` (r50e and r51 to r55 included), and the IR record
 ``ir_record.rst``. From r06 on the
 timing columns are with propagated clocks; r06's come from global-route
 parasitics.
@@ -496,3 +572,9 @@ copy of a route database equal to r48's (see r48's record).
 Run r50 is of main with the core ring's nets 5 um apart and the own deck
 for rule TM2.bR in sign-off, from a clean checkout into an empty build
 folder with the flow's defaults.
+
+Runs r51 to r56 are of main with the ECO's repair passes on placement
+estimates, each from a clean checkout into an empty build folder with the
+flow's defaults. Runs r51 to r55 were stopped before their ECO stage as
+the ECO's trials on r50's database (r50e, in r56's record) went on, and
+r56 replaced them.

@@ -9,14 +9,14 @@ delay-lock loops, and queues a 128-bit record per slot for the host to read over
 SPI. It is built flat in IHP SG13G2 with its own 68-pad ring, nine SRAMs and a
 120 MHz core clock, with 8 correlator lanes.
 
-![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r50_routed.png)
+![Routed rdm_chip, Metal2 to TopMetal2](runs/images/r56_routed.png)
 
-Routed and filled gated chip of run r50 (main), drawn without the fill
+Routed and filled gated chip of run r56 (main), drawn without the fill
 shapes by `scripts/gds_picture.py` (Metal2 blue, Metal3 green, Metal4
 orange, Metal5 purple, the top metals of the grid and pad ring red and
 grey). The reserved 300 um square at the core's northeast corner carries
 only the top-metal grid. The releases' pictures (runs r29, r35, r37 and
-r39) and of runs r44 and r48 are in `runs/images/`.
+r39) and of runs r44, r48 and r50 are in `runs/images/`.
 
 ## Release 1.4.2
 
@@ -105,7 +105,7 @@ their value, together with the repairs of releases 1.4.1 and 1.4.2 (merged
 from branches `rel-1.4.1` and `rel-1.4.2`), and it is not released. The
 gate proofs compare main's RTL with branch `rel-1.4.2`'s (commit 9acd7f7, the slot-mark pairing by rise number), whose front end takes main's mend of review row MK6 for the proof.
 Release 1.4.2 (section above) is the latest layout of the release line,
-and the targets table below sets main's gated chip (run r50) beside it.
+and the targets table below sets main's gated chip (run r56) beside it.
 
 A breakdown of release 1.4's power by register group and trunk net
 (`make power-breakdown`, run r30,
@@ -179,8 +179,8 @@ though r48's core ring broke the kit's recommended rule TM2.bR twice, which
 sign-off's run of the kit's deck does not show.
 A fallback for that stop (commit 307474b) got the repair pass through it
 on r48's route database (run r48e), but the route after its first antenna
-repair read 51,186 violations, so it was reverted (commit 50494a9) and the
-ECO stop stays open.
+repair read 51,186 violations, so it was reverted (commit 50494a9), and the
+ECO stop stayed open until the mend below.
 
 Main's power grid now draws the core ring's VDD and VSS lines 5 um apart
 (commit 4ad20f4), the space that rule TM2.bR asks beside a TopMetal2 line
@@ -189,10 +189,32 @@ design's own deck for that rule (`signoff/rules/tm2_wide_space.drc`,
 commit 2fae49b), which finds two facing wide lines where the kit's deck
 does not. Run r50 ([runs/r50_ring_spacing.rst](runs/r50_ring_spacing.rst)),
 `make signoff SIGNOFF_RUN_FLAGS=--record` of a clean checkout of 2fae49b
-into an empty build folder, is the run of main's flow; main's later
-commits change documents, the run records and `signoff/pending` only. Its
+into an empty build folder, was main's run before the ECO's mend. Its
 ECO stage stopped on `GRT-0228` as r48's did, and its route database
-misses hold (-0.285 ns) where r48's met it.
+missed hold (-0.285 ns) where r48's met it.
+
+The ECO's repair passes now estimate the nets that they change by
+placement and hold the resizer to those estimates, `repair_timing`
+included, while every other net keeps its extracted wires, and the
+incremental global route routes the changed nets once, at the pass's end
+(commits 43c9d0f, dc36dd6, 9dbcfc7). On the routed chip the global router
+routes no net that has wires, so a global-route estimate read the routes
+stored with the database, whose usage the router never counted, and the
+first change took an edge's usage below zero. A hold endpoint whose worst
+path a pass left with the same cells and nets keeps its extracted slack,
+whatever the estimates read after the resizer's trial moves, and now gets
+a delay cell before its pin (commit 1a6db3c). `eco-check-bad` checks the
+database before the ECO on the first repair pass's extraction and passes
+only when the check fails on violations (commit 41928a5). Run r56
+([runs/r56_eco_repair.rst](runs/r56_eco_repair.rst)), `make signoff
+SIGNOFF_RUN_FLAGS=--record` of a clean checkout of commit 8caf71c into an
+empty build folder with the flow's defaults, is the run of main's flow.
+Its ECO stage ended clean after one repair pass (122 cells changed): the
+next extraction read setup +0.052 ns, hold +0.006 ns at the fast corner,
+and no slew, capacitance or fanout violation. Sign-off ended `SIGNOFF OPEN
+rdm_chip (not signed off): 28 passed; open: mutants`, with `slack` and
+`electrical` passing, and `make eco-check` passed. Main's later commits
+change documents and the run records only.
 
 No script or patch of an earlier ECO or metal change stands outside the
 flow. The ECO's clock passes (`scripts/clock_plan.py` and the clock step
@@ -260,29 +282,25 @@ release's does (see What is closed and what is open).
 
 ## Targets and results
 
-Main's gated chip comes from run r50, `make signoff` of a clean checkout of
-commit 2fae49b with the flow's defaults (record in
-[runs/r50_ring_spacing.rst](runs/r50_ring_spacing.rst)), and
-`runs/signoff.csv` holds the figures that its sign-off recorded. Its ECO
-stage stopped and kept the route database, so hold, setup and the slew
-and capacitance limits are missed there. Run r44 (record in
-[runs/r44_gated_route.rst](runs/r44_gated_route.rst)), whose ECO worked on a
-database that the default flow no longer makes, met both. Release 1.4.2's
+Main's gated chip comes from run r56, `make signoff` of a clean checkout of
+commit 8caf71c with the flow's defaults (record in
+[runs/r56_eco_repair.rst](runs/r56_eco_repair.rst)), and
+`runs/signoff.csv` holds the figures that its sign-off recorded. Release 1.4.2's
 figures (run r39, commits 7168cb9, 69f4bcd and 92833df, record in
 [runs/r39_release.rst](runs/r39_release.rst)) stand beside them. The runs
 table is in [runs/README.rst](runs/README.rst).
 
-| Target (specification) | Main, gated chip (r50) | Release 1.4.2 (r39) |
+| Target (specification) | Main, gated chip (r56) | Release 1.4.2 (r39) |
 |---|---|---|
-| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 2.99 mV (0.25%), VSS 2.38 mV (0.20%) at 1.25 times 18.96 mW; sign-off's `ir` passes | VDD 6.69 mV (0.56%), VSS 5.51 mV (0.46%) at 1.25 times 46.39 mW |
-| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 5.37 mV at the worst clock cell (`make ir-clock-pins`); search window 7.68 mV at 1.25 times 29.30 mW (goal 16.2 mV, `make ir-window`) | 12.01 mV at the worst of 2,762 clock cells; search window 14.74 mV at 1.25 times 63.26 mW (goal 16.2 mV, `make ir-window`) |
-| Virus power (goal 36.5 mW for the gated chip, 47.4 mW for release 1.4.2) | 18.96 mW (`power_mw`), 7.60 mW of it in the clock network | 46.40 mW |
-| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | **missed**: -0.0015 ns in func and bist, 1 endpoint of the tracking unit's `code_phase` (sign-off's `slack`; the ECO stopped before repairing it); shift met | +0.253 ns |
-| Hold met at every corner, 50 ps uncertainty | **missed**: -0.285 ns typical, -0.274 ns fast, -0.262 ns slow, in every mode, on 34 to 75 paths from `u_state1`'s output registers into the sequencer's restore registers (sign-off's `slack`; the ECO stopped before its hold step) | +0.045 ns |
-| Slew, capacitance and fanout limits | **missed**: 24 slew and 7 capacitance pins at the slow corner, 2 or 3 slew and 7 capacitance pins at the others (ECO stopped); fanout met | met |
-| Clock pin slew at most 150 ps at the typical corner | 111 ps | 89 ps |
-| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **missed**: 1.220 ns (`make clock-skew-final`), insertion 3.275 ns (met); SRAM local skew 0.701 and 0.535 ns at `u_state0` and `u_state2` against 0.5 | 0.555 ns, insertion 2.890 ns, SRAM local skew at most 0.268 ns |
-| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.744 ns slow, -0.318 ns fast (they lead) | -0.240 ns slow, -0.032 ns fast |
+| Static IR drop at most 2% (24 mV) per rail at 1.25 times virus power | VDD 3.00 mV (0.25%), VSS 2.38 mV (0.20%) at 1.25 times 18.96 mW; sign-off's `ir` passes (2.40 and 1.91 mV at virus power) | VDD 6.69 mV (0.56%), VSS 5.51 mV (0.46%) at 1.25 times 46.39 mW |
+| At most 1.5% (18 mV) at clock buffers and gates at 1.25 times | 5.38 mV at the worst clock cell (`make ir-clock-pins`); search window 7.68 mV at 1.25 times 29.30 mW (goal 16.2 mV, `make ir-window`) | 12.01 mV at the worst of 2,762 clock cells; search window 14.74 mV at 1.25 times 63.26 mW (goal 16.2 mV, `make ir-window`) |
+| Virus power (goal 36.5 mW for the gated chip, 47.4 mW for release 1.4.2) | 18.96 mW (`power_mw`), 7.61 mW of it in the clock network | 46.40 mW |
+| Setup met in func, bist and shift, slow corner, 5% OCV, 250 ps uncertainty | +0.053 ns in func and bist (the tracking unit's `code_phase`), +15.5 ns in shift | +0.253 ns |
+| Hold met at every corner, 50 ps uncertainty | +0.006 ns fast (`u_state1`'s output register to a sequencer restore register), +0.037 ns typical, +0.084 ns slow, in every mode | +0.045 ns |
+| Slew, capacitance and fanout limits | met (sign-off's `electrical`, 28 of 28) | met |
+| Clock pin slew at most 150 ps at the typical corner | 112 ps | 89 ps |
+| Core clock skew at most 0.6 ns, insertion at most 3.5 ns | **missed**: 1.225 ns (`make clock-skew-final`), insertion 3.281 ns (met); SRAM local skew 0.708 and 0.536 ns at `u_state0` and `u_state2` against 0.5 | 0.555 ns, insertion 2.890 ns, SRAM local skew at most 0.268 ns |
+| Frame and epoch strobes within 0.3 ns of the slot strobe at their synchronizers (`make strobe-spread`) | -0.746 ns slow, -0.318 ns fast (they lead) | -0.240 ns slow, -0.032 ns fast |
 | Search ends within 24,000 cycles (`bench_max_search_cycles`) | 23,447 cycles at D = 6 | 23,446 |
 | State swap at most 7 cycles (`bench_max_swap_cycles`) | 6 cycles | 6 |
 | Utilization 53% at RTL freeze fixes the outline | the frozen outline: core 1,815.0 um, die 2,535.0 um (`die_area_um2` 6,426,225 um2) | the same |
@@ -292,21 +310,17 @@ table is in [runs/README.rst](runs/README.rst).
 | BIST on all nine SRAMs passes | passes on RTL and on the synthesized and final netlists (gatesim) | passes |
 | Full-chip GDS with seal ring and fill, DRC and LVS clean | DRC clean (the kit's main and recommended rules, density, and the own deck for rule TM2.bR), LVS clean, routing and antenna checks clean | **missed**: the kit's recommended rule TM2.bR, 2 markers along the core ring (`rdm_chip:drc:rule/TM2.bR`, from the same power grid script and outline; see the integration notes' known limits), which its sign-off did not show; main rules and density clean, LVS, routing and antenna checks clean |
 
-Sign-off inside r50's `make signoff` ended `SIGNOFF OPEN rdm_chip (not
-signed off): 26 passed; open: mutants, slack, electrical`, on the rows that
-r48's misses had put into `signoff/pending`. Its `drc` check ran the own
+Sign-off inside r56's `make signoff` ended `SIGNOFF OPEN rdm_chip (not
+signed off): 28 passed; open: mutants`. Its `slack` (60 of 60) and
+`electrical` (28 of 28) checks passed, and its `drc` check ran the own
 deck for rule TM2.bR (0 markers) beside the kit's deck (591 rules and
-density, 0 markers counted). `make signoff` exited 1 on `clock-skew-final`
-and `eco-check`, whose rows stand in `signoff/pending` too. The rows of
-slack, electrical, the ECO check and the clock skew now carry r50's figures
-and the ECO stop as their cause. Every other project check in `make
-signoff` passed, each beside its bad input. The IR figures at 1.25 times
-come from `make ir-clock-pins`, and the window's from `make ir-window`.
-The fast-corner and `test_mode` loads were not measured. With those rows,
-`signoff run` on r50's database (checkout fb92941, output folder of its
-own) ended `SIGNOFF OPEN rdm_chip (not signed off): 27 passed; open:
-mutants, slack, electrical`, its `record` check holding r50's figures in
-`runs/signoff.csv` (19 of 19) and its own TM2.bR deck again at 0 markers.
+density, 0 markers counted). `make signoff` exited 2 on `clock-skew-final`
+alone, whose row stands in `signoff/pending`; `make eco-check` passed, and
+every other project check in `make signoff` passed, each beside its bad
+input. `make timing-compare` found the flow's final timing within 0 ps of
+sign-off's in every mode and corner. The IR figures at 1.25 times come
+from `make ir-clock-pins`, and the window's from `make ir-window`. The
+fast-corner and `test_mode` loads were not measured.
 
 ## What is closed and what is open
 
@@ -342,11 +356,18 @@ defaults, run to its end (r48); and the core ring's nets 5 um apart for the
 kit's recommended rule TM2.bR, with the design's own deck for that rule in
 sign-off and its drawn cases (`make drc-own-cases` and `make
 drc-own-cases-bad`, in CI), in `make signoff` of a clean checkout (r50),
-whose DRC is clean with the own deck. CI (`.ci/run`, empty HOME) passed on
-main's commit d339829 in 28 minutes on 7 of the machine's 15 cores beside
-a sign-off run; the commits after it change this README, the integration
-notes and the run record only. The README's figures for main come from run r50 (commit
-2fae49b).
+whose DRC is clean with the own deck; and the ECO stage's repair passes
+on the routed chip (placement estimates for the changed nets, the timing
+repairs held to them, a delay cell before a hold endpoint whose path a
+pass left unchanged, `eco-check-bad` on the first repair pass's
+extraction), with which `make signoff` of a clean checkout (r56) ends its
+ECO clean and meets setup, hold and the slew, capacitance and fanout
+limits in every mode and at every corner. CI (`.ci/run`, empty HOME)
+passed on main's commit 8caf71c in 21 minutes on 7 of the machine's 15
+cores beside a sign-off run; the commits after it change this README, the
+specification's words, the integration notes, the run records and
+`signoff/pending`'s clock row text only. The README's figures for main
+come from run r56 (commit 8caf71c).
 
 Open:
 
@@ -363,28 +384,14 @@ Open:
   r39, so it has no release run and no tag; `make handoff-bad` on 92833df
   with r39's database wrote and read back the 17 hand-off views. The
   fast-corner and `test_mode` IR loads were not measured again.
-- the ECO stage on main's gated chip: in r48 and again in r50 its first
-  repair pass stopped on `GRT-0228` (an edge of the incremental global
-  route below zero usage) in its first setup move, and the stage kept the
-  route database, so on r50 hold (-0.285 ns, 34 to 75 endpoints in every
-  mode and corner), setup (-0.0015 ns, 1 endpoint), 24 slew and 7
-  capacitance pins and the ECO check are missed (`rdm_chip:slack`,
-  `rdm_chip:electrical` and `eco_check` in `signoff/pending`). A chip made
-  from r50's database would miss hold on the sequencer's restore registers
-  at every corner. A fallback that routes the whole design globally
-  while the nets keep their wires was tried and reverted (r48e), and a
-  trial that routed the whole design again, as the post-route repair
-  does, met the same mass of violations in its first antenna round. The
-  next attempt is to route the repaired database in a session of its own;
-  it has not been tried.
-- release 1.5 itself: the gated chip's core clock skew (1.220 ns, limit
-  0.6) and the local skew of state SRAMs `u_state0` and `u_state2` (0.701
-  and 0.535 ns, limit 0.5) on run r50, in `signoff/pending` as
-  `clock_skew_insertion`; insertion (3.275 ns) is within its 3.5 ns limit.
+- release 1.5 itself: the gated chip's core clock skew (1.225 ns, limit
+  0.6) and the local skew of state SRAMs `u_state0` and `u_state2` (0.708
+  and 0.536 ns, limit 0.5) on run r56, in `signoff/pending` as
+  `clock_skew_insertion`; insertion (3.281 ns) is within its 3.5 ns limit.
   The gated tree step lacks the release line's tree-step changes of r39
   (branch-head moves, SRAM head buffers), and the ECO's clock plan, off by
   default now, buffers early sinks rather than moving gated branch heads.
-  Not run on r50: `signoff run --release`, `make handoff`, and the
+  Not run on r56: `signoff run --release`, `make handoff`, and the
   fast-corner and `test_mode` IR loads.
 - release 1.4.2 carries the front-end fault of review row MK6, which main
   mends; no release with the mend has been made.
@@ -401,7 +408,7 @@ Open:
   is 0.32 ns short of the routed map on the gated chip (r32), the first
   search after power-up is not checked with the lanes' sum registers at
   random values (review row TB1), a copy of the tracking unit's sample
-  clock gate, made during placement in r48 and r50
+  clock gate, made during placement in r48, r50 and r56
   (`clone_1_u_core/u_track/u_sample_gate/u_gate`, 32 registers) has a
   name that the flow's parasitics reader does not resolve (STA-1650 in the
   post-route repair and the ECO), so those steps time its branch without
@@ -414,7 +421,22 @@ Open:
   no marker of rule TM2.bR for two facing lines that are both wider than
   5 um (drawn case `ring_3um`), so the design's own deck stands in for
   that rule; the own deck checks TM2.bR alone, and the kit's other
-  recommended rules rest on the kit's deck.
+  recommended rules rest on the kit's deck; the ECO's incremental global
+  route routes the changed nets without the usage of the nets that keep
+  their wires, which the router counts nowhere on the routed chip, so
+  their guides can cross crowded routing cells, and only the detailed
+  route and sign-off judge them (r56: 0 violations); the ECO's timing
+  repairs keep placement estimates by replacing, for the length of each
+  `repair_timing` call, the estimate source that the resizer would set on
+  a routed design (`repair_timing_on_placement` in `flow/eco.tcl`), a
+  shim that a new OpenROAD may break; the ECO's delay cell step covers
+  only endpoints whose worst path a pass left unchanged, so an endpoint
+  whose changed path the estimates read met and the extraction does not
+  is left to the next pass; the post-route repair's own global route on
+  the detailed route routes no net either, so the estimates of the nets
+  that it changes come from the stored guides as the ECO's did, which was
+  not examined further, since every net is routed again after it; and
+  hold at the fast corner is met by 0.006 ns on r56
 
 The level is flat, so there is no separate flat-timing script.
 
