@@ -216,5 +216,11 @@ Figures
 Picture: ``runs/images/r56_routed.png``, drawn from the run's filled GDS by
 ``scripts/gds_picture.py``.
 
+With the rows of ``signoff/pending`` as the run had them and the clock
+row's text carrying r56's figures, ``signoff run signoff/rdm_chip.toml -j
+7`` on r56's database from a checkout of 78e3b77, into an output folder of
+its own, ended ``SIGNOFF OPEN rdm_chip (not signed off): 29 passed; open:
+mutants``, with ``record`` at 19 of 19.
+
 Not run on r56: ``signoff run --release``, ``make handoff`` and the IR
 loads at the fast corner and with ``test_mode``.

@@ -362,12 +362,15 @@ repairs held to them, a delay cell before a hold endpoint whose path a
 pass left unchanged, `eco-check-bad` on the first repair pass's
 extraction), with which `make signoff` of a clean checkout (r56) ends its
 ECO clean and meets setup, hold and the slew, capacitance and fanout
-limits in every mode and at every corner. CI (`.ci/run`, empty HOME)
-passed on main's commit 8caf71c in 21 minutes on 7 of the machine's 15
-cores beside a sign-off run; the commits after it change this README, the
-specification's words, the integration notes, the run records and
-`signoff/pending`'s clock row text only. The README's figures for main
-come from run r56 (commit 8caf71c).
+limits in every mode and at every corner. `signoff run` on r56's database
+from a checkout of 78e3b77, into an output folder of its own, ended
+`SIGNOFF OPEN rdm_chip (not signed off): 29 passed; open: mutants`, its
+`record` check holding r56's figures in `runs/signoff.csv` (19 of 19). CI
+(`.ci/run`, empty HOME) passed on main's commit 78e3b77 in 19 minutes on 7
+of the machine's 15 cores beside that sign-off run, and on 8caf71c, the
+run's commit, in 21 minutes; the commit after 78e3b77 changes this README
+and the run record only. The README's figures for main come from run r56
+(commit 8caf71c).
 
 Open:
 
